@@ -52,5 +52,7 @@ proc define_shift_clocks {} {
 }
 
 # global-route capacity kept free by layer, Metal2 most since crowding it slows the detailed router most,
-# though less than in the group, since the band between the groups carries every signal of the top
-set layer_adjustments {Metal2 0.4 Metal3 0.3 Metal4 0.15 Metal5 0.15 TopMetal1 0.15}
+# though less than in the group, since the band between the groups carries every signal of the top; Metal3 keeps
+# only 0.15, since at 0.3 the horizontal layers at the west mouth of the SRAM channel overflowed by 73 after 15 rounds,
+# and 0.15 routed the same database without overflow in 25 rounds
+set layer_adjustments {Metal2 0.4 Metal3 0.15 Metal4 0.15 Metal5 0.15 TopMetal1 0.15}

@@ -92,11 +92,15 @@ set east_box [[lindex $srams 1] getBBox]
 cut_rows_in [$west_box xMax] $band_bottom_dbu [$east_box xMin] $band_top_dbu
 cut_rows_in [$west_box xMin] [$west_box yMax] [$core_box xMax] $band_top_dbu
 cut_rows_in [$west_box xMin] $band_bottom_dbu [$core_box xMax] [[[lindex $srams 2] getBBox] yMin]
-# the keep-out's routing blockage cuts the rails of the rows just outside it, so those rows go too
+# the keep-out's routing blockage cuts the rails of the rows just above and below it, so those rows go too; east
+# and west of it the rows stop at the SRAMs' halo, so that the band strap pairs next to the keep-out still reach
+# them (with the rows cut 7.56 um short, the VDD strap west of it missed every rail and the rails there were fed
+# from one end over 43 um)
 lassign $keepout_dbu keepout_x_min keepout_y_min keepout_x_max keepout_y_max
 set row_dbu [expr {round(2 * $row_height * $dbu)}]
-cut_rows_in [expr {$keepout_x_min - $row_dbu}] [expr {$keepout_y_min - $row_dbu}] \
-  [expr {$keepout_x_max + $row_dbu}] [expr {$keepout_y_max + $row_dbu}]
+set side_dbu [expr {round(1.92 * $dbu)}]
+cut_rows_in [expr {$keepout_x_min - $side_dbu}] [expr {$keepout_y_min - $row_dbu}] \
+  [expr {$keepout_x_max + $side_dbu}] [expr {$keepout_y_max + $row_dbu}]
 
 # channel ports straight above or below the group pins that they feed
 set pin_depth 1.0
@@ -149,11 +153,13 @@ define_pdn_grid -name core -voltage_domains CORE
 add_pdn_stripe -grid core -layer Metal1 -width 0.44 -followpins
 
 # a stripe's offset places the centre of its first (VSS) strap, counted from the core's west or south edge,
-# and pdngen wants the offset plus a whole pair inside the core, which sets the margin corridors 31 um in
-# (pdngen drops a strap within about 2 um of a group, so the channel's pair is narrower)
+# and pdngen wants the offset plus a whole pair inside the core; it also drops a strap within about 2 um of a group,
+# so the channel's pair is narrower. The margin corridors take 17 um straps, the widest that both rules leave there,
+# centred 37 um in, since the top carries all current north-south in them and in the channel's 12 um pair (with
+# 14 um straps, the shift-mode estimate of the placed top read about 10 mV of drop at the band's centre)
 set feed_spacing 4.0
-set corridors [list 31.0 [expr {$side_margin + $group_width + $channel_width / 2.0}] [expr {$die_width - 31.0}]]
-foreach corridor $corridors feed_width {14.0 12.0 14.0} {
+set corridors [list 37.0 [expr {$side_margin + $group_width + $channel_width / 2.0}] [expr {$die_width - 37.0}]]
+foreach corridor $corridors feed_width {17.0 12.0 17.0} {
   add_pdn_stripe -grid core -layer TopMetal1 -width $feed_width -spacing $feed_spacing -pitch $die_width \
     -offset [expr {$corridor - ($feed_width + $feed_spacing) / 2.0 - $margin_x}]
 }
@@ -165,15 +171,26 @@ set band_strap_width 5.0
 set band_first [expr {[lindex $corridors 0] + $band_pitch / 2.0 - $band_strap_width - $margin_x}]
 add_pdn_stripe -grid core -layer TopMetal1 -width $band_strap_width -spacing $band_strap_width \
   -pitch $band_pitch -offset $band_first
+# a second set of pairs halfway between those, on each side of the channel's corridor, so that no band rail runs more
+# than about 45 um from a strap; with one set, rails that end at an SRAM or at the keep-out were fed from one end
+# over up to 70 um and read twice the band's mean drop
+foreach corridor [lrange $corridors 0 1] {
+  add_pdn_stripe -grid core -layer TopMetal1 -width $band_strap_width -spacing $band_strap_width \
+    -pitch $band_pitch -offset [expr {$corridor + $band_pitch - $band_strap_width - $margin_x}] -number_of_straps 16
+}
 
 # TopMetal2 lines stay at 4.8 um so that the 5 um spacing rule for wide lines (TM2.bR) never applies
 set strap_width 4.8
 set strap_spacing 5.2
-set strap_count 24
+# 48 pairs, about 42 um apart, since the straps carry the current east-west from the corridors
+set strap_count 48
 set core_height [expr {$die_height - 2.0 * $margin_y}]
 set strap_first [expr {2.0 + $strap_width / 2.0}]
 set strap_pitch [snap_down [expr {($core_height - 2.0 * $strap_first - $strap_width - $strap_spacing) / ($strap_count - 1)}] 0.01]
-add_pdn_stripe -grid core -layer TopMetal2 -width $strap_width -spacing $strap_spacing -pitch $strap_pitch \
+# VDD first: with VSS first, the south taps of VDD carried a third of the north ones' current in the shift-mode
+# estimate of the placed top, and VDD read twice the drop of VSS; with VDD first, every tap of both rails carries
+# 15 to 21 mA (the cause of the difference was not found)
+add_pdn_stripe -grid core -layer TopMetal2 -width $strap_width -spacing $strap_spacing -pitch $strap_pitch -starts_with POWER \
   -offset $strap_first
 add_pdn_connect -grid core -layers {Metal1 TopMetal1}
 add_pdn_connect -grid core -layers {TopMetal1 TopMetal2}
