@@ -54,8 +54,9 @@ set sram_master RM_IHPSG13_1P_256x64_c2_bm_bist
 set srams [instances_of $sram_master]
 set sram_width [expr {[[[lindex $srams 0] getMaster] getWidth] / 1000.0}]
 set sram_height [expr {[[[lindex $srams 0] getMaster] getHeight] / 1000.0}]
-# the slices of groups 0 and 2 leave past the SRAMs' outer edges, so those gaps take the band's added height
-set sram_gap 52.08
+# the slices of groups 0 and 2 leave past the SRAMs' outer edges, so those gaps take part of the band's added height,
+# and the channel between the rows takes the rest (144 um), since at 120 um the wires through its middle overflowed
+set sram_gap 40.32
 set column_gap 20.16
 # 100 um between the keep-out and the set buffer, since the wires past the keep-out turn there
 set west_column [snap_up [expr {$keepout_x + $keepout_size + 100.0}] 0.48]
