@@ -39,9 +39,10 @@ $(foreach level,$(LEVELS),$(eval $(level)-cts: $(BUILD)/$(level)/cts.odb))
 $(foreach level,$(LEVELS),$(eval $(level)-grt: $(BUILD)/$(level)/grt.odb))
 $(foreach level,$(LEVELS),$(eval $(level)-route: $(BUILD)/$(level)/route.odb))
 $(foreach level,$(LEVELS),$(eval $(level)-eco: $(BUILD)/$(level)/eco.odb))
+$(foreach level,$(LEVELS),$(eval $(level)-fix: $(BUILD)/$(level)/fix.odb))
 $(foreach level,$(LEVELS),$(eval $(level)-final: $(BUILD)/$(level)/final.odb $(BUILD)/$(level)/final.gds))
 .PHONY: $(foreach level,$(LEVELS),$(level)-synth $(level)-floorplan $(level)-place $(level)-cts $(level)-grt \
-  $(level)-route $(level)-eco $(level)-final $(level)-views)
+  $(level)-route $(level)-eco $(level)-fix $(level)-final $(level)-views)
 
 # stage inputs, hashed by content so that a fresh checkout does not rerun the flow
 define level_rules
@@ -98,11 +99,23 @@ $(BUILD)/$(1)/eco.odb: $(BUILD)/$(1)/eco.stamp
 	DESIGN=$(1) BUILD_DIR=$(BUILD)/$(1) SDC_FILE=$$(SDC_$(1)) \
 	  $(OPENROAD) flow/lib/eco.tcl -log $(BUILD)/$(1)/eco.log
 
-$(BUILD)/$(1)/final.stamp: $(BUILD)/$(1)/eco.odb FORCE
-	@scripts/stamp $$@ $(BUILD)/$(1)/eco.odb flow/lib/final.tcl $(STAGE_COMMON) flow/$(1)/setup.tcl flow/$(1)/clock.tcl
+# shift-mode hold and the antenna violations that the ECO's own repair leaves, fixed by a scripted ECO on the
+# routed database
+$(BUILD)/$(1)/fix.stamp: $(BUILD)/$(1)/eco.odb FORCE
+	@scripts/stamp $$@ $(BUILD)/$(1)/eco.odb flow/lib/extract.tcl flow/lib/fix.tcl $(STAGE_COMMON) flow/$(1)/setup.tcl \
+	  flow/$(1)/clock.tcl constraints/$(1)/shift.sdc
+
+$(BUILD)/$(1)/fix.odb: $(BUILD)/$(1)/fix.stamp
+	DESIGN=$(1) BUILD_DIR=$(BUILD)/$(1) SDC_FILE=$$(SDC_$(1)) SOURCE_STAGE=eco \
+	  $(OPENROAD) flow/lib/extract.tcl -log $(BUILD)/$(1)/fix_extract.log
+	DESIGN=$(1) BUILD_DIR=$(BUILD)/$(1) SDC_FILE=$$(SDC_$(1)) \
+	  $(OPENROAD) flow/lib/fix.tcl -log $(BUILD)/$(1)/fix.log
+
+$(BUILD)/$(1)/final.stamp: $(BUILD)/$(1)/$(6).odb FORCE
+	@scripts/stamp $$@ $(BUILD)/$(1)/$(6).odb flow/lib/final.tcl $(STAGE_COMMON) flow/$(1)/setup.tcl flow/$(1)/clock.tcl
 
 $(BUILD)/$(1)/final.odb: $(BUILD)/$(1)/final.stamp
-	DESIGN=$(1) BUILD_DIR=$(BUILD)/$(1) SDC_FILE=$$(SDC_$(1)) \
+	DESIGN=$(1) BUILD_DIR=$(BUILD)/$(1) SDC_FILE=$$(SDC_$(1)) SOURCE_STAGE=$(6) \
 	  $(OPENROAD) flow/lib/final.tcl -log $(BUILD)/$(1)/final.log
 
 $(BUILD)/$(1)/final.gds: $(BUILD)/$(1)/final.odb scripts/stream_gds.py $(3)
@@ -134,8 +147,9 @@ KIT_LEFS = $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef $(FLOW_HOME)/pl
 KIT_GDS = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/gds/sg13g2_stdcell.gds \
   $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/gds/RM_IHPSG13_1P_256x64_c2_bm_bist.gds
 
-$(eval $(call level_rules,track_group,,,,$(GROUP_VIEWS)))
-$(eval $(call level_rules,track_formatter,$(GROUP_VIEWS),$(BUILD)/track_group/final.gds,$(BUILD)/track_group/abstract/track_group.lef))
+# the group's final database comes straight from its ECO, the top's through the fix
+$(eval $(call level_rules,track_group,,,,$(GROUP_VIEWS),eco))
+$(eval $(call level_rules,track_formatter,$(GROUP_VIEWS),$(BUILD)/track_group/final.gds,$(BUILD)/track_group/abstract/track_group.lef,,fix))
 
 # group views for the top, one session a corner, from the routed group
 # (GROUP_VIEW_STAGE=place gives early views from a trial tree, for starting the top before the group is routed)

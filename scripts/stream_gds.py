@@ -47,6 +47,9 @@ for cell in result.each_cell():
     if cell.name != design and cell.parent_cells() == 0:
         print(f"cell {cell.name} is not placed")
         errors += 1
-result.write(out_file)
+# no time stamps in the header, so that the same database always streams to the same file
+save = pya.SaveLayoutOptions()
+save.gds2_write_timestamps = False
+result.write(out_file, save)
 print(f"{out_file}: {result.cells()} cells, {errors} errors")
 sys.exit(1 if errors else 0)

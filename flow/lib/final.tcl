@@ -1,7 +1,7 @@
 source flow/lib/openroad.tcl
 source flow/lib/report.tcl
 
-read_db $build/eco.odb
+read_db $build/$::env(SOURCE_STAGE).odb
 global_connect
 check_supply_pins
 check_placement -verbose

@@ -1,0 +1,141 @@
+source flow/lib/openroad.tcl
+source flow/lib/report.tcl
+
+read_db $build/eco.odb
+read_repair_views
+set block [ord::get_db_block]
+
+# the ECO's extracted parasitics, with the slow and fast corners spread as in the final views, before the
+# constraints, since the port budgets take the mean clock arrival that they give
+set source [open $build/eco.spef]
+set nominal [read $source]
+close $source
+foreach {corner scale} {slow 1.12 fast 0.88} {
+  set handle [open $build/fix.$corner.spef w]
+  puts -nonewline $handle [regsub -line {^\*C_UNIT 1 PF} $nominal "*C_UNIT $scale PF"]
+  close $handle
+  read_spef -corner $corner $build/fix.$corner.spef
+}
+
+# shift mode, which the earlier stages never see with its own port budgets: a group's phase reaches only its clock
+# pin at the top, so scan inputs and outputs on that phase need hold delay that functional mode does not
+set ::clock_tree_built 1
+set sdc_file constraints/$design/shift.sdc
+read_constraints
+source flow/$design/clock.tcl
+set_parasitic_estimates
+set_dont_use $repair_dont_use
+report_stage fix_before_repair
+
+# nets that still break the antenna rule after the ECO's own repair
+check_antennas -report_file $build/fix_before.antenna.rpt
+set report [open $build/fix_before.antenna.rpt]
+set violating {}
+set net_name {}
+foreach line [split [read $report] \n] {
+  if {[regexp {^Net: (\S+)} $line -> name]} {
+    set net_name $name
+  } elseif {[string match *VIOLATED* $line] && $net_name ni $violating} {
+    lappend violating $net_name
+  }
+}
+close $report
+puts "fix: [llength $violating] nets over the antenna rule: $violating"
+
+set before [dict create]
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
+}
+global_route -start_incremental
+remove_fillers
+
+# a block's abstract has no antenna values, so a long net from a block's output gets a buffer at that output:
+# the gate then sees a short wire, and the long wire is held by the new buffer's drain
+set count 0
+foreach name $violating {
+  set net [$block findNet $name]
+  set driver {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver $iterm
+    }
+  }
+  if {$driver eq {} || ![[[$driver getInst] getMaster] isBlock]} {
+    error "antenna violation on $name, which no block drives"
+  }
+  set pin [$driver getBBox]
+  set x [expr {([$pin xMin] + [$pin xMax]) / 2.0 / [$block getDbUnitsPerMicron]}]
+  set y [expr {([$pin yMin] + [$pin yMax]) / 2.0 / [$block getDbUnitsPerMicron]}]
+  set net_object [get_nets [string map {[ \\[ ] \\]} $name]]
+  insert_buffer -buffer_cell sg13g2_buf_2 -net $net_object \
+    -load_pins [get_pins -of_objects $net_object -filter "direction == input"] -location [list $x $y] \
+    -buffer_name antenna_buffer${count}_ -net_name antenna_net${count}_
+  incr count
+}
+
+repair_timing -hold -hold_margin $eco_hold_margin -max_buffer_percent $hold_buffer_percent
+
+# the resizer judges a routed net by its own wire estimate, so a net that extraction still finds over a slew or
+# capacitance limit has its driving buffer taken one size up
+sta::redirect_string_begin
+report_check_types -max_capacitance -max_slew -violators
+set violators [sta::redirect_string_end]
+set next_size {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_8 sg13g2_buf_16}
+foreach line [split $violators \n] {
+  if {![regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> pin_name]} continue
+  set driver [lindex [get_pins -of_objects [get_nets -of_objects [get_pins $pin_name]] -filter "direction == output"] 0]
+  set cell [get_cells -of_objects $driver]
+  set master [get_property $cell ref_name]
+  if {![dict exists $next_size $master]} {
+    error "no larger buffer for [get_full_name $cell] ($master), which drives $pin_name over its limit"
+  }
+  puts "fix: [get_full_name $cell] $master to [dict get $next_size $master] for $pin_name"
+  replace_cell $cell [dict get $next_size $master]
+}
+detailed_placement
+check_placement -verbose
+
+# every net of a new, moved or resized cell is routed again
+set touched [dict create]
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $before $name] && [dict get $before $name] eq [list [$inst getLocation] [[$inst getMaster] getName]]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial]} {
+      dict set touched [$net getName] $net
+    }
+  }
+}
+foreach net [dict values $touched] {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+puts "fix: [dict size $touched] nets rerouted"
+global_route -end_incremental -congestion_report_file $build/fix.congestion.rpt
+
+filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+global_connect
+detailed_route -output_drc $build/fix.drc.rpt -droute_end_iter 64 -verbose 1
+
+# the new hold cells' nets can break the antenna rule in turn
+remove_fillers
+if {[repair_antennas sg13g2_antennanp -iterations 3]} {
+  global_connect
+  detailed_placement
+  filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+  global_connect
+  detailed_route -output_drc $build/fix.drc.rpt -droute_end_iter 64 -verbose 1
+} else {
+  filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+  global_connect
+}
+if {[check_antennas -report_file $build/fix.antenna.rpt] > 0} {
+  error "antenna violations remain after the fix, see $build/fix.antenna.rpt"
+}
+write_db $build/fix.odb
+report_hold_buffers fix
