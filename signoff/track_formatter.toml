@@ -31,7 +31,8 @@ gds = "$build/track_group/final.gds"
 lib = { slow = "$build/track_group/abstract/track_group.slow.lib", typical = "$build/track_group/abstract/track_group.typ.lib", fast = "$build/track_group/abstract/track_group.fast.lib" }
 
 # budgets in the modes that the specification leaves open: scan ports are idle outside shift, and in shift the
-# functional ports keep their functional budgets against the phase of the logic behind them
+# functional outputs keep their functional budgets against the phase of the logic behind them, while the tester
+# holds the functional inputs (case analysis in the shift SDC)
 [[timing.port]]
 name = ["scan_*"]
 modes = ["func", "capture"]
@@ -41,19 +42,16 @@ output_ns = [0.0, 4.0]
 [[timing.port]]
 name = ["cw_*"]
 modes = ["shift"]
-input_ns = [0.0, 2.7]
 output_ns = [0.0, 2.7]
 
 [[timing.port]]
 name = ["chan_*"]
 modes = ["shift"]
-input_ns = [0.0, 4.0]
 output_ns = [0.0, 4.0]
 
 [[timing.port]]
 name = ["ring_*"]
 modes = ["shift"]
-input_ns = [0.0, 16.0]
 output_ns = [0.0, 16.0]
 
 # test modes first, since an entry that leaves out the main mode takes precedence there

@@ -52,21 +52,19 @@ foreach group {1 2 3} {
   set_output_delay {*}$phase($group) -min 0.0 [bus_bits scan_out $first [expr {$first + 3}]]
 }
 
-# functional ports keep their functional budgets against the phase of the logic behind them
-set_input_delay {*}$phase(0) -max 2.7 [get_ports {cw_data[*] cw_valid}]
-set_input_delay {*}$phase(0) -min 0.0 [get_ports {cw_data[*] cw_valid}]
+# functional inputs are held by the tester through the shift, since with scan_en high no flop takes them; a group's
+# phase reaches only its own clock pin at the top, so an input budget against that phase would miss the group's hold
+# time by its own insertion delay (0.8 ns)
+set_case_analysis 0 [get_ports {cw_data[*] cw_valid chan_ready[*] ring_in[*] ring_in_frame}]
+
+# functional outputs keep their functional budgets against the phase of the logic behind them
 set_output_delay {*}$phase(0) -max 2.7 [get_ports cw_ready]
 set_output_delay {*}$phase(0) -min 0.0 [get_ports cw_ready]
-set_input_delay {*}$phase(0) -max 16.0 [get_ports {ring_in[*] ring_in_frame}]
-set_input_delay {*}$phase(0) -min 0.0 [get_ports {ring_in[*] ring_in_frame}]
 set_output_delay {*}$phase(3) -max 16.0 [get_ports {ring_out[*] ring_out_frame}]
 set_output_delay {*}$phase(3) -min 0.0 [get_ports {ring_out[*] ring_out_frame}]
 foreach group {0 1 2 3} {
-  set inputs [bus_bits chan_ready [expr {8 * $group}] [expr {8 * $group + 7}]]
   set outputs [concat [bus_bits chan_valid [expr {8 * $group}] [expr {8 * $group + 7}]] \
     [bus_bits chan_data [expr {32 * $group}] [expr {32 * $group + 31}]]]
-  set_input_delay {*}$phase($group) -max 4.0 $inputs
-  set_input_delay {*}$phase($group) -min 0.0 $inputs
   set_output_delay {*}$phase($group) -max 4.0 $outputs
   set_output_delay {*}$phase($group) -min 0.0 $outputs
 }
