@@ -153,9 +153,11 @@ Second review
      - A change of ``scan_en`` could lose the capture clock or corrupt scan data, because a shift phase was high
        or rose within 10 ns of it.
      - serious
-     - Partly fixed. The divider rests with every phase low while ``scan_en`` is low. The settling time of
-       ``scan_en`` at every SE pin is not yet constrained and stays open.
-     - scan shift simulation; the settling time is listed as open in the pending list (scan-en-settling)
+     - Fixed. The divider rests with every phase low while ``scan_en`` is low. The test protocol changes
+       ``scan_en`` at a rising ``test_clk`` edge and lowers it only after phase 3 has risen, and the settling
+       time of ``scan_en`` at every scan enable, clock gate, clock switch, SRAM enable and divider input is
+       measured on the final layout against the first shift edge after each change.
+     - scan shift simulation; ``make check-scan-en`` (flat, slow and fast corners)
    * - S6
      - Whether a configuration update restarts the data set number was not defined.
      - minor

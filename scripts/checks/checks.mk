@@ -30,9 +30,9 @@ IR_SHARE_track_formatter ?= 1.1
 IR_TOTAL ?= 2.0
 HOLD_AREA_PCT ?= 8
 
-.PHONY: check-own check-scan check-xprop check-flat-timing check-phases check-hold-area check-ir-shift check-tm2 check-own-faults
+.PHONY: check-own check-scan check-xprop check-flat-timing check-phases check-scan-en check-hold-area check-ir-shift check-tm2 check-own-faults
 
-check-own: check-scan check-xprop check-flat-timing check-phases check-hold-area check-ir-shift check-tm2
+check-own: check-scan check-xprop check-flat-timing check-phases check-scan-en check-hold-area check-ir-shift check-tm2
 
 check-scan:
 	THREADS=$(CHECK_THREADS) scripts/checks/scan_shift.sh $(CHECKS_DIR)/scan $(CHECK_GROUP_NETLIST) $(CHECK_TOP_NETLIST) \
@@ -63,6 +63,25 @@ check-phases:
 	  $(CHECK_STA) scripts/checks/phases.tcl > $(CHECKS_DIR)/flat/phases_$$corner.log 2>&1 || failed=1; \
 	  grep '^phases:' $(CHECKS_DIR)/flat/phases_$$corner.log || \
 	    { echo "phases: FAIL no result at $$corner"; tail -5 $(CHECKS_DIR)/flat/phases_$$corner.log; failed=1; }; \
+	done; exit $$failed
+
+# when scan_en changes, in ns after a rising test_clk edge at the port, and the last phase to rise before it falls
+# (the test protocol changes it 0.7 ns after the edge and ends a shift only after phase 3, so that every chain has
+# taken the same number of edges)
+SCAN_EN_DELAY_MIN ?= 0.7
+SCAN_EN_DELAY_MAX ?= 0.7
+SCAN_EN_LAST_PHASE ?= shift_clk3
+
+check-scan-en:
+	@mkdir -p $(CHECKS_DIR)/flat
+	@failed=0; for corner in slow fast; do \
+	  CORNER=$$corner MODE=shift SDC=constraints/track_formatter/shift.sdc \
+	  SCAN_EN_DELAY_MIN=$(SCAN_EN_DELAY_MIN) SCAN_EN_DELAY_MAX=$(SCAN_EN_DELAY_MAX) SCAN_EN_LAST_PHASE=$(SCAN_EN_LAST_PHASE) \
+	  GROUP_NETLIST=$(CHECK_GROUP_NETLIST) TOP_NETLIST=$(CHECK_TOP_NETLIST) \
+	  GROUP_SPEF=$(call CHECK_GROUP_SPEF,$$corner) TOP_SPEF=$(call CHECK_TOP_SPEF,$$corner) \
+	  $(CHECK_STA) scripts/checks/scan_en_settle.tcl > $(CHECKS_DIR)/flat/scan_en_$$corner.log 2>&1 || failed=1; \
+	  grep '^scan_en:' $(CHECKS_DIR)/flat/scan_en_$$corner.log || \
+	    { echo "scan_en: FAIL no result at $$corner"; tail -5 $(CHECKS_DIR)/flat/scan_en_$$corner.log; failed=1; }; \
 	done; exit $$failed
 
 check-hold-area:
@@ -126,6 +145,10 @@ check-own-faults:
 	@$(call expect_failure,CORNER=slow MODE=shift SDC=tests/cases/flat_shift.sdc GROUP_NETLIST=tests/cases/flat_group.v \
 	  TOP_NETLIST=tests/cases/flat_top.v GROUP_SPEF=tests/cases/flat_group.spef TOP_SPEF=tests/cases/flat_top.spef \
 	  $(CHECK_STA) scripts/checks/phases.tcl,phases,^phases: FAIL corner slow)
+	@$(call expect_failure,CORNER=slow MODE=shift SDC=tests/cases/scan_en_shift.sdc SCAN_EN_DELAY_MIN=$(SCAN_EN_DELAY_MIN) \
+	  SCAN_EN_DELAY_MAX=$(SCAN_EN_DELAY_MAX) GROUP_NETLIST=tests/cases/scan_en_late_group.v \
+	  TOP_NETLIST=tests/cases/scan_en_late_top.v GROUP_SPEF=tests/cases/scan_en_late_group.spef TOP_SPEF=tests/cases/scan_en_late_top.spef \
+	  $(CHECK_STA) scripts/checks/scan_en_settle.tcl,scan_en,^scan_en: FAIL corner slow enter scan enable shift_clk0)
 	@$(call expect_failure,LAYOUT=tests/cases/hold_area_over.def LIMIT_PCT=$(HOLD_AREA_PCT) $(CHECK_OPENROAD) \
 	  scripts/checks/hold_area.tcl,hold_area,^hold_area: FAIL)
 	@$(call expect_failure,LEVEL=track_group LAYOUT=tests/cases/ir_far_strap.def SPEF=estimate SDC=tests/cases/ir_far_strap.sdc \

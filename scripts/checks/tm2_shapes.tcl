@@ -34,14 +34,31 @@ foreach net [$block getNets] {
       }
     }
   }
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    foreach shape [$wire getShapes] {
-      if {[$shape getTechLayer] eq $layer} {
-        puts $handle "[$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]"
-      }
-    }
+}
+
+# signal wires, whose shapes the database's Tcl interface does not list, are read from the DEF written with it:
+# the flow routes signals up to TopMetal1, so any TopMetal2 segment there fails rather than going unmeasured
+set def_file [file rootname $layout].def
+if {![file exists $def_file]} {
+  puts "tm2: FAIL missing input $def_file"
+  exit 1
+}
+set reader [open $def_file]
+set in_nets 0
+set signal_segments 0
+while {[gets $reader line] >= 0} {
+  if {[regexp {^NETS } $line]} {
+    set in_nets 1
+  } elseif {[regexp {^END NETS} $line]} {
+    set in_nets 0
+  } elseif {$in_nets && [regexp {\mTopMetal2\M} $line]} {
+    incr signal_segments
   }
+}
+close $reader
+if {$signal_segments > 0} {
+  puts "tm2: FAIL $signal_segments signal wire segments on TopMetal2 in $def_file, which this check does not measure"
+  exit 1
 }
 
 # port pins
