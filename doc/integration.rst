@@ -94,6 +94,9 @@ Test protocol
 #. While ``scan_en`` changes, ``clk`` and ``ring_clk`` are parked low and ``test_clk`` keeps running.
 #. After every change of ``scan_en``, ``clk`` and ``ring_clk`` stay parked for four more ``test_clk`` periods, so
    every shift phase is low at least once while its clock switch loads the new select.
+#. ``scan_en`` changes 0.7 ns after a rising ``test_clk`` edge, and falls only after the edge at which phase 3
+   rises. The final layout allows 0.26 to 1.13 ns over both corners (run t17, ``make check-scan-en``).
+#. While ``scan_en`` is high, the tester holds ``chan_ready`` at a constant.
 #. While ``test_mode`` is high, the reset synchronizers are bypassed and the tester holds ``rst_n`` and
    ``ring_rst_n`` at the values the pattern needs.
 
@@ -149,9 +152,12 @@ changes only under the test protocol.
 Open points
 -----------
 
-* ``track_group`` is routed and signed off, and its views are final for this RTL. ``track_formatter`` is placed
-  with its clock trees but not yet routed, so it has no GDS, netlist or parasitics to hand over yet. The current
-  figures stand in the README's results table.
-* The settling time of ``scan_en`` at every scan-enable pin is not yet constrained, so the four-period wait after a
-  ``scan_en`` change is not yet checked against the built trees.
+* Both levels are routed and pass the sign-off command, and their views are final for the frozen RTL. The figures
+  stand in the README's results table.
+* Flat timing of both final netlists misses by 0.501 ns of setup and 0.114 ns of hold, because the groups'
+  registers are clocked 0.47 ns after the top's. The groups take the top's whole 4 ns channel budget at their own
+  pins, so balancing the trees also needs a tighter channel-input budget for the group.
+* Phase 0 reaches the top's two clock switches and group 0 through one sg13g2_buf_2 over about 2.5 mm, with a slew
+  of 1.67 to 1.86 ns at the slow corner (run t17). Phases 1 to 3 pass the fix stage's delay cells and reach their
+  groups with 0.19 to 0.41 ns (run t17). No check of the sign-off command or of the project judges a block's clock pin slew.
 * The routes that connect the monitor in the keep-out to the chip are not yet defined.

@@ -345,7 +345,9 @@ is the shift clock while ``scan_en`` is high and ``clk`` otherwise, and the ring
 switch gates each input with a latch-based kit clock gate (sg13g2_slgcp_1), one enabled by ``scan_en`` and one by its
 inverse, and ORs the two. The test protocol parks ``clk`` and ``ring_clk`` low and keeps ``test_clk`` running while
 ``scan_en`` changes, then waits four ``test_clk`` periods, so every phase is low at least once while its latch loads
-the new select. ``scan_en`` must be low whenever ``test_mode`` changes.
+the new select. ``scan_en`` must be low whenever ``test_mode`` changes. The tester changes ``scan_en`` 0.7 ns after a
+rising ``test_clk`` edge, and lowers it only after the edge at which phase 3 rises, so every chain has taken the
+same number of shift edges and no phase edge is still on its way to a scan flop when the scan enable falls.
 
 Scan chains are four per group and four in the top. Each chain lies within one level and one shift clock, and the
 chains of one level are within 10% of each other in length. Top ``scan_in[3:0]`` and ``scan_out[3:0]`` are the top's
@@ -447,9 +449,16 @@ about a third more cells than the first estimate of 15,000, which is why it is l
 two 60 um margins east and west, two group widths and a 36 um channel give 3180.00 um, and two 25.2 um edges, two group
 heights and a 462 um band give 2024.40 um. The band was planned at 378 um, but global routing of the top overflowed by
 2,748 edges there, where the read data, the rotator and the slices pass the keep-out. With a 462 um band 1,028
-remained, and 73 once the SRAM block also moved from 40 to 100 um east of the keep-out. The keep-out for the process and temperature monitor spans x 960.00 to 1160.00 um and y 911.82 to
-1111.82 um, centred at a third of the die width and in the band. It holds no cells, no
-signal wires and no TopMetal1. The groups are wider than 1,300 um, so the set buffer fits east of the keep-out without
+remained, and 73 once the SRAM block also moved from 40 to 100 um east of the keep-out. The SRAMs stand 40.32 um
+from the band's edges, which leaves their shared channel 144 um tall for the column, read and rotated words and the
+slices of groups 1 and 3 (at 120 um it overflowed). The keep-out for the process and temperature monitor spans
+x 960.00 to 1160.00 um and y 911.82 to 1111.82 um, centred at a third of the die width and in the band. It holds no
+cells, no signal wires and no TopMetal1.
+
+The top's supply comes in at the six taps on TopMetal2 and runs north-south only in the top's TopMetal1: a 17 um
+strap of each rail in each margin, 37 um from the die edge, and a 12 um pair in the channel. 48 pairs of 4.8 um
+TopMetal2 straps, about 42 um apart, carry it east-west over the groups, whose TopMetal1 pins they cross, and over
+the band, where 5 um TopMetal1 pairs about 46 um apart feed the Metal1 rails. The groups are wider than 1,300 um, so the set buffer fits east of the keep-out without
 widening the die.
 
 Budgets

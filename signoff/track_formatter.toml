@@ -31,8 +31,8 @@ gds = "$build/track_group/final.gds"
 lib = { slow = "$build/track_group/abstract/track_group.slow.lib", typical = "$build/track_group/abstract/track_group.typ.lib", fast = "$build/track_group/abstract/track_group.fast.lib" }
 
 # budgets in the modes that the specification leaves open: scan ports are idle outside shift, and in shift the
-# functional outputs keep their functional budgets against the phase of the logic behind them, while the tester
-# holds the functional inputs (case analysis in the shift SDC)
+# functional ports keep their functional budgets against the phase of the logic behind them, but for chan_ready,
+# which the tester holds (case analysis in the shift SDC)
 [[timing.port]]
 name = ["scan_*"]
 modes = ["func", "capture"]
@@ -42,6 +42,7 @@ output_ns = [0.0, 4.0]
 [[timing.port]]
 name = ["cw_*"]
 modes = ["shift"]
+input_ns = [0.0, 2.7]
 output_ns = [0.0, 2.7]
 
 [[timing.port]]
@@ -52,6 +53,7 @@ output_ns = [0.0, 4.0]
 [[timing.port]]
 name = ["ring_*"]
 modes = ["shift"]
+input_ns = [0.0, 16.0]
 output_ns = [0.0, 16.0]
 
 # test modes first, since an entry that leaves out the main mode takes precedence there
@@ -106,3 +108,7 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops and chains are inserted after synthesis, and the scan ports carry nothing until then"
+
+# each group draws the workload power of its own sign-off run (29.66 mW in run g8s), which its Liberty view lacks
+[power]
+macro_mw.track_group = 29.7

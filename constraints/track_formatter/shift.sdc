@@ -52,10 +52,16 @@ foreach group {1 2 3} {
   set_output_delay {*}$phase($group) -min 0.0 [bus_bits scan_out $first [expr {$first + 3}]]
 }
 
-# functional inputs are held by the tester through the shift, since with scan_en high no flop takes them; a group's
-# phase reaches only its own clock pin at the top, so an input budget against that phase would miss the group's hold
-# time by its own insertion delay (0.8 ns)
-set_case_analysis 0 [get_ports {cw_data[*] cw_valid chan_ready[*] ring_in[*] ring_in_frame}]
+# the tester holds chan_ready through the shift, since with scan_en high no flop takes it; it feeds only the
+# groups' lanes, and a group's phase reaches only its own clock pin at the top, so an input budget against that
+# phase would miss the group's hold time by its insertion delay (0.8 ns)
+set_case_analysis 0 [get_ports {chan_ready[*]}]
+
+# other functional inputs keep their functional budgets against the phase of the logic behind them
+set_input_delay {*}$phase(0) -max 2.7 [get_ports {cw_data[*] cw_valid}]
+set_input_delay {*}$phase(0) -min 0.0 [get_ports {cw_data[*] cw_valid}]
+set_input_delay {*}$phase(0) -max 16.0 [get_ports {ring_in[*] ring_in_frame}]
+set_input_delay {*}$phase(0) -min 0.0 [get_ports {ring_in[*] ring_in_frame}]
 
 # functional outputs keep their functional budgets against the phase of the logic behind them
 set_output_delay {*}$phase(0) -max 2.7 [get_ports cw_ready]

@@ -42,6 +42,14 @@ foreach line [split [read $report] \n] {
 close $report
 puts "fix: [llength $violating] nets over the antenna rule: $violating"
 
+# the top's own phase-0 registers lie behind the core tree, 5.3 ns after the edge at the slow corner, and the
+# groups' registers only about 2.3 ns behind theirs, so phase 0 and phase 1 stood 7.06 ns apart and phases 2 and 3
+# 7.73 ns apart in the flat check of run t15 (8 ns needed); delay cells at the groups' phase pins move phases 1 and
+# 3 by about 1.2 ns and phase 2 by 0.6 ns, and phase 3 gets no more, since every nanosecond on it is taken from the
+# tester's window for lowering scan_en after phase 3
+set phase_delays {1 2 2 1 3 2}
+set phase_delay_cell sg13g2_dlygate4sd3_1
+
 set before [dict create]
 foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
@@ -73,6 +81,18 @@ foreach name $violating {
   incr count
 }
 
+foreach {shift_phase count} $phase_delays {
+  set divider_buffer [get_cells -quiet u_shift_divider/u_phase_buf$shift_phase]
+  if {$divider_buffer eq ""} continue
+  set pin [[[$block findInst u_group$shift_phase] findITerm shift_clk] getBBox]
+  set x [expr {([$pin xMin] + [$pin xMax]) / 2.0 / [$block getDbUnitsPerMicron]}]
+  set y [expr {([$pin yMin] + [$pin yMax]) / 2.0 / [$block getDbUnitsPerMicron]}]
+  for {set index 0} {$index < $count} {incr index} {
+    insert_buffer -buffer_cell $phase_delay_cell -net [get_nets -of_objects [get_pins -of_objects $divider_buffer -filter "direction == output"]] \
+      -location [list $x $y] -buffer_name phase_delay${shift_phase}_
+  }
+}
+
 repair_timing -hold -hold_margin $eco_hold_margin -max_buffer_percent $hold_buffer_percent
 
 # the resizer judges a routed net by its own wire estimate, so a net that extraction still finds over a slew or
@@ -92,7 +112,20 @@ foreach line [split $violators \n] {
   puts "fix: [get_full_name $cell] $master to [dict get $next_size $master] for $pin_name"
   replace_cell $cell [dict get $next_size $master]
 }
+# only new and resized cells move, so that the paths that this stage does not touch keep their timing
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $before $name] &&
+      [lindex [dict get $before $name] 1] eq [[$inst getMaster] getName]} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
 detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
 check_placement -verbose
 
 # every net of a new, moved or resized cell is routed again
