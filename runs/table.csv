@@ -20,3 +20,19 @@ t8,track_formatter,grt,,,,1028,,,band 462 um; 15 rounds; top_global_route
 t9,track_formatter,cts,-0.038,-0.038,0.059,,,5213234,SRAMs 100 um from the keep-out; top_global_route
 t9g,track_formatter,grt,,,,73,,,same floorplan; 15 rounds; top_global_route
 t10,track_formatter,grt,,,,,,,t9 floorplan with full extra rounds; stopped after 40 minutes still iterating; top_global_route
+t9a,track_formatter,grt,,,,0,,,t9 tree; Metal3 adjustment 0.15; 25 rounds with congestion allowed; top_route
+t9i,track_formatter,cts,,,,,,,t9 tree; shift IR estimate 1.775% VDD and 1.427% VSS; top_route
+t11,track_formatter,cts,0.038,0,0.042,,,5215648,17 um margin feeds; 48 TopMetal2 pairs; interleaved band straps; IR 1.688% VDD 0.582% VSS; top_route
+t12,track_formatter,cts,0.031,0,0.032,,,5215570,TopMetal2 starts with VDD; rows to 1.92 um of the keep-out; IR 0.602% and 0.594%; top_route
+t12g,track_formatter,grt,,,,51,,,t12 tree; 100 rounds; stopped by the router at 51 in the SRAM channel; top_route
+t13,track_formatter,cts,0.017,0,0.053,,,5217380,SRAM channel 144 um; IR 0.647% and 0.621%; 0 overflow in 11 rounds with congestion allowed; top_route
+t14,track_formatter,grt,0.055,0,-0.031,0,,5225997,t13 floorplan; 56 s; 984 hold buffers (5.72%); top_route
+t14,track_formatter,final,0.017,0,0.048,,0,5226997,one antenna net left (ratio 349); floorplan to GDS in 20 minutes; top_route
+t14s,track_formatter,final,0.0097,,-0.781,,,,signoff without drc and lvs; antenna; shift hold and one load open; top_route
+t15,track_formatter,final,0.008,0,0.051,,0,5228220,fix stage; 1055 hold buffers (6.08%); top_route
+t15s,track_formatter,final,0.00087,,0.0514,,,,signoff without drc and lvs; every check passes; top_route
+t15f,track_formatter,final,0.00087,,0.0514,,0,,whole signoff run: SIGNOFF PASS (30 checks); flat timing and phases fail in own checks; top_route
+t16,track_formatter,final,0.008,0,0.051,,0,5228634,phase delay cells at the group pins (2 2 3); only new cells move; phases pass; scan_en window 0.660 to 1.139 ns at slow; top_route
+t17,track_formatter,final,0.008,0,0.051,,0,5228482,phase delay cells (2 1 2); phases 8.236 ns; scan_en window 0.262 to 1.131 ns; flat timing -0.500 ns setup; top_route
+t17f,track_formatter,final,0.0018,,0.0509,,0,,whole signoff run: SIGNOFF PASS (30 checks); IR 0.925%; top_route
+g9,track_group,final,0.254,,0.051,,0,,whole signoff run on the GDS streamed without time stamps: SIGNOFF PASS (28 checks); top_route

@@ -1,0 +1,28 @@
+RTL freeze
+==========
+
+The RTL is frozen at commit ``2aedaa9`` ("Give every seed byte its own write enable"). No file under ``rtl/`` has
+changed since, and both levels were routed, given their scan chains and trees, and signed off from that RTL:
+``track_group`` in run g9 and ``track_formatter`` in runs t15f and t16f (see the top's routing record).
+
+Scan insertion, the trees, routing and the first sign-off runs called for no RTL change. Their misses were closed in
+the flow and the constraints: the top's grid and SRAM channel, the fix stage on the routed top, the shift-mode
+constraints and the shift phase delays.
+
+Coverage and mutants come from the whole sign-off runs of the frozen RTL, with no exclusion:
+
+============================== ============ ================
+Figure                         track_group  track_formatter
+============================== ============ ================
+line coverage                  99.6%        98.9%
+branch coverage                99.5%        99.1%
+mutants caught, all modules    86.7%        86.7%
+mutants caught, control logic  95%          95%
+============================== ============ ================
+
+The limits are 90% line and branch coverage, and 85% and 70% of mutants. The surviving mutants and why no bench
+within the 40 s budget reaches them are in the function record.
+
+From here on, an RTL change needs a reason from a report, a review or a failing test, written in its commit message.
+The die areas at freeze are 1,143,072 um2 for the group (1512.00 x 756.00 um) and 6,437,592 um2 for the top
+(3180.00 x 2024.40 um), and they set the die-area goal of a later release.
