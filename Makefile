@@ -11,6 +11,11 @@ SDC_track_formatter ?= constraints/track_formatter/func.sdc
 
 YOSYS = yosys -q -c
 OPENROAD = openroad -no_init -no_splash -threads $(THREADS) -exit
+# a stage repeats exactly only at the thread count it was run with, so each level's stages are pinned to the count of
+# its signed-off build
+FLOW_THREADS_track_group = 6
+FLOW_THREADS_track_formatter = 8
+level_openroad = THREADS=$(FLOW_THREADS_$(1)) openroad -no_init -no_splash -threads $(FLOW_THREADS_$(1)) -exit
 LEVELS = track_group track_formatter
 GROUP_VIEWS = $(addprefix $(BUILD)/track_group/abstract/track_group.,lef slow.lib fast.lib typ.lib)
 
@@ -60,7 +65,7 @@ $(BUILD)/$(1)/floorplan.stamp: $(BUILD)/$(1)/synth.v $(2) FORCE
 
 $(BUILD)/$(1)/floorplan.odb: $(BUILD)/$(1)/floorplan.stamp
 	DESIGN=$(1) BUILD_DIR=$(BUILD)/$(1) SDC_FILE=$$(SDC_$(1)) \
-	  $(OPENROAD) flow/lib/floorplan.tcl -log $(BUILD)/$(1)/floorplan.log
+	  $(call level_openroad,$(1)) flow/lib/floorplan.tcl -log $(BUILD)/$(1)/floorplan.log
 
 $(BUILD)/$(1)/place.stamp: $(BUILD)/$(1)/floorplan.odb $(2) FORCE
 	@scripts/stamp $$@ $(BUILD)/$(1)/floorplan.odb $(2) $$(SDC_$(1)) flow/lib/place.tcl flow/lib/scan.tcl flow/lib/common.tcl flow/$(1)/clock.tcl \
@@ -68,7 +73,7 @@ $(BUILD)/$(1)/place.stamp: $(BUILD)/$(1)/floorplan.odb $(2) FORCE
 
 $(BUILD)/$(1)/place.odb: $(BUILD)/$(1)/place.stamp
 	DESIGN=$(1) BUILD_DIR=$(BUILD)/$(1) SDC_FILE=$$(SDC_$(1)) \
-	  $(OPENROAD) flow/lib/place.tcl -log $(BUILD)/$(1)/place.log
+	  $(call level_openroad,$(1)) flow/lib/place.tcl -log $(BUILD)/$(1)/place.log
 
 $(BUILD)/$(1)/cts.stamp: $(BUILD)/$(1)/place.odb $(2) FORCE
 	@scripts/stamp $$@ $(BUILD)/$(1)/place.odb $(2) $$(SDC_$(1)) flow/lib/cts.tcl $(STAGE_COMMON) flow/$(1)/setup.tcl \
@@ -76,28 +81,28 @@ $(BUILD)/$(1)/cts.stamp: $(BUILD)/$(1)/place.odb $(2) FORCE
 
 $(BUILD)/$(1)/cts.odb: $(BUILD)/$(1)/cts.stamp
 	DESIGN=$(1) BUILD_DIR=$(BUILD)/$(1) SDC_FILE=$$(SDC_$(1)) \
-	  $(OPENROAD) flow/lib/cts.tcl -log $(BUILD)/$(1)/cts.log
+	  $(call level_openroad,$(1)) flow/lib/cts.tcl -log $(BUILD)/$(1)/cts.log
 
 $(BUILD)/$(1)/grt.stamp: $(BUILD)/$(1)/cts.odb FORCE
 	@scripts/stamp $$@ $(BUILD)/$(1)/cts.odb flow/lib/global_route.tcl $(STAGE_COMMON) flow/$(1)/setup.tcl flow/$(1)/clock.tcl
 
 $(BUILD)/$(1)/grt.odb: $(BUILD)/$(1)/grt.stamp
 	DESIGN=$(1) BUILD_DIR=$(BUILD)/$(1) SDC_FILE=$$(SDC_$(1)) \
-	  $(OPENROAD) flow/lib/global_route.tcl -log $(BUILD)/$(1)/grt.log
+	  $(call level_openroad,$(1)) flow/lib/global_route.tcl -log $(BUILD)/$(1)/grt.log
 
 $(BUILD)/$(1)/route.stamp: $(BUILD)/$(1)/grt.odb FORCE
 	@scripts/stamp $$@ $(BUILD)/$(1)/grt.odb flow/lib/detail_route.tcl $(STAGE_COMMON) flow/$(1)/setup.tcl
 
 $(BUILD)/$(1)/route.odb: $(BUILD)/$(1)/route.stamp
 	DESIGN=$(1) BUILD_DIR=$(BUILD)/$(1) SDC_FILE=$$(SDC_$(1)) \
-	  $(OPENROAD) flow/lib/detail_route.tcl -log $(BUILD)/$(1)/route.log
+	  $(call level_openroad,$(1)) flow/lib/detail_route.tcl -log $(BUILD)/$(1)/route.log
 
 $(BUILD)/$(1)/eco.stamp: $(BUILD)/$(1)/route.odb FORCE
 	@scripts/stamp $$@ $(BUILD)/$(1)/route.odb flow/lib/eco.tcl $(STAGE_COMMON) flow/$(1)/setup.tcl flow/$(1)/clock.tcl
 
 $(BUILD)/$(1)/eco.odb: $(BUILD)/$(1)/eco.stamp
 	DESIGN=$(1) BUILD_DIR=$(BUILD)/$(1) SDC_FILE=$$(SDC_$(1)) \
-	  $(OPENROAD) flow/lib/eco.tcl -log $(BUILD)/$(1)/eco.log
+	  $(call level_openroad,$(1)) flow/lib/eco.tcl -log $(BUILD)/$(1)/eco.log
 
 # shift-mode hold and the antenna violations that the ECO's own repair leaves, fixed by a scripted ECO on the
 # routed database
@@ -107,16 +112,16 @@ $(BUILD)/$(1)/fix.stamp: $(BUILD)/$(1)/eco.odb FORCE
 
 $(BUILD)/$(1)/fix.odb: $(BUILD)/$(1)/fix.stamp
 	DESIGN=$(1) BUILD_DIR=$(BUILD)/$(1) SDC_FILE=$$(SDC_$(1)) SOURCE_STAGE=eco \
-	  $(OPENROAD) flow/lib/extract.tcl -log $(BUILD)/$(1)/fix_extract.log
+	  $(call level_openroad,$(1)) flow/lib/extract.tcl -log $(BUILD)/$(1)/fix_extract.log
 	DESIGN=$(1) BUILD_DIR=$(BUILD)/$(1) SDC_FILE=$$(SDC_$(1)) \
-	  $(OPENROAD) flow/lib/fix.tcl -log $(BUILD)/$(1)/fix.log
+	  $(call level_openroad,$(1)) flow/lib/fix.tcl -log $(BUILD)/$(1)/fix.log
 
 $(BUILD)/$(1)/final.stamp: $(BUILD)/$(1)/$(6).odb FORCE
 	@scripts/stamp $$@ $(BUILD)/$(1)/$(6).odb flow/lib/final.tcl $(STAGE_COMMON) flow/$(1)/setup.tcl flow/$(1)/clock.tcl
 
 $(BUILD)/$(1)/final.odb: $(BUILD)/$(1)/final.stamp
 	DESIGN=$(1) BUILD_DIR=$(BUILD)/$(1) SDC_FILE=$$(SDC_$(1)) SOURCE_STAGE=$(6) \
-	  $(OPENROAD) flow/lib/final.tcl -log $(BUILD)/$(1)/final.log
+	  $(call level_openroad,$(1)) flow/lib/final.tcl -log $(BUILD)/$(1)/final.log
 
 $(BUILD)/$(1)/final.gds: $(BUILD)/$(1)/final.odb scripts/stream_gds.py $(3)
 	klayout -b -r scripts/stream_gds.py -rd design=$(1) -rd def_file=$(BUILD)/$(1)/final.def -rd out_file=$$@ \
@@ -128,7 +133,7 @@ $(BUILD)/$(1)/final.gds: $(BUILD)/$(1)/final.odb scripts/stream_gds.py $(3)
 views/$(1).chains: $(BUILD)/$(1)/final.odb flow/lib/chains.tcl flow/lib/scan.tcl
 	@mkdir -p views
 	DESIGN=$(1) BUILD_DIR=$(BUILD)/$(1) SDC_FILE=$$(SDC_$(1)) CHAINS=$$@ \
-	  $(OPENROAD) flow/lib/chains.tcl -log $(BUILD)/$(1)/chains.log
+	  $(call level_openroad,$(1)) flow/lib/chains.tcl -log $(BUILD)/$(1)/chains.log
 
 # hand-off views
 $(1)-views: $(BUILD)/$(1)/final.gds $(BUILD)/$(1)/final.odb views/$(1).chains $(5)
