@@ -314,10 +314,15 @@ proc wire_segments {wire} {
         lappend segments [list $level $x $y $x $y]
       }
     } elseif {$op == $::odb::dbWireDecoder_RECT} {
-      # the Tcl binding can't return a patch's offsets, so the patch is taken as a square of 2 um at its point
+      # the Tcl binding can't return a patch's offsets, so the patch is taken as a square around its point as long
+      # as the layer's minimum-area patch at minimum width (a 2 um square stood 0.36 um into the keep-out from a
+      # point 0.64 um outside it)
       if {$last ne {}} {
         lassign $last x y
-        lappend segments [list $level [expr {$x - $::dbu}] [expr {$y - $::dbu}] [expr {$x + $::dbu}] [expr {$y + $::dbu}]]
+        set layer [$decoder getLayer]
+        set width [$layer getWidth]
+        set half [expr {max($width, round([$layer getArea] * $::dbu * $::dbu / $width)) / 2 + 1}]
+        lappend segments [list $level [expr {$x - $half}] [expr {$y - $half}] [expr {$x + $half}] [expr {$y + $half}]]
       }
     } elseif {$op in [list $::odb::dbWireDecoder_PATH $::odb::dbWireDecoder_JUNCTION $::odb::dbWireDecoder_SHORT \
         $::odb::dbWireDecoder_VWIRE]} {
