@@ -36,3 +36,4 @@ t16,track_formatter,final,0.008,0,0.051,,0,5228634,phase delay cells at the grou
 t17,track_formatter,final,0.008,0,0.051,,0,5228482,phase delay cells (2 1 2); phases 8.236 ns; scan_en window 0.262 to 1.131 ns; flat timing -0.500 ns setup; top_route
 t17f,track_formatter,final,0.0018,,0.0509,,0,,whole signoff run: SIGNOFF PASS (30 checks); IR 0.925%; top_route
 g9,track_group,final,0.254,,0.051,,0,,whole signoff run on the GDS streamed without time stamps: SIGNOFF PASS (28 checks); top_route
+x1,track_formatter,grt,-0.097,-1.005,0.054,0,,5228478,trial from scratch: group chan_ready 4.6 ns and core tree delayed to the groups' registers; stopped in the fix stage; top_route

@@ -207,3 +207,47 @@ The shift IR maps of both rails of both levels from that run are ``ir_shift_trac
 ``ir_shift_track_group_VSS.png`` (2.66 mV), ``ir_shift_track_formatter_VDD.png`` (6.08 mV) and
 ``ir_shift_track_formatter_VSS.png`` (6.51 mV) in this folder. Each shows the worst drop at each cell's supply pin,
 blue to red up to the figure named; at the top, each group stands as one point that carries its own shift power.
+
+Trial: balanced trees and a tighter channel budget
+--------------------------------------------------
+
+A second attempt at the flat timing miss was built from scratch in a build folder of its own (x1), and was not
+adopted. The group took ``chan_ready`` at 4.6 ns instead of 4.0 ns, which leaves 0.6 ns for the top's port buffer
+and wire, and the top's tree stage put delay cells after the core switch until the top's registers met the groups'
+registers (clock pin arrival plus the view's max_clock_tree_path):
+
+.. code-block:: text
+
+   group  final: wns 0.240 ns, tns 0.000 ns, clk wns 0.240 ns, hold 0.060 ns (550 hold buffers, 2.16%)
+   top    core tree: 1 delay cells, mean arrival 4.728 ns against the blocks' registers' 4.543 ns (slow)
+   top    cts: wns 0.012 ns; grt: wns -0.097 ns, tns -1.005 ns; eco_before_repair: wns -0.393 ns
+   top    fix_before_repair (shift): hold -1.356 ns; repair_timing -hold: from -2.675 ns at u_group3/scan_in[1] to +0.055 ns with 119 buffers
+
+The fix stage then stopped twice, on cases that the signed-off build never met: an antenna net that no block
+drives (``u_track_rotator/net2632``), which the stage refuses instead of leaving it to its own antenna repair, and
+a flip-flop output over its capacitance limit (``u_track_rotator/middle[126]``), for which it knows no larger cell.
+The trial ended there, so its flat timing was not measured.
+
+Clean ``make signoff``
+----------------------
+
+``make signoff`` ran on a fresh clone of commit ``f091a02`` into an empty build folder, at the pinned thread counts
+(6 for the group, 8 for the top), in 82 minutes. The group's and the top's final databases and GDS came out
+byte for byte as those of g9 and t17, and:
+
+.. code-block:: text
+
+   SIGNOFF PASS track_group: 28 passed; not applicable: lock, frozen, rebuilt, levels, goals, faults
+   SIGNOFF PASS track_formatter: 30 passed; not applicable: lock, frozen, rebuilt, faults
+   check_floorplan: track_group passed
+   FAIL keepout: signal ring_link\[16\] is routed through the keep-out
+   FAIL keepout: signal u_track_rotator/middle\[84\] is routed through the keep-out
+   flat_timing: FAIL mode func corner slow setup -0.500 ns hold -0.118 ns
+   flat_timing: FAIL mode capture corner fast setup 1.766 ns hold -0.101 ns
+   rc 2
+
+(``lock`` had nothing to compare in a clone outside the project's folder.) Every other own check passed with the
+figures of t17. The two keep-out failures were the check's own: it took each routing patch as a 2 um square, and
+the one of ``middle[84]`` sat at a point 0.64 um east of the keep-out. With patches sized from their layer's
+minimum area (0.72 um on Metal2) the same database passes every section of the floorplan check. Flat timing is the
+one miss left, and it stays in the pending list.

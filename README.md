@@ -11,7 +11,7 @@ header and resync fields onto a 4-bit write-channel port per track. It is built 
 
 ## Results
 
-Figures come from the frozen RTL and bench of commit `2aedaa9` with the flow of commit `b8817aa`, and from the
+Figures come from the frozen RTL and bench of commit `2aedaa9` with the flow of commit `b8817aa` (thread counts pinned in `f091a02`, floorplan check fixed in `677029e`), and from the
 runs named in the table (`runs/table.rst`). Both levels pass the sign-off command with SIGNOFF PASS (runs g9 and
 t17f, recorded in `runs/signoff.csv`). The project's own flat timing check still fails, so the design is not yet
 signed off as a whole; see below and `signoff/pending`.
@@ -52,6 +52,8 @@ Closed:
 
 * `track_group` passes a whole `signoff run` (g9), and its own checks pass: scan flush, the four-state run, hold
   cells and the shift IR drop.
+* `make signoff` from a clean checkout rebuilt both levels byte for byte and gave SIGNOFF PASS at both, with every
+  own check passing but flat timing (`runs/top_route.rst`).
 * `track_formatter` is routed to GDS and passes a whole `signoff run` (t17f), decks included. Its own checks pass
   for the scan flush of all 20 chains, the four-state run, hold cells, the shift IR drop of both levels, phase
   separation, the `scan_en` settling time, TopMetal2 spacing and the floorplan.
