@@ -65,8 +65,12 @@ Open:
 * Flat timing of both final netlists fails in functional and capture mode: 0.500 ns of setup and 0.118 ns of hold at the slow corner, 0.101 ns of hold at the fast one (run t17). The groups' registers are
   clocked 0.47 ns after the top's, because the tree builder balances the groups' clock pins ahead of the top's core
   switch, and the groups spend the whole 4 ns channel-input budget at their own pins. Closing it needs the top's core
-  tree delayed to the groups' registers and a tighter channel-input budget for the group; a trial of the first
-  alone read -0.354 ns at the tree. Listed in `signoff/pending`.
+  tree delayed to the groups' registers and a tighter channel-input budget for the group. A trial of the first
+  alone read -0.354 ns at the tree, and a trial of both (x1) stopped in the fix stage. Listed in `signoff/pending`.
+* The fix stage stops on an antenna net that no block drives and on a flip-flop over its capacitance limit, rather
+  than repairing them. The signed-off build meets neither, and trial x1 met both.
+* The fix stage's phase delay cells (2, 1 and 2 on phases 1 to 3) come from a measured flat phase check, so a
+  change to the trees needs them measured again.
 * Phase 0 reaches the top's clock switches and group 0 over one buffered 2.5 mm net, with a slew of 1.67 to
   1.86 ns at the slow corner. No check judges it.
 * The test protocol needs `scan_en` to change within 0.26 to 1.13 ns after a rising `test_clk` edge.
