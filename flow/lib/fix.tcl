@@ -69,7 +69,8 @@ foreach name $violating {
     }
   }
   if {$driver eq {} || ![[[$driver getInst] getMaster] isBlock]} {
-    error "antenna violation on $name, which no block drives"
+    puts "fix: $name is left to the antenna repair after routing, since no block drives it"
+    continue
   }
   set pin [$driver getBBox]
   set x [expr {([$pin xMin] + [$pin xMax]) / 2.0 / [$block getDbUnitsPerMicron]}]
@@ -96,22 +97,31 @@ foreach {shift_phase count} $phase_delays {
 repair_timing -hold -hold_margin $eco_hold_margin -max_buffer_percent $hold_buffer_percent
 
 # the resizer judges a routed net by its own wire estimate, so a net that extraction still finds over a slew or
-# capacitance limit has its driving buffer taken one size up
+# capacitance limit has its driver taken to the next drive strength of the same cell
 sta::redirect_string_begin
 report_check_types -max_capacitance -max_slew -violators
 set violators [sta::redirect_string_end]
-set next_size {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_8 sg13g2_buf_16}
 foreach line [split $violators \n] {
   if {![regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> pin_name]} continue
   set driver [lindex [get_pins -of_objects [get_nets -of_objects [get_pins $pin_name]] -filter "direction == output"] 0]
   set cell [get_cells -of_objects $driver]
   set master [get_property $cell ref_name]
-  if {![dict exists $next_size $master]} {
-    error "no larger buffer for [get_full_name $cell] ($master), which drives $pin_name over its limit"
+  set larger {}
+  if {[regexp {^(.*)_(\d+)$} $master -> base size]} {
+    foreach strength {2 4 8 16} {
+      if {$strength > $size && [llength [get_lib_cells -quiet */${base}_$strength]]} {
+        set larger ${base}_$strength
+        break
+      }
+    }
   }
-  puts "fix: [get_full_name $cell] $master to [dict get $next_size $master] for $pin_name"
-  replace_cell $cell [dict get $next_size $master]
+  if {$larger eq {}} {
+    error "no stronger cell for [get_full_name $cell] ($master), which drives $pin_name over its limit"
+  }
+  puts "fix: [get_full_name $cell] $master to $larger for $pin_name"
+  replace_cell $cell $larger
 }
+
 # only new and resized cells move, so that the paths that this stage does not touch keep their timing
 set locked {}
 foreach inst [$block getInsts] {
