@@ -225,8 +225,10 @@ registers (clock pin arrival plus the view's max_clock_tree_path):
 
 The fix stage then stopped twice, on cases that the signed-off build never met: an antenna net that no block
 drives (``u_track_rotator/net2632``), which the stage refuses instead of leaving it to its own antenna repair, and
-a flip-flop output over its capacitance limit (``u_track_rotator/middle[126]``), for which it knows no larger cell.
-The trial ended there, so its flat timing was not measured.
+a flip-flop output over its capacitance limit (``u_track_rotator/middle[126]``), for which it knew no larger cell.
+The trial ended there, so its flat timing was not measured. The stage now leaves the first kind to its antenna repair
+after routing and takes any driver to the next drive strength of its cell; rerun on t17 it gave the same databases
+and GDS, byte for byte.
 
 Clean ``make signoff``
 ----------------------

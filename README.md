@@ -67,8 +67,9 @@ Open:
   switch, and the groups spend the whole 4 ns channel-input budget at their own pins. Closing it needs the top's core
   tree delayed to the groups' registers and a tighter channel-input budget for the group. A trial of the first
   alone read -0.354 ns at the tree, and a trial of both (x1) stopped in the fix stage. Listed in `signoff/pending`.
-* The fix stage stops on an antenna net that no block drives and on a flip-flop over its capacitance limit, rather
-  than repairing them. The signed-off build meets neither, and trial x1 met both.
+* The fix stage stopped trial x1 on an antenna net that no block drives and on a flip-flop over its capacitance
+  limit. It now leaves the first to its antenna repair and sizes up any driver (`b464f4f`), which rebuilt t17 byte
+  for byte, but x1 was not run again.
 * The fix stage's phase delay cells (2, 1 and 2 on phases 1 to 3) come from a measured flat phase check, so a
   change to the trees needs them measured again.
 * Phase 0 reaches the top's clock switches and group 0 over one buffered 2.5 mm net, with a slew of 1.67 to
