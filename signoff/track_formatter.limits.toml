@@ -70,3 +70,9 @@ load_ff = 20.0
 [[goal]]
 figure = "bench_input_gbps"
 min = 8.5
+
+# outline at RTL freeze: four partitions of 1512 x 756 um, 36 um channels, a 462 um band and the edge margins,
+# 3180 x 2024.4 um
+[[goal]]
+figure = "die_area_um2"
+max = 6437600

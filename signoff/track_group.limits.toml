@@ -31,3 +31,8 @@ uncertainty_ns = [0.05, 0.2]
 [[timing.clock]]
 name = ["*"]
 uncertainty_ns = [0.05, 0.2]
+
+# outline at RTL freeze: 2:1 at 53% utilization of the routed partition, 1512 x 756 um
+[[goal]]
+figure = "die_area_um2"
+max = 1143100
