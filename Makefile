@@ -17,7 +17,7 @@ FLOW_THREADS_track_group = 6
 FLOW_THREADS_track_formatter = 8
 level_openroad = THREADS=$(FLOW_THREADS_$(1)) openroad -no_init -no_splash -threads $(FLOW_THREADS_$(1)) -exit
 LEVELS = track_group track_formatter
-GROUP_VIEWS = $(addprefix $(BUILD)/track_group/abstract/track_group.,lef slow.lib fast.lib typ.lib)
+GROUP_VIEWS = $(addprefix $(BUILD)/track_group/abstract/track_group.,lef slow.lib fast.lib typ.lib slow.latency fast.latency typ.latency)
 
 .PHONY: all synth floorplan place cts grt route eco final gds views chains abstract ci ci-place ci-early width-study clean FORCE
 .DELETE_ON_ERROR:
@@ -169,7 +169,7 @@ $(BUILD)/track_group/abstract/track_group.lef: $(BUILD)/track_group/abstract.sta
 	DESIGN=track_group BUILD_DIR=$(BUILD)/track_group SDC_FILE=$(SDC_track_group) VIEW=lef VIEW_STAGE=$(GROUP_VIEW_STAGE) \
 	  $(OPENROAD) flow/lib/abstract.tcl -log $(BUILD)/track_group/abstract_lef.log
 
-$(BUILD)/track_group/abstract/track_group.%.lib: $(BUILD)/track_group/abstract.stamp
+$(BUILD)/track_group/abstract/track_group.%.lib $(BUILD)/track_group/abstract/track_group.%.latency: $(BUILD)/track_group/abstract.stamp
 	DESIGN=track_group BUILD_DIR=$(BUILD)/track_group SDC_FILE=$(SDC_track_group) VIEW=$* VIEW_STAGE=$(GROUP_VIEW_STAGE) \
 	  $(OPENROAD) flow/lib/abstract.tcl -log $(BUILD)/track_group/abstract_$*.log
 

@@ -7,6 +7,9 @@ create_clock -name test_clk -period 10.0 [get_ports test_clk]
 set_clock_uncertainty -setup 0.2 [all_clocks]
 set_clock_uncertainty -hold 0.05 [all_clocks]
 
+# clock-path slew, a tenth of the core period
+set_max_transition -clock_path 0.75 [all_clocks]
+
 # functional mode, with the scan enable and test mode held off
 set_case_analysis 0 [get_ports test_mode]
 set_case_analysis 0 [get_ports scan_en]

@@ -10,6 +10,9 @@ create_generated_clock -name shift_clk3 -source [get_ports test_clk] -edges {7 1
 set_clock_uncertainty -setup 0.2 [all_clocks]
 set_clock_uncertainty -hold 0.05 [all_clocks]
 
+# clock-path slew, a tenth of the core period
+set_max_transition -clock_path 0.75 [all_clocks]
+
 # shift mode, with every clock root on a shift phase
 set_case_analysis 1 [get_ports test_mode]
 set_case_analysis 1 [get_ports scan_en]

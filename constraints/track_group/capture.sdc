@@ -6,6 +6,9 @@ create_clock -name ring_clk -period 40.0 [get_ports ring_clk]
 set_clock_uncertainty -setup 0.2 [all_clocks]
 set_clock_uncertainty -hold 0.05 [all_clocks]
 
+# clock-path slew, a tenth of the core period
+set_max_transition -clock_path 0.75 [all_clocks]
+
 # capture mode, with the functional clocks at speed and the reset synchronizers bypassed
 set_case_analysis 1 [get_ports test_mode]
 set_case_analysis 0 [get_ports scan_en]
@@ -31,10 +34,10 @@ set_input_delay {*}$core -min 0.0 $spine_inputs
 set_output_delay {*}$core -max 2.5 $spine_outputs
 set_output_delay {*}$core -min 0.0 $spine_outputs
 
-# write channel
-set_input_delay {*}$core -max 4.0 [get_ports {chan_ready[*]}]
+# write channel, budgeted as in functional mode
+set_input_delay {*}$core -max 4.75 [get_ports {chan_ready[*]}]
 set_input_delay {*}$core -min 0.0 [get_ports {chan_ready[*]}]
-set_output_delay {*}$core -max 4.0 [get_ports {chan_data[*] chan_valid[*]}]
+set_output_delay {*}$core -max 4.85 [get_ports {chan_data[*] chan_valid[*]}]
 set_output_delay {*}$core -min 0.0 [get_ports {chan_data[*] chan_valid[*]}]
 
 # scan ports

@@ -5,6 +5,9 @@ create_clock -name shift_clk -period 40.0 [get_ports shift_clk]
 set_clock_uncertainty -setup 0.2 [all_clocks]
 set_clock_uncertainty -hold 0.05 [all_clocks]
 
+# clock-path slew, a tenth of the core period
+set_max_transition -clock_path 0.75 [all_clocks]
+
 # shift mode, with both clock roots on the shift clock
 set_case_analysis 1 [get_ports test_mode]
 set_case_analysis 1 [get_ports scan_en]
@@ -35,9 +38,9 @@ set_input_delay {*}$shift -max 2.5 $spine_inputs
 set_input_delay {*}$shift -min 0.0 $spine_inputs
 set_output_delay {*}$shift -max 2.5 $spine_outputs
 set_output_delay {*}$shift -min 0.0 $spine_outputs
-set_input_delay {*}$shift -max 4.0 [get_ports {chan_ready[*]}]
+set_input_delay {*}$shift -max 4.75 [get_ports {chan_ready[*]}]
 set_input_delay {*}$shift -min 0.0 [get_ports {chan_ready[*]}]
-set_output_delay {*}$shift -max 4.0 [get_ports {chan_data[*] chan_valid[*]}]
+set_output_delay {*}$shift -max 4.85 [get_ports {chan_data[*] chan_valid[*]}]
 set_output_delay {*}$shift -min 0.0 [get_ports {chan_data[*] chan_valid[*]}]
 set_input_delay {*}$shift -max 16.0 [get_ports {ring_in[*] ring_in_frame}]
 set_input_delay {*}$shift -min 0.0 [get_ports {ring_in[*] ring_in_frame}]

@@ -44,3 +44,10 @@ if {$stage ne "final"} {
   estimate_parasitics -placement
 }
 write_timing_model -library_name ${design}_$corner -cell_name $design $views/$design.$corner.lib
+
+# the mean clock latency of the block's registers, to which the top balances its own tree
+set handle [open $views/$design.$corner.latency w]
+foreach clock [lsort [lmap clock [all_clocks] {get_property $clock name}]] {
+  puts $handle [format "%s %.4f" $clock [mean_clock_arrival $clock]]
+}
+close $handle
