@@ -30,9 +30,11 @@ IR_SHARE_track_formatter ?= 1.1
 IR_TOTAL ?= 2.0
 HOLD_AREA_PCT ?= 8
 
-.PHONY: check-own check-scan check-xprop check-flat-timing check-phases check-scan-en check-hold-area check-ir-shift check-tm2 check-own-faults
+.PHONY: exceptions check-own check-scan check-xprop check-flat-timing check-clock-slew check-phases check-scan-en check-hold-area \
+  check-ir-shift check-tm2 check-own-faults
 
-check-own: check-scan check-xprop check-flat-timing check-phases check-scan-en check-hold-area check-ir-shift check-tm2
+check-own: check-scan check-xprop check-flat-timing check-clock-slew check-phases check-scan-en check-hold-area check-ir-shift \
+  check-tm2
 
 check-scan:
 	THREADS=$(CHECK_THREADS) scripts/checks/scan_shift.sh $(CHECKS_DIR)/scan $(CHECK_GROUP_NETLIST) $(CHECK_TOP_NETLIST) \
@@ -54,6 +56,21 @@ check-flat-timing:
 	    { echo "flat_timing: FAIL no result for mode $$mode at $$corner"; tail -5 $(CHECKS_DIR)/flat/timing_$${mode}_$$corner.log; failed=1; }; \
 	done; done; exit $$failed
 
+# the specification's limit on clock-path slew, a tenth of the core period
+CLOCK_SLEW_LIMIT ?= 0.75
+
+check-clock-slew:
+	@mkdir -p $(CHECKS_DIR)/flat
+	@failed=0; for mode in func shift capture; do for corner in slow fast; do \
+	  log=$(CHECKS_DIR)/flat/clock_slew_$${mode}_$$corner.log; \
+	  CORNER=$$corner MODE=$$mode SDC=constraints/track_formatter/$$mode.sdc LIMIT=$(CLOCK_SLEW_LIMIT) \
+	  GROUP_NETLIST=$(CHECK_GROUP_NETLIST) TOP_NETLIST=$(CHECK_TOP_NETLIST) \
+	  GROUP_SPEF=$(call CHECK_GROUP_SPEF,$$corner) TOP_SPEF=$(call CHECK_TOP_SPEF,$$corner) \
+	  $(CHECK_STA) scripts/checks/clock_slew.tcl > $$log 2>&1 || failed=1; \
+	  grep '^clock_slew:' $$log; grep -Eq '^clock_slew: (PASS|FAIL) ' $$log || \
+	    { echo "clock_slew: FAIL no result for mode $$mode at $$corner"; tail -5 $$log; failed=1; }; \
+	done; done; exit $$failed
+
 check-phases:
 	@mkdir -p $(CHECKS_DIR)/flat
 	@failed=0; for corner in slow fast; do \
@@ -65,23 +82,25 @@ check-phases:
 	    { echo "phases: FAIL no result at $$corner"; tail -5 $(CHECKS_DIR)/flat/phases_$$corner.log; failed=1; }; \
 	done; exit $$failed
 
-# when scan_en changes, in ns after a rising test_clk edge at the port, and the last phase to rise before it falls
-# (the test protocol changes it 0.7 ns after the edge and ends a shift only after phase 3, so that every chain has
-# taken the same number of edges)
-SCAN_EN_DELAY_MIN ?= 0.7
-SCAN_EN_DELAY_MAX ?= 0.7
-SCAN_EN_LAST_PHASE ?= shift_clk3
+# the test protocol's scan_en window in ns: from T0 + start to T1 - end, T1 - T0 the stop of the clocks, and the
+# strobe of the first scan_out bit from T1 - strobe
+SCAN_EN_WINDOW_START ?= 15
+SCAN_EN_WINDOW_END ?= 25
+SCAN_EN_STOP ?= 60
+SCAN_EN_STROBE ?= 5
+SCAN_EN_TIMES = SCAN_EN_WINDOW_START=$(SCAN_EN_WINDOW_START) SCAN_EN_WINDOW_END=$(SCAN_EN_WINDOW_END) \
+  SCAN_EN_STOP=$(SCAN_EN_STOP) SCAN_EN_STROBE=$(SCAN_EN_STROBE)
 
 check-scan-en:
 	@mkdir -p $(CHECKS_DIR)/flat
 	@failed=0; for corner in slow fast; do \
-	  CORNER=$$corner MODE=shift SDC=constraints/track_formatter/shift.sdc \
-	  SCAN_EN_DELAY_MIN=$(SCAN_EN_DELAY_MIN) SCAN_EN_DELAY_MAX=$(SCAN_EN_DELAY_MAX) SCAN_EN_LAST_PHASE=$(SCAN_EN_LAST_PHASE) \
+	  log=$(CHECKS_DIR)/flat/scan_en_$$corner.log; \
+	  CORNER=$$corner MODE=shift SDC=constraints/track_formatter/shift.sdc $(SCAN_EN_TIMES) \
 	  GROUP_NETLIST=$(CHECK_GROUP_NETLIST) TOP_NETLIST=$(CHECK_TOP_NETLIST) \
 	  GROUP_SPEF=$(call CHECK_GROUP_SPEF,$$corner) TOP_SPEF=$(call CHECK_TOP_SPEF,$$corner) \
-	  $(CHECK_STA) scripts/checks/scan_en_settle.tcl > $(CHECKS_DIR)/flat/scan_en_$$corner.log 2>&1 || failed=1; \
-	  grep '^scan_en:' $(CHECKS_DIR)/flat/scan_en_$$corner.log || \
-	    { echo "scan_en: FAIL no result at $$corner"; tail -5 $(CHECKS_DIR)/flat/scan_en_$$corner.log; failed=1; }; \
+	  $(CHECK_STA) scripts/checks/scan_en_settle.tcl > $$log 2>&1 || failed=1; \
+	  grep '^scan_en:' $$log; grep -Eq '^scan_en: (PASS|FAIL) corner [a-z]+, ' $$log || \
+	    { echo "scan_en: FAIL no result at $$corner"; tail -5 $$log; failed=1; }; \
 	done; exit $$failed
 
 check-hold-area:
@@ -137,7 +156,7 @@ check-own-faults:
 	@$(call expect_failure,THREADS=$(CHECK_THREADS) scripts/checks/scan_shift.sh $(FAULTS_DIR)/scan_chains $(CHECK_GROUP_NETLIST) \
 	  $(CHECK_TOP_NETLIST) tests/cases/scan_missing_length.chains $(CHECK_TOP_CHAINS),scan_chains,^scan: FAIL .*unparsed line)
 	@$(call expect_failure,THREADS=$(CHECK_THREADS) scripts/checks/scan_shift.sh $(FAULTS_DIR)/scan_gate $(CHECK_GROUP_NETLIST) \
-	  $(CHECK_TOP_NETLIST) $(CHECK_GROUP_CHAINS) $(CHECK_TOP_CHAINS) tests/cases/scan_gate_without_latch.sv,scan_gate,^scan: FAIL [0-9]+ mismatches)
+	  $(CHECK_TOP_NETLIST) $(CHECK_GROUP_CHAINS) $(CHECK_TOP_CHAINS) tests/cases/scan_gate_without_latch.sv,scan_gate,^scan: FAIL [0-9]+ mismatches and [1-9][0-9]* clock faults)
 	@$(call expect_failure,scripts/checks/xprop.sh $(FAULTS_DIR)/xprop tests/cases/xprop_unknown_ready.sv,xprop,^xprop: FAIL [0-9]+ of [0-9]+ checks)
 	@$(call expect_failure,CORNER=slow MODE=shift SDC=tests/cases/flat_shift.sdc GROUP_NETLIST=tests/cases/flat_group.v \
 	  TOP_NETLIST=tests/cases/flat_top.v GROUP_SPEF=tests/cases/flat_group.spef TOP_SPEF=tests/cases/flat_top.spef \
@@ -145,14 +164,30 @@ check-own-faults:
 	@$(call expect_failure,CORNER=slow MODE=shift SDC=tests/cases/flat_shift.sdc GROUP_NETLIST=tests/cases/flat_group.v \
 	  TOP_NETLIST=tests/cases/flat_top.v GROUP_SPEF=tests/cases/flat_group.spef TOP_SPEF=tests/cases/flat_top.spef \
 	  $(CHECK_STA) scripts/checks/phases.tcl,phases,^phases: FAIL corner slow)
-	@$(call expect_failure,CORNER=slow MODE=shift SDC=tests/cases/scan_en_shift.sdc SCAN_EN_DELAY_MIN=$(SCAN_EN_DELAY_MIN) \
-	  SCAN_EN_DELAY_MAX=$(SCAN_EN_DELAY_MAX) GROUP_NETLIST=tests/cases/scan_en_late_group.v \
-	  TOP_NETLIST=tests/cases/scan_en_late_top.v GROUP_SPEF=tests/cases/scan_en_late_group.spef TOP_SPEF=tests/cases/scan_en_late_top.spef \
-	  $(CHECK_STA) scripts/checks/scan_en_settle.tcl,scan_en,^scan_en: FAIL corner slow enter scan enable shift_clk0)
+	@$(call expect_failure,CORNER=slow MODE=shift SDC=tests/cases/flat_shift.sdc LIMIT=$(CLOCK_SLEW_LIMIT) \
+	  GROUP_NETLIST=tests/cases/flat_group.v TOP_NETLIST=tests/cases/flat_top.v \
+	  GROUP_SPEF=tests/cases/clock_slew_heavy_group.spef TOP_SPEF=tests/cases/flat_top.spef \
+	  $(CHECK_STA) scripts/checks/clock_slew.tcl,clock_slew,^clock_slew: FAIL mode shift corner slow.* at u_group1/u_flop/CLK.* [1-9][0-9]* over [0-9.]+ ns)
+	@$(call expect_failure,CORNER=slow MODE=shift SDC=tests/cases/scan_en_shift.sdc $(SCAN_EN_TIMES) \
+	  GROUP_NETLIST=tests/cases/scan_en_late_group.v TOP_NETLIST=tests/cases/scan_en_late_top.v \
+	  GROUP_SPEF=tests/cases/scan_en_late_group.spef TOP_SPEF=tests/cases/scan_en_late_top.spef \
+	  $(CHECK_STA) scripts/checks/scan_en_settle.tcl,scan_en,^scan_en: FAIL corner slow enter at window end. scan enable on shift_clk0)
+	@$(call expect_failure,CORNER=slow MODE=shift SDC=tests/cases/scan_en_shift.sdc $(SCAN_EN_TIMES) SCAN_EN_WINDOW_START=0 \
+	  GROUP_NETLIST=tests/cases/scan_en_late_group.v TOP_NETLIST=tests/cases/scan_en_late_top.v \
+	  GROUP_SPEF=tests/cases/scan_en_late_group.spef TOP_SPEF=tests/cases/scan_en_late_top.spef \
+	  $(CHECK_STA) scripts/checks/scan_en_settle.tcl,scan_en_start,^scan_en: FAIL corner slow enter at window start. scan enable on clk)
 	@$(call expect_failure,LAYOUT=tests/cases/hold_area_over.def LIMIT_PCT=$(HOLD_AREA_PCT) $(CHECK_OPENROAD) \
 	  scripts/checks/hold_area.tcl,hold_area,^hold_area: FAIL)
 	@$(call expect_failure,LEVEL=track_group LAYOUT=tests/cases/ir_far_strap.def SPEF=estimate SDC=tests/cases/ir_far_strap.sdc \
 	  LIMIT_PCT=$(IR_SHARE_track_group) SCAN_TOGGLE=$(SCAN_TOGGLE) POWER_SCALE=$(IR_SCALE) GROUP_POWER=$(FAULTS_DIR)/ir_power.txt \
 	  OUT_DIR=$(FAULTS_DIR)/ir $(CHECK_OPENROAD) scripts/checks/ir_shift.tcl,ir_shift,^ir_shift: FAIL track_group VDD)
 	@$(call expect_failure,$(PYTHON_EXE) scripts/checks/tm2_spacing.py tests/cases/tm2_close_straps.txt,tm2,^tm2: FAIL 1 places)
+	@$(call expect_failure,LEVEL=track_group MODES=shift SDC_DIR=tests/cases/exceptions_no_reason NETLIST=$(CHECK_GROUP_NETLIST) \
+	  OUT=$(FAULTS_DIR)/exceptions.rst.inc $(CHECK_STA) scripts/exceptions.tcl,exceptions,^exceptions: FAIL .* has no reason)
 	@echo "check-own-faults: every check failed on its bad input"
+
+# endpoints under each timing exception by mode, the tables of the specification's constraints section
+exceptions:
+	LEVEL=track_group NETLIST=$(CHECK_GROUP_NETLIST) OUT=doc/exceptions_track_group.rst.inc $(CHECK_STA) scripts/exceptions.tcl
+	LEVEL=track_formatter NETLIST=$(CHECK_TOP_NETLIST) GROUP_LIB=$(BUILD)/track_group/abstract/track_group.slow.lib \
+	  OUT=doc/exceptions_track_formatter.rst.inc $(CHECK_STA) scripts/exceptions.tcl
