@@ -17,6 +17,7 @@ FLOW_THREADS_track_group = 6
 FLOW_THREADS_track_formatter = 8
 level_openroad = THREADS=$(FLOW_THREADS_$(1)) openroad -no_init -no_splash -threads $(FLOW_THREADS_$(1)) -exit
 LEVELS = track_group track_formatter
+TOP_VIEWS = $(addprefix $(BUILD)/track_formatter/abstract/track_formatter.,lef slow.lib fast.lib typ.lib)
 GROUP_VIEWS = $(addprefix $(BUILD)/track_group/abstract/track_group.,lef slow.lib fast.lib typ.lib slow.latency fast.latency typ.latency)
 
 .PHONY: all synth floorplan place cts grt route eco final gds views chains abstract ci ci-place ci-early width-study clean FORCE
@@ -152,9 +153,9 @@ KIT_LEFS = $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef $(FLOW_HOME)/pl
 KIT_GDS = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/gds/sg13g2_stdcell.gds \
   $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/gds/RM_IHPSG13_1P_256x64_c2_bm_bist.gds
 
-# the group's final database comes straight from its ECO, the top's through the fix
-$(eval $(call level_rules,track_group,,,,$(GROUP_VIEWS),eco))
-$(eval $(call level_rules,track_formatter,$(GROUP_VIEWS),$(BUILD)/track_group/final.gds,$(BUILD)/track_group/abstract/track_group.lef,,fix))
+# both levels pass the fix stage between the ECO and the final database
+$(eval $(call level_rules,track_group,,,,$(GROUP_VIEWS),fix))
+$(eval $(call level_rules,track_formatter,$(GROUP_VIEWS),$(BUILD)/track_group/final.gds,$(BUILD)/track_group/abstract/track_group.lef,$(TOP_VIEWS),fix))
 
 # group views for the top, one session a corner, from the routed group
 # (GROUP_VIEW_STAGE=place gives early views from a trial tree, for starting the top before the group is routed)
@@ -172,6 +173,20 @@ $(BUILD)/track_group/abstract/track_group.lef: $(BUILD)/track_group/abstract.sta
 $(BUILD)/track_group/abstract/track_group.%.lib $(BUILD)/track_group/abstract/track_group.%.latency: $(BUILD)/track_group/abstract.stamp
 	DESIGN=track_group BUILD_DIR=$(BUILD)/track_group SDC_FILE=$(SDC_track_group) VIEW=$* VIEW_STAGE=$(GROUP_VIEW_STAGE) \
 	  $(OPENROAD) flow/lib/abstract.tcl -log $(BUILD)/track_group/abstract_$*.log
+
+# the top's own views for the chip, one session a corner, from its final database
+
+$(BUILD)/track_formatter/abstract.stamp: $(BUILD)/track_formatter/final.odb $(GROUP_VIEWS) FORCE
+	@scripts/stamp $@ $(BUILD)/track_formatter/final.odb $(GROUP_VIEWS) $(SDC_track_formatter) flow/lib/abstract.tcl \
+	  flow/lib/openroad.tcl flow/lib/common.tcl flow/track_formatter/setup.tcl flow/track_formatter/clock.tcl
+
+$(BUILD)/track_formatter/abstract/track_formatter.lef: $(BUILD)/track_formatter/abstract.stamp
+	DESIGN=track_formatter BUILD_DIR=$(BUILD)/track_formatter SDC_FILE=$(SDC_track_formatter) VIEW=lef VIEW_STAGE=final \
+	  $(OPENROAD) flow/lib/abstract.tcl -log $(BUILD)/track_formatter/abstract_lef.log
+
+$(BUILD)/track_formatter/abstract/track_formatter.%.lib: $(BUILD)/track_formatter/abstract.stamp
+	DESIGN=track_formatter BUILD_DIR=$(BUILD)/track_formatter SDC_FILE=$(SDC_track_formatter) VIEW=$* VIEW_STAGE=final \
+	  $(OPENROAD) flow/lib/abstract.tcl -log $(BUILD)/track_formatter/abstract_$*.log
 
 # RLL_WIDTH study on copies of the package
 WIDTHS = 1 2 3 4
@@ -208,6 +223,10 @@ signoff:
 	signoff run -j $(THREADS) -D build=$(BUILD) signoff/track_formatter.toml --out $(BUILD)/signoff/track_formatter || status=1; \
 	for level in $(LEVELS); do \
 	  DESIGN=$$level LAYOUT=$(BUILD)/$$level/final.odb $(OPENROAD) scripts/check_floorplan.tcl || status=1; \
+	  for net in VDD VSS; do \
+	    $(PYTHON_EXE) scripts/checks/ir_map.py $(BUILD)/signoff/$$level/ir/$$net.voltage.csv $$([ $$net = VDD ] && echo 1.2 || echo 0) \
+	      $(BUILD)/signoff/ir_workload_$${level}_$$net.png || status=1; \
+	  done; \
 	done; \
 	$(MAKE) -k check-own || status=1; \
 	exit $$status

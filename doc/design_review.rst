@@ -163,3 +163,125 @@ Second review
      - minor
      - Fixed. Only a START_HIGH write or the first update after a core reset loads the count.
      - ``+test=data_set_wrap``, ``+test=core_reset``, ``+test=ring_reset``
+
+Review of the routed layouts
+----------------------------
+
+The records, constraints, flow and pending list of the signed-off layouts (runs g9 and t17) were read, with
+nothing run. Findings R1 to R4 are serious.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 32 25
+
+   * - Finding
+     - Failing case
+     - Severity
+     - Disposition
+     - Covered by
+   * - R1
+     - Flat, the groups' registers were clocked 0.47 ns after the top's, so ``chan_ready`` missed setup by
+       0.500 ns and the slices missed hold by 0.118 ns (slow) and 0.101 ns (fast), while the abstract-view sign-off
+       passed both.
+     - serious
+     - Fixed. Group budgets are derived from the top's budgets and the top's own path (Budgets, Group ports), and
+       the top's core tree is balanced to the groups' registers through the mean register latency that the group's
+       view carries (Clock trees).
+     - ``make check-flat-timing`` in func, shift and capture at both corners on the ``make signoff`` build
+   * - R2
+     - Phase 0 reached the top's switches and group 0 over one sg13g2_buf_2 and about 2.5 mm, with 1.67 to
+       1.86 ns of slew at the slow corner, and no limit or check judged a block's clock pin.
+     - serious
+     - Fixed. Every mode's SDC at both levels limits clock-path slew to 0.75 ns, and each phase reaches each of
+       its loads through its own line of buffers.
+     - ``make check-clock-slew`` (every clock-tree pin, flat, each mode and corner), seen to fail on a bad input
+   * - R3
+     - The protocol changed ``scan_en`` 0.7 ns after a ``test_clk`` edge inside 0.26 to 1.13 ns, which no tester
+       holds on a slow control pin.
+     - serious
+     - Fixed without an RTL change. ``scan_en`` changes only while every clock is stopped, in a window of at least
+       20 ns (Clocks, modes and test). The change was reviewed before it was built (see below).
+     - ``make check-scan-en`` (both ends of the window, both corners) and ``make check-scan``
+   * - R4
+     - The fix stage inserted 2, 1 and 2 delay cells on phases 1 to 3, counts copied from one run's phase check.
+     - serious
+     - Fixed. The top's clock stage measures each phase's span of register arrivals by timing queries and puts
+       in the delay that spaces the four phases evenly. The copied counts are gone.
+     - ``make check-phases`` at both corners on the ``make signoff`` build
+   * - R5
+     - The top signed off at +0.0018 ns of setup with a core tree 3.6 to 4.7 ns deep.
+     - minor
+     - Each tree's latency target is stated in the specification (Clock trees) and its latency and skew are
+       recorded in the run record.
+     - setup slack of both levels in the run record
+   * - R6
+     - The sign-off record showed 10,734 of 25,471 endpoints at the top and 14,332 of 30,513 in the group under
+       exceptions, unaccounted.
+     - minor
+     - Every exception is listed with its reason and the endpoints that it covers in each mode (Constraints).
+       Every path exception keeps a one-period bound, and most excepted endpoints are the resets in test mode.
+     - ``make exceptions``, whose totals equal the sign-off command's
+   * - R7
+     - The top's hand-off views had no LEF or Liberty, and the IR maps covered shift only.
+     - minor
+     - Open. Listed among the open items of the README.
+     - none yet
+   * - R8
+     - Mutants that no bench run reaches within the 40 s budget were listed but not answered.
+     - minor
+     - Open. Listed among the open items of the README.
+     - none yet
+
+Review of the scan_en change
+----------------------------
+
+The change to the mode change of finding R3 was reviewed with only the specification and the change in hand,
+before any file was edited.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 10 45
+
+   * - Case
+     - Finding
+     - Severity
+     - Disposition
+   * - C1
+     - With ``test_clk`` stopped, the divider rests and only falling phases follow the restart when ``scan_en`` is
+       low, so no latch, gate or flop sees an edge during the change.
+     - accepted
+     - none needed
+   * - C2
+     - Entering shift, the last edge at the scan flops, SRAMs and functional-side latches is a capture pulse of
+       ``clk`` or ``ring_clk``, which the proposal did not place.
+     - must fix
+     - Fixed. The last capture pulse comes at or before the stop's reference edge T0, and the settling check
+       counts capture edges at the window's start.
+   * - C3
+     - ``scan_out`` is ANDed with ``scan_en``, so the first unload bit needs time from the window's end.
+     - must fix
+     - Fixed. The first bit of every chain is strobed between T1 - 5 ns and T1, and the settling check times
+       ``scan_en`` to every ``scan_out``.
+   * - C4
+     - Every load of ``scan_en`` should be named in the check, the divider's flops included, since a late fall
+       would step the divider once more.
+     - suggestion
+     - Taken. The check reports each class of load and fails where a class has no pins.
+   * - C5
+     - The reset bypass depends only on ``test_mode``, which does not change here.
+     - accepted
+     - none needed
+   * - C6
+     - "From every divider state" conflicts with a protocol that allows one state for entering and one for
+       leaving, and a zero-delay simulation cannot show timing hazards.
+     - suggestion
+     - Taken in part. The legal states are asserted and the other states are run as well. The simulation is
+       zero-delay, and the settling check carries the timing.
+   * - C7
+     - The sizing had a sign error, and the window should be stated from both edges of the stop.
+     - suggestion
+     - Taken. The window runs from T0 + 15 ns to T1 - 15 ns with T1 at least 50 ns after T0.
+   * - C8
+     - The specification's test paragraph, port table and clock table contradict the change.
+     - must fix
+     - Fixed in the specification and the integration notes.

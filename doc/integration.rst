@@ -88,20 +88,31 @@ Liberty models include the block's clock insertion delay.
 Test protocol
 -------------
 
-``test_mode`` and ``scan_en`` follow these rules:
+``test_mode`` and ``scan_en`` follow the rules below. T0 is the last rising edge of ``test_clk``, ``clk`` or
+``ring_clk`` before ``scan_en`` changes, and T1 is the next rising edge of any of them.
 
 #. ``scan_en`` is low whenever ``test_mode`` changes.
-#. While ``scan_en`` changes, ``clk`` and ``ring_clk`` are parked low and ``test_clk`` keeps running.
-#. After every change of ``scan_en``, ``clk`` and ``ring_clk`` stay parked for four more ``test_clk`` periods, so
-   every shift phase is low at least once while its clock switch loads the new select.
-#. ``scan_en`` changes 0.7 ns after a rising ``test_clk`` edge, and falls only after the edge at which phase 3
-   rises. The final layout allows 0.26 to 1.13 ns over both corners (run t17, ``make check-scan-en``).
+#. ``scan_en`` changes only while ``test_clk``, ``clk`` and ``ring_clk`` are stopped, with T1 at least 60 ns after
+   T0. It changes once, in a single transition, anywhere from T0 + 15 ns to T1 - 25 ns.
+#. To enter shift, the last capture pulse of ``clk`` and ``ring_clk`` comes at or before T0, and T1 is the first
+   shift edge. ``clk`` and ``ring_clk`` stay parked low until shift ends.
+#. To leave shift, T0 is the ``test_clk`` edge at which phase 3 rises. After T1, ``test_clk`` runs at least four
+   more periods with ``clk`` and ``ring_clk`` parked low, and only then do capture pulses start.
+#. On entering shift, the tester strobes the first bit of each chain at ``scan_out`` between T1 - 5 ns and T1.
 #. While ``scan_en`` is high, the tester holds ``chan_ready`` at a constant.
 #. While ``test_mode`` is high, the reset synchronizers are bypassed and the tester holds ``rst_n`` and
    ``ring_rst_n`` at the values the pattern needs.
 
+Rules 3 and 4 fix the divider's state at each change: all phases low when entering, phases 2 and 3 high when
+leaving. ``make check-scan-en`` times every load of ``scan_en`` on the final layout (the scan enables, clock gates,
+both latches of the ten clock switches, the SRAM enables, the divider's flip-flops and the ``scan_out`` ports)
+against the last clock edge before the window and the first edge after it, at both corners. ``make check-scan``
+enters and leaves shift at both ends of the window, with and without a capture pulse, and from every other state
+that the divider can hold. It runs without delays, so the timing rests on the static check. The README gives the
+window that the last build allows.
+
 ``scan_in`` and ``scan_out`` bits 3:0 are the top's chains on ``shift_clk0``, and bits 4g + 4 to 4g + 7 are group
-g's chains on phase g. ``scan_out`` is low while ``scan_en`` is low.
+g's chains on phase g.
 
 Resets
 ------
@@ -147,7 +158,7 @@ zero.
      - shift
 
 Every input is driven by an sg13g2_buf_2 and every output drives 20 fF. ``test_mode`` is static, and ``scan_en``
-changes only under the test protocol.
+changes only under the test protocol, with every clock stopped.
 
 Open points
 -----------

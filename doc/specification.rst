@@ -337,22 +337,33 @@ high, so phase 0 rises first and group g takes its first shift edge when phase g
 * p0 takes 1 when p3 is high, when p0 is high and p1 low, or when all four are low.
 
 While ``scan_en`` is low each phase stays high only if the phase before it is high (p0 follows p3), so every high
-phase falls at its normal time, none rises, and within two ``test_clk`` periods all four rest low. Group g is clocked
+phase falls at its normal time, none rises, and within two ``test_clk`` periods all four rest low. The phases move only on
+rising ``test_clk`` edges, so while ``test_clk`` is stopped they rest and the high ones are stretched. Group g is clocked
 by phase g, and the top's own chains by phase 0.
 
 Each level's two clock roots pass a glitch-free clock switch, ``clock_switch``, selected by ``scan_en``: the core root
 is the shift clock while ``scan_en`` is high and ``clk`` otherwise, and the ring root likewise with ``ring_clk``. The
 switch gates each input with a latch-based kit clock gate (sg13g2_slgcp_1), one enabled by ``scan_en`` and one by its
-inverse, and ORs the two. The test protocol parks ``clk`` and ``ring_clk`` low and keeps ``test_clk`` running while
-``scan_en`` changes, then waits four ``test_clk`` periods, so every phase is low at least once while its latch loads
-the new select. ``scan_en`` must be low whenever ``test_mode`` changes. The tester changes ``scan_en`` 0.7 ns after a
-rising ``test_clk`` edge, and lowers it only after the edge at which phase 3 rises, so every chain has taken the
-same number of shift edges and no phase edge is still on its way to a scan flop when the scan enable falls.
+inverse, and ORs the two. Each latch loads the select only while its own clock is low.
+
+``scan_en`` changes only while ``test_clk``, ``clk`` and ``ring_clk`` are all stopped. T0 is the last rising edge of
+any of them before the change and T1 the next one. T1 comes at least 60 ns after T0, and ``scan_en`` changes once,
+anywhere from T0 + 15 ns to T1 - 25 ns, a window of at least 20 ns. No flip-flop, clock gate or clock switch latch
+sees a clock edge during the stop, so the change has only to reach each load after the last edge before it, plus the
+hold time, and before the first edge after T1, less the setup time. The window's end also leaves the first bit of
+every chain settled at ``scan_out`` by T1 - 5 ns, since ``scan_en`` reaches the far output gates through about
+24 buffers of its distribution. To enter shift, the last capture pulse comes at or before T0 with all four phases low,
+and T1 is the first shift edge, at which phase 0 rises. To leave shift, T0 is the edge at which phase 3 rises, so
+every chain has taken the same number of shift edges. Phases 2 and 3 are then high, and their latches keep the old
+select until the phases fall at T1 and T1 + 10 ns. After T1, ``test_clk`` runs four more periods with ``clk`` and
+``ring_clk`` parked low before the first capture pulse, so every latch has loaded the new select by then.
+``scan_en`` must be low whenever ``test_mode`` changes.
 
 Scan chains are four per group and four in the top. Each chain lies within one level and one shift clock, and the
 chains of one level are within 10% of each other in length. Top ``scan_in[3:0]`` and ``scan_out[3:0]`` are the top's
-chains, and bits 4g + 4 to 4g + 7 are group g's. Every ``scan_out`` bit is ANDed with ``scan_en``, so it is constant
-outside shift. Reset synchronizers are bypassed while ``test_mode`` is high, so the tester holds the resets. SRAM
+chains, and bits 4g + 4 to 4g + 7 are group g's. Every ``scan_out`` bit is ANDed with ``scan_en``, so it is low
+outside shift. On entering shift, the first bit of each chain is valid at ``scan_out`` from T1 - 5 ns until the
+chain's first shift edge. Reset synchronizers are bypassed while ``test_mode`` is high, so the tester holds the resets. SRAM
 enables are forced off while ``scan_en`` is high. Clock gates are the kit's sg13g2_slgcp_1 behind the wrapper
 ``clock_gate``, with their test enable on ``scan_en``, so every gate is open in shift.
 
@@ -392,7 +403,7 @@ chan_ready[31:0]                 in     north and south  clk
 ring_clk, ring_rst_n             in     east  ring_clk
 ring_in[7:0], ring_in_frame      in     east  ring_clk
 ring_out[7:0], ring_out_frame    out    east  ring_clk
-test_clk, test_mode, scan_en     in     east  test_clk, static
+test_clk, test_mode, scan_en     in     east  test_clk, static, stopped clocks
 scan_in[19:0]                    in     east  shift_clk0..3
 scan_out[19:0]                   out    east  shift_clk0..3
 ================================ ====== ===== ==============================================
@@ -472,14 +483,97 @@ and wire, so the read data is registered at the SRAM pins with no logic before t
 clocking the registers that drive the SRAM's inputs later than the SRAM's clock pin, and by delay cells for what is
 left.
 
-**Group ports.** The slice and frame inputs come from top registers placed beside the group's spine pins, and
-``slice_credit`` and ``frame_ready`` go to top registers just as close. Each side is given 2.5 ns of the 7.5 ns
-period, which leaves 4.8 ns inside the group after the uncertainty. The channel ports go straight to the top's ports
-and keep the top's 4.0 ns. The ring ports keep 16 ns, except ``ring_rst_n``, which feeds the core-side reset
-synchronizers and is given the spine's 2.5 ns. The scan ports have 16 ns in shift.
+**Group ports.** A group's port budgets are derived from the top's. A group port that is wired to a top port takes
+the top's budget plus the top's own path between that port and the group pin, which is the port buffer and the hold
+cell that the top's hold repair puts there. A group port that faces the top's registers takes what the top's path
+leaves of the period. Both hold only while the groups' registers are clocked with the top's, which the top's core
+tree provides (see Clock trees below). The figures were measured on the routed top of run t17 at the slow corner.
+
+=============================== ================================== ============== ===================
+Group ports                     Top's path                         Top's share    Group budget
+=============================== ================================== ============== ===================
+``chan_ready``                  port buffer, hold cell, input      4.0 ns budget  4.75 ns in
+                                buffer: 0.72 ns                    at the port
+``chan_data``, ``chan_valid``   output buffer, hold cell, port     4.0 ns budget  4.85 ns out
+                                buffer: 0.80 ns                    at the port
+slices, frame strobe, ``rst_n`` clock-to-output, hold cells and    2.5 ns         2.5 ns in
+                                wire from the repeater registers:
+                                1.9 ns at most
+``slice_credit``,               hold cell, wire and setup at the   2.5 ns         2.5 ns out
+``frame_ready``                 credit and frame registers:
+                                2.0 ns at most
+ring ports                      ring nodes' registers              16 ns          16 ns
+``ring_rst_n``                  ring reset register, core-side     2.5 ns         2.5 ns
+                                synchronizers
+scan ports (shift)              port buffers                       16 ns          16 ns
+=============================== ================================== ============== ===================
+
+The channel inputs leave a group 7.5 - 0.2 - 4.75 = 2.55 ns from the pin to its lane registers, and the channel
+outputs 2.45 ns from its registers to the pin. The spine ports leave 4.8 ns inside the group after the uncertainty.
+
+**Clock trees.** Every tree is built to a stated latency at the slow corner, measured from the clock's port or the
+divider's output to the mean register arrival, and every clock path keeps its slew under 0.75 ns, a tenth of the core
+period, in every mode at both levels.
+
+=================== =============================== ===================================================================
+Tree                Root                            Latency target
+=================== =============================== ===================================================================
+group core and ring the group's clock switches      as short as the tree builder makes it; the view carries the mean
+                                                    register latency behind each clock pin
+top core            ``clk`` through the core switch the groups' registers: each group pin plus the view's mean
+                                                    register latency, within 0.1 ns of the top's mean
+top ring            ``ring_clk`` through the ring   the top core tree's mean, within 0.3 ns, so that shift hold between
+                    switch                          the two trees stays at their skew
+group clock pins    ``clk`` port                    the top core mean less the view's mean register latency
+phase k             the divider's phase buffer      each phase's registers spaced evenly, every pair of adjacent phases
+                                                    at least 8 ns apart at every scan flop
+=================== =============================== ===================================================================
+
+The tree builder counts a block's insertion delay as the mean of the shortest and longest clock-tree paths in its
+view, and a group's shortest path ends at an SRAM, whose clock is taken early. It therefore balanced the group pins
+0.47 ns too late. The top's clock stage measures each group pin's arrival by timing query and adds the mean register
+latency that the group's view gives beside its timing model. It removes the tree builder's delay buffers in front of a
+late group, delays the core tree after its switch to meet a group that has none to give up, and puts buffers in front
+of an early group's pin.
+
+Each phase reaches each of its loads (a group's ``shift_clk`` pin and, for phase 0, the top's two clock switches)
+through its own line of sg13g2_buf_8, one every 400 um, along the band. The clock stage then reads the span of
+register arrivals of every phase by timing query: the top's own registers for phase 0 and, for a group, its pin
+arrival plus the shortest and longest clock-tree paths of its view. It first makes both switches' arrivals equal and
+centres group 0 on the top's registers, and then delays the phases so that every adjacent pair stands equally far
+apart. Phase k rises 10 ns after phase k - 1, so with spans w0 to w3 each pair stands (40 - w0 - w1 - w2 - w3) / 4
+apart. The delay is made of sg13g2_dlygate4sd3_1 and sg13g2_buf_4 cells at the head of each line.
 
 **IR drop.** The static drop at the workload's power is shared as 1.1% for the top and 0.45% for a group, 1.55% in
 all, which is 1.94% at 1.25 times the power and so under the 2% limit. The same split applies in shift with every
 clock gate open.
 
 **Hold buffers.** Cells added to repair hold must stay under 8% of each level's cell area.
+
+
+Constraints
+-----------
+
+Each level has one SDC per mode. Every path exception at both levels is a bound of one core period
+(``set_max_delay 7.5 -ignore_clock_latency``) paired with a false path for hold on the same paths, so an excepted
+endpoint keeps a setup or recovery check against 7.5 ns and loses only its hold or removal check, and no path is left
+untimed. Case analysis sets each mode and holds the clocks and inputs that the mode does not use. It covers no
+endpoints.
+
+Nearly all excepted endpoints are asynchronous resets in shift and capture. While ``test_mode`` is high the reset
+synchronizers are bypassed, so ``rst_n`` and ``ring_rst_n`` reach the reset pin of every flip-flop directly from the
+tester, with no relation to any clock, and only the bound is kept. In functional mode the top's reset ports reach
+only the two reset synchronizers and their bypass multiplexers, and a group's resets are timed as ordinary inputs
+from the top's distribution registers. The other exceptions cover the crossings between ``clk`` and ``ring_clk``,
+which meet only at the toggle synchronizers, their held words and the scan data pins where a chain passes from one
+domain to the other, the strap ``group_id``, and in the top the scan inputs, which in functional and capture mode reach
+only scan data pins that ``scan_en`` deselects.
+
+The sign-off command's figure of excepted endpoints is summed over every exception and every mode, so an endpoint
+under a bound and its hold false path counts twice, and a reset pin excepted in both shift and capture four times.
+The tables below give the endpoints that each exception covers in each mode. They are written by ``make exceptions``
+from the final netlists, and their sums equal the sign-off command's figures.
+
+.. include:: exceptions_track_group.rst.inc
+
+.. include:: exceptions_track_formatter.rst.inc

@@ -39,6 +39,9 @@ set_input_delay {*}$core -min 0.0 [get_ports {chan_ready[*]}]
 set_output_delay {*}$core -max 4.0 [get_ports {chan_data[*] chan_valid[*]}]
 set_output_delay {*}$core -min 0.0 [get_ports {chan_data[*] chan_valid[*]}]
 
+# a group ANDs its scan outputs with scan_en, so they rest at 0 outside shift, which its timing view can't show
+set_case_analysis 0 [get_pins {u_group*/scan_out[*]}]
+
 # scan outputs, idle here
 set_output_delay {*}$core -max 4.0 [get_ports {scan_out[*]}]
 set_output_delay {*}$core -min 0.0 [get_ports {scan_out[*]}]

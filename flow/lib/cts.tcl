@@ -103,6 +103,10 @@ release_test_inputs
 define_shift_clocks
 estimate_parasitics -placement
 
+if {[llength [info procs balance_block_clocks]]} {
+  balance_block_clocks clk
+}
+
 # in shift both roots carry the same clock, so delay cells after the ring switch bring the ring tree to the
 # core tree's mean arrival, which keeps shift hold between the two trees down to their skew
 set ring_driver [[[find_instance u_ring_clock_switch/u_or] findITerm X] getNet]
@@ -121,6 +125,16 @@ for {set delays 0} {$delays < $ring_delay_limit && [mean_clock_arrival ring_clk 
 }
 puts [format "ring tree: %d delay cells, mean arrival %.3f ns against the core tree's %.3f ns (slow)" \
   $delays [mean_clock_arrival ring_clk slow] $core_mean]
+
+if {[llength [info procs balance_block_clocks]]} {
+  balance_block_clocks ring_clk
+}
+
+if {[llength [info procs build_phase_trees]]} {
+  build_phase_trees
+  estimate_parasitics -placement
+  balance_phases
+}
 
 sta::redirect_file_begin $build/cts.clock.rpt
 report_clock_latency -include_internal_latency

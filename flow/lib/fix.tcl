@@ -42,14 +42,6 @@ foreach line [split [read $report] \n] {
 close $report
 puts "fix: [llength $violating] nets over the antenna rule: $violating"
 
-# the top's own phase-0 registers lie behind the core tree, 5.3 ns after the edge at the slow corner, and the
-# groups' registers only about 2.3 ns behind theirs, so phase 0 and phase 1 stood 7.06 ns apart and phases 2 and 3
-# 7.73 ns apart in the flat check of run t15 (8 ns needed); delay cells at the groups' phase pins move phases 1 and
-# 3 by about 1.2 ns and phase 2 by 0.6 ns, and phase 3 gets no more, since every nanosecond on it is taken from the
-# tester's window for lowering scan_en after phase 3
-set phase_delays {1 2 2 1 3 2}
-set phase_delay_cell sg13g2_dlygate4sd3_1
-
 set before [dict create]
 foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
@@ -82,28 +74,22 @@ foreach name $violating {
   incr count
 }
 
-foreach {shift_phase count} $phase_delays {
-  set divider_buffer [get_cells -quiet u_shift_divider/u_phase_buf$shift_phase]
-  if {$divider_buffer eq ""} continue
-  set pin [[[$block findInst u_group$shift_phase] findITerm shift_clk] getBBox]
-  set x [expr {([$pin xMin] + [$pin xMax]) / 2.0 / [$block getDbUnitsPerMicron]}]
-  set y [expr {([$pin yMin] + [$pin yMax]) / 2.0 / [$block getDbUnitsPerMicron]}]
-  for {set index 0} {$index < $count} {incr index} {
-    insert_buffer -buffer_cell $phase_delay_cell -net [get_nets -of_objects [get_pins -of_objects $divider_buffer -filter "direction == output"]] \
-      -location [list $x $y] -buffer_name phase_delay${shift_phase}_
-  }
-}
-
 repair_timing -hold -hold_margin $eco_hold_margin -max_buffer_percent $hold_buffer_percent
 
 # the resizer judges a routed net by its own wire estimate, so a net that extraction still finds over a slew or
-# capacitance limit has its driver taken to the next drive strength of the same cell
+# capacitance limit has its driver taken to the next drive strength of the same cell, or where the kit has none, a
+# buffer beside the driver to carry the wire
 sta::redirect_string_begin
 report_check_types -max_capacitance -max_slew -violators
 set violators [sta::redirect_string_end]
+set repaired [dict create]
+set slew_buffers 0
 foreach line [split $violators \n] {
   if {![regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> pin_name]} continue
-  set driver [lindex [get_pins -of_objects [get_nets -of_objects [get_pins $pin_name]] -filter "direction == output"] 0]
+  set net_object [get_nets -of_objects [get_pins $pin_name]]
+  set driver [lindex [get_pins -of_objects $net_object -filter "direction == output"] 0]
+  if {[dict exists $repaired [get_full_name $driver]]} continue
+  dict set repaired [get_full_name $driver] 1
   set cell [get_cells -of_objects $driver]
   set master [get_property $cell ref_name]
   set larger {}
@@ -116,10 +102,42 @@ foreach line [split $violators \n] {
     }
   }
   if {$larger eq {}} {
-    error "no stronger cell for [get_full_name $cell] ($master), which drives $pin_name over its limit"
+    set location [[sta::sta_to_db_inst $cell] getLocation]
+    set dbu [$block getDbUnitsPerMicron]
+    puts "fix: a buffer after [get_full_name $cell] ($master) for $pin_name"
+    insert_buffer -buffer_cell sg13g2_buf_4 -net $net_object \
+      -load_pins [get_pins -of_objects $net_object -filter "direction == input"] \
+      -location [list [expr {double([lindex $location 0]) / $dbu}] [expr {double([lindex $location 1]) / $dbu}]] \
+      -buffer_name slew_buffer${slew_buffers}_ -net_name slew_net${slew_buffers}_
+    incr slew_buffers
+    continue
   }
   puts "fix: [get_full_name $cell] $master to $larger for $pin_name"
   replace_cell $cell $larger
+}
+
+# the sign-off holds every register clock pin to 150 ps of slew at the typical corner, and a register that the tree
+# builder left on a long branch net missed it (198 ps in run g10, 165 ps in run t18), so a register clock pin over
+# 0.2 ns at the slow corner gets a buffer of its own beside it
+set clock_pin_slew 0.2
+set clock_pin_buffers 0
+foreach pin [all_registers -clock_pins] {
+  if {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall]) <= $clock_pin_slew} continue
+  set iterm [sta::sta_to_db_pin $pin]
+  if {[[[$iterm getInst] getMaster] isBlock]} continue
+  set net [$iterm getNet]
+  set name clock_pin_buffer$clock_pin_buffers
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_8] $name]
+  set branch [odb::dbNet_create $block ${name}_net]
+  $branch setSigType CLOCK
+  $buffer setLocation {*}[[$iterm getInst] getLocation]
+  $buffer setPlacementStatus PLACED
+  $iterm disconnect
+  $iterm connect $branch
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm X] connect $branch
+  puts "fix: $name for [get_full_name $pin]"
+  incr clock_pin_buffers
 }
 
 # only new and resized cells move, so that the paths that this stage does not touch keep their timing
@@ -165,18 +183,19 @@ filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 global_connect
 detailed_route -output_drc $build/fix.drc.rpt -droute_end_iter 64 -verbose 1
 
-# the new hold cells' nets can break the antenna rule in turn
+# the new hold cells' nets can break the antenna rule in turn, and a diode does not always settle a net in one round
 remove_fillers
-if {[repair_antennas sg13g2_antennanp -iterations 3]} {
+for {set round 0} {$round < 3 && [check_antennas -report_file $build/fix.antenna.rpt] > 0} {incr round} {
+  repair_antennas sg13g2_antennanp -iterations 3 -ratio_margin 20
   global_connect
   detailed_placement
   filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
   global_connect
   detailed_route -output_drc $build/fix.drc.rpt -droute_end_iter 64 -verbose 1
-} else {
-  filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
-  global_connect
+  remove_fillers
 }
+filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+global_connect
 if {[check_antennas -report_file $build/fix.antenna.rpt] > 0} {
   error "antenna violations remain after the fix, see $build/fix.antenna.rpt"
 }

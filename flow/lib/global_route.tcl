@@ -70,7 +70,11 @@ global_route -start_incremental
 repair_timing -setup -skip_pin_swap -repair_tns 100
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
 detailed_placement
-global_route -end_incremental -congestion_report_file $build/grt_incremental.congestion.rpt
+# the incremental router gives up sooner than a full run, so where it leaves congestion every net is routed again
+if {[catch {global_route -end_incremental -congestion_report_file $build/grt_incremental.congestion.rpt} message]} {
+  puts "incremental global route: $message"
+  global_route -congestion_iterations 100 -congestion_report_file $build/grt.congestion.rpt -verbose
+}
 
 repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 30
 global_connect

@@ -56,3 +56,422 @@ proc define_shift_clocks {} {
 # only 0.15, since at 0.3 the horizontal layers at the west mouth of the SRAM channel overflowed by 73 after 15 rounds,
 # and 0.15 routed the same database without overflow in 25 rounds
 set layer_adjustments {Metal2 0.4 Metal3 0.15 Metal4 0.15 Metal5 0.15 TopMetal1 0.15}
+
+# clock latency from a block's pin to its registers, as the block's timing view gives it
+proc view_clock_tree_path {block pin corner kind} {
+  set file $::build/../$block/abstract/$block.$corner.lib
+  set handle [open $file]
+  set text [read $handle]
+  close $handle
+  set start [string first "pin(\"$pin\")" $text]
+  if {$start < 0} {
+    error "no pin $pin in $file"
+  }
+  set section [string range $text $start [string first "pin(" $text [expr {$start + 4}]]]
+  if {![regexp "timing_type : ${kind}_clock_tree_path;\\s*cell_rise\\(scalar\\) .\\s*values\\(\"(\[0-9.\]+)\"\\)" \
+      $section -> value]} {
+    error "no ${kind}_clock_tree_path on $pin in $file"
+  }
+  return $value
+}
+
+# a clock's rising arrival at a pin, midway between early and late, in ns
+proc clock_pin_arrival {name clock corner} {
+  sta::worst_slack_cmd max
+  set pin [lindex [get_pins $name] 0]
+  set times [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1]
+  if {![dict exists $times $clock $corner]} {
+    error "$clock does not reach $name at the $corner corner"
+  }
+  return [sta::time_sta_ui [dict get $times $clock $corner]]
+}
+
+proc net_loads {net} {
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend loads $iterm
+    }
+  }
+  return $loads
+}
+
+proc net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return {}
+}
+
+proc iterm_center {iterm} {
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  set box [$iterm getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
+}
+
+# a buffer or delay cell between a net and one of its loads, placed at x y in um
+proc insert_cell_before {iterm master_name name x y} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set net [$iterm getNet]
+  set cell [odb::dbInst_create $block [[ord::get_db] findMaster $master_name] $name]
+  set branch [odb::dbNet_create $block ${name}_net]
+  $branch setSigType [$net getSigType]
+  $cell setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+  $cell setPlacementStatus PLACED
+  $iterm disconnect
+  $iterm connect $branch
+  [$cell findITerm X] connect $branch
+  [$cell findITerm A] connect $net
+  return $cell
+}
+
+# a block's mean register latency behind its clock pin, which its view carries beside the timing model
+proc view_latency {block corner clock} {
+  set file $::build/../$block/abstract/$block.$corner.latency
+  set handle [open $file]
+  set text [read $handle]
+  close $handle
+  if {![regexp -line "^$clock (\\S+)$" $text -> value]} {
+    error "no latency of $clock in $file"
+  }
+  return $value
+}
+
+proc group_lateness {group {clock clk}} {
+  expr {[clock_pin_arrival u_group$group/$clock $clock slow] + [view_latency track_group slow $clock] -
+    [mean_clock_arrival $clock slow]}
+}
+
+# a cell after a driver, taking all of its loads, placed beside it
+proc insert_cell_after {driver master_name name} {
+  set block [ord::get_db_block]
+  set net [$driver getNet]
+  set box [[$driver getInst] getBBox]
+  set cell [odb::dbInst_create $block [[ord::get_db] findMaster $master_name] $name]
+  set branch [odb::dbNet_create $block ${name}_net]
+  $branch setSigType [$net getSigType]
+  $cell setLocation [$box xMin] [$box yMin]
+  $cell setPlacementStatus PLACED
+  foreach load [net_loads $net] {
+    $load disconnect
+    $load connect $branch
+  }
+  [$cell findITerm A] connect $net
+  [$cell findITerm X] connect $branch
+  return $cell
+}
+
+# the groups' registers, not their clock pins, are balanced with the top's: the tree builder counts a block's
+# insertion delay as the mean of its view's shortest and longest clock-tree paths, and the shortest is an SRAM's
+# early clock, so it left the groups' registers 0.47 ns behind the top's (run t17). First the delay buffers that it
+# put in front of a late group are taken out, and the core tree is delayed after its switch to meet the latest
+# group that has none, and an early group gets buffers in front of its pin. The ring tree follows the core tree, since
+# both carry phase 0 in shift, so the groups' ring pins are delayed to it.
+set block_clock_step 0.1
+set block_clock_limit 20
+proc removable_delay_chain {group {clock clk}} {
+  set net [[[[ord::get_db_block] findInst u_group$group] findITerm $clock] getNet]
+  set chain {}
+  while {[set driver [net_driver $net]] ne {} && [string match delaybuf* [[$driver getInst] getName]]} {
+    foreach load [net_loads $net] {
+      if {!([[[$load getInst] getMaster] isBlock] || [string match delaybuf* [[$load getInst] getName]])} {
+        return $chain
+      }
+    }
+    set chain [linsert $chain 0 [$driver getInst]]
+    set net [[[$driver getInst] findITerm A] getNet]
+  }
+  return $chain
+}
+
+proc balance_block_clocks {clock} {
+  set block [ord::get_db_block]
+
+  # the core tree waits for the latest group that has no delay buffers to give up
+  set core_delays 0
+  if {$clock eq "clk"} {
+    repeat_slow_clock_nets
+    set driver [[find_instance u_core_clock_switch/u_or] findITerm X]
+    foreach load [net_loads [$driver getNet]] {
+      if {[string match *_driver* [[$load getInst] getName]]} {
+        set driver [[$load getInst] findITerm X]
+      }
+    }
+    while {$core_delays < $::block_clock_limit} {
+      set late [tcl::mathfunc::max {*}[lmap group {0 1 2 3} {
+        expr {[llength [removable_delay_chain $group]] < 2 ? [group_lateness $group] : -1.0}}]]
+      if {$late <= $::block_clock_step / 2} break
+      set driver [[insert_cell_after $driver sg13g2_buf_8 core_delay_$core_delays] findITerm X]
+      incr core_delays
+      estimate_parasitics -placement
+    }
+    puts "core tree: $core_delays buffers after its switch"
+  }
+
+  foreach group {0 1 2 3} {
+    set removed 0
+    set added 0
+    set pin [[$block findInst u_group$group] findITerm $clock]
+    while {[group_lateness $group $clock] > $::block_clock_step / 2 &&
+           [llength [set chain [removable_delay_chain $group $clock]]] >= 2} {
+      set first [lindex $chain 0]
+      set input [[$first findITerm A] getNet]
+      set output [[$first findITerm X] getNet]
+      foreach load [net_loads $output] {
+        $load disconnect
+        $load connect $input
+      }
+      odb::dbInst_destroy $first
+      odb::dbNet_destroy $output
+      incr removed
+      estimate_parasitics -placement
+    }
+    while {$added < $::block_clock_limit && [set late [group_lateness $group $clock]] < -$::block_clock_step} {
+      lassign [iterm_center $pin] x y
+      insert_cell_before $pin [expr {$late < -0.7 ? "sg13g2_dlygate4sd3_1" : "sg13g2_buf_8"}] \
+        group_${clock}_delay${group}_$added $x $y
+      incr added
+      estimate_parasitics -placement
+    }
+    puts [format "u_group%d/%s: %d delay buffers removed, %d added, registers %+.3f ns from the top's mean %.3f ns (slow)" \
+      $group $clock $removed $added [group_lateness $group $clock] [mean_clock_arrival $clock slow]]
+  }
+}
+
+# phase trees: the divider's buffers drove every phase's loads over up to 3 mm of wire, with 1.86 ns of slew at the
+# slow corner (run t17), so each load gets its own line of buffers from the divider, one every 400 um along the band
+set phase_buffer sg13g2_buf_8
+set phase_spacing 400.0
+set band_low 800.0
+set band_high 1225.0
+set phase_heads [dict create]
+proc build_phase_trees {} {
+  set block [ord::get_db_block]
+  set count 0
+  foreach phase {0 1 2 3} {
+    set driver [find_instance u_shift_divider/u_phase_buf$phase]
+    lassign [iterm_center [$driver findITerm X]] start_x start_y
+    foreach load [net_loads [[$driver findITerm X] getNet]] {
+      lassign [iterm_center $load] end_x end_y
+      set run [expr {abs($end_x - $start_x)}]
+      set length [expr {$run + abs($end_y - $start_y)}]
+      set stages [expr {max(1, int(ceil($length / $::phase_spacing)))}]
+      set target $load
+      for {set stage [expr {$stages - 1}]} {$stage >= 0} {incr stage -1} {
+        # along the band first, then across it toward the pin
+        set distance [expr {$length * $stage / $stages}]
+        if {$distance <= $run} {
+          set x [expr {$start_x + ($end_x > $start_x ? $distance : -$distance)}]
+          set y $start_y
+        } else {
+          set x $end_x
+          set y [expr {$start_y + ($end_y > $start_y ? 1 : -1) * ($distance - $run)}]
+        }
+        set y [expr {min(max($y, $::band_low), $::band_high)}]
+        set cell [insert_cell_before $target $::phase_buffer phase${phase}_tree_$count $x $y]
+        set target [$cell findITerm A]
+        incr count
+      }
+      dict set ::phase_heads [[$load getInst] getName] [list $phase [$target getInst]]
+    }
+  }
+  puts "phase trees: $count buffers"
+}
+
+# each phase's registers span from its earliest to its latest clock arrival: the top's own on phase 0, measured, and
+# each group's from its pin through the view's shortest and longest clock-tree paths
+proc phase_spans {corner} {
+  set spans [dict create]
+  set top {}
+  dict for {pin corners} [dict get [::clock_arrival::latencies [::clock_arrival::macros]] shift_clk0] {
+    lappend top [sta::time_sta_ui [dict get $corners $corner]]
+  }
+  dict set spans top [list [tcl::mathfunc::min {*}$top] [tcl::mathfunc::max {*}$top]]
+  foreach phase {0 1 2 3} {
+    set pin [clock_pin_arrival u_group$phase/shift_clk shift_clk$phase $corner]
+    dict set spans g$phase [list [expr {$pin + [view_clock_tree_path track_group shift_clk $corner min]}] \
+      [expr {$pin + [view_clock_tree_path track_group shift_clk $corner max]}]]
+  }
+  return $spans
+}
+
+# adjacent phases rise 10 ns apart at the divider, and 10 ns plus the later phase's earliest arrival less the
+# earlier phase's latest arrival apart at the registers
+proc phase_separations {corner} {
+  set spans [phase_spans $corner]
+  lassign [dict get $spans top] top_low top_high
+  lassign [dict get $spans g0] group_low group_high
+  set low(0) [expr {min($top_low, $group_low)}]
+  set high(0) [expr {max($top_high, $group_high)}]
+  foreach phase {1 2 3} {
+    lassign [dict get $spans g$phase] low($phase) high($phase)
+  }
+  set separations {}
+  foreach phase {0 1 2 3} {
+    set next [expr {($phase + 1) % 4}]
+    lappend separations [expr {10.0 + $low($next) - $high($phase)}]
+  }
+  return [list $separations [array get low] [array get high]]
+}
+
+# delay wanted on each phase branch: first both clock switches alike, then group 0 centred on the top's registers,
+# then the four phases moved so that every adjacent pair stands equally far apart
+set phase_trim 0.08
+set phase_centre_tolerance 0.1
+proc phase_delays {corner} {
+  set wanted [dict create core 0.0 ring 0.0 g0 0.0 g1 0.0 g2 0.0 g3 0.0]
+  set core [clock_pin_arrival u_core_clock_switch/u_shift_gate/u_cell/CLK shift_clk0 $corner]
+  set ring [clock_pin_arrival u_ring_clock_switch/u_shift_gate/u_cell/CLK shift_clk0 $corner]
+  if {abs($core - $ring) >= $::phase_trim} {
+    dict set wanted [expr {$core > $ring ? "ring" : "core"}] [expr {abs($core - $ring)}]
+    return $wanted
+  }
+  set spans [phase_spans $corner]
+  set top_centre [expr {([lindex [dict get $spans top] 0] + [lindex [dict get $spans top] 1]) / 2.0}]
+  set group_centre [expr {([lindex [dict get $spans g0] 0] + [lindex [dict get $spans g0] 1]) / 2.0}]
+  if {$group_centre < $top_centre - $::phase_centre_tolerance} {
+    dict set wanted g0 [expr {$top_centre - $group_centre}]
+    return $wanted
+  } elseif {$top_centre < $group_centre - $::phase_centre_tolerance} {
+    dict set wanted core [expr {$group_centre - $top_centre}]
+    dict set wanted ring [expr {$group_centre - $top_centre}]
+    return $wanted
+  }
+  lassign [phase_separations $corner] separations lows highs
+  array set low $lows
+  array set high $highs
+  set width 0.0
+  foreach phase {0 1 2 3} {
+    set width [expr {$width + $high($phase) - $low($phase)}]
+  }
+  set even [expr {(40.0 - $width) / 4.0}]
+  set shift(0) 0.0
+  foreach phase {0 1 2} {
+    set next [expr {$phase + 1}]
+    set shift($next) [expr {$shift($phase) + $even - 10.0 + $high($phase) - $low($next)}]
+  }
+  set least [tcl::mathfunc::min $shift(0) $shift(1) $shift(2) $shift(3)]
+  foreach branch {core ring g0} {
+    dict set wanted $branch [expr {$shift(0) - $least}]
+  }
+  foreach phase {1 2 3} {
+    dict set wanted g$phase [expr {$shift($phase) - $least}]
+  }
+  return $wanted
+}
+
+set phase_delay_cell sg13g2_dlygate4sd3_1
+set phase_delay_step 0.6
+set phase_trim_cell sg13g2_buf_4
+proc balance_phases {} {
+  set branches [dict create core u_core_clock_switch/u_shift_gate/u_cell ring u_ring_clock_switch/u_shift_gate/u_cell \
+    g0 u_group0 g1 u_group1 g2 u_group2 g3 u_group3]
+  set heads [dict create]
+  dict for {name entry} $::phase_heads {
+    dict for {branch load} $branches {
+      if {[string map {\\ {}} $name] eq $load} {
+        dict set heads $branch [lindex $entry 1]
+      }
+    }
+  }
+  if {[dict size $heads] != 6} {
+    error "phase trees: found the heads of [dict keys $heads] only"
+  }
+  set count 0
+  for {set round 0} {$round < 80} {incr round} {
+    set inserted 0
+    set wanted [phase_delays slow]
+    puts "phase delays wanted: [join [lmap {branch delay} $wanted {format %s=%.3f $branch $delay}]]"
+    dict for {branch delay} $wanted {
+      if {$delay < $::phase_trim} continue
+      set head [dict get $heads $branch]
+      set box [$head getBBox]
+      set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+      set cell [insert_cell_before [$head findITerm A] \
+        [expr {$delay >= $::phase_delay_step ? $::phase_delay_cell : $::phase_trim_cell}] phase_delay_${branch}_$count \
+        [expr {double([$box xMin]) / $dbu}] [expr {double([$box yMin]) / $dbu}]]
+      dict set heads $branch $cell
+      incr count
+      incr inserted
+    }
+    if {!$inserted} break
+    estimate_parasitics -placement
+  }
+  foreach corner {slow fast} {
+    lassign [phase_separations $corner] separations
+    puts [format "phase separation at the %s corner: %s ns, %d delay cells" $corner \
+      [join [lmap value $separations {format %.3f $value}] " "] $count]
+    if {[tcl::mathfunc::min {*}$separations] < 8.0} {
+      puts "phase trees: WARNING adjacent phases less than 8 ns apart at the $corner corner"
+    }
+  }
+}
+
+# flat timing derates the clock path inside a group that its view carries as a fixed arc, so the flow repairs hold at
+# the groups' pins 0.15 ns beyond the sign-off's uncertainty (flat hold missed by 0.036 ns there in run t18); the
+# views keep the sign-off's uncertainty
+if {![info exists ::env(VIEW)]} {
+  set group_clock_pins [get_pins -quiet {u_group*/clk u_group*/ring_clk}]
+  if {[llength $group_clock_pins]} {
+    set_clock_uncertainty -hold 0.2 $group_clock_pins
+  }
+}
+
+# the tree builder left 0.80 ns of slew on the long nets to the groups' ring pins (run t18), so a top clock net whose
+# slew at any load is over 0.6 ns at the slow corner gets a buffer halfway between its driver and its loads, along
+# the band
+set clock_net_slew 0.6
+proc repeat_slow_clock_nets {} {
+  set block [ord::get_db_block]
+  set added 0
+  for {set round 0} {$round < 4} {incr round} {
+    set slow {}
+    foreach net [$block getNets] {
+      if {[$net getSigType] ne "CLOCK"} continue
+      set driver [net_driver $net]
+      if {$driver eq {} || [[[$driver getInst] getMaster] isBlock]} continue
+      foreach load [net_loads $net] {
+        set pin [get_pins -quiet "[[$load getInst] getName]/[[$load getMTerm] getName]"]
+        if {[llength $pin] == 1 &&
+            max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall]) > $::clock_net_slew} {
+          lappend slow $net
+          break
+        }
+      }
+    }
+    if {![llength $slow]} break
+    foreach net $slow {
+      set driver [net_driver $net]
+      lassign [iterm_center $driver] start_x start_y
+      set x 0.0
+      set y 0.0
+      set loads [net_loads $net]
+      foreach load $loads {
+        lassign [iterm_center $load] load_x load_y
+        set x [expr {$x + $load_x / [llength $loads]}]
+        set y [expr {$y + $load_y / [llength $loads]}]
+      }
+      set x [expr {($start_x + $x) / 2.0}]
+      set y [expr {min(max(($start_y + $y) / 2.0, $::band_low), $::band_high)}]
+      set name clock_repeater_$added
+      set cell [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_16] $name]
+      set branch [odb::dbNet_create $block ${name}_net]
+      $branch setSigType CLOCK
+      set dbu [$block getDbUnitsPerMicron]
+      $cell setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+      $cell setPlacementStatus PLACED
+      foreach load $loads {
+        $load disconnect
+        $load connect $branch
+      }
+      [$cell findITerm A] connect $net
+      [$cell findITerm X] connect $branch
+      incr added
+    }
+    estimate_parasitics -placement
+  }
+  puts "clock nets over $::clock_net_slew ns of slew: $added repeaters"
+}
