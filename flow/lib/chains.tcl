@@ -1,6 +1,5 @@
 source flow/lib/openroad.tcl
 source flow/lib/scan.tcl
-source flow/$design/clock.tcl
 
 # the loads of a net that carry the chain on: a scan data pin, or the input of a buffer or delay
 # cell that repair put on the way
@@ -67,4 +66,5 @@ proc write_chain_description {file count shift_clock} {
 }
 
 read_db $build/final.odb
+source flow/$design/clock.tcl
 write_chain_description $::env(CHAINS) $scan_chains $chain_shift_clock
