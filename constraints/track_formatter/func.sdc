@@ -39,12 +39,13 @@ set_input_delay {*}$core -min 0.0 [get_ports {chan_ready[*]}]
 set_output_delay {*}$core -max 4.0 [get_ports {chan_data[*] chan_valid[*]}]
 set_output_delay {*}$core -min 0.0 [get_ports {chan_data[*] chan_valid[*]}]
 
-# a group ANDs its scan outputs with scan_en, so they rest at 0 outside shift, which its timing view can't show
-set_case_analysis 0 [get_pins {u_group*/scan_out[*]}]
-
 # scan outputs, idle here
 set_output_delay {*}$core -max 4.0 [get_ports {scan_out[*]}]
 set_output_delay {*}$core -min 0.0 [get_ports {scan_out[*]}]
+# a group's view carries an arc from its last chain flop, in either domain, to its scan outputs, which the group ANDs
+# with scan_en and so holds at 0 outside shift; the ring-domain ones keep a bound of one core period and no hold check
+set_max_delay 7.5 -ignore_clock_latency -from [get_clocks ring_clk] -to [get_ports {scan_out[*]}]
+set_false_path -hold -from [get_clocks ring_clk] -to [get_ports {scan_out[*]}]
 
 # register ring
 set ring [at_mean_arrival ring_clk]

@@ -5,12 +5,17 @@ read_db $build/eco.odb
 read_repair_views
 set block [ord::get_db_block]
 
-# the ECO's extracted parasitics, with the slow and fast corners spread as in the final views, before the
-# constraints, since the port budgets take the mean clock arrival that they give
+# the ECO's extracted parasitics, with the slow and fast corners spread as in the final views (a level may widen the
+# slow one), before the constraints, since the port budgets take the mean clock arrival that they give
+foreach {name value} {fix_slow_scale 1.12 fix_clock_pin_slew 0.2 fix_hold_rounds 0} {
+  if {![info exists $name]} {
+    set $name $value
+  }
+}
 set source [open $build/eco.spef]
 set nominal [read $source]
 close $source
-foreach {corner scale} {slow 1.12 fast 0.88} {
+foreach {corner scale} [list slow $fix_slow_scale fast 0.88] {
   set handle [open $build/fix.$corner.spef w]
   puts -nonewline $handle [regsub -line {^\*C_UNIT 1 PF} $nominal "*C_UNIT $scale PF"]
   close $handle
@@ -76,6 +81,27 @@ foreach name $violating {
 
 repair_timing -hold -hold_margin $eco_hold_margin -max_buffer_percent $hold_buffer_percent
 
+# the repair can leave a few endpoints short (RSZ-0064), so where a level asks for it each one left gets a delay cell
+# in front of it, a round at a time
+for {set round 0} {$round < $fix_hold_rounds} {incr round} {
+  set short {}
+  foreach path [find_timing_paths -path_delay min -slack_max 0.02 -group_path_count 200 -endpoint_path_count 1] {
+    set pin [$path pin]
+    if {![llength [get_ports -quiet [get_full_name $pin]]]} {
+      lappend short $pin
+    }
+  }
+  if {![llength $short]} break
+  foreach pin $short {
+    set box [[sta::sta_to_db_pin $pin] getBBox]
+    insert_buffer -buffer_cell sg13g2_dlygate4sd3_1 -net [get_nets -of_objects $pin] -load_pins $pin \
+      -location [list [expr {([$box xMin] + [$box xMax]) / 2.0 / [$block getDbUnitsPerMicron]}] \
+        [expr {([$box yMin] + [$box yMax]) / 2.0 / [$block getDbUnitsPerMicron]}]] \
+      -buffer_name hold_end${round}_ -net_name hold_end_net${round}_
+  }
+  puts "fix: [llength $short] hold endpoints given a delay cell in round $round"
+}
+
 # the resizer judges a routed net by its own wire estimate, so a net that extraction still finds over a slew or
 # capacitance limit has its driver taken to the next drive strength of the same cell, or where the kit has none, a
 # buffer beside the driver to carry the wire
@@ -117,12 +143,11 @@ foreach line [split $violators \n] {
 }
 
 # the sign-off holds every register clock pin to 150 ps of slew at the typical corner, and a register that the tree
-# builder left on a long branch net missed it (198 ps in run g10, 165 ps in run t18), so a register clock pin over
-# 0.2 ns at the slow corner gets a buffer of its own beside it
-set clock_pin_slew 0.2
+# builder left on a long branch net missed it (198 ps in run g10, 165 ps in run t18), so a register clock pin over the
+# level's threshold at the slow corner gets a buffer of its own beside it
 set clock_pin_buffers 0
 foreach pin [all_registers -clock_pins] {
-  if {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall]) <= $clock_pin_slew} continue
+  if {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall]) <= $fix_clock_pin_slew} continue
   set iterm [sta::sta_to_db_pin $pin]
   if {[[[$iterm getInst] getMaster] isBlock]} continue
   set net [$iterm getNet]

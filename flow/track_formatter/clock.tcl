@@ -411,12 +411,13 @@ proc balance_phases {} {
 }
 
 # flat timing derates the clock path inside a group that its view carries as a fixed arc, so the flow repairs hold at
-# the groups' pins 0.15 ns beyond the sign-off's uncertainty (flat hold missed by 0.036 ns there in run t18); the
-# views keep the sign-off's uncertainty
+# the groups' pins 0.05 ns beyond the sign-off's uncertainty (flat hold missed by 0.036 ns there in run t18, and
+# 0.15 ns more lengthened the hold cell on chan_ready until its setup missed by 0.015 ns); the views keep the
+# sign-off's uncertainty
 if {![info exists ::env(VIEW)]} {
   set group_clock_pins [get_pins -quiet {u_group*/clk u_group*/ring_clk}]
   if {[llength $group_clock_pins]} {
-    set_clock_uncertainty -hold 0.2 $group_clock_pins
+    set_clock_uncertainty -hold 0.1 $group_clock_pins
   }
 }
 

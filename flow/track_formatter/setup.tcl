@@ -11,3 +11,11 @@ set free_inputs {scan_en test_mode}
 set place_density 0.5
 set scan_chains 4
 set unscanned_instances {u_shift_divider/*}
+
+# fix stage: the slow corner's capacitance 3% over the sign-off's maximum RC, since a net 1 fF under 300 fF there ended
+# 1 fF over it (column[22]); register clock pins buffered from 0.16 ns of slow slew, since 0.2 ns left three at 153 ps
+# against the sign-off's 150 ps at the typical corner; and the hold endpoints that the repair leaves short given delay
+# cells, since one group scan input kept 0.075 ns short (all in the build of commit 8c22412)
+set fix_slow_scale 1.15
+set fix_clock_pin_slew 0.16
+set fix_hold_rounds 4
