@@ -224,8 +224,10 @@ nothing run. Findings R1 to R4 are serious.
    * - R7
      - The top's hand-off views had no LEF or Liberty, and the IR maps covered shift only.
      - minor
-     - Open. Listed among the open items of the README.
-     - none yet
+     - Fixed. ``make views`` writes the top's LEF and a Liberty view for each corner, one session a corner, beside
+       its GDS, netlist, SPEF and SDCs, and ``make signoff`` draws the workload IR maps of both rails of both levels
+       from the sign-off command's voltages.
+     - the views of the ``make signoff`` build; the maps in the run records
    * - R8
      - Mutants that no bench run reaches within the 40 s budget were listed but not answered.
      - minor
