@@ -184,9 +184,10 @@ nothing run. Findings R1 to R4 are serious.
        0.500 ns and the slices missed hold by 0.118 ns (slow) and 0.101 ns (fast), while the abstract-view sign-off
        passed both.
      - serious
-     - Fixed. Group budgets are derived from the top's budgets and the top's own path (Budgets, Group ports), and
-       the top's core tree is balanced to the groups' registers through the mean register latency that the group's
-       view carries (Clock trees).
+     - Fixed in part. Group budgets are derived from the top's budgets and the top's own path (Budgets, Group
+       ports), and the top's core tree is balanced to the groups' registers through the mean register latency that
+       the group's view carries (Clock trees). Flat hold now passes. Flat setup still misses at the slow corner,
+       because the balance, made on placement parasitics, drifts by up to 0.2 ns after routing (pending).
      - ``make check-flat-timing`` in func, shift and capture at both corners on the ``make signoff`` build
    * - R2
      - Phase 0 reached the top's switches and group 0 over one sg13g2_buf_2 and about 2.5 mm, with 1.67 to

@@ -163,12 +163,8 @@ changes only under the test protocol, with every clock stopped.
 Open points
 -----------
 
-* Both levels are routed and pass the sign-off command, and their views are final for the frozen RTL. The figures
-  stand in the README's results table.
-* Flat timing of both final netlists misses by 0.501 ns of setup and 0.114 ns of hold, because the groups'
-  registers are clocked 0.47 ns after the top's. The groups take the top's whole 4 ns channel budget at their own
-  pins, so balancing the trees also needs a tighter channel-input budget for the group.
-* Phase 0 reaches the top's two clock switches and group 0 through one sg13g2_buf_2 over about 2.5 mm, with a slew
-  of 1.67 to 1.86 ns at the slow corner (run t17). Phases 1 to 3 pass the fix stage's delay cells and reach their
-  groups with 0.19 to 0.41 ns (run t17). No check of the sign-off command or of the project judges a block's clock pin slew.
+* Both levels are routed and pass the sign-off command. The figures stand in the README's results table.
+* Flat timing of both final netlists misses setup at the slow corner on ``chan_ready`` into a group's lane registers,
+  because after routing the groups' registers stand up to 0.2 ns apart from each other and from the top's, while the
+  budgets are balanced on placement parasitics. Hold is met flat at both corners.
 * The routes that connect the monitor in the keep-out to the chip are not yet defined.

@@ -534,7 +534,9 @@ view, and a group's shortest path ends at an SRAM, whose clock is taken early. I
 0.47 ns too late. The top's clock stage measures each group pin's arrival by timing query and adds the mean register
 latency that the group's view gives beside its timing model. It removes the tree builder's delay buffers in front of a
 late group, delays the core tree after its switch to meet a group that has none to give up, and puts buffers in front
-of an early group's pin.
+of an early group's pin. The groups' ring pins are delayed to the top's ring tree in the same way. The balance is made
+on placement parasitics, and after routing the groups' registers stood -0.06 to +0.18 ns from the top's mean at the
+slow corner (run t19).
 
 Each phase reaches each of its loads (a group's ``shift_clk`` pin and, for phase 0, the top's two clock switches)
 through its own line of sg13g2_buf_8, one every 400 um, along the band. The clock stage then reads the span of
