@@ -193,8 +193,9 @@ nothing run. Findings R1 to R4 are serious.
      - Phase 0 reached the top's switches and group 0 over one sg13g2_buf_2 and about 2.5 mm, with 1.67 to
        1.86 ns of slew at the slow corner, and no limit or check judged a block's clock pin.
      - serious
-     - Fixed. Every mode's SDC at both levels limits clock-path slew to 0.75 ns, and each phase reaches each of
-       its loads through its own line of buffers.
+     - Fixed in part. Every mode's SDC at both levels limits clock-path slew to 0.75 ns, and each phase reaches each
+       of its loads through its own line of buffers (0.385 ns worst on phases 1 to 3). One clock-gate pin of the top's
+       core tree reads 0.846 ns on the routed top of run t21 (pending).
      - ``make check-clock-slew`` (every clock-tree pin, flat, each mode and corner), seen to fail on a bad input
    * - R3
      - The protocol changed ``scan_en`` 0.7 ns after a ``test_clk`` edge inside 0.26 to 1.13 ns, which no tester
@@ -213,7 +214,8 @@ nothing run. Findings R1 to R4 are serious.
      - The top signed off at +0.0018 ns of setup with a core tree 3.6 to 4.7 ns deep.
      - minor
      - Each tree's latency target is stated in the specification (Clock trees) and its latency and skew are
-       recorded in the run record.
+       recorded in the run record. Register setup at the top reads +0.039 ns (run t21). A designed spine was not
+       tried.
      - setup slack of both levels in the run record
    * - R6
      - The sign-off record showed 10,734 of 25,471 endpoints at the top and 14,332 of 30,513 in the group under

@@ -134,4 +134,105 @@ from 0.16 ns of slow slew instead of 0.2 ns, and gives a delay cell to each hold
 Second build (t20)
 ------------------
 
-RESULTS
+The top was rebuilt from synthesis with the group of g11 (commit 3c04634 and its records). It met setup by
+0.205 ns and hold by 0.030 ns at its final stage, with 742 hold cells (4.34%). Its sign-off passed every check of
+the layout, DRC and LVS included, but one:
+
+.. code-block:: text
+
+   fail output_setup/func/slow_1p08V_125C: -0.83241 ns (at least 0), u_group0/scan_out[0] to scan_out[4]; 2 of 186 endpoints miss
+      3.4104    3.4104 ^ u_group0/scan_out[0] (track_group)
+      7.5000    7.5000   max_delay
+     -4.0000    3.5000   output external delay
+
+The one-period bound on the groups' ring-domain scan outputs leaves 3.5 ns after the 4.0 ns output budget, and the
+group's own arc from its ring clock to the scan output is 3.4 ns. Those outputs are idle outside shift, so the bound
+became one ring_clk period (40 ns). The ``levels`` and ``record`` checks failed only because the group's sign-off of
+that build had been run before its figures were recorded.
+
+Its own checks passed but flat setup: the scan shift of all 20 chains through 22 changes of ``scan_en``, the
+four-state run, clock-path slew (0.620 ns worst, slow), phase separation, the ``scan_en`` window (T0 + 2.32 ns to
+T1 - 17.51 ns at the slow corner, 40.2 ns at a 60 ns stop), hold cells (4.66% top, 3.03% group), shift IR (0.914%
+VDD and 0.934% VSS for both levels) and TopMetal2 spacing. Flat timing read:
+
+.. code-block:: text
+
+   flat_timing: FAIL mode func corner slow setup -0.130 ns hold 0.122 ns
+   flat_timing: PASS mode func corner fast setup 1.912 ns hold 0.030 ns
+   flat_timing: PASS mode shift corner slow setup 1.245 ns hold 0.108 ns
+   flat_timing: PASS mode shift corner fast setup 5.076 ns hold 0.030 ns
+
+(The capture runs at that time read the capture SDC while it was being edited and stopped, so they count as not run
+for t20.)
+
+Third build (t21)
+-----------------
+
+The top was rebuilt from synthesis on the same group (commit 7846fcd). Its incremental global route after hold repair
+left congestion, so every net was routed again (``incremental global route: GRT-0116``), and setup read -0.503 ns at
+that stage and -0.719 ns before the ECO's repair. The ECO brought it back: the final stage read +0.032 ns of setup and
++0.053 ns of hold, with 791 hold cells (4.60%). The group's sign-off, run again with its figures recorded, passed
+(SIGNOFF PASS, 29 checks). The top's sign-off passed DRC, LVS, IR (0.909% VDD, 0.930% VSS), crossings, clocks and the
+setup of every register (+0.039 ns, cw_valid to cw_ready) and failed on two items:
+
+.. code-block:: text
+
+   fail capacitance/func/slow_1p08V_125C: 1 pins over; worst read_data[50]$_DFF_PN0_/Q 650.1 fF (at most 600)
+   fail output_setup/func/slow_1p08V_125C: -0.36692 ns (at least 0), u_group0/scan_out[2] to scan_out[6]; 1 of 186 endpoints miss
+
+The scan output is the clk-domain twin of t20's miss: group 0's chain 2 ends on a ``clk`` flop, and the bound was given
+only to the ring-domain arcs. The capacitance is on a net that the fix stage's reroute lengthened after its own
+electrical check. The own checks read:
+
+.. code-block:: text
+
+   flat_timing: FAIL mode func corner slow setup -0.205 ns hold 0.200 ns
+   flat_timing: PASS mode func corner fast setup 1.971 ns hold 0.053 ns
+   flat_timing: PASS mode shift corner slow setup 1.048 ns hold 0.107 ns
+   flat_timing: PASS mode shift corner fast setup 4.991 ns hold 0.013 ns
+   flat_timing: FAIL mode capture corner slow setup -0.205 ns hold 0.200 ns
+   clock_slew: FAIL mode func corner slow, 23144 clock pins read, worst 0.846 ns at g_group[0].u_slice_sender/u_repeat_gate/u_cell/CLK, 1 over 0.750 ns
+   phases: shift_clk0 to shift_clk1 8.734 ns, 1 to 2 9.419 ns, 2 to 3 8.826 ns, 3 to 0 8.720 ns (slow)
+   scan_en: PASS corner slow, ... scan_en may change from T0 + 3.261 ns to T1 - 19.644 ns (window 37.095 ns at a stop of 60 ns)
+   hold_area: PASS track_formatter 856 hold cells, 13978.1 of 275767.0 um2 (5.07%, limit 8%)
+   scan: PASS 20 chains, lengths 630 to 834, flushed, 22 runs of leaving and entering shift
+
+The top was not built again in this session: each build took 50 minutes and its sign-off 15, and a clean
+``make signoff`` of the final commit would have followed. The open items and their next steps are rows of
+``signoff/pending``.
+
+Tree latency and skew
+---------------------
+
+Register clock latency at the slow corner, from the level's clock port to each register's clock pin, on the final
+databases (run t19 for the top, g11 for the group; the group's figures are taken with its port driven by an
+sg13g2_buf_2):
+
+=================== ========= ========= ========= ========= ==========
+Tree                Registers Min (ns)  Mean (ns) Max (ns)  Skew (ns)
+=================== ========= ========= ========= ========= ==========
+top clk             2,405     3.659     4.238     4.689     1.029
+top ring_clk        118       4.421     4.429     4.440     0.019
+top shift_clk0      2,523     4.102     4.670     5.131     1.029
+group clk           3,034     1.564     1.721     1.906     0.342
+group ring_clk      302       1.889     1.914     1.925     0.036
+group shift_clk     3,336     1.569     1.750     2.003     0.434
+=================== ========= ========= ========= ========= ==========
+
+The top's core tree is 4.2 ns deep on average because it is delayed to the groups' registers. The 1 ns of skew comes
+from its gated branches and the early taps of the SRAMs. A designed spine from the ``clk`` pin was not tried.
+
+Before and after
+----------------
+
+================================ ===================== ==================================
+Figure                           t17 (before)          t21 (after)
+================================ ===================== ==================================
+flat setup, slow                 -0.500 ns             -0.205 ns
+flat hold, slow and fast         -0.118 ns, -0.101 ns  +0.200 ns, +0.053 ns (func)
+top setup at registers           +0.0018 ns            +0.039 ns
+phase tree slew, slow            1.86 ns (phase 0)     0.385 ns on phases 1 to 3; phase 0 0.846 ns at one top clock gate
+phase separation, slow           8.236 ns              8.720 ns
+scan_en window                   0.26 to 1.13 ns       37.1 ns at a 60 ns stop
+top hold cells                   6.54%                 5.07%
+================================ ===================== ==================================

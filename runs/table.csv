@@ -37,3 +37,9 @@ t17,track_formatter,final,0.008,0,0.051,,0,5228482,phase delay cells (2 1 2); ph
 t17f,track_formatter,final,0.0018,,0.0509,,0,,whole signoff run: SIGNOFF PASS (30 checks); IR 0.925%; top_route
 g9,track_group,final,0.254,,0.051,,0,,whole signoff run on the GDS streamed without time stamps: SIGNOFF PASS (28 checks); top_route
 x1,track_formatter,grt,-0.097,-1.005,0.054,0,,5228478,trial from scratch: group chan_ready 4.6 ns and core tree delayed to the groups' registers; stopped in the fix stage; top_route
+g10,track_group,final,0.055,0,0.048,,0,602592,channel budgets 4.75 in and 4.85 out; clock-path slew limit; sign-off failed electrical (2.84 ns slew on a routed net) and clock-pin slew (198 ps typ); closure
+t18a,track_formatter,grt,,,,34,,,balanced core tree and phase trees; incremental global route left 34 overflows (GRT-0116); closure
+t18,track_formatter,final,0.191,0,0.051,,,5224847,full reroute where the incremental one fails; flat setup +0.116 ns but hold -0.747 ns on ring inputs; clock slew 0.802 ns on a group ring pin; closure
+g11,track_group,final,0.057,,0.040,,0,,fix stage at the group: slow nets buffered and three clock pins; sign-off passes but record; closure
+t19,track_formatter,final,0.054,0,0.045,,,5227050,ring pins balanced; extra hold margin at group pins; flat hold passes and flat setup -0.219 ns; sign-off failed port buffers, chan_ready setup -0.015 ns, a shift hold and clock-pin slew; closure
+t20,track_formatter,final,0.205,0,0.030,,,5223872,scan_out bound instead of case analysis; fix-stage margins; flat setup -0.130 ns; sign-off failed two idle scan outputs (-0.832 ns); closure
