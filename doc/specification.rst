@@ -259,14 +259,14 @@ Address Name        Access Reset    Meaning
 
 Group registers (node group_id):
 
-========== =========== ====== ======== ==================================================
-Address    Name        Access Reset    Meaning
-========== =========== ====== ======== ==================================================
-0x00-0x0F  SEED         RW     0xE1/0xAC seed of lane k: low byte at 2k, high byte at 2k + 1
-0x10       PAIRS_LOW   RO     0x00     pairs whose last beat all eight lanes have sent, bits 7:0 (wraps)
-0x11       PAIRS_HIGH  RO     0x00     bits 15:8
-0x12       NODE        RO     group_id node number
-========== =========== ====== ======== ==================================================
+========== =========== ====== ========= ==================================================
+Address    Name        Access Reset     Meaning
+========== =========== ====== ========= ==================================================
+0x00-0x0F  SEED        RW     0xE1/0xAC seed of lane k: low byte at 2k, high byte at 2k + 1
+0x10       PAIRS_LOW   RO     0x00      pairs whose last beat all eight lanes have sent, bits 7:0 (wraps)
+0x11       PAIRS_HIGH  RO     0x00      bits 15:8
+0x12       NODE        RO     group_id  node number
+========== =========== ====== ========= ==================================================
 
 The start value should be written low byte first. The two bytes of a count are read in separate packets and can come
 from different status transfers. ``chan_data`` has no meaning while ``chan_valid`` is low. Only a write to START_HIGH sets the start flag, which the next
@@ -372,16 +372,16 @@ Wrappers
 
 Kit cells appear in the RTL only inside the wrappers below, so constraints can name their pins.
 
-===================== ================================================================================
-Wrapper               Content
-===================== ================================================================================
-``sram_256x64``       RM_IHPSG13_1P_256x64_c2_bm_bist as ``u_sram``, A_BM tied high, BIST inputs low, A_DLY high, A_MEN forced low while ``scan_en`` is high
-``clock_gate``        sg13g2_slgcp_1 as ``u_cell``, SCE on ``scan_en``
-``clock_switch``      two ``clock_gate`` instances, ``u_func_gate`` and ``u_shift_gate`` (SCE tied low), and sg13g2_or2_1 as ``u_or``
+======================= ================================================================================
+Wrapper                 Content
+======================= ================================================================================
+``sram_256x64``         RM_IHPSG13_1P_256x64_c2_bm_bist as ``u_sram``, A_BM tied high, BIST inputs low, A_DLY high, A_MEN forced low while ``scan_en`` is high
+``clock_gate``          sg13g2_slgcp_1 as ``u_cell``, SCE on ``scan_en``
+``clock_switch``        two ``clock_gate`` instances, ``u_func_gate`` and ``u_shift_gate`` (SCE tied low), and sg13g2_or2_1 as ``u_or``
 ``shift_clock_divider`` the four phase flip-flops and a sg13g2_buf_2 for each phase, ``u_phase_buf0`` to ``u_phase_buf3``
-``reset_sync``        two flip-flops, asserted asynchronously, and sg13g2_mux2_1 ``u_bypass`` that selects the raw reset while ``test_mode`` is high
-``sync_2ff``          two flip-flops for one bit
-===================== ================================================================================
+``reset_sync``          two flip-flops, asserted asynchronously, and sg13g2_mux2_1 ``u_bypass`` that selects the raw reset while ``test_mode`` is high
+``sync_2ff``            two flip-flops for one bit
+======================= ================================================================================
 
 Instance names used by the constraints: in ``track_formatter``, ``u_core_clock_switch``, ``u_ring_clock_switch``,
 ``u_shift_divider``, ``u_core_reset_sync``, ``u_ring_reset_sync`` and ``u_group0`` to ``u_group3``; in
@@ -392,42 +392,42 @@ Ports
 
 ``track_formatter``:
 
-================================ ====== ===== ==============================================
-Port                             Dir    Edge  Clock
-================================ ====== ===== ==============================================
-clk, rst_n                       in     west  clk
-cw_data[63:0], cw_valid          in     west  clk
-cw_ready                         out    west  clk
-chan_data[127:0], chan_valid[31:0] out  north and south  clk
-chan_ready[31:0]                 in     north and south  clk
-ring_clk, ring_rst_n             in     east  ring_clk
-ring_in[7:0], ring_in_frame      in     east  ring_clk
-ring_out[7:0], ring_out_frame    out    east  ring_clk
-test_clk, test_mode, scan_en     in     east  test_clk, static, stopped clocks
-scan_in[19:0]                    in     east  shift_clk0..3
-scan_out[19:0]                   out    east  shift_clk0..3
-================================ ====== ===== ==============================================
+================================== === =============== ================================
+Port                               Dir Edge            Clock
+================================== === =============== ================================
+clk, rst_n                         in  west            clk
+cw_data[63:0], cw_valid            in  west            clk
+cw_ready                           out west            clk
+chan_data[127:0], chan_valid[31:0] out north and south clk
+chan_ready[31:0]                   in  north and south clk
+ring_clk, ring_rst_n               in  east            ring_clk
+ring_in[7:0], ring_in_frame        in  east            ring_clk
+ring_out[7:0], ring_out_frame      out east            ring_clk
+test_clk, test_mode, scan_en       in  east            test_clk, static, stopped clocks
+scan_in[19:0]                      in  east            shift_clk0..3
+scan_out[19:0]                     out east            shift_clk0..3
+================================== === =============== ================================
 
 ``track_group``:
 
-================================================================= ====== ===== =========
-Port                                                              Dir    Edge  Clock
-================================================================= ====== ===== =========
-clk, rst_n                                                        in     spine clk
-slice_data[63:0], slice_valid, slice_last                         in     spine clk
-slice_credit                                                      out    spine clk
-frame_start, frame_data_set[15:0], frame_wrap[7:0], frame_length[8:0] in spine clk
-frame_ready                                                       out    spine clk
-group_id[1:0]                                                     in     spine static
-chan_data[31:0], chan_valid[7:0]                                  out    outer clk
-chan_ready[7:0]                                                   in     outer clk
-ring_clk, ring_rst_n, ring_in[7:0], ring_in_frame                 in     east  ring_clk
-ring_out[7:0], ring_out_frame                                     out    east  ring_clk
-shift_clk                                                         in     east  shift_clk
-test_mode, scan_en                                                in     east  static
-scan_in[3:0]                                                      in     east  shift_clk
-scan_out[3:0]                                                     out    east  shift_clk
-================================================================= ====== ===== =========
+===================================================================== === ===== =========
+Port                                                                  Dir Edge  Clock
+===================================================================== === ===== =========
+clk, rst_n                                                            in  spine clk
+slice_data[63:0], slice_valid, slice_last                             in  spine clk
+slice_credit                                                          out spine clk
+frame_start, frame_data_set[15:0], frame_wrap[7:0], frame_length[8:0] in  spine clk
+frame_ready                                                           out spine clk
+group_id[1:0]                                                         in  spine static
+chan_data[31:0], chan_valid[7:0]                                      out outer clk
+chan_ready[7:0]                                                       in  outer clk
+ring_clk, ring_rst_n, ring_in[7:0], ring_in_frame                     in  east  ring_clk
+ring_out[7:0], ring_out_frame                                         out east  ring_clk
+shift_clk                                                             in  east  shift_clk
+test_mode, scan_en                                                    in  east  static
+scan_in[3:0]                                                          in  east  shift_clk
+scan_out[3:0]                                                         out east  shift_clk
+===================================================================== === ===== =========
 
 Group g's ``chan_data[4k+3:4k]``, ``chan_valid[k]`` and ``chan_ready[k]`` are the top's ports of track 8g + k. Scan
 outputs are tied low in the RTL and driven by the chains that the flow inserts.
