@@ -197,7 +197,9 @@ electrical check. The own checks read:
    hold_area: PASS track_formatter 856 hold cells, 13978.1 of 275767.0 um2 (5.07%, limit 8%)
    scan: PASS 20 chains, lengths 630 to 834, flushed, 22 runs of leaving and entering shift
 
-The top was not built again in this session: each build took 50 minutes and its sign-off 15, and a clean
+With the top's figures recorded and the two items on the pending list, the same build reads
+``SIGNOFF OPEN track_formatter (not signed off): 28 passed; open: slack, electrical``. The top was not built again in
+this session: each build took 50 minutes and its sign-off 15, and a clean
 ``make signoff`` of the final commit would have followed. The open items and their next steps are rows of
 ``signoff/pending``.
 

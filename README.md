@@ -16,8 +16,8 @@ Figures come from the build of commit `7846fcd` (runs g11 and t21, recorded in `
 `make signoff` of commit `8c22412` from a clean checkout into an empty build folder, and no input of its flow has
 changed since. The top, t21, was rebuilt from synthesis on that group with the flow of `7846fcd`. A whole
 `make signoff` of the final commit from a clean checkout was not run in this session. The group passes the sign-off
-command with SIGNOFF PASS. The top does not: two items of its sign-off, one clock pin's slew and flat setup stay open
-in `signoff/pending`, so the design is not signed off.
+command with SIGNOFF PASS. The top reads SIGNOFF OPEN: two items of its sign-off, one clock pin's slew and flat setup
+stay open in `signoff/pending`, so the design is not signed off.
 
 | Target | Limit | track_group | track_formatter | Source |
 |---|---|---|---|---|
@@ -41,7 +41,7 @@ in `signoff/pending`, so the design is not signed off.
 | DRC and LVS | no marker | 0, LVS clean | 0, LVS clean | signoff g11, t21 |
 | Line and branch coverage | 90% | 99.6%, 99.5% | 98.9%, 99.1% | signoff coverage of g9 and t17f; RTL and bench unchanged, coverage check passed again in g11 and t21 |
 | Mutants caught | 85% and 70% | 86.7%, 95% | 86.7%, 95% | signoff mutants of g9 and t17f; the mutant check passed again in g11 and t21 |
-| Sign-off verdict | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF FAIL: electrical (1 pin), slack (1 idle output), pending | signoff g11, t21 |
+| Sign-off verdict | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF OPEN: slack (1 idle output) and electrical (1 pin) are pending; 28 checks pass | signoff g11, t21 |
 
 | Outline | Die | Core |
 |---|---|---|
