@@ -43,10 +43,11 @@ set_output_delay {*}$core -min 0.0 [get_ports {chan_data[*] chan_valid[*]}]
 set_output_delay {*}$core -max 4.0 [get_ports {scan_out[*]}]
 set_output_delay {*}$core -min 0.0 [get_ports {scan_out[*]}]
 # a group's view carries an arc from its last chain flop, in either domain, to its scan outputs, which the group ANDs
-# with scan_en and so holds at 0 outside shift; the ring-domain ones keep a bound of one ring_clk period, since the
-# group's own clock-to-output of 3.4 ns already misses the 3.5 ns that one core period leaves inside, and no hold check
-set_max_delay 40.0 -ignore_clock_latency -from [get_clocks ring_clk] -to [get_ports {scan_out[*]}]
-set_false_path -hold -from [get_clocks ring_clk] -to [get_ports {scan_out[*]}]
+# with scan_en and so holds at 0 outside shift; they are read only in shift, once a shift-clock period (40 ns), so
+# arcs from either functional domain keep a bound of one such period and no hold check (the group's own
+# clock-to-output of 3.4 ns on them already misses the 3.5 ns that one core period leaves inside)
+set_max_delay 40.0 -ignore_clock_latency -from [get_clocks {clk ring_clk}] -to [get_ports {scan_out[*]}]
+set_false_path -hold -from [get_clocks {clk ring_clk}] -to [get_ports {scan_out[*]}]
 
 # register ring
 set ring [at_mean_arrival ring_clk]
@@ -60,9 +61,11 @@ set_output_delay {*}$ring -min 0.0 [get_ports {ring_out[*] ring_out_frame}]
 set_max_delay 7.5 -ignore_clock_latency -from [get_ports {rst_n ring_rst_n}]
 set_false_path -hold -from [get_ports {rst_n ring_rst_n}]
 
-# scan inputs reach only scan data pins, which scan_en low deselects, and a group's chain may start in either
-# of its domains, so they keep a loose bound and no hold check
-set_max_delay 7.5 -ignore_clock_latency -from [get_ports {scan_in[*]}]
+# scan inputs reach only scan data pins, which scan_en low deselects, and a group's chain may start in either of its
+# domains; they are read only in shift, once a shift-clock period (40 ns), so they keep a bound of one such period
+# and no hold check (the shift mode's hold delay on them, about 7 ns at the slow corner in run t21, missed the
+# core period that bounded them before in flat timing)
+set_max_delay 40.0 -ignore_clock_latency -from [get_ports {scan_in[*]}]
 set_false_path -hold -from [get_ports {scan_in[*]}]
 
 # ring and core clocks are asynchronous and meet only at the toggle synchronizers and their held words,
