@@ -46,9 +46,10 @@ $(foreach level,$(LEVELS),$(eval $(level)-grt: $(BUILD)/$(level)/grt.odb))
 $(foreach level,$(LEVELS),$(eval $(level)-route: $(BUILD)/$(level)/route.odb))
 $(foreach level,$(LEVELS),$(eval $(level)-eco: $(BUILD)/$(level)/eco.odb))
 $(foreach level,$(LEVELS),$(eval $(level)-fix: $(BUILD)/$(level)/fix.odb))
+$(foreach level,$(LEVELS),$(eval $(level)-post: $(BUILD)/$(level)/post.odb))
 $(foreach level,$(LEVELS),$(eval $(level)-final: $(BUILD)/$(level)/final.odb $(BUILD)/$(level)/final.gds))
 .PHONY: $(foreach level,$(LEVELS),$(level)-synth $(level)-floorplan $(level)-place $(level)-cts $(level)-grt \
-  $(level)-route $(level)-eco $(level)-fix $(level)-final $(level)-views)
+  $(level)-route $(level)-eco $(level)-fix $(level)-post $(level)-final $(level)-views)
 
 # stage inputs, hashed by content so that a fresh checkout does not rerun the flow
 define level_rules
@@ -117,6 +118,18 @@ $(BUILD)/$(1)/fix.odb: $(BUILD)/$(1)/fix.stamp
 	DESIGN=$(1) BUILD_DIR=$(BUILD)/$(1) SDC_FILE=$$(SDC_$(1)) \
 	  $(call level_openroad,$(1)) flow/lib/fix.tcl -log $(BUILD)/$(1)/fix.log
 
+# a second pass on the routed and extracted result of the fix stage, for the nets that its own reroute changed and
+# the clock loads that the tree left far from their drivers
+$(BUILD)/$(1)/post.stamp: $(BUILD)/$(1)/fix.odb FORCE
+	@scripts/stamp $$@ $(BUILD)/$(1)/fix.odb flow/lib/extract.tcl flow/lib/post.tcl $(STAGE_COMMON) flow/$(1)/setup.tcl \
+	  flow/$(1)/clock.tcl
+
+$(BUILD)/$(1)/post.odb: $(BUILD)/$(1)/post.stamp
+	DESIGN=$(1) BUILD_DIR=$(BUILD)/$(1) SDC_FILE=$$(SDC_$(1)) SOURCE_STAGE=fix \
+	  $(call level_openroad,$(1)) flow/lib/extract.tcl -log $(BUILD)/$(1)/post_extract.log
+	DESIGN=$(1) BUILD_DIR=$(BUILD)/$(1) SDC_FILE=$$(SDC_$(1)) \
+	  $(call level_openroad,$(1)) flow/lib/post.tcl -log $(BUILD)/$(1)/post.log
+
 $(BUILD)/$(1)/final.stamp: $(BUILD)/$(1)/$(6).odb FORCE
 	@scripts/stamp $$@ $(BUILD)/$(1)/$(6).odb flow/lib/final.tcl $(STAGE_COMMON) flow/$(1)/setup.tcl flow/$(1)/clock.tcl
 
@@ -153,9 +166,9 @@ KIT_LEFS = $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef $(FLOW_HOME)/pl
 KIT_GDS = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/gds/sg13g2_stdcell.gds \
   $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/gds/RM_IHPSG13_1P_256x64_c2_bm_bist.gds
 
-# both levels pass the fix stage between the ECO and the final database
+# both levels pass the fix stage between the ECO and the final database, and the top a post-route pass after it
 $(eval $(call level_rules,track_group,,,,$(GROUP_VIEWS),fix))
-$(eval $(call level_rules,track_formatter,$(GROUP_VIEWS),$(BUILD)/track_group/final.gds,$(BUILD)/track_group/abstract/track_group.lef,$(TOP_VIEWS),fix))
+$(eval $(call level_rules,track_formatter,$(GROUP_VIEWS),$(BUILD)/track_group/final.gds,$(BUILD)/track_group/abstract/track_group.lef,$(TOP_VIEWS),post))
 
 # group views for the top, one session a corner, from the routed group
 # (GROUP_VIEW_STAGE=place gives early views from a trial tree, for starting the top before the group is routed)

@@ -556,10 +556,12 @@ clock gate open.
 Constraints
 -----------
 
-Each level has one SDC per mode. Every path exception at both levels is a bound of one core period
-(``set_max_delay 7.5 -ignore_clock_latency``) paired with a false path for hold on the same paths, so an excepted
-endpoint keeps a setup or recovery check against 7.5 ns and loses only its hold or removal check, and no path is left
-untimed. Case analysis sets each mode and holds the clocks and inputs that the mode does not use. It covers no
+Each level has one SDC per mode. Every path exception at both levels is a bound (``set_max_delay
+-ignore_clock_latency``) paired with a false path for hold on the same paths, so an excepted endpoint keeps a setup or
+recovery check and loses only its hold or removal check, and no path is left untimed. The bound is one core period
+(7.5 ns), except on the top's scan ports in functional and capture mode. These are read only in shift, once a
+shift-clock period, so their bound is that period (40 ns). The scan inputs carry about 7 ns of hold delay at the slow
+corner, which the shift mode needs against the late phase trees, and a core period was too short for it in flat timing. Case analysis sets each mode and holds the clocks and inputs that the mode does not use. It covers no
 endpoints.
 
 Nearly all excepted endpoints are asynchronous resets in shift and capture. While ``test_mode`` is high the reset
@@ -569,7 +571,8 @@ only the two reset synchronizers and their bypass multiplexers, and a group's re
 from the top's distribution registers. The other exceptions cover the crossings between ``clk`` and ``ring_clk``,
 which meet only at the toggle synchronizers, their held words and the scan data pins where a chain passes from one
 domain to the other, the strap ``group_id``, and in the top the scan inputs, which in functional and capture mode reach
-only scan data pins that ``scan_en`` deselects.
+only scan data pins that ``scan_en`` deselects, and the groups' arcs to the scan outputs, which each group holds low
+outside shift.
 
 The sign-off command's figure of excepted endpoints is summed over every exception and every mode, so an endpoint
 under a bound and its hold false path counts twice, and a reset pin excepted in both shift and capture four times.

@@ -1,0 +1,199 @@
+source flow/lib/openroad.tcl
+source flow/lib/report.tcl
+
+read_db $build/fix.odb
+read_repair_views
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+# the fix stage judged its nets before its own reroute, which lengthened some (read_data[50] ended 50 fF over its
+# capacitance limit in run t21), so this pass reads the routed result again, with the fix stage's corner spread
+foreach {name value} {fix_slow_scale 1.12 post_clock_slew 0.6 post_repeater_spacing 400.0} {
+  if {![info exists $name]} {
+    set $name $value
+  }
+}
+set source [open $build/fix.spef]
+set nominal [read $source]
+close $source
+foreach {corner scale} [list slow $fix_slow_scale fast 0.88] {
+  set handle [open $build/post.$corner.spef w]
+  puts -nonewline $handle [regsub -line {^\*C_UNIT 1 PF} $nominal "*C_UNIT $scale PF"]
+  close $handle
+  read_spef -corner $corner $build/post.$corner.spef
+}
+set ::clock_tree_built 1
+read_constraints
+release_test_inputs
+source flow/$design/clock.tcl
+set_parasitic_estimates
+set_dont_use $repair_dont_use
+report_stage post_before_repair
+
+set before [dict create]
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
+}
+remove_fillers
+global_route -start_incremental
+
+# slew and capacitance over the limit: the next drive strength, or a buffer beside a driver that has none
+sta::redirect_string_begin
+report_check_types -max_capacitance -max_slew -violators
+set violators [sta::redirect_string_end]
+set repaired [dict create]
+set slew_buffers 0
+foreach line [split $violators \n] {
+  if {![regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> pin_name]} continue
+  set net_object [get_nets -of_objects [get_pins $pin_name]]
+  set driver [lindex [get_pins -of_objects $net_object -filter "direction == output"] 0]
+  if {[dict exists $repaired [get_full_name $driver]]} continue
+  dict set repaired [get_full_name $driver] 1
+  set cell [get_cells -of_objects $driver]
+  set master [get_property $cell ref_name]
+  set larger {}
+  if {[regexp {^(.*)_(\d+)$} $master -> base size]} {
+    foreach strength {2 4 8 16} {
+      if {$strength > $size && [llength [get_lib_cells -quiet */${base}_$strength]]} {
+        set larger ${base}_$strength
+        break
+      }
+    }
+  }
+  if {$larger eq {}} {
+    set location [[sta::sta_to_db_inst $cell] getLocation]
+    puts "post: a buffer after [get_full_name $cell] ($master) for $pin_name"
+    insert_buffer -buffer_cell sg13g2_buf_4 -net $net_object \
+      -load_pins [get_pins -of_objects $net_object -filter "direction == input"] \
+      -location [list [expr {double([lindex $location 0]) / $dbu}] [expr {double([lindex $location 1]) / $dbu}]] \
+      -buffer_name post_slew_buffer${slew_buffers}_ -net_name post_slew_net${slew_buffers}_
+    incr slew_buffers
+    continue
+  }
+  puts "post: [get_full_name $cell] $master to $larger for $pin_name"
+  replace_cell $cell $larger
+}
+
+# a clock load far from its driver gets a line of repeaters of its own, one every spacing along the way (a clock
+# gate 1.3 mm from its leaf buffer read 0.846 ns of slew at the slow corner in run t21, against 0.75)
+set slow_loads {}
+foreach pin [get_pins -hierarchical *] {
+  if {[get_property $pin direction] ne "input" || ![llength [get_property $pin clocks]]} continue
+  if {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall]) <= $post_clock_slew} continue
+  set iterm [sta::sta_to_db_pin $pin]
+  if {$iterm eq "NULL" || $iterm eq {} || [[[$iterm getInst] getMaster] isBlock]} continue
+  lappend slow_loads $iterm
+}
+set repeaters 0
+foreach load $slow_loads {
+  set net [$load getNet]
+  set driver {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver $iterm
+    }
+  }
+  if {$driver eq {}} continue
+  set box [$driver getBBox]
+  set start_x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+  set start_y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+  set box [$load getBBox]
+  set end_x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+  set end_y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+  set run [expr {abs($end_x - $start_x)}]
+  set length [expr {$run + abs($end_y - $start_y)}]
+  set count [expr {max(1, int(ceil($length / $post_repeater_spacing)) - 1)}]
+  set target $load
+  for {set stage $count} {$stage >= 1} {incr stage -1} {
+    set distance [expr {$length * $stage / ($count + 1)}]
+    if {$distance <= $run} {
+      set x [expr {$start_x + ($end_x > $start_x ? $distance : -$distance)}]
+      set y $start_y
+    } else {
+      set x $end_x
+      set y [expr {$start_y + ($end_y > $start_y ? 1 : -1) * ($distance - $run)}]
+    }
+    set name post_clock_repeater$repeaters
+    set cell [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_8] $name]
+    set branch [odb::dbNet_create $block ${name}_net]
+    $branch setSigType CLOCK
+    $cell setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+    $cell setPlacementStatus PLACED
+    set source_net [$target getNet]
+    $target disconnect
+    $target connect $branch
+    [$cell findITerm X] connect $branch
+    [$cell findITerm A] connect $source_net
+    set target [$cell findITerm A]
+    incr repeaters
+  }
+  puts [format "post: %d repeaters over %.0f um to %s/%s" $count $length [[$load getInst] getName] \
+    [[$load getMTerm] getName]]
+}
+
+# the repeaters clock their branch later, and a stronger driver is faster, so hold is repaired again
+if {$repeaters > 0 || [dict size $repaired] > 0} {
+  estimate_parasitics -placement
+  repair_timing -hold -hold_margin $eco_hold_margin -max_buffer_percent $hold_buffer_percent
+}
+
+# only new and resized cells move
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $before $name] &&
+      [lindex [dict get $before $name] 1] eq [[$inst getMaster] getName]} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+
+set touched [dict create]
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $before $name] && [dict get $before $name] eq [list [$inst getLocation] [[$inst getMaster] getName]]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial]} {
+      dict set touched [$net getName] $net
+    }
+  }
+}
+foreach net [dict values $touched] {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+puts "post: [dict size $touched] nets rerouted"
+global_route -end_incremental -congestion_report_file $build/post.congestion.rpt
+
+filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+global_connect
+if {[dict size $touched] > 0} {
+  detailed_route -output_drc $build/post.drc.rpt -droute_end_iter 64 -verbose 1
+  remove_fillers
+  for {set round 0} {$round < 3 && [check_antennas -report_file $build/post.antenna.rpt] > 0} {incr round} {
+    repair_antennas sg13g2_antennanp -iterations 3 -ratio_margin 20
+    global_connect
+    detailed_placement
+    filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+    global_connect
+    detailed_route -output_drc $build/post.drc.rpt -droute_end_iter 64 -verbose 1
+    remove_fillers
+  }
+  filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+  global_connect
+}
+if {[check_antennas -report_file $build/post.antenna.rpt] > 0} {
+  error "antenna violations remain after the post-route pass, see $build/post.antenna.rpt"
+}
+write_db $build/post.odb
+report_hold_buffers post
