@@ -1,21 +1,41 @@
 Track formatter integration notes
 =================================
 
-The track formatter is delivered as one hard block, ``track_formatter``, which contains four placed instances of the
-hardened partition ``track_group``. The chip places and connects only the top. Its ports and registers are described
-in the Track formatter interfaces, and its function in the Track formatter specification.
+The track formatter is delivered as one hard block, ``track_formatter``, which holds the distributor, the four SRAMs
+of the set buffer and four placed instances of the hardened partition ``track_group``. The chip places and connects
+only the top. Its function is given in the Track formatter specification, and what is seen at its ports and
+registers in the Track formatter interfaces.
+
+The figures in these notes come from the build of commit 7846fcd, and every table names its run. The group passes
+the sign-off command with SIGNOFF PASS. The top reads SIGNOFF OPEN, with two items on its pending list and two of the
+project's own checks failing, so the block is not signed off (see Known limits).
+
+.. list-table:: Runs behind the figures
+   :header-rows: 1
+   :widths: 8 18 74
+
+   * - Run
+     - Level
+     - Build
+   * - g11
+     - ``track_group``
+     - ``make signoff`` of commit 8c22412 from a clean checkout. No input of the group's flow has changed up to
+       7846fcd.
+   * - t21
+     - ``track_formatter``
+     - rebuilt from synthesis on the views of g11 with the flow of commit 7846fcd
 
 Views
 -----
 
-``make views`` builds the views of both levels from the final layout and writes them to ``build/LEVEL/views/``,
-where LEVEL is ``track_formatter`` or ``track_group``. The constraints are kept in the repository as
-``constraints/LEVEL/MODE.sdc``, one file for each of the modes ``func``, ``shift`` and ``capture``. The corners slow,
-typ and fast are the kit's ``slow_1p08V_125C``, ``typ_1p20V_25C`` and ``fast_1p32V_m40C``.
+``make views`` writes the views of both levels from the final layout to ``build/LEVEL/views/``, where LEVEL is
+``track_formatter`` or ``track_group``. The constraints are kept in the repository as ``constraints/LEVEL/MODE.sdc``,
+one file for each of the modes ``func``, ``shift`` and ``capture``. The corners slow, typ and fast are the kit's
+``slow_1p08V_125C``, ``typ_1p20V_25C`` and ``fast_1p32V_m40C``.
 
 .. list-table::
    :header-rows: 1
-   :widths: 24 36 40
+   :widths: 22 34 44
 
    * - View
      - File
@@ -28,62 +48,693 @@ typ and fast are the kit's ``slow_1p08V_125C``, ``typ_1p20V_25C`` and ``fast_1p3
      - outline, pins, obstructions and supply pins
    * - Timing model
      - ``LEVEL.CORNER.lib``
-     - one Liberty file per corner
+     - one Liberty file per corner, with the clock-tree paths behind each clock pin
    * - Netlist
      - ``LEVEL.v``
      - final netlist with scan, clock tree and repair cells
    * - Parasitics
      - ``LEVEL.CORNER.spef``
      - extracted from the routed layout, one per corner
+   * - Constraints
+     - ``LEVEL.MODE.sdc``
+     - copies of the repository's constraints
    * - Scan chains
      - ``LEVEL.chains``
      - every chain's ``scan_in`` and ``scan_out`` bit, shift clock, length and flops in shift order
+   * - Register latency
+     - ``track_group.CORNER.latency``
+     - the group's mean register latency behind each clock pin, to which the top balances its tree
    * - IR maps
-     - ``ir/``
-     - static drop of each rail, for the functional workload and for shift with every clock gate open
+     - ``runs/ir_workload_LEVEL_RAIL.png``, ``runs/ir_shift_LEVEL_RAIL.png``
+     - static drop of each rail for the functional workload and for shift with every clock gate open, drawn by
+       ``make signoff`` and ``make check-ir-shift``
 
-Placement and supply
---------------------
+The top's mean register latency from ideal clock pins is written beside its models, as
+``build/track_formatter/abstract/track_formatter.CORNER.latency``.
 
-The die is planned at about 3,040 x 1,870 um, and the LEF gives the final outline. Groups 0 and 1 sit in the north
-row and groups 2 and 3, mirrored, in the south row, so tracks 0 to 15 have their channel pins on the north edge and
-tracks 16 to 31 on the south edge. The codeword port, ``clk`` and ``rst_n`` are on the west edge, and the ring, test
-and scan ports on the east edge.
+Outline and placement
+---------------------
 
-The block routes signals on Metal1 to TopMetal1 and uses TopMetal2 for power only. Its supply pins, VDD and VSS, are
-TopMetal2 taps, three per rail on each of the north and south edges, and all six taps of a rail must be connected.
-The IR budget of the block counts these taps as ideal sources, so the chip's own drop to them comes on top of it.
-Every layer over the block is in use, so the chip routes no signal across it.
+Both outlines are die-area goals of the locked limits. Coordinates are in micrometres from the lower-left
+corner of the level as drawn.
 
-A keep-out of 200 x 200 um holds the chip's process and temperature monitor. It is centred one third of the die
-width from the west edge and centred in the band between the two group rows. It contains no cells, no signal wires
-and no TopMetal1, while TopMetal2 power straps of the block cross it.
+.. list-table:: Outlines (final databases of t21 and g11)
+   :header-rows: 1
+   :widths: 20 20 20 20 20
+
+   * - Level
+     - Die
+     - Core
+     - Signal layers
+     - Supply pins
+   * - ``track_formatter``
+     - 3180.00 x 2024.40
+     - 3164.64 x 2007.18
+     - Metal1 to TopMetal1
+     - TopMetal2, six shapes a rail
+   * - ``track_group``
+     - 1512.00 x 756.00
+     - 1496.64 x 740.88
+     - Metal1 to Metal5
+     - TopMetal1, 25 straps a rail
+
+The groups stand in the four corners of the top. They leave margins of 60 um to the east and west die edges and
+25.2 um to the north and south edges, a channel of 36 um between the two columns (x 1572.00 to 1608.00) and a band
+of 462 um between the two rows (y 781.20 to 1243.20). The band holds the top's logic, the set buffer and the
+keep-out. The south row is mirrored, so every group's spine edge faces the band and every channel port faces the
+nearest die edge.
+
+.. list-table:: Placement in the top (run t21)
+   :header-rows: 1
+   :widths: 26 22 14 38
+
+   * - Instance
+     - Lower-left corner
+     - Orientation
+     - Content
+   * - ``u_group0``
+     - 60.00, 1243.20
+     - R0
+     - tracks 0 to 7, north-west
+   * - ``u_group1``
+     - 1608.00, 1243.20
+     - R0
+     - tracks 8 to 15, north-east
+   * - ``u_group2``
+     - 60.00, 25.20
+     - MX
+     - tracks 16 to 23, south-west
+   * - ``u_group3``
+     - 1608.00, 25.20
+     - MX
+     - tracks 24 to 31, south-east
+   * - set buffer SRAMs 0 and 1
+     - 1260.42 and 2065.38, 1084.02
+     - R0
+     - upper pair, pins facing the SRAM channel
+   * - set buffer SRAMs 2 and 3
+     - 1260.42 and 2065.38, 821.52
+     - MX
+     - lower pair, pins facing the SRAM channel
+   * - keep-out
+     - 960.00, 911.82
+     - 
+     - 200 x 200 um, see Keep-out
+
+In the group as drawn (R0), the south edge is the spine edge, the north edge the outer edge and the east edge carries
+the ring and scan ports. Its two SRAMs are stacked at the centre of the spine edge at x 363.78, the lower one MX at
+y 7.56 and the upper one R0 at y 189.00, with their pin rows facing a 62.66 um channel. The floorplan check
+(``scripts/check_floorplan.tcl``) passes on the final database of t21: the outline, the SRAM orientations, the sides
+of all 323 signal pins, the keep-out, both 36 um channels, the routing layers and the four chains.
+
+Pins
+----
+
+Positions are pin centres. Pins on the east and west edges are 0.72 x 0.20 um on Metal3 at a pitch of 1.26 um, and
+pins on the north and south edges are Metal2, 0.20 x 1.00 um in the top and 0.20 x 0.72 um in the group. Within each
+row of the east and west edges and of the group's spine edge, the ports follow the order given, each bus from bit 0
+upwards, from south to north or from west to east.
+
+.. list-table:: ``track_formatter`` pins (run t21)
+   :header-rows: 1
+   :widths: 10 12 50 8 20
+
+   * - Edge
+     - Layer
+     - Ports in order
+     - Pins
+     - Span
+   * - west
+     - Metal3
+     - ``clk``, ``rst_n``, ``cw_valid``, ``cw_ready``, ``cw_data[63:0]``
+     - 68
+     - y 1052.52 to 1136.94
+   * - east
+     - Metal3
+     - ``ring_clk``, ``ring_rst_n``, ``ring_in_frame``, ``ring_in[7:0]``, ``ring_out_frame``, ``ring_out[7:0]``,
+       ``test_clk``, ``test_mode``, ``scan_en``, ``scan_in[19:0]``, ``scan_out[19:0]``
+     - 63
+     - y 960.54 to 1038.66
+   * - north
+     - Metal2
+     - ``chan_data[63:0]``, ``chan_valid[15:0]``, ``chan_ready[15:0]``, six pins a track for tracks 0 to 15
+     - 96
+     - x 158.88 to 3023.04
+   * - south
+     - Metal2
+     - ``chan_data[127:64]``, ``chan_valid[31:16]``, ``chan_ready[31:16]``, six pins a track for tracks 16 to 31
+     - 96
+     - x 158.88 to 3023.04
+   * - north and south
+     - TopMetal2
+     - ``VDD``, ``VSS``
+     - 12
+     - see Power
+
+Each track t has six channel pins, 0.96 um apart, in the order ``chan_data[4t+3]``, ``chan_data[4t+2]``,
+``chan_data[4t+1]``, ``chan_data[4t]``, ``chan_valid[t]`` and ``chan_ready[t]`` from west to east. They lie straight
+above or below the group pins that they feed, and the tracks of the south row have the same x positions as those of
+the north row.
+
+.. list-table:: x of ``chan_data[4t+3]``, the first pin of track t (run t21)
+   :header-rows: 1
+   :widths: 16 21 21 21 21
+
+   * - Lane
+     - Group 0, track
+     - Group 1, track
+     - Group 2, track
+     - Group 3, track
+   * - 0
+     - 0: 158.88
+     - 8: 1706.88
+     - 16: 158.88
+     - 24: 1706.88
+   * - 1
+     - 1: 348.00
+     - 9: 1896.00
+     - 17: 348.00
+     - 25: 1896.00
+   * - 2
+     - 2: 537.12
+     - 10: 2085.12
+     - 18: 537.12
+     - 26: 2085.12
+   * - 3
+     - 3: 726.24
+     - 11: 2274.24
+     - 19: 726.24
+     - 27: 2274.24
+   * - 4
+     - 4: 903.84
+     - 12: 2451.84
+     - 20: 903.84
+     - 28: 2451.84
+   * - 5
+     - 5: 1092.96
+     - 13: 2640.96
+     - 21: 1092.96
+     - 29: 2640.96
+   * - 6
+     - 6: 1282.08
+     - 14: 2830.08
+     - 22: 1282.08
+     - 30: 2830.08
+   * - 7
+     - 7: 1470.24
+     - 15: 3018.24
+     - 23: 1470.24
+     - 31: 3018.24
+
+.. list-table:: ``track_group`` pins, as drawn (run g11)
+   :header-rows: 1
+   :widths: 12 12 50 8 18
+
+   * - Edge
+     - Layer
+     - Ports in order
+     - Pins
+     - Span
+   * - south (spine)
+     - Metal2
+     - ``slice_data[63:0]``, ``slice_valid``, ``slice_last``, ``slice_credit``, ``frame_start``,
+       ``frame_data_set[15:0]``, ``frame_wrap[7:0]``, ``frame_length[8:0]``, ``frame_ready``, ``group_id[1:0]``,
+       ``rst_n``, ``clk``, at a pitch of 0.96 um
+     - 106
+     - x 1158.72 to 1259.52
+   * - north (outer)
+     - Metal2
+     - six pins a lane as in the top, lane 0 first
+     - 48
+     - x 98.88 to 1415.04
+   * - east
+     - Metal3
+     - ``ring_clk``, ``ring_rst_n``, ``ring_in_frame``, ``ring_in[7:0]``, ``ring_out_frame``, ``ring_out[7:0]``,
+       ``shift_clk``, ``test_mode``, ``scan_en``, ``scan_in[3:0]``, ``scan_out[3:0]``
+     - 31
+     - y 57.12 to 94.92
+   * - over the core
+     - TopMetal1
+     - ``VDD`` and ``VSS``, 25 north-south straps each, 5 um wide and 60.48 um apart, every VSS strap 10 um west of
+       a VDD strap
+     - 50
+     - x 15.18 to 1481.70
+
+The top's abstract obstructs Metal1 to TopMetal2 over its whole outline, so the chip routes nothing across the block.
+The group's abstract obstructs Metal1 to TopMetal1 and leaves TopMetal2 free for the top's straps.
+
+Power
+-----
+
+The block has one supply, VDD and VSS at 1.20 V nominal. The top carries the current east-west in 48 pairs of
+TopMetal2 straps, 4.8 um wide and 42.35 um apart, and north-south in TopMetal1 only: a 17 um strap of each rail in
+each of the east and west margins and a 12 um strap of each rail in the channel. The straps cross every group's
+TopMetal1 supply pins, and the top does not count on current passing through a group. TopMetal2 stays at 4.8 um, so
+the kit's spacing rule for lines over 5 um wide (TM2.bR) never applies.
+
+The supply pins are TopMetal2 taps where each of the three TopMetal1 corridor straps meets the outermost TopMetal2
+strap of its rail, three taps a rail on each of the north and south edges. VDD straps run from x 39.00 to 3162.00
+and VSS straps from x 18.00 to 3141.00. VDD has the outermost strap on the south edge and VSS on the north edge, so
+on each edge the other rail's taps lie behind a strap of the first. The last column gives the sides from which a
+TopMetal2 wire of the chip reaches each tap without crossing the other rail.
+
+.. list-table:: Supply taps on TopMetal2 (run t21)
+   :header-rows: 1
+   :widths: 8 8 22 22 40
+
+   * - Rail
+     - Edge
+     - x
+     - y
+     - Reached from
+   * - VDD
+     - south
+     - 39.00 to 56.00
+     - 9.56 to 14.36
+     - south or west edge
+   * - VDD
+     - south
+     - 1592.00 to 1604.00
+     - 9.56 to 14.36
+     - south edge
+   * - VDD
+     - south
+     - 3145.00 to 3162.00
+     - 9.56 to 14.36
+     - south or east edge
+   * - VDD
+     - north
+     - 39.00 to 56.00
+     - 2000.01 to 2004.81
+     - west edge
+   * - VDD
+     - north
+     - 1592.00 to 1604.00
+     - 2000.01 to 2004.81
+     - no side: the VSS strap at y 2010.01 to 2014.81 lies between it and the edge
+   * - VDD
+     - north
+     - 3145.00 to 3162.00
+     - 2000.01 to 2004.81
+     - north or east edge
+   * - VSS
+     - north
+     - 18.00 to 35.00
+     - 2010.01 to 2014.81
+     - north or west edge
+   * - VSS
+     - north
+     - 1576.00 to 1588.00
+     - 2010.01 to 2014.81
+     - north edge
+   * - VSS
+     - north
+     - 3124.00 to 3141.00
+     - 2010.01 to 2014.81
+     - north or east edge
+   * - VSS
+     - south
+     - 18.00 to 35.00
+     - 19.56 to 24.36
+     - south or west edge
+   * - VSS
+     - south
+     - 1576.00 to 1588.00
+     - 19.56 to 24.36
+     - no side: the VDD strap at y 9.56 to 14.36 lies between it and the edge
+   * - VSS
+     - south
+     - 3124.00 to 3141.00
+     - 19.56 to 24.36
+     - east edge
+
+The sign-off's IR analysis treats all six taps of a rail as ideal sources, and the chip's own drop to the taps comes
+on top of the figures below. Two channel taps cannot be reached from outside the outline as the layout stands (see
+Known limits).
+
+The supply current follows from the sign-off's power figure at the typical corner. The workload is sustained
+32-track writing at 8.53 Gb/s, and each group counts with the 29.6 mW of its own sign-off. The share of each tap was
+not measured, so the last column is the mean of the six taps of a rail.
+
+.. list-table:: Supply current at 1.20 V
+   :header-rows: 1
+   :widths: 32 13 13 12 30
+
+   * - Operation
+     - Power
+     - Current a rail
+     - Mean a tap
+     - Source
+   * - functional workload
+     - 145.9 mW
+     - 121.6 mA
+     - 20.3 mA
+     - sign-off power check, t21
+   * - functional workload, 1.25 times the power
+     - 182.4 mW
+     - 152.0 mA
+     - 25.3 mA
+     - scaled from the line above
+   * - shift, every clock gate open
+     - 77.4 mW
+     - 64.5 mA
+     - 10.8 mA
+     - ``make check-ir-shift``, t21
+   * - shift, 1.25 times the power
+     - 96.8 mW
+     - 80.6 mA
+     - 13.4 mA
+     - scaled from the line above
+
+The power rests on activity from a run without cell delays, so glitch power is left out, and inside the top each
+group is counted by its Liberty model. All power and IR figures are therefore estimates.
+
+IR drop
+~~~~~~~
+
+A group's supply pins are its TopMetal1 straps, which the top feeds, so the drop at a cell inside a group is the top's
+drop at that group's straps plus the group's own drop from its straps to the cell. The sign-off measures each level
+alone: the top with its six taps a rail as ideal sources and each group as a load with the power of its Liberty
+model, and the group with its 25 straps a rail as ideal sources. On both rails the top's worst point lies on ``u_group3``, so the group's own
+drop adds to it there. The sum of the two worst figures is therefore an upper bound on the drop at any cell of the
+block.
+
+The limit of 2% per rail applies at 1.25 times the workload's power. Static drop is current times the resistance of
+the grid, and the grid is unchanged, so the figures are scaled linearly. This assumes that every cell's current grows
+by the same factor with the power, at the same supply voltage.
+
+.. list-table:: Static IR drop, functional workload, percent of 1.20 V
+   :header-rows: 1
+   :widths: 28 8 20 20 24
+
+   * - Level
+     - Run
+     - VDD
+     - VSS
+     - Worst point
+   * - ``track_formatter``
+     - t21
+     - 0.909% (10.91 mV)
+     - 0.930% (11.17 mV)
+     - in ``u_group3``, at (2361.44, 403.20) for VDD and (2351.44, 403.09) for VSS
+   * - ``track_group``
+     - g11
+     - 0.034% (0.41 mV)
+     - 0.058% (0.69 mV)
+     - (526.04, 676.17) for VDD and (1498.32, 75.21) for VSS, as drawn
+   * - both levels
+     -
+     - 0.943% (11.32 mV)
+     - 0.988% (11.86 mV)
+     - sum of the lines above
+   * - both levels, 1.25 times the power
+     -
+     - 1.179% (14.15 mV)
+     - 1.235% (14.82 mV)
+     - sum times 1.25, limit 2%
+
+Each level also meets its share of the limit at the workload's power, 1.1% for the top and 0.45% for a group, which
+add up to 1.55% and to 1.94% at 1.25 times the power. In shift with every clock gate open, ``make check-ir-shift``
+gives 0.988% for VDD and 1.019% for VSS for both levels at 1.25 times the power on t21, by the same sum.
+
+Keep-out
+--------
+
+The keep-out holds the chip's process and temperature monitor. It spans x 960.00 to 1160.00 and y 911.82 to
+1111.82 in the top. Its centre lies at a third of the die width (x 1060.00) and within 0.4 um of the middle of the
+band, and the SRAM block starts 100.42 um east of it. The top places a hard placement blockage over it and obstructs
+Metal1 to TopMetal1, and its grid holds no shape there below TopMetal2.
+
+Only the top's TopMetal2 power straps cross the keep-out. Four pairs lie wholly within its height, one more VSS strap
+overlaps its south edge and one more VDD strap its north edge. No cell, signal wire or TopMetal1 shape of the block lies in it,
+which the floorplan check confirms on t21. The top's abstract obstructs every layer over its whole outline, the
+keep-out included, so the views give the chip no route to the monitor (see Known limits).
 
 Clocks
 ------
 
 .. list-table::
    :header-rows: 1
-   :widths: 14 12 74
+   :widths: 16 32 10 14 28
 
    * - Clock
+     - Source
      - Period
+     - Modes
      - Relationship
    * - ``clk``
+     - port ``clk``
      - 7.5 ns
-     - core clock, asynchronous to ``ring_clk``
+     - func, capture
+     - asynchronous to ``ring_clk``
    * - ``ring_clk``
+     - port ``ring_clk``
      - 40 ns
-     - register ring, asynchronous to ``clk``, every crossing synchronized inside the block
+     - func, capture
+     - asynchronous to ``clk``, every crossing synchronized inside the block
    * - ``test_clk``
+     - port ``test_clk``
      - 10 ns
-     - source of the shift phases, which are generated inside the top at 40 ns and rise 10 ns apart
-       (``shift_clk0`` to ``shift_clk3``)
+     - every mode
+     - runs the divider
+   * - ``shift_clk0`` to ``shift_clk3``
+     - ``u_shift_divider/u_phase_buf0/X`` to ``u_phase_buf3/X``
+     - 40 ns
+     - shift
+     - generated from ``test_clk``, phase k rising 10k ns after phase 0 and high for two ``test_clk`` periods
 
-``test_clk`` has no effect while ``test_mode`` is low, because the divider is then held clear with every phase low.
-In shift, the chains run on the shift phases and ``clk`` and ``ring_clk`` are parked low. In capture, the tester
-pulses ``clk`` and ``ring_clk``. Each clock carries an uncertainty of 0.2 ns for setup and 0.05 ns for hold, and the
-Liberty models include the block's clock insertion delay.
+Every clock carries an uncertainty of 0.2 ns for setup and 0.05 ns for hold and a 5% derate on every cell and net
+delay, and every clock path is limited to 0.75 ns of slew. ``test_clk`` has no effect while ``test_mode`` is low,
+because the divider is then held clear with every phase low. In shift, the chains run on the phases and ``clk`` and
+``ring_clk`` are parked low. In capture, the tester pulses ``clk`` and ``ring_clk``.
+
+Latency and skew
+~~~~~~~~~~~~~~~~
+
+The top's core tree is balanced to the groups' registers, so its own registers sit as deep as the groups' registers
+seen from the top's ``clk`` pin. The chip balances its registers on the block's interfaces to the mean register
+latency below. The Liberty model carries the shortest and longest clock-tree path of each clock pin, and the shortest
+ends at an SRAM's early tap (1.76 ns against 4.25 ns for ``clk`` at the slow corner on t21). A tree builder that
+takes the mean of the two as the insertion delay places the chip's registers about 0.75 ns before the block's.
+
+.. list-table:: Mean register latency in ns (sign-off clock arrival of t21 and g11)
+   :header-rows: 1
+   :widths: 16 34 12 12 12 14
+
+   * - Clock
+     - Registers
+     - Slow
+     - Typ
+     - Fast
+     - Slow, ideal pin
+   * - ``clk``
+     - top's own, 2,405
+     - 4.299
+     - 2.709
+     - 1.804
+     - 3.758
+   * - ``ring_clk``
+     - top's own, 118
+     - 4.405
+     - 2.756
+     - 1.839
+     - 3.940
+   * - ``shift_clk0``
+     - top's own, 2,523
+     - 4.508
+     - 2.830
+     - 1.879
+     - 4.395
+   * - ``test_clk``
+     - divider, 4
+     - 0.299
+     - 0.189
+     - 0.127
+     - 0.186
+   * - ``clk``
+     - group's, from its own pin
+     - 1.721
+     - 1.094
+     - 0.731
+     - 1.579
+   * - ``ring_clk``
+     - group's, from its own pin
+     - 1.914
+     - 1.194
+     - 0.785
+     - 1.866
+   * - ``shift_clk``
+     - group's, from its own pin
+     - 1.750
+     - 1.116
+     - 0.753
+     - 1.696
+
+The sign-off figures count each port as driven by an sg13g2_buf_2, as the constraints do. The last column is the
+same mean from an ideal pin, from the ``.latency`` files of the two levels. The spread of each tree was recorded on
+the previous build of the top, t19, and on g11:
+
+.. list-table:: Register latency at the slow corner in ns (run record Boundary timing, clock trees and the scan_en window, section Tree latency and skew)
+   :header-rows: 1
+   :widths: 22 10 14 14 14 14 12
+
+   * - Tree
+     - Run
+     - Registers
+     - Min
+     - Mean
+     - Max
+     - Skew
+   * - top ``clk``
+     - t19
+     - 2,405
+     - 3.659
+     - 4.238
+     - 4.689
+     - 1.029
+   * - top ``ring_clk``
+     - t19
+     - 118
+     - 4.421
+     - 4.429
+     - 4.440
+     - 0.019
+   * - top ``shift_clk0``
+     - t19
+     - 2,523
+     - 4.102
+     - 4.670
+     - 5.131
+     - 1.029
+   * - group ``clk``
+     - g11
+     - 3,034
+     - 1.564
+     - 1.721
+     - 1.906
+     - 0.342
+   * - group ``ring_clk``
+     - g11
+     - 302
+     - 1.889
+     - 1.914
+     - 1.925
+     - 0.036
+   * - group ``shift_clk``
+     - g11
+     - 3,336
+     - 1.569
+     - 1.750
+     - 2.003
+     - 0.434
+
+About 1 ns of the top core tree's skew comes from its gated branches and the SRAMs' early taps.
+
+Shift-clock phases
+~~~~~~~~~~~~~~~~~~
+
+Phase k rises at every fourth rising edge of ``test_clk``, 10k ns after phase 0, and each phase is high for two
+``test_clk`` periods. Group g shifts on phase g, and the top's own chains on phase 0. ``make check-phases`` reads the
+arrival of each phase's rising edge at every scan flop of both levels flat, counted from the ``test_clk`` edge at
+which the phase rises. The latest arrival of each phase must stay at least 8 ns before the earliest of the next.
+
+.. list-table:: Phase arrival at the scan flops in ns (run t21 with g11)
+   :header-rows: 1
+   :widths: 14 16 20 20 30
+
+   * - Phase
+     - Scan flops
+     - Slow, earliest to latest
+     - Fast, earliest to latest
+     - Apart from the next phase, slow and fast
+   * - ``shift_clk0``
+     - 5,859
+     - 3.940 to 5.495
+     - 1.650 to 2.338
+     - 8.734, 9.466
+   * - ``shift_clk1``
+     - 3,336
+     - 4.229 to 5.130
+     - 1.804 to 2.198
+     - 9.419, 9.728
+   * - ``shift_clk2``
+     - 3,336
+     - 4.549 to 5.484
+     - 1.926 to 2.334
+     - 8.826, 9.496
+   * - ``shift_clk3``
+     - 3,336
+     - 4.310 to 5.220
+     - 1.830 to 2.227
+     - 8.720, 9.423 (to phase 0 of the next period)
+
+Port budgets
+------------
+
+Each figure below is the outside share of a path. The constraints count it from the clock edge as it reaches the
+block's registers, at the register whose latency is nearest the mean of the top's own registers of that clock (the
+table above). ``shift_clk1`` to ``shift_clk3`` reach none of the top's own registers, so the scan ports of groups 1
+to 3 count from the phase's edge at the divider's output buffer. The chip meets a budget when its own registers on
+that interface are clocked at the block's mean register latency and its clock-to-output and wire, or its wire and
+setup, fit in the figure. With 0.2 ns of setup uncertainty, 4.6 ns of the period stays inside the block for
+``cw_*`` and 3.3 ns for ``chan_*``.
+
+.. list-table:: Budgets (``constraints/track_formatter/MODE.sdc``)
+   :header-rows: 1
+   :widths: 34 18 16 10 22
+
+   * - Ports
+     - Clock
+     - Input or output delay
+     - Minimum
+     - Modes
+   * - ``cw_data``, ``cw_valid`` in, ``cw_ready`` out
+     - ``clk``
+     - 2.7 ns
+     - 0
+     - func, capture
+   * - ``chan_ready`` in, ``chan_data``, ``chan_valid`` out
+     - ``clk``
+     - 4.0 ns
+     - 0
+     - func, capture
+   * - ``ring_in``, ``ring_in_frame`` in, ``ring_out``, ``ring_out_frame`` out
+     - ``ring_clk``
+     - 16 ns
+     - 0
+     - func, capture
+   * - ``scan_in``, ``scan_out`` bits 7 to 0
+     - ``shift_clk0``
+     - 16 ns
+     - 0
+     - shift
+   * - ``scan_in``, ``scan_out`` bits 4g + 7 to 4g + 4, g = 1 to 3
+     - ``shift_clkg``
+     - 16 ns
+     - 0
+     - shift
+   * - ``scan_out``, idle
+     - ``clk``
+     - 4.0 ns
+     - 0
+     - func, capture
+   * - ``rst_n``, ``ring_rst_n``
+     - none
+     - 7.5 ns bound
+     - 
+     - every mode
+   * - ``test_mode``, ``scan_en``
+     - none
+     - held by the test protocol
+     - 
+     - every mode
+
+Every input is driven by an sg13g2_buf_2 and every output drives 20 fF. A stronger driver or a heavier load must be
+timed against the Liberty model. In shift, the functional ports keep their budgets against the phase of the logic
+behind them: ``cw_*`` and ``ring_in`` against phase 0, ``ring_out`` against phase 3 and the channel outputs of
+group g's tracks against phase g. ``chan_ready`` is held constant through shift. A chain's ``scan_in`` bit may change
+at its phase's rising edge and must be settled 16 ns later, and its ``scan_out`` bit is valid from 24 ns after that
+edge to the next one.
 
 Test protocol
 -------------
@@ -104,67 +755,147 @@ Test protocol
    ``ring_rst_n`` at the values the pattern needs.
 
 Rules 3 and 4 fix the divider's state at each change: all phases low when entering, phases 2 and 3 high when
-leaving. ``make check-scan-en`` times every load of ``scan_en`` on the final layout (the scan enables, clock gates,
-both latches of the ten clock switches, the SRAM enables, the divider's flip-flops and the ``scan_out`` ports)
-against the last clock edge before the window and the first edge after it, at both corners. ``make check-scan``
-enters and leaves shift at both ends of the window, with and without a capture pulse, and from every other state
-that the divider can hold. It runs without delays, so the timing rests on the static check. The README gives the
-window that the last build allows.
+leaving. During the stop no flip-flop, clock gate or clock switch latch sees a clock edge, so ``scan_en`` has only to
+reach each load after the last edge before the stop, plus the hold time, and before the first edge after it, less
+the setup time. ``make check-scan-en`` times every load of ``scan_en`` on the final layout at both corners: 15,867
+scan enables, 67 clock gates, both latches of the ten clock switches, 12 SRAM enables, the four divider flip-flops and
+the 20 ``scan_out`` ports.
 
-``scan_in`` and ``scan_out`` bits 3:0 are the top's chains on ``shift_clk0``, and bits 4g + 4 to 4g + 7 are group
-g's chains on phase g.
+.. list-table:: ``scan_en`` window at a 60 ns stop (``make check-scan-en``, run t21 with g11)
+   :header-rows: 1
+   :widths: 10 34 16 40
+
+   * - Corner
+     - ``scan_en`` may change
+     - Window
+     - ``scan_out`` at the strobe of rule 5
+   * - slow
+     - T0 + 3.261 ns to T1 - 19.644 ns
+     - 37.095 ns
+     - settled 5.356 ns before T1 - 5 ns (``scan_out[6]``)
+   * - fast
+     - T0 + 1.501 ns to T1 - 10.225 ns
+     - 48.273 ns
+     - settled 14.775 ns before T1 - 5 ns (``scan_out[6]``)
+
+The window of rule 2 lies inside both, with 11.74 ns to spare at its start and 5.36 ns at its end at the slow corner.
+The end is set by ``scan_en`` reaching the far ``scan_out`` gates, through about 24 buffers of its distribution.
+``make check-scan`` enters and leaves shift at both ends of the window, with and without a capture pulse, and from
+every other state that the divider can hold, and found no mismatch in 22 changes of ``scan_en`` on t21. It runs
+without delays, so the timing rests on the static check.
+
+.. list-table:: Scan chains (chain descriptions of t21 and g11)
+   :header-rows: 1
+   :widths: 30 24 22 24
+
+   * - ``scan_in``, ``scan_out`` bits
+     - Chains
+     - Shift clock
+     - Lengths
+   * - 3 to 0
+     - top
+     - ``shift_clk0``
+     - 631, 631, 631, 630
+   * - 4g + 7 to 4g + 4
+     - group g, chains 3 to 0
+     - ``shift_clkg``
+     - 834 each
+
+A chain shifts once a phase period, so a full load of the longest chains takes 834 x 40 ns = 33.36 us.
+``scan_out`` is low whenever ``scan_en`` is low.
 
 Resets
 ------
 
-``rst_n`` resets the core domain and ``ring_rst_n`` the ring domain. Either can be asserted alone. Each is asserted
-asynchronously and released inside the block through a two-flop synchronizer, and each must be held for at least
+``rst_n`` resets the core domain and ``ring_rst_n`` the ring domain, and either can be asserted alone. Each is
+asserted asynchronously and released inside the block through a two-flop synchronizer, whose output reaches every
+group through two registers, so all groups leave reset in the same cycle. Each reset must be held for at least
 160 ns (four ``ring_clk`` periods) with both ``clk`` and ``ring_clk`` running, because a reset of either domain
 clears both ends of every crossing.
 
-After a reset the block reloads its configuration from the ring side by itself, so no register write is needed
-before data. ``cw_ready`` rises once the top has loaded that reload. After both resets the registers hold their
-reset values (L = 256, wrap 0, data set start 0, every seed 0xACE1).
+Every ring node leaves reset at the fourth rising edge of ``ring_clk`` after ``ring_rst_n`` rises, and a packet whose
+first byte enters ``ring_in`` at or after that edge is handled. After a reset the block reloads its configuration
+from the ring side by itself, so no register write is needed before data. ``cw_ready`` rises once the top has loaded
+that reload. After both resets the registers hold their reset values (L = 256, wrap 0, data set start 0, every seed
+0xACE1). While ``test_mode`` is high both synchronizers are bypassed, and the reset pins act directly.
 
-Port budgets
+Timing exceptions
+-----------------
+
+Every path exception of both levels is a bound on the path's maximum delay paired with a false path for hold on the
+same paths, so an excepted endpoint keeps a setup or recovery check and loses only its hold or removal check. Case
+analysis sets each mode and holds the clocks and inputs that the mode does not use. The reasons, in short:
+
+* Both resets are asserted asynchronously. In functional mode they meet only the synchronizers, and in test mode
+  they pass the bypass straight from the tester.
+* ``clk`` and ``ring_clk`` meet only at the toggle synchronizers and their held words, and one core period keeps each
+  held word settled before the core loads it two synchronizer stages later.
+* The scan inputs reach only scan data pins, which ``scan_en`` low deselects, and a group's scan outputs are held low
+  by its AND with ``scan_en`` outside shift.
+* ``group_id`` is a strap that the top ties.
+
+The tables below give the endpoints that each exception covers in each mode. ``make exceptions`` writes them from the
+final netlists of t21 and g11 and the constraints of commit 7846fcd, and their sums equal the sign-off command's
+figures. Since then the top's functional and capture constraints bound the paths from ``scan_in`` at 40 ns instead
+of 7.5 ns, and add a 40 ns bound without hold check from ``clk`` to ``scan_out`` beside the one from ``ring_clk``.
+Both paths are used only in shift, once a shift-clock period. The tables show them once ``make exceptions`` is run on
+the next build.
+
+.. include:: exceptions_track_formatter.rst.inc
+
+.. include:: exceptions_track_group.rst.inc
+
+Known limits
 ------------
-
-The budgets below are the outside share of each path, counted from the clock edge at the port. Minimum delays are
-zero.
 
 .. list-table::
    :header-rows: 1
-   :widths: 24 24 26 26
+   :widths: 26 30 8 36
 
-   * - Ports
-     - Clock
-     - Input and output delay
-     - Modes
-   * - ``cw_*``
-     - ``clk``
-     - 2.7 ns
-     - func, capture
-   * - ``chan_*``
-     - ``clk``
-     - 4.0 ns
-     - func, capture
-   * - ``ring_*``
-     - ``ring_clk``
-     - 16 ns
-     - func, capture
-   * - ``scan_*``
-     - phase of the chain
-     - 16 ns
-     - shift
-
-Every input is driven by an sg13g2_buf_2 and every output drives 20 fF. ``test_mode`` is static, and ``scan_en``
-changes only under the test protocol, with every clock stopped.
-
-Open points
------------
-
-* Both levels are routed and pass the sign-off command. The figures stand in the README's results table.
-* Flat timing of both final netlists misses setup at the slow corner on ``chan_ready`` into a group's lane registers,
-  because after routing the groups' registers stand up to 0.2 ns apart from each other and from the top's, while the
-  budgets are balanced on placement parasitics. Hold is met flat at both corners.
-* The routes that connect the monitor in the keep-out to the chip are not yet defined.
+   * - Limit
+     - Figure
+     - Run
+     - Cause and state
+   * - Output setup of the group 0 scan output that reaches ``scan_out[6]``
+     - -0.367 ns against the 4.0 ns budget, func and capture, slow
+     - t21
+     - The group's own clock-to-output on that arc is 3.4 ns. The output is idle outside shift, and the top's
+       constraints now bound it at 40 ns, which no build has used yet. Listed in ``signoff/pending``.
+   * - Capacitance of ``read_data[50]``
+     - 650 fF against 600 fF
+     - t21
+     - The fix stage's reroute lengthened the net after its own check. Listed in ``signoff/pending``.
+   * - Flat setup of both levels
+     - -0.205 ns at the slow corner in func and capture, hold met in every mode (+0.013 ns worst)
+     - t21
+     - The worst path runs from ``scan_in[12]`` through the shift mode's hold cells to a scan data pin of group 2
+       under the former 7.5 ns bound. Listed in ``signoff/pending``.
+   * - Clock-path slew
+     - 0.846 ns against 0.75 ns at ``g_group[0].u_slice_sender/u_repeat_gate/u_cell/CLK``, slow, 0.606 ns fast
+     - t21
+     - The clock stage repeats slow clock nets on placement parasitics only. Listed in ``signoff/pending``.
+   * - Top core tree depth
+     - 4.30 ns mean register latency at the slow corner
+     - t21
+     - The tree is delayed to the groups' registers. A designed spine from the ``clk`` pin was not tried.
+   * - Channel supply taps
+     - 2 of 12 taps unreachable (VDD north and VSS south, in the channel)
+     - t21
+     - Each lies behind the other rail's outermost TopMetal2 strap. The IR figures assume all six taps of a rail.
+       The drop with five taps a rail was not measured.
+   * - Monitor connection
+     - no route offered
+     - t21
+     - The top's abstract obstructs every layer over the keep-out, and the routes to the monitor are not defined.
+   * - Power and IR drop
+     - estimates
+     - t21, g11
+     - Activity without cell delays, and the groups counted by their Liberty models inside the top.
+   * - ``scan_en`` timing
+     - static check only
+     - t21
+     - The scan shift simulation runs without delays.
+   * - Sign-off of the final commit
+     - not run
+     -
+     - No ``make signoff`` of the final commit from a clean checkout has been run.
