@@ -207,10 +207,69 @@ add_pdn_connect -grid buffers -layers {Metal4 Metal5}
 add_pdn_connect -grid buffers -layers {Metal5 TopMetal1}
 pdngen
 
-# supply taps where each corridor's strap of a rail meets that rail's outermost TopMetal2 strap,
-# three a rail on each of the north and south edges
 set top_metal2 [[ord::get_db_tech] findLayer TopMetal2]
 set top_metal1 [[ord::get_db_tech] findLayer TopMetal1]
+
+# the chip reaches a tap across the die edge only, and on each edge one rail's outermost strap lies outside the
+# other's, which left the inner rail's channel tap with no way in; the outer strap is cut there, and a stub of the
+# inner rail runs from its own strap to the edge through the gap, narrower than the 5 um of the wide-line spacing rule
+set stub_width 4.8
+set stub_spacing 5.2
+set channel_feed_x [dict create]
+foreach net_name {VDD VSS} {
+  foreach swire [[$block findNet $net_name] getSWires] {
+    foreach wire [$swire getWires] {
+      if {![$wire isVia] && [$wire getTechLayer] eq $top_metal1 && [$wire getDY] > $group_height * $dbu &&
+          abs(([$wire xMin] + [$wire xMax]) / 2.0 / $dbu - [lindex $corridors 1]) < $channel_width / 2.0} {
+        dict set channel_feed_x $net_name [expr {([$wire xMin] + [$wire xMax]) / 2}]
+      }
+    }
+  }
+}
+set edge_straps {}
+foreach net_name {VDD VSS} {
+  foreach swire [[$block findNet $net_name] getSWires] {
+    foreach wire [$swire getWires] {
+      if {![$wire isVia] && [$wire getTechLayer] eq $top_metal2 && [$wire getDX] > $die_width / 2.0 * $dbu} {
+        lappend edge_straps [list [$wire yMin] $net_name $swire $wire]
+      }
+    }
+  }
+}
+set edge_straps [lsort -integer -index 0 $edge_straps]
+set stubs {}
+foreach edge {south north} {
+  set ordered [expr {$edge eq "south" ? $edge_straps : [lreverse $edge_straps]}]
+  lassign [lindex $ordered 0] outer_y outer_net outer_swire outer_wire
+  foreach entry $ordered {
+    if {[lindex $entry 1] ne $outer_net} {
+      set inner_wire [lindex $entry 3]
+      set inner_net [lindex $entry 1]
+      break
+    }
+  }
+  set centre [dict get $channel_feed_x $inner_net]
+  set half_stub [expr {round($stub_width / 2.0 * $dbu)}]
+  set half_gap [expr {$half_stub + round($stub_spacing * $dbu)}]
+  set box [list [$outer_wire xMin] [$outer_wire yMin] [$outer_wire xMax] [$outer_wire yMax]]
+  set shape [$outer_wire getWireShapeType]
+  odb::dbSBox_destroy $outer_wire
+  odb::dbSBox_create $outer_swire $top_metal2 [lindex $box 0] [lindex $box 1] [expr {$centre - $half_gap}] [lindex $box 3] $shape
+  odb::dbSBox_create $outer_swire $top_metal2 [expr {$centre + $half_gap}] [lindex $box 1] [lindex $box 2] [lindex $box 3] $shape
+  if {$edge eq "south"} {
+    set stub [list [expr {$centre - $half_stub}] 0 [expr {$centre + $half_stub}] [$inner_wire yMax]]
+  } else {
+    set stub [list [expr {$centre - $half_stub}] [$inner_wire yMin] [expr {$centre + $half_stub}] [expr {round($die_height * $dbu)}]]
+  }
+  set inner_swire [lindex [[$block findNet $inner_net] getSWires] 0]
+  odb::dbSBox_create $inner_swire $top_metal2 {*}$stub STRIPE
+  lappend stubs [list $inner_net $edge $stub]
+  puts [format "%s tap on the %s edge: %s strap cut from %.2f to %.2f um" $inner_net $edge $outer_net \
+    [expr {double($centre - $half_gap) / $dbu}] [expr {double($centre + $half_gap) / $dbu}]]
+}
+
+# supply taps where each corridor's strap of a rail meets that rail's outermost TopMetal2 strap, three a rail on
+# each of the north and south edges, the inner rail's channel tap being its stub
 foreach net_name {VDD VSS} type {POWER GROUND} {
   set net [$block findNet $net_name]
   set feeds {}
@@ -226,7 +285,7 @@ foreach net_name {VDD VSS} type {POWER GROUND} {
             lappend feeds $wire
           }
         }
-      } elseif {$layer eq $top_metal2} {
+      } elseif {$layer eq $top_metal2 && [$wire getDX] > $die_width / 4.0 * $dbu} {
         lappend straps $wire
       }
     }
@@ -238,10 +297,17 @@ foreach net_name {VDD VSS} type {POWER GROUND} {
   set bterm [odb::dbBTerm_create $net $net_name]
   $bterm setIoType INOUT
   $bterm setSigType $type
-  foreach strap [list [lindex $straps 0] [lindex $straps end]] {
+  foreach strap [list [lindex $straps 0] [lindex $straps end]] edge {south north} {
     foreach feed $feeds {
+      set box [list [$feed xMin] [$strap yMin] [$feed xMax] [$strap yMax]]
+      foreach stub $stubs {
+        if {[lrange $stub 0 1] eq [list $net_name $edge] && [lindex $stub 2 0] > [$feed xMin] &&
+            [lindex $stub 2 2] < [$feed xMax]} {
+          set box [lindex $stub 2]
+        }
+      }
       set bpin [odb::dbBPin_create $bterm]
-      odb::dbBox_create $bpin $top_metal2 [$feed xMin] [$strap yMin] [$feed xMax] [$strap yMax]
+      odb::dbBox_create $bpin $top_metal2 {*}$box
       $bpin setPlacementStatus FIRM
     }
   }
