@@ -6,6 +6,67 @@ file mkdir $views
 read_db $build/$stage.odb
 if {$::env(VIEW) eq "lef"} {
   write_abstract_lef -bloat_occupied_layers $views/$design.lef
+
+  # the bloated obstruction covers the whole outline, so a keep-out that the level leaves free on a layer is cut back
+  # out of it there, for the chip to place and wire what the keep-out holds
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set holes [dict create]
+  foreach blockage [$block getBlockages] {
+    set area [$blockage getBBox]
+    foreach obstruction [$block getObstructions] {
+      set box [$obstruction getBBox]
+      if {[$box xMin] == [$area xMin] && [$box yMin] == [$area yMin] && [$box xMax] == [$area xMax] &&
+          [$box yMax] == [$area yMax]} {
+        dict lappend holes [[$box getTechLayer] getName] [lmap value [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] {
+          expr {double($value) / $dbu}}]
+      }
+    }
+  }
+  if {[dict size $holes]} {
+    set handle [open $views/$design.lef]
+    set lines [split [read $handle] \n]
+    close $handle
+    set layer {}
+    set opened [dict create]
+    set output {}
+    foreach line $lines {
+      if {[regexp {^\s*LAYER (\S+) ;} $line -> layer]} {
+        lappend output $line
+        continue
+      }
+      set replaced 0
+      if {[dict exists $holes $layer] &&
+          [regexp {^(\s*)RECT\s+(\S+) (\S+) (\S+) (\S+) ;} $line -> indent x0 y0 x1 y1]} {
+        foreach hole [dict get $holes $layer] {
+          lassign $hole hx0 hy0 hx1 hy1
+          if {$x0 <= $hx0 && $y0 <= $hy0 && $x1 >= $hx1 && $y1 >= $hy1} {
+            foreach rect [list [list $x0 $y0 $hx0 $y1] [list $hx1 $y0 $x1 $y1] [list $hx0 $y0 $hx1 $hy0] [list $hx0 $hy1 $hx1 $y1]] {
+              lassign $rect a b c d
+              if {$c > $a && $d > $b} {
+                lappend output [format "%sRECT  %g %g %g %g ;" $indent $a $b $c $d]
+              }
+            }
+            dict set opened $layer 1
+            set replaced 1
+            break
+          }
+        }
+      }
+      if {!$replaced} {
+        lappend output $line
+      }
+    }
+    foreach layer [dict keys $holes] {
+      if {![dict exists $opened $layer]} {
+        error "no obstruction of $layer in $views/$design.lef covers the keep-out"
+      }
+    }
+    set handle [open $views/$design.lef w]
+    puts -nonewline $handle [join $output \n]
+    close $handle
+    puts "keep-out opened on [lsort [dict keys $opened]]"
+  }
   exit
 }
 
