@@ -122,9 +122,9 @@ Top-level ports
    * - ``scan_en``
      - in
      - 1
-     - ``test_clk``
+     - stopped clocks
      -
-     - shift enable
+     - shift enable, changed only while every clock is stopped
    * - ``scan_in``
      - in
      - 20
@@ -141,8 +141,9 @@ Top-level ports
 Group ports
 -----------
 
-A group's ``rst_n`` and ``ring_rst_n`` are already synchronized by the top, so they are released in step with the
-group's own clock. ``group_id`` is tied in the top to the instance number (``u_group0`` has 0).
+In functional mode a group's ``rst_n`` and ``ring_rst_n`` are already synchronized by the top, so they are released
+in step with the group's own clock. While ``test_mode`` is high they come straight from the top's reset ports through
+the bypass and are asynchronous to every clock, like the top's. ``group_id`` is tied in the top to the instance number (``u_group0`` has 0).
 
 .. list-table::
    :header-rows: 1
@@ -324,7 +325,8 @@ Write-channel ports
 Each track t has ``chan_data[4t+3:4t]``, ``chan_valid[t]`` and ``chan_ready[t]``. A beat is transferred at a rising
 edge of ``clk`` at which ``chan_valid[t]`` and ``chan_ready[t]`` are both high. The port register holds its beat,
 with ``chan_valid[t]`` high, until it is taken. ``chan_data[4t+3]`` is the earliest bit of the beat and
-``chan_data[4t]`` the latest. ``chan_ready`` may change in any cycle.
+``chan_data[4t]`` the latest. In functional mode ``chan_ready`` may change in any cycle. While ``scan_en`` is high
+it must be held constant, because the shift mode's timing does not cover it.
 
 Inside a pair ``chan_valid`` is bursty, so only the order and content of the beats are specified, never their
 cadence. Between pairs ``chan_valid[t]`` is low until the next frame strobe's sync beat. A track that holds its
