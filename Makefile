@@ -34,7 +34,28 @@ route: $(foreach level,$(LEVELS),$(BUILD)/$(level)/route.odb)
 eco: $(foreach level,$(LEVELS),$(BUILD)/$(level)/eco.odb)
 final: $(foreach level,$(LEVELS),$(BUILD)/$(level)/final.odb)
 gds: $(foreach level,$(LEVELS),$(BUILD)/$(level)/final.gds)
-views: $(foreach level,$(LEVELS),$(level)-views)
+views: $(foreach level,$(LEVELS),$(level)-views) ir-maps
+
+# IR maps of both rails of each level, for the sustained workload (the sign-off command's own analysis, run alone) and
+# for shift with every clock gate open (the project's shift check)
+.PHONY: ir-maps
+ir-maps: $(foreach level,$(LEVELS),$(level)-views)
+	mkdir -p $(BUILD)/ir_workload
+	status=0; \
+	for level in $(LEVELS); do \
+	  signoff run -j $(THREADS) -D build=$(BUILD) signoff/$$level.toml --only ir --out $(BUILD)/ir_workload/$$level \
+	    > $(BUILD)/ir_workload/$$level.log 2>&1 || { tail -5 $(BUILD)/ir_workload/$$level.log; status=1; }; \
+	  for net in VDD VSS; do \
+	    $(PYTHON_EXE) scripts/checks/ir_map.py $(BUILD)/ir_workload/$$level/ir/$$net.voltage.csv \
+	      $$([ $$net = VDD ] && echo 1.2 || echo 0) $(BUILD)/$$level/views/$$level.ir_workload_$$net.png || status=1; \
+	  done; \
+	done; \
+	$(MAKE) check-ir-shift || status=1; \
+	for level in $(LEVELS); do for net in VDD VSS; do \
+	  cp $(CHECKS_DIR)/ir/$${level}_$$net.png $(BUILD)/$$level/views/$$level.ir_shift_$$net.png || status=1; \
+	done; done; \
+	exit $$status
+
 chains: $(foreach level,$(LEVELS),views/$(level).chains)
 abstract: $(GROUP_VIEWS)
 
