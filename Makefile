@@ -20,7 +20,7 @@ LEVELS = track_group track_formatter
 TOP_VIEWS = $(addprefix $(BUILD)/track_formatter/abstract/track_formatter.,lef slow.lib fast.lib typ.lib)
 GROUP_VIEWS = $(addprefix $(BUILD)/track_group/abstract/track_group.,lef slow.lib fast.lib typ.lib slow.latency fast.latency typ.latency)
 
-.PHONY: all synth floorplan place cts grt route eco final gds views chains abstract ci ci-place ci-early width-study clean FORCE
+.PHONY: all synth floorplan place cts grt route eco final gds views pictures chains abstract ci ci-place ci-early width-study clean FORCE
 .DELETE_ON_ERROR:
 
 all: place
@@ -55,6 +55,14 @@ ir-maps: $(foreach level,$(LEVELS),$(level)-views)
 	  cp $(CHECKS_DIR)/ir/$${level}_$$net.png $(BUILD)/$$level/views/$$level.ir_shift_$$net.png || status=1; \
 	done; done; \
 	exit $$status
+
+# layout pictures of both levels, the picture in the README among them
+.PHONY: pictures
+pictures: $(foreach level,$(LEVELS),$(BUILD)/$(level)/final.gds)
+	for level in $(LEVELS); do \
+	  klayout -zz -r scripts/layout_image.py -rd gds_file=$(BUILD)/$$level/final.gds -rd def_file=$(BUILD)/$$level/final.def \
+	    -rd png_file=$(BUILD)/$$level/layout.png -rd width=900 || exit 1; \
+	done
 
 chains: $(foreach level,$(LEVELS),views/$(level).chains)
 abstract: $(GROUP_VIEWS)
