@@ -37,6 +37,12 @@ foreach inst [$block getInsts] {
 remove_fillers
 global_route -start_incremental
 
+# setup by sizing alone, so that every net keeps its extracted wire; with the slow corner widened past the
+# sign-off's, a path that this leaves at zero keeps a few tens of picoseconds at sign-off (the final stage of run t22
+# read -0.007 ns from cw_valid into cw_ready, whose register sits 0.37 ns before the port budget's reference)
+repair_timing -setup -setup_margin 0.0 -skip_pin_swap -skip_gate_cloning -skip_buffering -skip_buffer_removal \
+  -skip_size_down -repair_tns 100
+
 # slew and capacitance over the limit: the next drive strength, or a buffer beside a driver that has none
 sta::redirect_string_begin
 report_check_types -max_capacitance -max_slew -violators
@@ -131,11 +137,13 @@ foreach load $slow_loads {
     [[$load getMTerm] getName]]
 }
 
-# the repeaters clock their branch later, and a stronger driver is faster, so hold is repaired again
-if {$repeaters > 0 || [dict size $repaired] > 0} {
+# the repeaters clock their branch later, and stronger cells are faster, so hold is repaired again, on estimated
+# wires where repeaters were added
+if {$repeaters > 0} {
   estimate_parasitics -placement
-  repair_timing -hold -hold_margin $eco_hold_margin -max_buffer_percent $hold_buffer_percent
 }
+repair_timing -hold -hold_margin $eco_hold_margin -max_buffer_percent $hold_buffer_percent
+report_stage post_after_repair
 
 # only new and resized cells move
 set locked {}
