@@ -84,7 +84,8 @@
       "+test=core_reset",
       "+test=ring_reset",
       "+test=reset_min",
-      "+test=data_set_wrap"
+      "+test=data_set_wrap",
+      "+test=pair_count"
     ]
   },
   "spec": "doc/specification.rst",

@@ -90,6 +90,8 @@ package formatter_scoreboard_pkg;
     bit in_ring_reset;
     real ring_reset_asserted;
     real last_reset_release;
+    real core_release;
+    bit count_renewed[int];
 
     function new(real period);
       period_ns = period;
@@ -98,6 +100,7 @@ package formatter_scoreboard_pkg;
       in_core_reset = 1'b0;
       in_ring_reset = 1'b0;
       last_reset_release = 0.0;
+      core_release = 0.0;
     endfunction
 
     function void fail(string message);
@@ -249,9 +252,38 @@ package formatter_scoreboard_pkg;
         fail($sformatf("%s read %0d, expected a count from %0d to %0d", name, value, oldest, newest));
     endfunction
 
+    // Soon after a core reset a count may still show its value from before the reset, but only until it has
+    // shown a count since the reset. One more than the pairs seen covers a strobe issued and not yet seen.
+    function void check_recent_count(string name, real times[$], bit high, int key, bit [7:0] value,
+                                     real pass_time);
+      int newest;
+      bit found;
+      newest = count_before(times, pass_time) + 1;
+      found = 1'b0;
+      for (int c = 0; c <= newest; c++)
+        if ((high ? 8'(c >> 8) : 8'(c)) == value)
+          found = 1'b1;
+      if (found)
+        count_renewed[key] = 1'b1;
+      else if (count_renewed.exists(key))
+        fail($sformatf("%s read %0d after it had shown a count since the core reset of %0.1f ns (0 to %0d)", name,
+                       value, core_release, newest));
+    endfunction
+
     function void check_status(int node, bit [7:0] address, bit [7:0] value, real pass_time);
-      if (pass_time - last_reset_release < 2.0 * STATUS_AGE_NS + SETTLE_NS || in_core_reset || in_ring_reset)
+      if (in_core_reset || in_ring_reset)
         return;
+      if (pass_time - last_reset_release < 2.0 * STATUS_AGE_NS + SETTLE_NS) begin
+        if (pass_time <= core_release)
+          return;
+        if (node != TOP_NODE)
+          check_recent_count($sformatf("group %0d PAIRS", node), group_done_times[node],
+                             address == GROUP_PAIRS_HIGH_ADDRESS, 256 * node + int'(address), value, pass_time);
+        else if (address != STATUS_ADDRESS)
+          check_recent_count("top PAIRS", strobe_times, address == TOP_PAIRS_HIGH_ADDRESS,
+                             256 * node + int'(address), value, pass_time);
+        return;
+      end
       if (node == TOP_NODE) begin
         case (address)
           TOP_PAIRS_LOW_ADDRESS: check_count("top PAIRS_LOW", strobe_times, 1'b0, value, pass_time);
@@ -303,6 +335,8 @@ package formatter_scoreboard_pkg;
         group_applied[g] = group_updates[g].size() - 1;
       end
       last_reset_release = $realtime;
+      core_release = $realtime;
+      count_renewed.delete();
     endfunction
 
     function void ring_reset_begin();

@@ -118,7 +118,7 @@ module track_formatter_tb;
   bit in_ring_reset = 1'b0;
   int ring_reset_samples = 0;
   int ring_posedges = 0;
-  int ready_block_from = 0;
+  int ready_token = 0;
   bit ready_blocked = 1'b0;
   bit ready_seen = 1'b0;
 
@@ -253,8 +253,6 @@ module track_formatter_tb;
       if (ring_reset_samples > 2 && cw_ready === 1'b1)
         fail("cw_ready high during ring reset");
     end
-    if (ready_blocked && ring_posedges - ready_block_from >= 2)
-      ready_blocked = 1'b0;
     if (cw_ready === 1'b1) begin
       if (ready_blocked)
         fail("cw_ready high before the reload after a reset can have been loaded");
@@ -388,7 +386,9 @@ module track_formatter_tb;
       ring_byte++;
       if (ring_byte == 3) begin
         ring_byte = -1;
-        ring_gap = (ring_current.sent < 3) ? 0 : $urandom_range(2);
+        ring_gap = $urandom_range(2);
+        if (ring_current.sent < 3 || ring_current.force_send)
+          ring_gap = 0;
       end
     end
 
@@ -401,7 +401,7 @@ module track_formatter_tb;
     if (checking)
       ring_step();
 
-  // a packet cut after byte 0 or 1 (sent 1 or 2) is followed at once by the next one queued
+  // a packet cut after byte 0 or 1 (sent 1 or 2), or one forced, is followed at once by the next one queued
   task automatic ring_send(bit [7:0] first, bit [7:0] address, bit [7:0] value, int sent, bit force_send,
                            output int id);
     ring_packet_t packet;
@@ -470,6 +470,32 @@ module track_formatter_tb;
     end
   endtask
 
+  // The reload cannot be loaded earlier than this. The top leaves core reset at the second clk edge after rst_n
+  // rises, and the ring side of its crossing sees that through two more ring_clk edges. The nodes leave ring reset
+  // at the fourth ring_clk edge. The reload goes out at the ring_clk edge after both, and the core side passes
+  // its request through two clk edges.
+  task automatic block_ready(bit core, bit ring);
+    int token;
+    ready_token++;
+    token = ready_token;
+    ready_blocked = 1'b1;
+    fork
+      begin
+        fork
+          if (core) begin
+            repeat (2) @(posedge clk);
+            repeat (3) @(posedge ring_clk);
+          end
+          if (ring)
+            repeat (5) @(posedge ring_clk);
+        join
+        repeat (2) @(posedge clk);
+        if (token == ready_token)
+          ready_blocked = 1'b0;
+      end
+    join_none
+  endtask
+
   task automatic release_resets(bit core, bit ring);
     if (ring) begin
       ring_rst_n = 1'b1;
@@ -483,8 +509,7 @@ module track_formatter_tb;
       board.core_reset_end();
       ready_seen = 1'b0;
     end
-    ready_blocked = 1'b1;
-    ready_block_from = ring_posedges;
+    block_ready(core, ring);
   endtask
 
   task automatic flush_input();
@@ -1113,6 +1138,33 @@ module track_formatter_tb;
     enqueue_set(20, 9, 16'h1235);
     wait_input_done();
     drain_and_check();
+    read_counts_after_resets(10);
+  endtask
+
+  // Each node's pair count is read in back-to-back packets from the first ring cycle after core resets that fall
+  // at different points of the status transfers, with five pairs counted before each reset.
+  task automatic read_counts_after_resets(int resets);
+    int node;
+    int id;
+    ring_write(TOP_NODE, LENGTH_ADDRESS, 8'd0);
+    settle();
+    ready_mode = 0;
+    for (int i = 0; i < resets; i++) begin
+      for (int s = 0; s < 5; s++)
+        enqueue_set(1);
+      wait_input_done();
+      wait_quiet();
+      ring_flush();
+      wait_ns(23.0 * real'(i));
+      node = i % (GROUPS + 1);
+      pulse_resets(1'b1, 1'b0, RESET_NS);
+      for (int r = 0; r < 8; r++)
+        ring_send({1'b0, 4'b0000, 3'(node)}, (node == TOP_NODE) ? TOP_PAIRS_LOW_ADDRESS : GROUP_PAIRS_LOW_ADDRESS,
+                  8'($urandom), 3, 1'b1, id);
+      expect_ready_rises(3000.0);
+      ring_flush();
+    end
+    drain_and_check();
   endtask
 
   // Every track has at most three bytes of set n left to send, so the pair buffer has read the whole pair and
@@ -1199,7 +1251,8 @@ module track_formatter_tb;
     core_safe_phase();
     release_resets(1'b0, 1'b1);
 
-    // a read in the first ring cycle after the reset either answers or is lost
+    // a write that enters before the nodes leave reset is lost, and a read right behind it either answers or is lost
+    ring_send(8'h84, WRAP_ADDRESS, 8'h5D, 3, 1'b1, id);
     ring_send(8'h04, TOP_NODE_ADDRESS, 8'h00, 3, 1'b1, id);
     while (!ring_results.exists(id))
       @(negedge ring_clk);
@@ -1392,6 +1445,16 @@ module track_formatter_tb;
     drain_and_check();
   endtask
 
+  // one-byte pairs until every count has bit 12 set
+  task automatic run_pair_count();
+    ring_write(TOP_NODE, LENGTH_ADDRESS, 8'd0);
+    settle();
+    ready_mode = 0;
+    count_pairs_to(4096);
+    stop_count_reader();
+    drain_and_check();
+  endtask
+
   initial begin
     string text;
     if ($value$plusargs("test=%s", text))
@@ -1410,6 +1473,7 @@ module track_formatter_tb;
     case (test_name)
       "reset_min": watchdog_ns = 900.0e3;
       "ring_traffic": watchdog_ns = 400.0e3;
+      "pair_count": watchdog_ns = 4000.0e3;
       default: watchdog_ns = 300.0e3;
     endcase
     fork
@@ -1427,6 +1491,7 @@ module track_formatter_tb;
       "ring_reset": run_ring_reset();
       "reset_min": run_reset_min();
       "data_set_wrap": run_data_set_wrap();
+      "pair_count": run_pair_count();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     $display("%0d sets written since the last core reset", board.sets.size());
