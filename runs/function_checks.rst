@@ -1,8 +1,12 @@
 Bench, coverage and mutants
 ===========================
 
-The bench's ten runs pass on the RTL in about 28 s together under Verilator, and the workload run prints
-``FIGURE input_gbps 8.53`` (9 pairs of L = 256 in 9,216 cycles after the buffers have filled).
+The bench's eleven runs pass on the RTL in 15.7 to 16.5 s of simulation together under Verilator (sign-off's
+``rtl_simulation_s`` in run m2 of the group and the top), against its 40 s budget, and the workload run prints
+``FIGURE input_gbps 8.53`` (9 pairs of L = 256 in 9,216 cycles after the buffers have filled). The ten runs before
+pair_count was added took 8.5 to 9.0 s (run m1), and pair_count alone takes about 7.5 s.
+The group has a bench of its own as well, ``track_group_tb``, with two runs of well under a second, which sign-off
+counts for the group's mutants and coverage but not at a release.
 
 Tag taken after the skid buffer
 -------------------------------
@@ -39,6 +43,8 @@ the group's sign-off run, so the mapped netlist was checked to match the RTL aft
 Mutants
 -------
 
+The first draw and the bench changes that answered it:
+
 ============ ============ ============= ======================================================================
 Level        First draw   After bench   Bench change
 ============ ============ ============= ======================================================================
@@ -46,16 +52,111 @@ top          24 of 30     26 of 30      cut ring packets; one seed state per gro
 group        25 of 30     26 of 30      group PAIRS counts across 16, 48 and 256; pairs held back during a long ring reset
 ============ ============ ============= ======================================================================
 
-Survivors left, with the reason no test catches them:
+Runs m1 and m2 are ``signoff run --only bench,mutants`` of both levels with the default draw, m1 on the bench as it
+stood and m2 on the bench described below. The RTL is the same in both.
 
-* A group's PAIRS_HIGH bit 4 stuck at 0 (count bit 12). Reaching 4,096 pairs takes about 23 s of simulation, past
-  the bench's 40 s budget with the other runs.
-* A synchronizer flop or the byte-valid flag of the pair buffer that is never reset. With the specified reset length
-  of 160 ns and both clocks running, the flop takes its reset value from the flop before it within a cycle, so the
-  difference cannot show at the ports.
-* The test_mode select of a reset bypass stuck at 1 in functional mode. The raw reset then releases a few cycles
-  before the synchronized one, and the ring's first node, still in reset, hides the difference.
-* The ring side's pending flag stuck at 1 after a reset, and a group's frame_ready ignoring its frame_start pin
-  (control). Both lead to a transfer or a ready that the rest of the handshake makes harmless.
+======= ======== ========== ==========
+Level   Draw     m1         m2
+======= ======== ========== ==========
+top     all      26 of 30   28 of 30
+top     control  19 of 20   19 of 20
+group   all      26 of 30   28 of 30
+group   control  19 of 20   20 of 20
+======= ======== ========== ==========
 
-Coverage over all runs is 99.6% of lines and 99.5% of branches.
+The group's control figure of 20 of 20 needs its own bench (mutant 107). By the top's bench alone, which is what
+binds at a release, the group stands at 28 of 30 and 19 of 20. The survivors of m2 are the group's ``byte_valid`` and
+configuration acknowledge flop (mutants 3 and 18), the top's status acknowledge flop (7), group 0's ``pending`` flag
+(24) and a lane's ``staged_last`` (111, control). All but mutant 24 are proved equivalent below.
+
+Bench changes
+~~~~~~~~~~~~~
+
+* pair_count, a new run, sends 4,096 sets of L = 1 with every ``chan_ready`` high and then reads every node's
+  PAIRS_LOW and PAIRS_HIGH at rest. The count bit 12 is set only there, so this is the only run that can see a
+  wrong bit 4 of PAIRS_HIGH. L = 1 is the shortest pair, 38 cycles each, so the run takes about 7.5 s.
+* core_reset now ends with ten core resets at moments spread over the status transfers, with five pairs counted
+  before each. From the first ring cycle after each reset, one node's PAIRS_LOW is read in eight packets back to
+  back. The scoreboard accepts, soon after a core reset, either the count from before the reset or a count since
+  it, but once a read has shown a count since the reset a later read must not go back. Forced packets now follow
+  each other with no gap, so the reads fall in consecutive ring cycles.
+* After every reset the bench holds ``cw_ready`` to the earliest moment at which the reload can have been loaded:
+  the top's core side leaves reset at the second ``clk`` edge after ``rst_n`` rises, the ring side of its crossing
+  sees that two ``ring_clk`` edges later, the nodes leave ring reset at the fourth ``ring_clk`` edge, the reload
+  goes out at the next ``ring_clk`` edge, and the request passes two ``clk`` edges on the core side. The bound
+  before was two ``ring_clk`` edges after the release.
+* ring_reset sends a write to the top's WRAP in the first ring cycle after ``ring_rst_n`` rises, before the nodes
+  leave reset. The specification (section Resets) says that such a packet is lost whole, and WRAP must read 0x00
+  afterwards.
+* ``track_group_tb`` drives one group at its own ports: 20 pairs of L = 1 to 16, the second half with random
+  ``chan_ready``, slices sent on credit and strobes issued a random 0 to 3 cycles after ``frame_ready`` rises. It
+  checks the strobe cycles of the interface's frame strobe table (``frame_ready`` low in cycle 2, every
+  ``chan_valid`` high in cycle 3), that ``frame_ready`` rises only after every lane has sent its pair, every pair
+  against the reference model, the credits returned and PAIRS_LOW over the ring.
+
+Survivors of m1 and what answers them
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+======= ======= ================================================================= =========================================
+Level   Mutant  Change                                                             Answer
+======= ======= ================================================================= =========================================
+group   3       ``u_pair_buffer.byte_valid`` never reset                           proof 1
+group   14      status crossing's core reset synchronizer output stuck at 1        core_reset, counts after core resets (m2)
+group   17      bit 4 of PAIRS_HIGH (count bit 12) stuck at 0                      pair_count (m2)
+group   18      configuration acknowledge synchronizer's first flop never reset    proof 2
+group   107     ``frame_ready`` ignoring ``frame_start`` on the pin (control)      ``track_group_tb`` frame_strobe (m2)
+top     7       top's status acknowledge synchronizer's second flop never reset   proof 3
+top     12      test_mode select of the top's core reset synchronizer stuck at 1  reload bound after core resets (m2)
+top     24      group 0's configuration ``pending`` never cleared                  none, see below
+top     30      test_mode select of the top node's ring reset mux stuck at 1       reload bound after ring resets, WRAP write lost (m2)
+top     111     a lane's ``staged_last`` never reset (control)                     proof 4
+======= ======= ================================================================= =========================================
+
+Proofs
+~~~~~~
+
+Proofs 1 to 3 rest on the specification's reset rule: each reset is held for at least 160 ns with both clocks
+running, so every register on a reset lies in reset across at least 21 ``clk`` edges and 3 ``ring_clk`` edges.
+
+1. ``byte_valid`` loads ``fetch_valid`` at every ``clk`` edge, and ``fetch_valid`` is reset by the same
+   ``rst_n``. Its only load is the push of the eight lanes' byte FIFOs, which are reset by the same pin, so a push
+   has no effect while reset is held. The first edge in reset loads 0, and both versions leave reset with the same
+   state.
+2. The first flop of ``u_acknowledge_sync`` on the ring side loads ``acknowledge`` from the core side. Both sides
+   are reset from the same ``either_reset_n``, asserted without a clock, so ``acknowledge`` is 0 from the start of
+   the reset and the first ``ring_clk`` edge loads 0. The flop's only load is the second flop, which is held in
+   reset meanwhile.
+3. The second flop of the top's status ``u_acknowledge_sync`` loads the first, which is reset with it. Its only load
+   is the capture condition of ``request`` and ``hold``, both held in reset by the same core-side reset. The first
+   ``clk`` edge in reset loads 0.
+4. ``staged_last`` is read only through ``ends``, which needs ``staged_count`` above zero. Reset clears
+   ``staged_count``, and the only step that leaves zero takes the head byte and loads ``staged_last`` with it, so
+   a value kept through reset is overwritten before it is read, whatever the reset's length. An SBY miter of the
+   encoder against its mutated copy (abc pdr, reset applied in the first cycle, every output compared) passed, and
+   the same miter with ``staged_last`` taking the inverted head bit failed at once; the miter is not kept in the
+   repository.
+
+The mutant of ``pending`` is not answered. With ``pending`` held at 1 the crossing of group 0 sends the same values
+again after every acknowledge, so each load carries the ring domain's current registers and the copy never differs.
+What changes is only when a later write reaches the core: up to one transfer later, as for a write made while a
+transfer is in flight, which the specification allows. No port shows the cycle in which a group takes its seeds
+closely enough to tell the two apart.
+
+The group's ``frame_ready`` mutant is invisible at the top's ports. It keeps ``frame_ready`` high in cycle 2 of a
+strobe, but the lanes' ready holds from when it rises until their start, so the top's frame controller, which
+re-arms only after it has seen all four ``frame_ready`` low, issues every strobe in the same cycle. The group's own
+bench sees it in the first strobe.
+
+Documents against the RTL
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Two statements of the interface document differ from the specification and the RTL, and the new checks are written
+so that they hold under either reading where that is possible:
+
+* The interface's section Resets says that the nodes leave ring reset one after the other, the top first. The
+  specification and the RTL release every node, the top's included, at the same ``ring_clk`` edge, and the WRAP
+  write in ring_reset follows the specification.
+* The interface's table of requests that meet says that a status read while ``rst_n`` is asserted returns the last
+  value transferred before the reset. The RTL clears the ring side of every status crossing on either reset, so
+  PAIRS reads 0 during a core reset and until the first transfer after it. The scoreboard still skips status reads
+  during a reset.
