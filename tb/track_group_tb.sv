@@ -101,6 +101,8 @@ module track_group_tb;
 
   tag_t tags[$];
   byte_stream_t pair_bytes[$][LANES];
+  bit [15:0] seeds[LANES] = '{LANES{SEED_RESET}};
+  bit [15:0] pair_seeds[$][LANES];
   int slices_queued = 0;
   int slices_sent = 0;
   bit [63:0] slice_words[$];
@@ -122,18 +124,20 @@ module track_group_tb;
     end
     tags.push_back(tag);
     pair_bytes.push_back(bytes);
+    pair_seeds.push_back(seeds);
   endfunction
 
   // slice port, one slice per credit
 
   int credits = CREDITS;
   int credits_returned = 0;
+  bit slice_gaps = 1'b1;
 
   always @(negedge clk) begin
     slice_valid = 1'b0;
     slice_last = 1'b0;
     slice_data = {$urandom, $urandom};
-    if (rst_n && credits > 0 && slice_words.size() > 0 && $urandom_range(3) != 0) begin
+    if (rst_n && credits > 0 && slice_words.size() > 0 && ($urandom_range(3) != 0 || !slice_gaps)) begin
       slice_data = slice_words.pop_front();
       slice_last = slice_lasts.pop_front();
       slice_valid = 1'b1;
@@ -243,7 +247,7 @@ module track_group_tb;
         received[k].push_back(chan_data[4*k + b]);
       if (received[k].size() < track_model::pair_bits(int'(tags[n].length)))
         continue;
-      expected = track_model::pair_stream(tags[n], LANES * GROUP + k, SEED_RESET, pair_bytes[n][k]);
+      expected = track_model::pair_stream(tags[n], LANES * GROUP + k, pair_seeds[n][k], pair_bytes[n][k]);
       if (received[k] != expected)
         fail($sformatf("lane %0d pair %0d (L=%0d) differs from the model", k, n, tags[n].length));
       received[k].delete();
@@ -252,6 +256,20 @@ module track_group_tb;
   endtask
 
   // register ring, one node
+
+  // returns at the falling edge after byte 2 has entered the node
+  task automatic ring_write(bit [7:0] address, bit [7:0] value);
+    bit [7:0] bytes[3];
+    bytes = '{{1'b1, 4'b0000, 3'(GROUP)}, address, value};
+    for (int i = 0; i < 3; i++) begin
+      @(negedge ring_clk);
+      ring_in = bytes[i];
+      ring_in_frame = (i == 0);
+    end
+    @(negedge ring_clk);
+    ring_in = 8'h00;
+    ring_in_frame = 1'b0;
+  endtask
 
   task automatic ring_read(bit [7:0] address, output bit [7:0] value);
     bit [7:0] bytes[3];
@@ -305,6 +323,31 @@ module track_group_tb;
     $display("%0d pairs on each of %0d lanes, %0d slices", tags.size(), LANES, slices_sent);
   endtask
 
+  // A seed written while no transfer is in flight reaches the core copy within a fixed time: the node copies its
+  // registers and toggles the request at the second ring_clk edge after byte 2 enters, and the core side loads the
+  // copy at the third clk edge after that. A pair whose slice is sent later must take the new seed.
+  task automatic run_seed_load();
+    int lane;
+    bit [7:0] value;
+
+    slice_gaps = 1'b0;
+    for (int i = 0; i < 12; i++) begin
+      wait_pairs_done();
+      repeat (12 + $urandom_range(5)) @(negedge ring_clk);
+      repeat ($urandom_range(4)) @(negedge clk);
+      lane = (i * 3) % LANES;
+      value = seeds[lane][7:0] ^ 8'($urandom_range(255, 1));
+      ring_write(8'(2 * lane), value);
+      seeds[lane][7:0] = value;
+      repeat (2) @(posedge ring_clk);
+      repeat (3) @(posedge clk);
+      @(negedge clk);
+      queue_pair(1, 16'($urandom), 8'($urandom));
+    end
+    wait_pairs_done();
+    $display("%0d pairs, each sent right after a seed write reached the core", tags.size());
+  endtask
+
   initial begin
     string text;
     if ($value$plusargs("test=%s", text))
@@ -329,6 +372,7 @@ module track_group_tb;
     ring_rst_n = 1'b1;
     case (test_name)
       "frame_strobe": run_frame_strobe();
+      "seed_load": run_seed_load();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     finish_run();
