@@ -5,8 +5,8 @@ The bench's eleven runs pass on the RTL in 15.7 to 16.5 s of simulation together
 ``rtl_simulation_s`` in run m2 of the group and the top), against its 40 s budget, and the workload run prints
 ``FIGURE input_gbps 8.53`` (9 pairs of L = 256 in 9,216 cycles after the buffers have filled). The ten runs before
 pair_count was added took 8.5 to 9.0 s (run m1), and pair_count alone takes about 7.5 s.
-The group has a bench of its own as well, ``track_group_tb``, with two runs of well under a second, which sign-off
-counts for the group's mutants and coverage but not at a release.
+The group has a bench of its own as well, ``track_group_tb``, with three runs of well under a second each, which
+sign-off counts for the group's mutants and coverage but not at a release.
 
 Tag taken after the skid buffer
 -------------------------------
@@ -53,7 +53,8 @@ group        25 of 30     26 of 30      group PAIRS counts across 16, 48 and 256
 ============ ============ ============= ======================================================================
 
 Runs m1 and m2 are ``signoff run --only bench,mutants`` of both levels with the default draw, m1 on the bench as it
-stood and m2 on the bench described below. The RTL is the same in both.
+stood and m2 on the bench described below without the group's seed_load run. Run m3 repeats the group's after
+seed_load was added and gives the same figures as m2. The RTL is the same in all of them.
 
 ======= ======== ========== ==========
 Level   Draw     m1         m2
@@ -93,24 +94,29 @@ Bench changes
   checks the strobe cycles of the interface's frame strobe table (``frame_ready`` low in cycle 2, every
   ``chan_valid`` high in cycle 3), that ``frame_ready`` rises only after every lane has sent its pair, every pair
   against the reference model, the credits returned and PAIRS_LOW over the ring.
+* Its seed_load run writes a lane's seed twelve times over the ring while no transfer is in flight and sends a pair
+  of L = 1 as soon as an idle crossing has loaded the write: the node copies its registers and toggles the request
+  at the second ``ring_clk`` edge after byte 2 enters it, and the core side loads the copy at the third ``clk`` edge
+  after that. Every such pair must take the new seed. The RTL has three ``clk`` cycles to spare, since the slice
+  still needs that long to reach the pair buffer, and with the pair sent one ``ring_clk`` edge earlier the run fails.
 
 Survivors of m1 and what answers them
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-======= ======= ================================================================= =========================================
-Level   Mutant  Change                                                             Answer
-======= ======= ================================================================= =========================================
-group   3       ``u_pair_buffer.byte_valid`` never reset                           proof 1
-group   14      status crossing's core reset synchronizer output stuck at 1        core_reset, counts after core resets (m2)
-group   17      bit 4 of PAIRS_HIGH (count bit 12) stuck at 0                      pair_count (m2)
-group   18      configuration acknowledge synchronizer's first flop never reset    proof 2
-group   107     ``frame_ready`` ignoring ``frame_start`` on the pin (control)      ``track_group_tb`` frame_strobe (m2)
-top     7       top's status acknowledge synchronizer's second flop never reset   proof 3
-top     12      test_mode select of the top's core reset synchronizer stuck at 1  reload bound after core resets (m2)
-top     24      group 0's configuration ``pending`` never cleared                  none, see below
-top     30      test_mode select of the top node's ring reset mux stuck at 1       reload bound after ring resets, WRAP write lost (m2)
-top     111     a lane's ``staged_last`` never reset (control)                     proof 4
-======= ======= ================================================================= =========================================
+======= ======= ==================================================== =================================
+Level   Mutant  Change                                               Answer
+======= ======= ==================================================== =================================
+group   3       ``byte_valid`` of the pair buffer never reset        proof 1
+group   14      the status crossing's core side never reset          core_reset (m2)
+group   17      PAIRS_HIGH bit 4 (count bit 12) stuck at 0           pair_count (m2)
+group   18      configuration acknowledge, first flop never reset    proof 2
+group   107     ``frame_ready`` ignores ``frame_start`` (control)    group bench, frame_strobe (m2)
+top     7       top's status acknowledge, second flop never reset    proof 3
+top     12      top's core reset synchronizer bypassed               reload bound, core_reset (m2)
+top     24      group 0's configuration ``pending`` never cleared    none, see below
+top     30      top node's ring reset taken from the port            reload bound after power-up (m2)
+top     111     a lane's ``staged_last`` never reset (control)       proof 4
+======= ======= ==================================================== =================================
 
 Proofs
 ~~~~~~
@@ -136,16 +142,42 @@ running, so every register on a reset lies in reset across at least 21 ``clk`` e
    the same miter with ``staged_last`` taking the inverted head bit failed at once; the miter is not kept in the
    repository.
 
-The mutant of ``pending`` is not answered. With ``pending`` held at 1 the crossing of group 0 sends the same values
-again after every acknowledge, so each load carries the ring domain's current registers and the copy never differs.
-What changes is only when a later write reaches the core: up to one transfer later, as for a write made while a
-transfer is in flight, which the specification allows. No port shows the cycle in which a group takes its seeds
-closely enough to tell the two apart.
+The mutant of ``pending`` in group 0 is not caught by the top's bench. With ``pending`` held at 1 the crossing sends
+the same values again after every acknowledge, so each load carries the ring domain's current registers, and only
+the time at which a later write reaches the core changes, by up to one transfer. The group's seed_load run sees
+exactly that: a copy of the crossing with the same change, simulated in the group's bench outside sign-off, failed it
+with each of three seeds, and so did mutant 96 of the group's ``--seed 2`` draw, which also keeps the crossing
+transferring. The top's bench cannot do the same, because a group reads a pair after its set's words have passed the
+top's staging, whose delay the specification does not give, so the scoreboard holds a seed write only to sets that
+begin 1.5 us after it.
 
 The group's ``frame_ready`` mutant is invisible at the top's ports. It keeps ``frame_ready`` high in cycle 2 of a
 strobe, but the lanes' ready holds from when it rises until their start, so the top's frame controller, which
 re-arms only after it has seen all four ``frame_ready`` low, issues every strobe in the same cycle. The group's own
 bench sees it in the first strobe.
+
+Second draw
+~~~~~~~~~~~
+
+The bench of m3 was also run with ``--seed 2`` at both levels, another draw from the same RTL. The group catches 29 of 30 and 20 of 20
+(with the m2 bench it had been 29 of 30 and 19 of 20, and seed_load answers the difference, mutant 96, which keeps
+a crossing transferring). The top catches 26 of 30 and 18 of 20. The survivors:
+
+* group 8: lane 4's ready takes ``fifo_count >= 4`` as always true. Not answered. The pair buffer feeds every lane in
+  the same cycle, so the seven other lanes, whose ready the group ANDs with lane 4's, should never be ready while
+  lane 4 lacks its four bits. This is argued, not proved.
+* top 13: the test-mode input of group 0's ring reset multiplexer stuck at 1. It is selected only while
+  ``test_mode`` is high, which no functional run sets.
+* top 19: the top's status ``request`` never reset. It leaves reset at 1, so the first transfer after a reset carries
+  the cleared hold register and the count follows one transfer later, while PAIRS reads 0 as it does before the
+  first transfer in the RTL. Not answered, for the same reason as mutant 24.
+* top 20: group 1's configuration ``request`` inverted, which keeps that crossing transferring. Load timing only, as
+  mutant 24, and seed_load catches the same kind of change in the group.
+* top 25: group 1's configuration acknowledge synchronizer, second flop never reset. Equivalent, as proofs 2 and 3.
+* top 98: the IDLE arm of a sequencer's ``index`` update stuck off. Equivalent, because ``index`` is 0 whenever the
+  field is IDLE, so the default arm that takes over also loads 1.
+* top 99: ``ends`` taken as 0 in a lane's ``use_head``. Equivalent at RLL_WIDTH = 2. ``staged_count`` is always
+  even, so ``ends`` needs ``staged_count`` = 2, where ``use_head`` is 0 in either case.
 
 Documents against the RTL
 ~~~~~~~~~~~~~~~~~~~~~~~~~
