@@ -189,7 +189,7 @@ module track_group_tb;
   // port checks, sampled just ahead of the rising edge
 
   int strobe_cycle = 0;
-  int pairs_done[LANES];
+  int pairs_done[LANES] = '{default: 0};
   bit_stream_t received[LANES];
 
   always begin
