@@ -103,7 +103,6 @@ module track_group_tb;
   byte_stream_t pair_bytes[$][LANES];
   bit [15:0] seeds[LANES] = '{LANES{SEED_RESET}};
   bit [15:0] pair_seeds[$][LANES];
-  int slices_queued = 0;
   int slices_sent = 0;
   bit [63:0] slice_words[$];
   bit slice_lasts[$];
