@@ -192,3 +192,10 @@ so that they hold under either reading where that is possible:
   value transferred before the reset. The RTL clears the ring side of every status crossing on either reset, so
   PAIRS reads 0 during a core reset and until the first transfer after it. The scoreboard still skips status reads
   during a reset.
+
+Coverage
+--------
+
+Run m4 (``signoff run --only lock,design,bench,coverage`` of both levels on the final bench) gives 99.6% of lines and
+99.5% of branches in the group, and 98.9% and 99.1% in the top. Its bench simulation took 16.6 s (group) and 22.8 s
+(top), longer than in m2 because a layout build was running on the same machine, and still under the 40 s budget.
