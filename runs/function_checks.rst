@@ -199,3 +199,7 @@ Coverage
 Run m4 (``signoff run --only lock,design,bench,coverage`` of both levels on the final bench) gives 99.6% of lines and
 99.5% of branches in the group, and 98.9% and 99.1% in the top. Its bench simulation took 16.6 s (group) and 22.8 s
 (top), longer than in m2 because a layout build was running on the same machine, and still under the 40 s budget.
+
+Run m5 (``signoff run --only gatesim``) of both levels on the synthesized and final netlists of the build of run t21
+passes all eleven runs on each netlist from three random starts and from all ones, pair_count included. The group's
+own bench is not part of gate-level simulation.
