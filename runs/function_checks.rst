@@ -142,6 +142,12 @@ running, so every register on a reset lies in reset across at least 21 ``clk`` e
    the same miter with ``staged_last`` taking the inverted head bit failed at once; the miter is not kept in the
    repository.
 
+The step that proofs 1 to 3 share was checked with an SBY miter of a two-flop pair against the same pair with one
+reset lost (abc pdr, PASS), with reset applied in the first cycle and held across at least two clock edges: a
+lost reset on the first flop changes nothing while its input is 0 in reset (proof 2), and one on the second flop
+changes nothing outside reset (proofs 1 and 3). Without either premise the miter fails. It is not kept in the
+repository.
+
 The mutant of ``pending`` in group 0 is not caught by the top's bench. With ``pending`` held at 1 the crossing sends
 the same values again after every acknowledge, so each load carries the ring domain's current registers, and only
 the time at which a later write reaches the core changes, by up to one transfer. The group's seed_load run sees
