@@ -186,16 +186,17 @@ nothing run. Findings R1 to R4 are serious.
      - serious
      - Fixed in part. Group budgets are derived from the top's budgets and the top's own path (Budgets, Group
        ports), and the top's core tree is balanced to the groups' registers through the mean register latency that
-       the group's view carries (Clock trees). Flat hold now passes. Flat setup still misses at the slow corner,
-       because the balance, made on placement parasitics, drifts by up to 0.2 ns after routing (pending).
+       the group's view carries (Clock trees). Flat hold now passes. Flat setup misses by 0.034 ns at the slow
+       corner on run t22, from ``chan_ready[1]`` into group 0, whose registers the clock stage left 0.1 ns early
+       within its balance step, and flat timing derates the group's inner tree (pending, with three attempts).
      - ``make check-flat-timing`` in func, shift and capture at both corners on the ``make signoff`` build
    * - R2
      - Phase 0 reached the top's switches and group 0 over one sg13g2_buf_2 and about 2.5 mm, with 1.67 to
        1.86 ns of slew at the slow corner, and no limit or check judged a block's clock pin.
      - serious
-     - Fixed in part. Every mode's SDC at both levels limits clock-path slew to 0.75 ns, and each phase reaches each
-       of its loads through its own line of buffers (0.385 ns worst on phases 1 to 3). One clock-gate pin of the top's
-       core tree reads 0.846 ns on the routed top of run t21 (pending).
+     - Fixed. Every mode's SDC at both levels limits clock-path slew to 0.75 ns, and each phase reaches each of its
+       loads through its own line of buffers. The post-route pass gives any clock load still over 0.6 ns a line of
+       repeaters. The worst clock-tree pin reads 0.606 ns at the slow corner on run t22.
      - ``make check-clock-slew`` (every clock-tree pin, flat, each mode and corner), seen to fail on a bad input
    * - R3
      - The protocol changed ``scan_en`` 0.7 ns after a ``test_clk`` edge inside 0.26 to 1.13 ns, which no tester
@@ -214,7 +215,7 @@ nothing run. Findings R1 to R4 are serious.
      - The top signed off at +0.0018 ns of setup with a core tree 3.6 to 4.7 ns deep.
      - minor
      - Each tree's latency target is stated in the specification (Clock trees) and its latency and skew are
-       recorded in the run record. Register setup at the top reads +0.039 ns (run t21). A designed spine was not
+       recorded in the run record. Setup at the top reads +0.061 ns at sign-off (run t22). A designed spine was not
        tried.
      - setup slack of both levels in the run record
    * - R6
@@ -222,20 +223,24 @@ nothing run. Findings R1 to R4 are serious.
        exceptions, unaccounted.
      - minor
      - Every exception is listed with its reason and the endpoints that it covers in each mode (Constraints).
-       Every path exception keeps a one-period bound, and most excepted endpoints are the resets in test mode.
+       Every path exception keeps a bound of one period (a shift-clock period on the top's scan ports), and most
+       excepted endpoints are the resets in test mode.
      - ``make exceptions``, whose totals equal the sign-off command's
    * - R7
      - The top's hand-off views had no LEF or Liberty, and the IR maps covered shift only.
      - minor
-     - Fixed. ``make views`` writes the top's LEF and a Liberty view for each corner, one session a corner, beside
-       its GDS, netlist, SPEF and SDCs, and ``make signoff`` draws the workload IR maps of both rails of both levels
-       from the sign-off command's voltages.
+     - Fixed. ``make views`` writes the top's LEF (with the keep-out left open) and a Liberty view for each corner,
+       one session a corner, beside its GDS, netlist, SPEF and SDCs, and the IR maps of both rails of both levels for
+       the workload (the sign-off command's IR analysis) and for shift (the project's shift check).
      - the views of the ``make signoff`` build; the maps in the run records
    * - R8
      - Mutants that no bench run reaches within the 40 s budget were listed but not answered.
      - minor
-     - Open. Listed among the open items of the README.
-     - none yet
+     - Answered except one. New bench runs kill four survivors, a group bench at the group's ports kills the
+       frame strobe mutant, and four are proved equivalent from the RTL (Bench, coverage and mutants). The top's
+       mutant 24, group 0's configuration ``pending`` flag never cleared, stays unanswered, since the specification
+       gives no staging delay that the top's bench could time.
+     - runs m1 to m5 in the function checks record; ``signoff run`` bench and mutants at both levels
 
 Review of the scan_en change
 ----------------------------

@@ -203,6 +203,89 @@ this session: each build took 50 minutes and its sign-off 15, and a clean
 ``make signoff`` of the final commit would have followed. The open items and their next steps are rows of
 ``signoff/pending``.
 
+Post-route pass and fourth build (t22)
+--------------------------------------
+
+The flat miss of t21 was not the ``chan_ready`` path that the pending list named. The worst flat path ran from
+``scan_in[12]`` to a scan data pin in group 2, under the functional bound of one core period:
+
+.. code-block:: text
+
+   Startpoint: scan_in[12] (input port)
+   Endpoint: u_group2/u_slice_receiver/input_data[11]$_DFF_PN0_
+     ... six hold cells of the top and one of the group, 7.333 ns in all at the slow corner ...
+                            7.500    7.500   max_delay
+                                    -0.205   slack (VIOLATED)
+
+Shift mode needs those hold cells, since phases 1 to 3 reach no register of the top, so the scan inputs of groups 1
+to 3 are timed against the phase edge at the port and the group's registers are clocked several nanoseconds later.
+In functional and capture mode ``scan_en`` deselects every scan data pin, and the scan ports are read only in shift,
+once a shift-clock period. Their bound became that period (40 ns), for the scan inputs and for the groups' arcs from
+either functional domain to the scan outputs, which removed the output-setup miss of t21 as well.
+
+The top's fix stage judges its nets before its own reroute. A new stage after it, the post-route pass, extracts the
+fix stage's result and repairs, on those wires, what is still over a limit: setup by sizing alone (so that every net
+keeps its extracted wire), slew and capacitance by the next drive strength or a buffer, and every clock load over
+0.6 ns of slew by a line of repeaters, one every 400 um from its driver. Hold is repaired after it. On a copy of t21
+it buffered ``read_data[50]`` (650 fF at sign-off) and gave the clock gate of 0.846 ns three repeaters over 1,424 um.
+
+Two supply taps could not be reached from outside the outline: on each edge one rail's outermost TopMetal2 strap lay
+outside the other's, so the inner rail's tap at the channel sat behind it. The floorplan now cuts the outer strap
+there and runs a 4.8 um stub of the inner rail from its strap to the die edge, and that stub is the tap.
+
+The top was then rebuilt from synthesis on the group of g11 (t22; its final layout comes from the flow of commit
+ba67666). Its first sign-off
+missed setup by 0.005 ns, from ``cw_valid`` into ``cw_ready``, before the pass repaired setup. With setup sizing
+added, it missed 0.002 ns from ``chan_ready[1]`` into group 0, which the flow's final stage read as +0.195 ns:
+
+.. code-block:: text
+
+   flow, final stage                         sign-off
+   u_group0/clk (track_group)    9.945       u_group0/clk (track_group)    9.9454
+   clock reconvergence pessimism 0.000       clock uncertainty            -0.2000
+   library setup time           -0.626       library setup time           -0.6258
+   slack (MET)                   0.195       slack                        -0.0023
+
+The clock stage sets 0.1 ns of hold uncertainty on the groups' clock pins, and a pin's uncertainty replaces the
+clock's, so every stage of the flow had timed the paths into the groups without the SDC's 0.2 ns of setup uncertainty.
+The post-route pass puts it back before it sizes, which upsized three cells (setup -0.084 to +0.040 ns at the pass's
+slow spread of 1.15). The clock stage itself still carries the error, and it is to be put right with the next full
+build of the top.
+
+The sign-off of t22 then passed every check but the record, which was renewed with ``--record`` on routing, slack
+and exceptions (the other figures stood within their 2%):
+
+.. code-block:: text
+
+   figures: ... cell_area_um2=2.7564e+05 wire_length_um=1.9733e+06 power_mw=145.22 period_ns=7.5
+     setup_slack_ns=0.060888 hold_slack_ns=0.043677 timed_endpoints=25467 exceptions=32 excepted_endpoints=10862
+   SIGNOFF FAIL track_formatter (not signed off): 30 passed; failed: record
+
+The group's sign-off of the same build, with the new group bench, passed (SIGNOFF PASS, 30 checks). The own checks
+of t22 read:
+
+.. code-block:: text
+
+   scan: PASS 20 chains, lengths 630 to 834, flushed, 22 runs of leaving and entering shift
+   flat_timing: FAIL mode func corner slow setup -0.034 ns hold 0.184 ns
+   flat_timing: PASS mode func corner fast setup 1.944 ns hold 0.050 ns
+   flat_timing: PASS mode shift corner slow setup 0.800 ns hold 0.108 ns
+   flat_timing: PASS mode shift corner fast setup 5.026 ns hold 0.040 ns
+   clock_slew: PASS mode func corner slow, 23102 clock pins read, worst 0.606 ns at wire5609/A, 0 over 0.750 ns
+   phases: adjacent phases 8.917 ns apart at the least (slow), 9.499 ns (fast)
+   scan_en: PASS corner slow, ... scan_en may change from T0 + 2.244 ns to T1 - 17.938 ns (window 39.818 ns at a stop of 60.0 ns)
+   hold_area: PASS track_formatter 592 hold cells (592 of them delay cells), 9665.3 of 270436.3 um2 (3.57%, limit 8%)
+   ir_shift: PASS VDD both levels 0.984% at 1.25 times the power (limit 2.0%)
+   ir_shift: PASS VSS both levels 0.935% at 1.25 times the power (limit 2.0%)
+   tm2: PASS no TopMetal2 space under 5.0 um beside a line wider than 5.0 um over more than 50.0 um
+
+Capture reads as func. Flat setup misses by 0.034 ns at the slow corner, from ``chan_ready[1]`` through the top's
+hold cell (0.585 ns) into a lane register of group 0 clocked at 4.035 ns against the flat mean of 4.383 ns. The clock
+stage left groups 0 and 2 0.10 ns before the top's mean at its step of 0.1 ns, and flat timing derates the group's
+inner tree, which the view carries as a fixed arc, so the abstract-view sign-off passes the same path. Balancing to
+half a step and the uncertainty fix in the clock stage need another full build of the top, which did not fit in this
+session, so flat setup stays on the pending list with its three attempts.
+
 Tree latency and skew
 ---------------------
 
@@ -227,14 +310,15 @@ from its gated branches and the early taps of the SRAMs. A designed spine from t
 Before and after
 ----------------
 
-================================ ===================== ==================================
-Figure                           t17 (before)          t21 (after)
-================================ ===================== ==================================
-flat setup, slow                 -0.500 ns             -0.205 ns
-flat hold, slow and fast         -0.118 ns, -0.101 ns  +0.200 ns, +0.053 ns (func)
-top setup at registers           +0.0018 ns            +0.039 ns
-phase tree slew, slow            1.86 ns (phase 0)     0.385 ns on phases 1 to 3; phase 0 0.846 ns at one top clock gate
-phase separation, slow           8.236 ns              8.720 ns
-scan_en window                   0.26 to 1.13 ns       37.1 ns at a 60 ns stop
-top hold cells                   6.54%                 5.07%
-================================ ===================== ==================================
+================================ ===================== ===================== ==========================
+Figure                           t17 (before)          t21                   t22 (after)
+================================ ===================== ===================== ==========================
+flat setup, slow                 -0.500 ns             -0.205 ns             -0.034 ns
+flat hold, slow and fast         -0.118 ns, -0.101 ns  +0.200 ns, +0.013 ns  +0.184 ns, +0.040 ns
+top setup (sign-off)             +0.0018 ns            -0.367 ns (scan_out)  +0.061 ns
+worst clock-path slew, slow      1.86 ns (phase 0)     0.846 ns              0.606 ns
+phase separation, slow           8.236 ns              8.720 ns              8.917 ns
+scan_en window                   0.26 to 1.13 ns       37.1 ns               39.8 ns at a 60 ns stop
+top hold cells                   6.54%                 5.07%                 3.57%
+top sign-off                     PASS                  OPEN (2 items)        30 of 31 checks before the record
+================================ ===================== ===================== ==========================

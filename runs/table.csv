@@ -44,3 +44,5 @@ g11,track_group,final,0.057,,0.040,,0,,fix stage at the group: slow nets buffere
 t19,track_formatter,final,0.054,0,0.045,,,5227050,ring pins balanced; extra hold margin at group pins; flat hold passes and flat setup -0.219 ns; sign-off failed port buffers, chan_ready setup -0.015 ns, a shift hold and clock-pin slew; closure
 t20,track_formatter,final,0.205,0,0.030,,,5223872,scan_out bound instead of case analysis; fix-stage margins; flat setup -0.130 ns; sign-off failed two idle scan outputs (-0.832 ns); closure
 t21,track_formatter,final,0.032,0,0.053,,0,5225790,scan_out ring arcs bound at 40 ns; sign-off failed one idle scan output (-0.367 ns) and one pin's capacitance (650 fF); flat setup -0.205 ns; one clock pin 0.846 ns; closure
+t22a,track_formatter,final,-0.007,-0.007,0.037,,0,5220658,scan ports bound at a shift period; channel taps as stubs to the edge; post-route pass without setup sizing; sign-off setup -0.005 ns (cw_valid to cw_ready); flat setup -0.055 ns; closure
+t22,track_formatter,final,0.126,0,0.050,,0,5220650,post-route pass sizes for setup with the SDC's uncertainty at the group pins; sign-off passes every check but the record (setup +0.061 ns hold +0.044 ns); flat setup -0.034 ns; clock slew 0.606 ns; closure
