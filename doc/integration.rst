@@ -6,9 +6,10 @@ of the set buffer and four placed instances of the hardened partition ``track_gr
 only the top. Its function is given in the Track formatter specification, and what is seen at its ports and
 registers in the Track formatter interfaces.
 
-The figures in these notes come from the build of commit 7846fcd, and every table names its run. The group passes
-the sign-off command with SIGNOFF PASS. The top reads SIGNOFF OPEN, with two items on its pending list and two of the
-project's own checks failing, so the block is not signed off (see Known limits).
+The figures in these notes come from build t22 of the top and g11 of the group, and every table names its run. The
+group passes the sign-off command with SIGNOFF PASS. The top's sign-off of t22 passed every check but the record,
+which still held the figures of t21 and was then renewed from t22. Flat setup of both levels, one of the project's own
+checks, still fails and is the one item on the pending list, so the block is not signed off (see Known limits).
 
 .. list-table:: Runs behind the figures
    :header-rows: 1
@@ -20,10 +21,10 @@ project's own checks failing, so the block is not signed off (see Known limits).
    * - g11
      - ``track_group``
      - ``make signoff`` of commit 8c22412 from a clean checkout. No input of the group's flow has changed up to
-       7846fcd.
-   * - t21
+       ba67666.
+   * - t22
      - ``track_formatter``
-     - rebuilt from synthesis on the views of g11 with the flow of commit 7846fcd
+     - rebuilt from synthesis on the views of g11, its final layout from the flow of commit ba67666
 
 Views
 -----
@@ -78,7 +79,7 @@ Outline and placement
 Both outlines are die-area goals of the locked limits. Coordinates are in micrometres from the lower-left
 corner of the level as drawn.
 
-.. list-table:: Outlines (final databases of t21 and g11)
+.. list-table:: Outlines (final databases of t22 and g11)
    :header-rows: 1
    :widths: 20 20 20 20 20
 
@@ -104,7 +105,7 @@ of 462 um between the two rows (y 781.20 to 1243.20). The band holds the top's l
 keep-out. The south row is mirrored, so every group's spine edge faces the band and every channel port faces the
 nearest die edge.
 
-.. list-table:: Placement in the top (run t21)
+.. list-table:: Placement in the top (run t22)
    :header-rows: 1
    :widths: 26 22 14 38
 
@@ -144,7 +145,7 @@ nearest die edge.
 In the group as drawn (R0), the south edge is the spine edge, the north edge the outer edge and the east edge carries
 the ring and scan ports. Its two SRAMs are stacked at the centre of the spine edge at x 363.78, the lower one MX at
 y 7.56 and the upper one R0 at y 189.00, with their pin rows facing a 62.66 um channel. The floorplan check
-(``scripts/check_floorplan.tcl``) passes on the final database of t21: the outline, the SRAM orientations, the sides
+(``scripts/check_floorplan.tcl``) passes on the final database of t22: the outline, the SRAM orientations, the sides
 of all 323 signal pins, the keep-out, both 36 um channels, the routing layers and the four chains.
 
 Pins
@@ -155,7 +156,7 @@ pins on the north and south edges are Metal2, 0.20 x 1.00 um in the top and 0.20
 row of the east and west edges and of the group's spine edge, the ports follow the order given, each bus from bit 0
 upwards, from south to north or from west to east.
 
-.. list-table:: ``track_formatter`` pins (run t21)
+.. list-table:: ``track_formatter`` pins (run t22)
    :header-rows: 1
    :widths: 10 12 50 8 20
 
@@ -196,7 +197,7 @@ Each track t has six channel pins, 0.96 um apart, in the order ``chan_data[4t+3]
 above or below the group pins that they feed, and the tracks of the south row have the same x positions as those of
 the north row.
 
-.. list-table:: x of ``chan_data[4t+3]``, the first pin of track t (run t21)
+.. list-table:: x of ``chan_data[4t+3]``, the first pin of track t (run t22)
    :header-rows: 1
    :widths: 16 21 21 21 21
 
@@ -280,7 +281,8 @@ the north row.
      - 50
      - x 15.18 to 1481.70
 
-The top's abstract obstructs Metal1 to TopMetal2 over its whole outline, so the chip routes nothing across the block.
+The top's abstract obstructs TopMetal2 over its whole outline and Metal1 to TopMetal1 everywhere but over the
+keep-out, so the chip routes nothing across the block.
 The group's abstract obstructs Metal1 to TopMetal1 and leaves TopMetal2 free for the top's straps.
 
 Power
@@ -292,13 +294,15 @@ each of the east and west margins and a 12 um strap of each rail in the channel.
 TopMetal1 supply pins, and the top does not count on current passing through a group. TopMetal2 stays at 4.8 um, so
 the kit's spacing rule for lines over 5 um wide (TM2.bR) never applies.
 
-The supply pins are TopMetal2 taps where each of the three TopMetal1 corridor straps meets the outermost TopMetal2
-strap of its rail, three taps a rail on each of the north and south edges. VDD straps run from x 39.00 to 3162.00
-and VSS straps from x 18.00 to 3141.00. VDD has the outermost strap on the south edge and VSS on the north edge, so
-on each edge the other rail's taps lie behind a strap of the first. The last column gives the sides from which a
-TopMetal2 wire of the chip reaches each tap without crossing the other rail.
+The supply pins are TopMetal2 taps, three a rail on each of the north and south edges, one under each of the three
+TopMetal1 corridor straps of the rail. VDD straps run from x 39.00 to 3162.00 and VSS straps from x 18.00 to 3141.00.
+VDD has the outermost strap on the south edge and VSS on the north edge. In the margins and on the outer rail in the
+channel, the tap is the piece of the rail's outermost TopMetal2 strap under the corridor strap. The inner rail's
+channel tap is a 4.8 um TopMetal2 stub from its outermost strap to the die edge, through a gap in the other rail's
+strap (x 1574.40 to 1589.60 in the south VDD strap and x 1590.40 to 1605.60 in the north VSS strap). The last column
+gives the sides from which a TopMetal2 wire of the chip reaches each tap without crossing the other rail.
 
-.. list-table:: Supply taps on TopMetal2 (run t21)
+.. list-table:: Supply taps on TopMetal2 (run t22)
    :header-rows: 1
    :widths: 8 8 22 22 40
 
@@ -329,9 +333,9 @@ TopMetal2 wire of the chip reaches each tap without crossing the other rail.
      - west edge
    * - VDD
      - north
-     - 1592.00 to 1604.00
-     - 2000.01 to 2004.81
-     - no side: the VSS strap at y 2010.01 to 2014.81 lies between it and the edge
+     - 1595.60 to 1600.40
+     - 2000.01 to 2024.40
+     - north edge (stub to the edge)
    * - VDD
      - north
      - 3145.00 to 3162.00
@@ -359,9 +363,9 @@ TopMetal2 wire of the chip reaches each tap without crossing the other rail.
      - south or west edge
    * - VSS
      - south
-     - 1576.00 to 1588.00
-     - 19.56 to 24.36
-     - no side: the VDD strap at y 9.56 to 14.36 lies between it and the edge
+     - 1579.60 to 1584.40
+     - 0.00 to 24.36
+     - south edge (stub to the edge)
    * - VSS
      - south
      - 3124.00 to 3141.00
@@ -369,12 +373,11 @@ TopMetal2 wire of the chip reaches each tap without crossing the other rail.
      - east edge
 
 The sign-off's IR analysis treats all six taps of a rail as ideal sources, and the chip's own drop to the taps comes
-on top of the figures below. Two channel taps cannot be reached from outside the outline as the layout stands (see
-Known limits).
+on top of the figures below. Every tap can be reached from outside the outline.
 
 The supply current follows from the sign-off's power figure at the typical corner. The workload is sustained
-32-track writing at 8.53 Gb/s, and each group counts with the 29.6 mW of its own sign-off. The share of each tap was
-not measured, so the last column is the mean of the six taps of a rail.
+32-track writing at 8.53 Gb/s, and each group counts with 29.7 mW, about the power of its own sign-off (29.6 mW on
+g11). The share of each tap was not measured, so the last column is the mean of the six taps of a rail.
 
 .. list-table:: Supply current at 1.20 V
    :header-rows: 1
@@ -386,24 +389,24 @@ not measured, so the last column is the mean of the six taps of a rail.
      - Mean a tap
      - Source
    * - functional workload
-     - 145.9 mW
-     - 121.6 mA
-     - 20.3 mA
-     - sign-off power check, t21
+     - 145.2 mW
+     - 121.0 mA
+     - 20.2 mA
+     - sign-off power check, t22
    * - functional workload, 1.25 times the power
-     - 182.4 mW
-     - 152.0 mA
-     - 25.3 mA
+     - 181.5 mW
+     - 151.3 mA
+     - 25.2 mA
      - scaled from the line above
    * - shift, every clock gate open
-     - 77.4 mW
-     - 64.5 mA
-     - 10.8 mA
-     - ``make check-ir-shift``, t21
+     - 75.7 mW
+     - 63.1 mA
+     - 10.5 mA
+     - ``make check-ir-shift``, t22
    * - shift, 1.25 times the power
-     - 96.8 mW
-     - 80.6 mA
-     - 13.4 mA
+     - 94.6 mW
+     - 78.9 mA
+     - 13.1 mA
      - scaled from the line above
 
 The power rests on activity from a run without cell delays, so glitch power is left out, and inside the top each
@@ -433,9 +436,9 @@ by the same factor with the power, at the same supply voltage.
      - VSS
      - Worst point
    * - ``track_formatter``
-     - t21
-     - 0.909% (10.91 mV)
-     - 0.930% (11.17 mV)
+     - t22
+     - 0.906% (10.87 mV)
+     - 0.924% (11.09 mV)
      - in ``u_group3``, at (2361.44, 403.20) for VDD and (2351.44, 403.09) for VSS
    * - ``track_group``
      - g11
@@ -444,18 +447,18 @@ by the same factor with the power, at the same supply voltage.
      - (526.04, 676.17) for VDD and (1498.32, 75.21) for VSS, as drawn
    * - both levels
      -
-     - 0.943% (11.32 mV)
-     - 0.988% (11.86 mV)
+     - 0.940% (11.28 mV)
+     - 0.982% (11.78 mV)
      - sum of the lines above
    * - both levels, 1.25 times the power
      -
-     - 1.179% (14.15 mV)
-     - 1.235% (14.82 mV)
+     - 1.175% (14.10 mV)
+     - 1.227% (14.73 mV)
      - sum times 1.25, limit 2%
 
 Each level also meets its share of the limit at the workload's power, 1.1% for the top and 0.45% for a group, which
 add up to 1.55% and to 1.94% at 1.25 times the power. In shift with every clock gate open, ``make check-ir-shift``
-gives 0.988% for VDD and 1.019% for VSS for both levels at 1.25 times the power on t21, by the same sum.
+gives 0.984% for VDD and 0.935% for VSS for both levels at 1.25 times the power on t22 with g11, by the same sum.
 
 Keep-out
 --------
@@ -467,8 +470,9 @@ Metal1 to TopMetal1, and its grid holds no shape there below TopMetal2.
 
 Only the top's TopMetal2 power straps cross the keep-out. Four pairs lie wholly within its height, one more VSS strap
 overlaps its south edge and one more VDD strap its north edge. No cell, signal wire or TopMetal1 shape of the block lies in it,
-which the floorplan check confirms on t21. The top's abstract obstructs every layer over its whole outline, the
-keep-out included, so the views give the chip no route to the monitor (see Known limits).
+which the floorplan check confirms on t22. The top's abstract leaves the keep-out open on Metal1 to TopMetal1, so the
+chip can place the monitor there. Around it the abstract obstructs those layers, and TopMetal2 over the whole outline,
+so the views give the monitor no route out of the keep-out (see Known limits).
 
 Clocks
 ------
@@ -504,7 +508,8 @@ Clocks
      - generated from ``test_clk``, phase k rising 10k ns after phase 0 and high for two ``test_clk`` periods
 
 Every clock carries an uncertainty of 0.2 ns for setup and 0.05 ns for hold and a 5% derate on every cell and net
-delay, and every clock path is limited to 0.75 ns of slew. ``test_clk`` has no effect while ``test_mode`` is low,
+delay, and every clock path is limited to 0.75 ns of slew. With both levels flat, the worst clock pin of t22 reads
+0.606 ns at the slow corner (``make check-clock-slew``). ``test_clk`` has no effect while ``test_mode`` is low,
 because the divider is then held clear with every phase low. In shift, the chains run on the phases and ``clk`` and
 ``ring_clk`` are parked low. In capture, the tester pulses ``clk`` and ``ring_clk``.
 
@@ -513,11 +518,11 @@ Latency and skew
 
 The top's core tree is balanced to the groups' registers, so its own registers sit as deep as the groups' registers
 seen from the top's ``clk`` pin. The chip balances its registers on the block's interfaces to the mean register
-latency below. The Liberty model carries the shortest and longest clock-tree path of each clock pin, and the shortest
-ends at an SRAM's early tap (1.76 ns against 4.25 ns for ``clk`` at the slow corner on t21). A tree builder that
-takes the mean of the two as the insertion delay places the chip's registers about 0.75 ns before the block's.
+latency below. The Liberty model carries the shortest and longest clock-tree path of each clock pin, 1.94 ns and
+4.07 ns for ``clk`` at the slow corner on t22. On t21 the shortest ended at an SRAM's early tap. A tree builder that
+takes the mean of the two as the insertion delay places the chip's registers about 0.65 ns before the block's.
 
-.. list-table:: Mean register latency in ns (sign-off clock arrival of t21 and g11)
+.. list-table:: Mean register latency in ns (sign-off clock arrival of t22 and g11)
    :header-rows: 1
    :widths: 16 34 12 12 12 14
 
@@ -529,28 +534,28 @@ takes the mean of the two as the insertion delay places the chip's registers abo
      - Slow, ideal pin
    * - ``clk``
      - top's own, 2,405
-     - 4.299
-     - 2.709
-     - 1.804
-     - 3.758
+     - 4.190
+     - 2.643
+     - 1.763
+     - 3.664
    * - ``ring_clk``
      - top's own, 118
-     - 4.405
-     - 2.756
-     - 1.839
-     - 3.940
+     - 4.480
+     - 2.811
+     - 1.881
+     - 4.039
    * - ``shift_clk0``
      - top's own, 2,523
-     - 4.508
-     - 2.830
-     - 1.879
-     - 4.395
+     - 4.417
+     - 2.771
+     - 1.842
+     - 4.312
    * - ``test_clk``
      - divider, 4
-     - 0.299
-     - 0.189
-     - 0.127
-     - 0.186
+     - 0.290
+     - 0.184
+     - 0.124
+     - 0.185
    * - ``clk``
      - group's, from its own pin
      - 1.721
@@ -571,8 +576,8 @@ takes the mean of the two as the insertion delay places the chip's registers abo
      - 1.696
 
 The sign-off figures count each port as driven by an sg13g2_buf_2, as the constraints do. The last column is the
-same mean from an ideal pin, from the ``.latency`` files of the two levels. The spread of each tree was recorded on
-the previous build of the top, t19, and on g11:
+same mean from an ideal pin, from the ``.latency`` files of the two levels. The spread of each tree was last recorded
+on build t19 of the top and on g11:
 
 .. list-table:: Register latency at the slow corner in ns (run record Boundary timing, clock trees and the scan_en window, section Tree latency and skew)
    :header-rows: 1
@@ -638,7 +643,7 @@ Phase k rises at every fourth rising edge of ``test_clk``, 10k ns after phase 0,
 arrival of each phase's rising edge at every scan flop of both levels flat, counted from the ``test_clk`` edge at
 which the phase rises. The latest arrival of each phase must stay at least 8 ns before the earliest of the next.
 
-.. list-table:: Phase arrival at the scan flops in ns (run t21 with g11)
+.. list-table:: Phase arrival at the scan flops in ns (run t22 with g11)
    :header-rows: 1
    :widths: 14 16 20 20 30
 
@@ -649,24 +654,24 @@ which the phase rises. The latest arrival of each phase must stay at least 8 ns 
      - Apart from the next phase, slow and fast
    * - ``shift_clk0``
      - 5,859
-     - 3.940 to 5.495
-     - 1.650 to 2.338
-     - 8.734, 9.466
+     - 3.983 to 5.105
+     - 1.664 to 2.153
+     - 9.038, 9.609
    * - ``shift_clk1``
      - 3,336
-     - 4.229 to 5.130
-     - 1.804 to 2.198
-     - 9.419, 9.728
+     - 4.143 to 5.035
+     - 1.763 to 2.153
+     - 9.098, 9.582
    * - ``shift_clk2``
      - 3,336
-     - 4.549 to 5.484
-     - 1.926 to 2.334
-     - 8.826, 9.496
+     - 4.133 to 5.025
+     - 1.735 to 2.122
+     - 9.146, 9.651
    * - ``shift_clk3``
      - 3,336
-     - 4.310 to 5.220
-     - 1.830 to 2.227
-     - 8.720, 9.423 (to phase 0 of the next period)
+     - 4.170 to 5.065
+     - 1.774 to 2.165
+     - 8.917, 9.499 (to phase 0 of the next period)
 
 Port budgets
 ------------
@@ -713,10 +718,10 @@ setup, fit in the figure. With 0.2 ns of setup uncertainty, 4.6 ns of the period
      - 16 ns
      - 0
      - shift
-   * - ``scan_out``, idle
-     - ``clk``
-     - 4.0 ns
-     - 0
+   * - ``scan_in``, ``scan_out``, idle
+     - none
+     - 40 ns bound
+     - 
      - func, capture
    * - ``rst_n``, ``ring_rst_n``
      - none
@@ -761,7 +766,7 @@ the setup time. ``make check-scan-en`` times every load of ``scan_en`` on the fi
 scan enables, 67 clock gates, both latches of the ten clock switches, 12 SRAM enables, the four divider flip-flops and
 the 20 ``scan_out`` ports.
 
-.. list-table:: ``scan_en`` window at a 60 ns stop (``make check-scan-en``, run t21 with g11)
+.. list-table:: ``scan_en`` window at a 60 ns stop (``make check-scan-en``, run t22 with g11)
    :header-rows: 1
    :widths: 10 34 16 40
 
@@ -770,21 +775,21 @@ the 20 ``scan_out`` ports.
      - Window
      - ``scan_out`` at the strobe of rule 5
    * - slow
-     - T0 + 3.261 ns to T1 - 19.644 ns
-     - 37.095 ns
-     - settled 5.356 ns before T1 - 5 ns (``scan_out[6]``)
+     - T0 + 2.244 ns to T1 - 17.938 ns
+     - 39.818 ns
+     - settled 7.062 ns before T1 - 5 ns (``scan_out[6]``)
    * - fast
-     - T0 + 1.501 ns to T1 - 10.225 ns
-     - 48.273 ns
-     - settled 14.775 ns before T1 - 5 ns (``scan_out[6]``)
+     - T0 + 1.213 ns to T1 - 9.471 ns
+     - 49.316 ns
+     - settled 15.529 ns before T1 - 5 ns (``scan_out[12]``)
 
-The window of rule 2 lies inside both, with 11.74 ns to spare at its start and 5.36 ns at its end at the slow corner.
+The window of rule 2 lies inside both, with 12.76 ns to spare at its start and 7.06 ns at its end at the slow corner.
 The end is set by ``scan_en`` reaching the far ``scan_out`` gates, through about 24 buffers of its distribution.
 ``make check-scan`` enters and leaves shift at both ends of the window, with and without a capture pulse, and from
-every other state that the divider can hold, and found no mismatch in 22 changes of ``scan_en`` on t21. It runs
-without delays, so the timing rests on the static check.
+every other state that the divider can hold, and found no mismatch in 22 runs of leaving and entering shift on t22.
+It runs without delays, so the timing rests on the static check.
 
-.. list-table:: Scan chains (chain descriptions of t21 and g11)
+.. list-table:: Scan chains (chain descriptions of t22 and g11)
    :header-rows: 1
    :widths: 30 24 22 24
 
@@ -831,15 +836,13 @@ analysis sets each mode and holds the clocks and inputs that the mode does not u
 * ``clk`` and ``ring_clk`` meet only at the toggle synchronizers and their held words, and one core period keeps each
   held word settled before the core loads it two synchronizer stages later.
 * The scan inputs reach only scan data pins, which ``scan_en`` low deselects, and a group's scan outputs are held low
-  by its AND with ``scan_en`` outside shift.
+  by its AND with ``scan_en`` outside shift. Both are read only in shift, so in functional and capture mode their
+  bound is one shift-clock period (40 ns).
 * ``group_id`` is a strap that the top ties.
 
 The tables below give the endpoints that each exception covers in each mode. ``make exceptions`` writes them from the
-final netlists of t21 and g11 and the constraints of commit 7846fcd, and their sums equal the sign-off command's
-figures. Since then the top's functional and capture constraints bound the paths from ``scan_in`` at 40 ns instead
-of 7.5 ns, and add a 40 ns bound without hold check from ``clk`` to ``scan_out`` beside the one from ``ring_clk``.
-Both paths are used only in shift, once a shift-clock period. The tables show them once ``make exceptions`` is run on
-the next build.
+final netlists of t22 and g11 and the constraints of commit ba67666, and their sums equal the sign-off command's
+figures (32 exceptions and 10,862 endpoints summed over them at the top, 27 and 14,312 in the group).
 
 .. include:: exceptions_track_formatter.rst.inc
 
@@ -856,44 +859,29 @@ Known limits
      - Figure
      - Run
      - Cause and state
-   * - Output setup of the group 0 scan output that reaches ``scan_out[6]``
-     - -0.367 ns against the 4.0 ns budget, func and capture, slow
-     - t21
-     - The group's own clock-to-output on that arc is 3.4 ns. The output is idle outside shift, and the top's
-       constraints now bound it at 40 ns, which no build has used yet. Listed in ``signoff/pending``.
-   * - Capacitance of ``read_data[50]``
-     - 650 fF against 600 fF
-     - t21
-     - The fix stage's reroute lengthened the net after its own check. Listed in ``signoff/pending``.
    * - Flat setup of both levels
-     - -0.205 ns at the slow corner in func and capture, hold met in every mode (+0.013 ns worst)
-     - t21
-     - The worst path runs from ``scan_in[12]`` through the shift mode's hold cells to a scan data pin of group 2
-       under the former 7.5 ns bound. Listed in ``signoff/pending``.
-   * - Clock-path slew
-     - 0.846 ns against 0.75 ns at ``g_group[0].u_slice_sender/u_repeat_gate/u_cell/CLK``, slow, 0.606 ns fast
-     - t21
-     - The clock stage repeats slow clock nets on placement parasitics only. Listed in ``signoff/pending``.
+     - -0.034 ns at the slow corner in func and capture, hold met in every mode (+0.040 ns worst)
+     - t22
+     - The worst path runs from ``chan_ready[28]`` through the top's hold cell (0.582 ns) into a lane register of
+       group 3, whose clock arrives at 3.907 ns while the input delay counts from 4.385 ns. Flat timing derates the
+       group's inner tree, which its view carries as a fixed arc, and the clock stage balances the groups to the top
+       in steps of 0.1 ns, so the sign-off on the views passes the same paths. Listed in ``signoff/pending``.
    * - Top core tree depth
-     - 4.30 ns mean register latency at the slow corner
-     - t21
+     - 4.19 ns mean register latency at the slow corner
+     - t22
      - The tree is delayed to the groups' registers. A designed spine from the ``clk`` pin was not tried.
-   * - Channel supply taps
-     - 2 of 12 taps unreachable (VDD north and VSS south, in the channel)
-     - t21
-     - Each lies behind the other rail's outermost TopMetal2 strap. The IR figures assume all six taps of a rail.
-       The drop with five taps a rail was not measured.
    * - Monitor connection
-     - no route offered
-     - t21
-     - The top's abstract obstructs every layer over the keep-out, and the routes to the monitor are not defined.
+     - no route out of the keep-out
+     - t22
+     - The top's abstract leaves the keep-out open on Metal1 to TopMetal1 but obstructs every layer around it and
+       TopMetal2 over it, and the routes to the monitor are not defined.
    * - Power and IR drop
      - estimates
-     - t21, g11
+     - t22, g11
      - Activity without cell delays, and the groups counted by their Liberty models inside the top.
    * - ``scan_en`` timing
      - static check only
-     - t21
+     - t22
      - The scan shift simulation runs without delays.
    * - Sign-off of the final commit
      - not run
