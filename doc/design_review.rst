@@ -187,8 +187,8 @@ nothing run. Findings R1 to R4 are serious.
      - Fixed in part. Group budgets are derived from the top's budgets and the top's own path (Budgets, Group
        ports), and the top's core tree is balanced to the groups' registers through the mean register latency that
        the group's view carries (Clock trees). Flat hold now passes. Flat setup misses by 0.034 ns at the slow
-       corner on run t22, from ``chan_ready[1]`` into group 0, whose registers the clock stage left 0.1 ns early
-       within its balance step, and flat timing derates the group's inner tree (pending, with three attempts).
+       corner on run t22, from ``chan_ready[28]`` into group 3, because the group view's setup arc on ``chan_ready``
+       is 0.12 ns shorter than the flat, derated path through the group (pending, with four attempts).
      - ``make check-flat-timing`` in func, shift and capture at both corners on the ``make signoff`` build
    * - R2
      - Phase 0 reached the top's switches and group 0 over one sg13g2_buf_2 and about 2.5 mm, with 1.67 to

@@ -279,12 +279,36 @@ of t22 read:
    ir_shift: PASS VSS both levels 0.935% at 1.25 times the power (limit 2.0%)
    tm2: PASS no TopMetal2 space under 5.0 um beside a line wider than 5.0 um over more than 50.0 um
 
-Capture reads as func. Flat setup misses by 0.034 ns at the slow corner, from ``chan_ready[1]`` through the top's
-hold cell (0.585 ns) into a lane register of group 0 clocked at 4.035 ns against the flat mean of 4.383 ns. The clock
-stage left groups 0 and 2 0.10 ns before the top's mean at its step of 0.1 ns, and flat timing derates the group's
-inner tree, which the view carries as a fixed arc, so the abstract-view sign-off passes the same path. Balancing to
-half a step and the uncertainty fix in the clock stage need another full build of the top, which did not fit in this
-session, so flat setup stays on the pending list with its three attempts.
+Capture reads as func. Flat setup misses by 0.034 ns at the slow corner, from ``chan_ready[28]`` through the top's
+hold cell (0.582 ns) into the counter of lane 4 in group 3, clocked at 3.907 ns against the flat mean of 4.385 ns.
+The same register of groups 1 and 2 follows at -0.031 and -0.026 ns (on t22a the worst was ``chan_ready[1]`` into
+group 0 at -0.055 ns). The abstract-view sign-off passes these paths, because flat timing derates the group's inner
+clock path, which the view carries as a fixed arc, and reads them 0.03 to 0.05 ns worse. The clock stage had also
+left groups 0 and 2 0.10 ns before the top's mean, at its balance step of 0.1 ns.
+
+Setup uncertainty at the group pins through the flow (t23)
+----------------------------------------------------------
+
+Run t23 rebuilt the top with the clock stage setting 0.25 ns of setup uncertainty on the group pins (the sign-off's
+0.2 ns and 0.05 ns for the flat derate, as for hold) and giving a group a buffer once it stood half a step early.
+Groups 0 and 2 came within 0.03 ns of the top's mean. Flat setup got worse and the sign-off's clock check failed:
+
+.. code-block:: text
+
+   flat_timing: FAIL mode func corner slow setup -0.081 ns hold 0.222 ns
+   fail slew/func/typ_1p20V_25C: 157.15 ps (at most 150), u_column_assembler/g_partial[0].slot[24]$_DFF_PN0_/CLK; 2 of 2527 pins over
+
+The worst flat path was the same counter of group 3, now clocked at 3.858 ns, behind the same 0.582 ns hold cell.
+The change was withdrawn, and the flow stands as built in t22.
+
+Timing the same path of t22 through the group's view and flat shows where the two part. Through the view the path
+has +0.077 ns at the group pin with a setup arc of 0.466 ns. Flat, the group's inner data path from the pin takes
+1.790 ns, the counter's clock arrives 1.551 ns after the pin and its setup is 0.347 ns, which makes an arc of
+0.586 ns. The view's arc is 0.12 ns short, about what the sign-off's derates (1.05 late, 0.95 early) add over 1.8 ns
+of data and 1.55 ns of clock inside the group, so the view appears to be written without them. The hold cell on
+``chan_ready`` cannot give that back, since fast-corner hold needs it. The next step is a group budget on
+``chan_ready`` that includes the derates of the group's own paths (about 0.15 ns more than the 4.75 ns input delay
+now), which means rebuilding the group and then the top.
 
 Tree latency and skew
 ---------------------

@@ -46,3 +46,4 @@ t20,track_formatter,final,0.205,0,0.030,,,5223872,scan_out bound instead of case
 t21,track_formatter,final,0.032,0,0.053,,0,5225790,scan_out ring arcs bound at 40 ns; sign-off failed one idle scan output (-0.367 ns) and one pin's capacitance (650 fF); flat setup -0.205 ns; one clock pin 0.846 ns; closure
 t22a,track_formatter,final,-0.007,-0.007,0.037,,0,5220658,scan ports bound at a shift period; channel taps as stubs to the edge; post-route pass without setup sizing; sign-off setup -0.005 ns (cw_valid to cw_ready); flat setup -0.055 ns; closure
 t22,track_formatter,final,0.126,0,0.050,,0,5220650,post-route pass sizes for setup with the SDC's uncertainty at the group pins; sign-off passes every check but the record (setup +0.061 ns hold +0.044 ns); flat setup -0.034 ns; clock slew 0.606 ns; closure
+t23,track_formatter,final,0.095,0,0.052,,0,5221252,setup uncertainty 0.25 ns at the group pins through the flow and groups balanced to half a step; flat setup -0.081 ns; sign-off clock check failed two register clock pins at 157 ps (typical); withdrawn; closure

@@ -11,12 +11,13 @@ header and resync fields onto a 4-bit write-channel port per track. It is built 
 
 ## Results
 
-Figures come from build t22 of commit `ba67666` (the group is g11, whose flow inputs have not changed since commit
-`8c22412`; the top was rebuilt from synthesis), recorded in `runs/signoff.csv`, `runs/table.csv` and
-`runs/closure.rst`, with the RTL frozen at commit `2aedaa9`. Commit `05dee1d` holds those recorded figures, and
-`make signoff` of that commit from a clean checkout into an empty build folder is the closing run (its outcome is
-given under Closed and open). Both levels pass every check of the sign-off command on t22. The top's flat setup, an
-own check, misses by 0.034 ns and stays in `signoff/pending`, so the design is not signed off as a whole.
+This is release 1.0 of the design. Its figures come from build t22 of the flow as it stands (the group is g11,
+whose flow inputs have not changed since commit `8c22412`; the top was rebuilt from synthesis with the flow of
+commit `ba67666`, which this release keeps unchanged), recorded in `runs/signoff.csv`, `runs/table.csv` and
+`runs/closure.rst`, with the RTL frozen at commit `2aedaa9`. The release's own `make signoff` from a clean checkout
+into an empty build folder and its `signoff run --release` at both levels are recorded in `runs/release.rst`. Both
+levels pass every check of the sign-off command on t22. The top's flat setup, an own check, misses by 0.034 ns and
+stays in `signoff/pending`, so the design is not signed off as a whole.
 
 | Target | Limit | track_group | track_formatter | Source |
 |---|---|---|---|---|
@@ -77,10 +78,11 @@ Closed (`runs/closure.rst`, `runs/function_checks.rst`):
 
 Open:
 
-* Flat setup misses by 0.034 ns at the slow corner in func and capture (`chan_ready[1]` into group 0). Groups 0 and
-  2 are clocked 0.1 ns before the top's mean, within the clock stage's balance step, and the clock stage's hold
-  uncertainty on the group pins hides their setup uncertainty from every stage before the post-route pass. Both fixes
-  need a full top build. Listed in `signoff/pending` with its three attempts.
+* Flat setup misses by 0.034 ns at the slow corner in func and capture (`chan_ready[28]` into group 3). The group
+  view's setup arc on `chan_ready` is 0.12 ns shorter than the flat, derated path through the group, so the top
+  closes against a view that leaves out the group's own derates. Four attempts are recorded (t18 to t23); the next
+  step is a group budget on `chan_ready` that includes those derates, with both levels rebuilt. Listed in
+  `signoff/pending`.
 * The top's mutant 24 (group 0's configuration `pending` flag never cleared) is not killed, since the specification
   gives no staging delay for the top's bench to time.
 * The top's core tree is 4.2 to 4.6 ns deep at the slow corner, because it is delayed to the groups' registers; a
@@ -89,7 +91,6 @@ Open:
 * The group has about 19,700 logic cells against the planned 15,000, so its outline is 1512 x 756 um rather than
   1440 x 720 um, and the top's die grew to 3180 x 2024 um for its band. Nothing was added or removed to reach a size.
 * CI places only the group; the top's floorplan check runs in `make signoff`.
-* Release 1.0 has not been made.
 
 ## Layout of the repository
 
