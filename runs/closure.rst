@@ -310,6 +310,26 @@ of data and 1.55 ns of clock inside the group, so the view appears to be written
 ``chan_ready`` that includes the derates of the group's own paths (about 0.15 ns more than the 4.75 ns input delay
 now), which means rebuilding the group and then the top.
 
+Clean make signoff (c4)
+-----------------------
+
+``make signoff THREADS=8`` of commit 05dee1d (the flow of t22 with its figures recorded), from a clean checkout
+beside the locked limits into an empty build folder, rebuilt both levels to GDS in 112 minutes and gave:
+
+.. code-block:: text
+
+   SIGNOFF PASS track_group: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   SIGNOFF PASS track_formatter: 31 passed; not applicable: frozen, rebuilt, faults
+   check_floorplan: track_group passed
+   check_floorplan: track_formatter passed
+
+The lock, the die-area goals and the record passed at both levels, and every figure equalled t22's (setup
++0.060888 ns and hold +0.043677 ns at the top). The own checks read as on t22: the scan flush of all 20 chains and
+the 22 changes of ``scan_en``, the four-state runs, clock-path slew (0.606 ns), phases (8.917 ns), the ``scan_en``
+window, hold cells (3.03% and 3.57%), shift IR (0.984% and 0.935%), TopMetal2 spacing and the floorplans passed, and
+flat setup failed at -0.034 ns in func and capture at the slow corner, so ``make signoff`` ended with status 2 on
+that check alone.
+
 Tree latency and skew
 ---------------------
 

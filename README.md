@@ -15,8 +15,10 @@ This is release 1.0 of the design. Its figures come from build t22 of the flow a
 whose flow inputs have not changed since commit `8c22412`; the top was rebuilt from synthesis with the flow of
 commit `ba67666`, which this release keeps unchanged), recorded in `runs/signoff.csv`, `runs/table.csv` and
 `runs/closure.rst`, with the RTL frozen at commit `2aedaa9`. The release's own `make signoff` from a clean checkout
-into an empty build folder and its `signoff run --release` at both levels are recorded in `runs/release.rst`. Both
-levels pass every check of the sign-off command on t22. The top's flat setup, an own check, misses by 0.034 ns and
+into an empty build folder and its `signoff run --release` at both levels are recorded in `runs/release.rst`. A
+`make signoff` of commit `05dee1d`, whose flow is the same, from a clean checkout into an empty build folder (run
+c4) rebuilt both levels with the same figures and gave SIGNOFF PASS at `track_group` (30 checks) and at
+`track_formatter` (31 checks, lock and record included). The top's flat setup, an own check, misses by 0.034 ns and
 stays in `signoff/pending`, so the design is not signed off as a whole.
 
 | Target | Limit | track_group | track_formatter | Source |
