@@ -47,3 +47,5 @@ t21,track_formatter,final,0.032,0,0.053,,0,5225790,scan_out ring arcs bound at 4
 t22a,track_formatter,final,-0.007,-0.007,0.037,,0,5220658,scan ports bound at a shift period; channel taps as stubs to the edge; post-route pass without setup sizing; sign-off setup -0.005 ns (cw_valid to cw_ready); flat setup -0.055 ns; closure
 t22,track_formatter,final,0.126,0,0.050,,0,5220650,post-route pass sizes for setup with the SDC's uncertainty at the group pins; sign-off passes every check but the record (setup +0.061 ns hold +0.044 ns); flat setup -0.034 ns; clock slew 0.606 ns; closure
 t23,track_formatter,final,0.095,0,0.052,,0,5221252,setup uncertainty 0.25 ns at the group pins through the flow and groups balanced to half a step; flat setup -0.081 ns; sign-off clock check failed two register clock pins at 157 ps (typical); withdrawn; closure
+c4,track_formatter,final,0.126,0,0.050,,0,5220650,clean make signoff of 05dee1d; SIGNOFF PASS at both levels with t22's figures; flat setup -0.034 ns; closure
+c6,track_formatter,final,0.185,0,0.056,,0,5220969,clean make signoff of c388973 (release 1.0 build); placement mirrored one more cell than c4; sign-off passes but the record of c4; release runs pass at d503233; flat setup -0.029 ns; release

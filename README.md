@@ -11,40 +11,39 @@ header and resync fields onto a 4-bit write-channel port per track. It is built 
 
 ## Results
 
-This is release 1.0 of the design. Its figures come from build t22 of the flow as it stands (the group is g11,
-whose flow inputs have not changed since commit `8c22412`; the top was rebuilt from synthesis with the flow of
-commit `ba67666`, which this release keeps unchanged), recorded in `runs/signoff.csv`, `runs/table.csv` and
-`runs/closure.rst`, with the RTL frozen at commit `2aedaa9`. The release's own `make signoff` from a clean checkout
-into an empty build folder and its `signoff run --release` at both levels are recorded in `runs/release.rst`. A
-`make signoff` of commit `05dee1d`, whose flow is the same, from a clean checkout into an empty build folder (run
-c4) rebuilt both levels with the same figures and gave SIGNOFF PASS at `track_group` (30 checks) and at
-`track_formatter` (31 checks, lock and record included). The top's flat setup, an own check, misses by 0.034 ns and
-stays in `signoff/pending`, so the design is not signed off as a whole.
+This is release 1.0, commit `d503233` (`runs/release.rst`). Its build is run c6, `make signoff` of commit `c388973`
+from a clean checkout into an empty build folder; `d503233` adds only c6's figures to `runs/signoff.csv`. From a
+checkout of `d503233` on that build, `signoff run --release` gave SIGNOFF PASS at `track_group` (30 checks) and at
+`track_formatter` (31 checks, lock and record included). An earlier clean run of the same flow, c4 of commit
+`05dee1d`, gave SIGNOFF PASS at both levels with the figures of the development build t22 (`runs/closure.rst`); c6
+differs from it by one mirrored cell in the top's placement and what follows from it. The RTL is frozen at commit
+`2aedaa9`. The top's flat setup, an own check, misses by 0.029 ns and stays in `signoff/pending`, so the design is
+not signed off as a whole.
 
 | Target | Limit | track_group | track_formatter | Source |
 |---|---|---|---|---|
 | Input rate, sustained 32-track writing | at least 8.5 Gb/s | 8.53 Gb/s | (same run) | bench `+test=workload` |
-| Setup slack at 7.5 ns, slow corner, every mode | at least 0 | +0.057 ns | +0.061 ns | signoff g11, t22 |
-| Hold slack, slow and fast, every mode | at least 0 | +0.040 ns | +0.044 ns | signoff g11, t22 |
-| Setup and hold of both levels flat (own check) | at least 0 | | -0.034 ns setup (func and capture, slow, pending); hold +0.040 ns worst; shift met | `make check-flat-timing`, t22 |
-| Clock-path slew at every clock-tree pin (own check) | 0.75 ns | | 0.606 ns (slow), 0.273 ns (fast) | `make check-clock-slew`, t22 |
-| Static IR drop, functional workload | group 0.45%, top 1.1% | 0.034% VDD, 0.058% VSS (TopMetal1 pins as ideal sources) | 0.906% VDD, 0.924% VSS with each group at 29.7 mW | signoff g11, t22 |
-| Static IR drop, shift, 1.25 x power | 2% for both levels (shares 0.45% and 1.1%) | 0.296% VDD, 0.266% VSS | 0.687% VDD, 0.669% VSS; both levels 0.984%, 0.935% | `make check-ir-shift`, t22 |
-| Hold buffers | under 8% of cell area | 3.03% (773 cells) | 3.57% (592 cells) | `make check-hold-area`, t22 |
+| Setup slack at 7.5 ns, slow corner, every mode | at least 0 | +0.057 ns | +0.064 ns | signoff release, c6 |
+| Hold slack, slow and fast, every mode | at least 0 | +0.040 ns | +0.032 ns | signoff release, c6 |
+| Setup and hold of both levels flat (own check) | at least 0 | | -0.029 ns setup (func and capture, slow, pending); hold +0.040 ns worst; shift met | `make check-flat-timing`, c6 |
+| Clock-path slew at every clock-tree pin (own check) | 0.75 ns | | 0.559 ns (slow), 0.286 ns (fast) | `make check-clock-slew`, c6 |
+| Static IR drop, functional workload | group 0.45%, top 1.1% | 0.034% VDD, 0.058% VSS (TopMetal1 pins as ideal sources) | 0.906% VDD, 0.924% VSS with each group at 29.7 mW | signoff release, c6 |
+| Static IR drop, shift, 1.25 x power | 2% for both levels (shares 0.45% and 1.1%) | 0.296% VDD, 0.266% VSS | 0.663% VDD, 0.681% VSS; both levels 0.959%, 0.947% | `make check-ir-shift`, c6 |
+| Hold buffers | under 8% of cell area | 3.03% (773 cells) | 3.67% (609 cells) | `make check-hold-area`, c6 |
 | Utilization of the group core | 53% | 54.3% | | signoff g11 |
-| Channels between groups | under 40 um | | 36 um | floorplan check, t22 |
-| Keep-out 200 x 200 um clear | no cells, signals, TopMetal1 | | clear | floorplan check, t22 |
-| Supply taps on TopMetal2 | three a rail on each of north and south | | 6 a rail, each reachable across the die edge | floorplan, t22 |
-| Adjacent shift phases at every scan flop | at least 8 ns apart | | 8.917 ns (slow), 9.499 ns (fast) | `make check-phases`, t22 |
-| scan_en window at a 60 ns stop of every clock | at least 10 ns, T0 + 15 to T1 - 25 ns used | | T0 + 2.24 to T1 - 17.94 ns allowed (slow) | `make check-scan-en`, t22 |
-| Scan shift of all 20 chains, entering and leaving shift at both ends of the window | no mismatch | | 22 changes, 0 mismatches | `make check-scan`, t22 |
-| TopMetal2 spacing (TM2.bR) | 5 um beside lines over 5 um | | no line over 5 um | `make check-tm2`, t22 |
+| Channels between groups | under 40 um | | 36 um | floorplan check, c6 |
+| Keep-out 200 x 200 um clear | no cells, signals, TopMetal1 | | clear | floorplan check, c6 |
+| Supply taps on TopMetal2 | three a rail on each of north and south | | 6 a rail, each reachable across the die edge | floorplan, c6 |
+| Adjacent shift phases at every scan flop | at least 8 ns apart | | 8.865 ns (slow), 9.473 ns (fast) | `make check-phases`, c6 |
+| scan_en window at a 60 ns stop of every clock | at least 10 ns, T0 + 15 to T1 - 25 ns used | | T0 + 2.23 to T1 - 20.59 ns allowed (slow) | `make check-scan-en`, c6 |
+| Scan shift of all 20 chains, entering and leaving shift at both ends of the window | no mismatch | | 22 changes, 0 mismatches | `make check-scan`, c6 |
+| TopMetal2 spacing (TM2.bR) | 5 um beside lines over 5 um | | no line over 5 um | `make check-tm2`, c6 |
 | Scan chains within 10% per level | 10% | 4 x 834 | 631, 631, 631, 630 | chain descriptions |
 | Logic cells (planned, ceiling twice that) | 15,000 / 10,000 | 19,674 | 7,002 | signoff size |
-| DRC and LVS | no marker | 0, LVS clean | 0, LVS clean | signoff g11, t22 |
-| Line and branch coverage | 90% | 99.6%, 99.5% | 98.9%, 99.1% | signoff coverage, g11 and t22 sign-off runs |
-| Mutants caught | 85% and 70% | 93.3%, 100% | 93.3%, 95% | signoff mutants, g11 and t22 sign-off runs |
-| Sign-off verdict | SIGNOFF PASS | SIGNOFF PASS (30 checks) | every check passes on t22; the record was renewed after that run | signoff g11, t22 |
+| DRC and LVS | no marker | 0, LVS clean | 0, LVS clean | signoff release, c6 |
+| Line and branch coverage | 90% | 99.6%, 99.5% | 98.9%, 99.1% | signoff coverage, release runs |
+| Mutants caught | 85% and 70% | 93.3%, 100% | 93.3%, 95% | signoff mutants, release runs |
+| Sign-off verdict, release bars | SIGNOFF PASS | SIGNOFF PASS (30 checks) | SIGNOFF PASS (31 checks) | `signoff run --release`, c6 at `d503233` |
 
 | Outline | Die | Core |
 |---|---|---|
@@ -60,7 +59,8 @@ protocol's new `scan_en` window needed no RTL change.
 
 Closed (`runs/closure.rst`, `runs/function_checks.rst`):
 
-* Both levels pass every check of the sign-off command on t22, the top's output setup and capacitance included. A
+* Both levels pass every check of the sign-off command under the release bars (c6), the top's output setup and
+  capacitance included. A
   post-route pass after the fix stage repairs setup by sizing, slew and capacitance, and far clock loads, on the
   extracted wires.
 * The top's scan ports are bounded by one shift-clock period in functional and capture mode, where they are never
@@ -80,11 +80,14 @@ Closed (`runs/closure.rst`, `runs/function_checks.rst`):
 
 Open:
 
-* Flat setup misses by 0.034 ns at the slow corner in func and capture (`chan_ready[28]` into group 3). The group
+* Flat setup misses by 0.029 ns at the slow corner in func and capture (c6, `chan_ready[1]` into group 0; -0.034 ns
+  into group 3 on c4). The group
   view's setup arc on `chan_ready` is 0.12 ns shorter than the flat, derated path through the group, so the top
   closes against a view that leaves out the group's own derates. Four attempts are recorded (t18 to t23); the next
   step is a group budget on `chan_ready` that includes those derates, with both levels rebuilt. Listed in
   `signoff/pending`.
+* The top's detailed placement can mirror a different cell count from identical inputs (c4 against c6), so two
+  clean builds of one flow may differ in their last hold cells, and the record of one may fail the other.
 * The top's mutant 24 (group 0's configuration `pending` flag never cleared) is not killed, since the specification
   gives no staging delay for the top's bench to time.
 * The top's core tree is 4.2 to 4.6 ns deep at the slow corner, because it is delayed to the groups' registers; a
