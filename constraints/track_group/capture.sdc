@@ -35,7 +35,7 @@ set_output_delay {*}$core -max 2.5 $spine_outputs
 set_output_delay {*}$core -min 0.0 $spine_outputs
 
 # write channel, budgeted as in functional mode
-set_input_delay {*}$core -max 4.75 [get_ports {chan_ready[*]}]
+set_input_delay {*}$core -max 4.9 [get_ports {chan_ready[*]}]
 set_input_delay {*}$core -min 0.0 [get_ports {chan_ready[*]}]
 set_output_delay {*}$core -max 4.85 [get_ports {chan_data[*] chan_valid[*]}]
 set_output_delay {*}$core -min 0.0 [get_ports {chan_data[*] chan_valid[*]}]

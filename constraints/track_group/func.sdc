@@ -38,8 +38,8 @@ set_output_delay {*}$core -max 2.5 $spine_outputs
 set_output_delay {*}$core -min 0.0 $spine_outputs
 
 # write channel, wired to the top's ports through a port buffer and a hold cell, so each budget is the top's
-# 4.0 ns plus that path (0.72 ns in, 0.80 ns out at the slow corner on the routed top)
-set_input_delay {*}$core -max 4.75 [get_ports {chan_ready[*]}]
+# 4.0 ns plus that path at the slow corner on the routed top
+set_input_delay {*}$core -max 4.9 [get_ports {chan_ready[*]}]
 set_input_delay {*}$core -min 0.0 [get_ports {chan_ready[*]}]
 set_output_delay {*}$core -max 4.85 [get_ports {chan_data[*] chan_valid[*]}]
 set_output_delay {*}$core -min 0.0 [get_ports {chan_data[*] chan_valid[*]}]

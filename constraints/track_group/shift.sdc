@@ -38,7 +38,7 @@ set_input_delay {*}$shift -max 2.5 $spine_inputs
 set_input_delay {*}$shift -min 0.0 $spine_inputs
 set_output_delay {*}$shift -max 2.5 $spine_outputs
 set_output_delay {*}$shift -min 0.0 $spine_outputs
-set_input_delay {*}$shift -max 4.75 [get_ports {chan_ready[*]}]
+set_input_delay {*}$shift -max 4.9 [get_ports {chan_ready[*]}]
 set_input_delay {*}$shift -min 0.0 [get_ports {chan_ready[*]}]
 set_output_delay {*}$shift -max 4.85 [get_ports {chan_data[*] chan_valid[*]}]
 set_output_delay {*}$shift -min 0.0 [get_ports {chan_data[*] chan_valid[*]}]
