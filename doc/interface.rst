@@ -599,10 +599,10 @@ the ring reset through a synchronizer of its own and the ring side sees the core
 
 After a ring reset the reload carries the registers' reset values, so the next set to start and the next pair of
 each group use L = 256, wrap 0 and seeds 0xACE1, and the data set count continues. After a core reset the reload
-carries the values written before it and loads the data set count with the start value. The nodes leave ring
-reset one after the other, the top through its synchronizer and the groups through two more registers, so a packet
-that enters soon after ``ring_rst_n`` rises is either handled whole by its node or has no effect, and the answer to
-a read can be lost on its way to ``ring_out``.
+carries the values written before it and loads the data set count with the start value. Every node, the top's
+included, is reset through the distribution registers and leaves ring reset at the same ``ring_clk`` edge, the fourth
+rising edge after ``ring_rst_n`` rises. A packet whose first byte enters ``ring_in`` at or after that edge is handled,
+and a packet that enters earlier is lost whole.
 
 Where requests meet
 -------------------
@@ -649,8 +649,9 @@ Where requests meet
    * - ``ring_rst_n`` asserted while a packet is in the ring
      - The packet is lost. A write that it has already made is undone, since every ring register is reset.
    * - Ring read of a status register while ``rst_n`` is asserted
-     - Returns the last value transferred before the reset. Status transfers resume when both domains have left
-       reset.
+     - Returns the register's reset value (0), because either reset clears the ring side of every status transfer.
+       Status transfers resume when both domains have left reset, and the register then returns the first value
+       transferred after it.
    * - Either reset asserted during a configuration or status transfer
      - The transfer is dropped. Both ends return to idle and a full reload follows when both domains have left
        reset.

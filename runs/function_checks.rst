@@ -188,13 +188,14 @@ a crossing transferring). The top catches 26 of 30 and 18 of 20. The survivors:
 Documents against the RTL
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Two statements of the interface document differ from the specification and the RTL, and the new checks are written
-so that they hold under either reading where that is possible:
+Two statements of the interface document differed from the specification and the RTL, and the new checks were
+written so that they hold under either reading where that is possible. The interface now follows the specification
+and the RTL in both:
 
-* The interface's section Resets says that the nodes leave ring reset one after the other, the top first. The
+* The interface's section Resets said that the nodes leave ring reset one after the other, the top first. The
   specification and the RTL release every node, the top's included, at the same ``ring_clk`` edge, and the WRAP
   write in ring_reset follows the specification.
-* The interface's table of requests that meet says that a status read while ``rst_n`` is asserted returns the last
+* The interface's table of requests that meet said that a status read while ``rst_n`` is asserted returns the last
   value transferred before the reset. The RTL clears the ring side of every status crossing on either reset, so
   PAIRS reads 0 during a core reset and until the first transfer after it. The scoreboard still skips status reads
   during a reset.
