@@ -84,7 +84,8 @@
       "+test=ring_reset",
       "+test=reset_min",
       "+test=data_set_wrap",
-      "+test=pair_count"
+      "+test=pair_count",
+      "+test=seed_bound"
     ]
   },
   "spec": "doc/specification.rst",

@@ -5,6 +5,17 @@ package formatter_scoreboard_pkg;
   // an update written this long before a set's first word must be in use for that set
   localparam real SETTLE_NS = 1500.0;
 
+  // Bounds of the specification's configuration transfer and staging. With no transfer in flight, a write is in a
+  // group's core copy by the third clk edge after the second ring_clk edge after its byte 2 entered the node, and
+  // a group reads a set's first pair address no earlier than the (4L + 13)th clk edge after the set's first word.
+  localparam int LOAD_RING_EDGES = 2;
+  localparam int LOAD_CLK_EDGES = 3;
+  localparam int STAGING_CLK_EDGES = 13;
+
+  // A crossing is taken as idle when the group's update before has been this many ring_clk periods away. A
+  // transfer ends within 7 periods of its write and a reload within 11 of its reset's release.
+  localparam int IDLE_RING_PERIODS = 24;
+
   // a status register shows a core value at most this old
   localparam real STATUS_AGE_NS = 1000.0;
 
@@ -34,6 +45,7 @@ package formatter_scoreboard_pkg;
   typedef struct {
     bit [LANES-1:0][15:0] seeds;
     real written;
+    bit by_write;
   } group_update_t;
 
   // after a reset of the ring domain, sets that start later use its reload or a newer update
@@ -59,6 +71,7 @@ package formatter_scoreboard_pkg;
 
     int errors;
     real period_ns;
+    real ring_period_ns;
 
     // ring domain registers and the updates they sent to the core
     top_config_t top_mirror;
@@ -93,8 +106,9 @@ package formatter_scoreboard_pkg;
     real core_release;
     bit count_renewed[int];
 
-    function new(real period);
+    function new(real period, real ring_period);
       period_ns = period;
+      ring_period_ns = ring_period;
       errors = 0;
       reset_mirror();
       in_core_reset = 1'b0;
@@ -132,10 +146,11 @@ package formatter_scoreboard_pkg;
       top_updates.push_back(update);
     endfunction
 
-    function void push_group_update(int g, real written);
+    function void push_group_update(int g, real written, bit by_write = 1'b0);
       group_update_t update;
       update.seeds = seed_mirror[g];
       update.written = written;
+      update.by_write = by_write;
       group_updates[g].push_back(update);
     endfunction
 
@@ -198,7 +213,7 @@ package formatter_scoreboard_pkg;
         seed_mirror[node][address[3:1]][15:8] = value;
       else
         seed_mirror[node][address[3:1]][7:0] = value;
-      push_group_update(node, pass_time);
+      push_group_update(node, pass_time, 1'b1);
     endfunction
 
     // value of a register as the ring domain holds it, or a flag for a status register
@@ -485,10 +500,27 @@ package formatter_scoreboard_pkg;
       next_data_set = record.tag.data_set + 16'd1;
     endfunction
 
+    // a write that meets an idle crossing and is loaded ahead of the earliest read of the set's first pair address
+    function bit in_time_for(int g, int k, set_record record);
+      int edges;
+      real loaded;
+      real read;
+      if (k == 0 || !group_updates[g][k].by_write)
+        return 1'b0;
+      if (group_updates[g][k].written - group_updates[g][k-1].written < IDLE_RING_PERIODS * ring_period_ns)
+        return 1'b0;
+      loaded = group_updates[g][k].written + real'(LOAD_RING_EDGES) * ring_period_ns
+               + real'(LOAD_CLK_EDGES) * period_ns;
+      edges = 4 * int'(record.tag.length) + STAGING_CLK_EDGES;
+      read = record.first_time + real'(edges) * period_ns;
+      return loaded < read - 0.1;
+    endfunction
+
     // the seeds of a group's pair come from one update, taken once the set has come in
     function void check_group(set_record record, int n, int g, bit partial);
       int floor;
       int newest;
+      int timed;
       int chosen;
       int report;
       int difference;
@@ -513,11 +545,16 @@ package formatter_scoreboard_pkg;
           if (group_reloads[g][i].asserted < sets[n-1].start_time && group_reloads[g][i].index > floor)
             floor = group_reloads[g][i].index;
       newest = -1;
+      timed = -1;
       foreach (group_updates[g][k]) begin
         if (group_updates[g][k].written < record.start_time)
           newest = k;
         if (group_updates[g][k].written + SETTLE_NS < record.first_time && k > floor)
           floor = k;
+        if (k > floor && in_time_for(g, k, record)) begin
+          floor = k;
+          timed = k;
+        end
       end
 
       for (int lane = 0; lane < LANES; lane++)
@@ -556,6 +593,9 @@ package formatter_scoreboard_pkg;
         group_applied[g] = chosen;
         return;
       end
+      if (timed == floor)
+        $display("  update %0d passed group %0d's node at %0.1f ns, in time for the set's first word at %0.1f ns",
+                 timed, g, group_updates[g][timed].written, record.first_time);
 
       // every lane fits some update on its own, but no update fits them all
       each_lane_fits = 1'b1;

@@ -75,9 +75,18 @@ module track_formatter_tb;
     forever #(period_ns / 2.0) clk = ~clk;
   end
 
+  // a slip stretches one low phase of ring_clk, which moves its phase against clk
+  real ring_slip_ns = 0.0;
+
   initial begin
     #(RING_PHASE_NS);
-    forever #(RING_PERIOD_NS / 2.0) ring_clk = ~ring_clk;
+    forever begin
+      #(RING_PERIOD_NS / 2.0) ring_clk = ~ring_clk;
+      if (!ring_clk && ring_slip_ns > 0.0) begin
+        #(ring_slip_ns);
+        ring_slip_ns = 0.0;
+      end
+    end
   end
 
   initial
@@ -1455,6 +1464,97 @@ module track_formatter_tb;
     drain_and_check();
   endtask
 
+  real last_clk_rise = 0.0;
+  real last_ring_fall = 0.0;
+
+  always @(posedge clk)
+    last_clk_rise = $realtime;
+
+  always @(negedge ring_clk)
+    last_ring_fall = $realtime;
+
+  task automatic wait_until(real moment);
+    if (moment > $realtime)
+      wait_ns(moment - $realtime);
+  endtask
+
+  // Each step writes one seed byte to an idle crossing and sends a set whose first word is taken at the earliest
+  // clk edge at which the write is still loaded before the set's first pair address is read, so the set must
+  // take it. The ring clock slips by 0.9 ns before every step, which moves the write's phase against clk.
+  task automatic run_seed_bound(int steps);
+    int lengths[$] = '{1, 2, 3, 6};
+    int group;
+    int lane;
+    int length;
+    int first;
+    int update;
+    int id;
+    bit [7:0] value;
+    real launch;
+    real sent;
+    real passed;
+    real loaded;
+    real first_edge;
+    real queue_moment;
+
+    write_random_seeds(8);
+    ready_mode = 0;
+    input_gap_percent = 0;
+    foreach (lengths[i]) begin
+      length = lengths[i];
+      ring_write(TOP_NODE, LENGTH_ADDRESS, 8'(length - 1));
+      settle();
+      for (int k = 0; k < steps; k++) begin
+        wait_sets_written();
+        ring_flush();
+        ring_slip_ns = 0.9;
+        ring_idle(2);
+        wait_ns(1.0);
+
+        // byte 0 leaves at a falling ring_clk edge, byte 2 two periods later
+        group = (k + i) % GROUPS;
+        lane = $urandom_range(LANES - 1);
+        value = board.seed_mirror[group][lane][7:0] ^ 8'($urandom_range(255, 1));
+        launch = last_ring_fall + RING_PERIOD_NS;
+        do begin
+          passed = launch + 2.5 * RING_PERIOD_NS + RING_PERIOD_NS * real'(NODE_POSITION[group]);
+          loaded = passed + real'(LOAD_RING_EDGES) * RING_PERIOD_NS + real'(LOAD_CLK_EDGES) * period_ns;
+          first_edge = loaded - real'(4 * length + STAGING_CLK_EDGES) * period_ns;
+          first_edge = last_clk_rise + period_ns * ($floor((first_edge - last_clk_rise) / period_ns + 1.0e-6) + 1.0);
+          queue_moment = first_edge - period_ns + 0.5;
+          if (queue_moment < $realtime + 0.5)
+            launch += RING_PERIOD_NS;
+        end while (queue_moment < $realtime + 0.5);
+
+        first = board.words.size();
+        fork
+          begin
+            wait_until(launch - RING_PERIOD_NS / 4.0);
+            ring_send({1'b1, 4'b0000, 3'(group)}, 8'(2 * lane), value, 3, 1'b1, id);
+          end
+          begin
+            wait_until(queue_moment);
+            enqueue_set(length);
+          end
+        join
+        while (!ring_driven.exists(id) || board.words.size() <= first)
+          @(negedge clk);
+        update = board.group_updates[group].size() - 1;
+        sent = launch + 2.0 * RING_PERIOD_NS;
+        if (ring_driven[id] < sent - 0.01 || ring_driven[id] > sent + 0.01)
+          fail($sformatf("step %0d: byte 2 left at %0.1f ns, planned %0.1f ns", k, ring_driven[id], sent));
+        if (board.word_times[first] < first_edge - 0.5 || board.word_times[first] > first_edge)
+          fail($sformatf("step %0d: first word taken at %0.1f ns, planned for the edge at %0.1f ns", k,
+                         board.word_times[first], first_edge));
+        wait_sets_written();
+        if (board.group_applied[group] != update)
+          fail($sformatf("step %0d: group %0d's set of L=%0d did not take update %0d, which was in time for it", k,
+                         group, length, update));
+      end
+    end
+    drain_and_check();
+  endtask
+
   initial begin
     string text;
     if ($value$plusargs("test=%s", text))
@@ -1464,7 +1564,7 @@ module track_formatter_tb;
     if ($value$plusargs("period_ns=%s", text))
       period_ns = text.atoreal();
     void'($urandom(run_seed));
-    board = new(period_ns);
+    board = new(period_ns, RING_PERIOD_NS);
     for (int t = 0; t < TRACKS; t++)
       hold_low[t] = 0;
     $display("test %s seed %0d period %0.2f ns", test_name, run_seed, period_ns);
@@ -1474,6 +1574,7 @@ module track_formatter_tb;
       "reset_min": watchdog_ns = 900.0e3;
       "ring_traffic": watchdog_ns = 400.0e3;
       "pair_count": watchdog_ns = 4000.0e3;
+      "seed_bound": watchdog_ns = 600.0e3;
       default: watchdog_ns = 300.0e3;
     endcase
     fork
@@ -1492,6 +1593,7 @@ module track_formatter_tb;
       "reset_min": run_reset_min();
       "data_set_wrap": run_data_set_wrap();
       "pair_count": run_pair_count();
+      "seed_bound": run_seed_bound(32);
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     $display("%0d sets written since the last core reset", board.sets.size());
