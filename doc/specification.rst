@@ -120,6 +120,35 @@ while full.
 The group's active configuration (the randomizer seeds) is taken from its loaded core copy when address 0 of a pair is
 read, and each lane uses the seed taken for that pair throughout the pair.
 
+Staging delay
+-------------
+
+A group cannot read a set's first pair address before the set's last slice is in its pair buffer. The least delay
+follows from the registers on the way, with the words back to back, every buffer empty, credits available and the
+groups idle. Edge A is the ``clk`` edge that accepts the set's first word.
+
+=================================================== ========================
+Step                                                Edge
+=================================================== ========================
+last word in the west edge register                 A + 4L - 1
+last word in the skid head                          A + 4L
+last column in the column register                  A + 4L + 1
+column write issued to the set buffer's SRAM inputs A + 4L + 2
+read of that column issued                          A + 4L + 3
+SRAM read, read register                            A + 4L + 4, A + 4L + 5
+rotator's two registers                             A + 4L + 6, A + 4L + 7
+slice register, repeater register                   A + 4L + 8, A + 4L + 9
+group's input register, slice FIFO                  A + 4L + 10, A + 4L + 11
+last slice written to the pair buffer, bank full    A + 4L + 12
+address 0 read, seeds taken from the core copy      A + 4L + 13
+=================================================== ========================
+
+A gap in the words, a read that waits for a write, a missing credit, a bank still full or a lane without room only
+adds to it, so a group never takes a set's seeds before edge A + 4L + 13 (17 cycles for L = 1). A seed write that
+meets an idle crossing is therefore used for every set whose edge A + 4L + 13 comes later than 2 ``ring_clk``
+periods plus 3 ``clk`` periods after the write's edge N (see Configuration transfer). Both figures are derived from
+the RTL's registers.
+
 Track lane
 ----------
 
@@ -282,6 +311,29 @@ the hold register into its core copy in one cycle, so core logic sees a whole up
 acknowledge back through another two-flop synchronizer. The hold register does not change while a transfer is in
 flight. The core then applies the loaded copy at a set boundary (top) or when a pair's first address is read (group).
 
+The delay of a write follows from these registers. Edge N is the ``ring_clk`` edge at which the addressed node
+registers byte 2 of the write. For the top it is the first edge at which byte 2 is on ``ring_in``, and every node
+before the addressed one on the ring adds one edge (group 1 one, group 0 two, group 2 three, group 3 four). With no
+transfer in flight the steps are:
+
+================================================ ==============================================
+Step                                             Edge
+================================================ ==============================================
+byte 2 registered by the node                    ``ring_clk`` N
+register written, transfer flagged               ``ring_clk`` N + 1
+hold register loaded, request toggled            ``ring_clk`` N + 2
+request through the two-flop synchronizer        first and second ``clk`` edges after N + 2
+core copy loaded, acknowledge toggled            third ``clk`` edge after N + 2
+================================================ ==============================================
+
+Depending on the phase between the clocks, the third ``clk`` edge after N + 2 comes more than two and at most three
+``clk`` periods after it. The core copy therefore holds the write 2 ``ring_clk`` periods plus 2 to 3 ``clk``
+periods after edge N, 95 to 102.5 ns at 40 and 7.5 ns. In simulation a ``clk`` edge that coincides with N + 2 does
+not take the request. In silicon the setup time of the first synchronizer flop decides which edge takes it, which
+moves both ends of the range by less than a flop's setup and clock-to-output time. The acknowledge reaches the ring
+side at the second ``ring_clk`` edge after the load, so a write that meets a transfer in flight leaves with the
+next transfer, three ``ring_clk`` edges after the one before it at the earliest.
+
 Status crosses the other way in the same manner: the core side captures its status registers into a hold register,
 toggles a request, and captures again after each acknowledge. A read of a configuration register returns the ring
 domain's value, and a read of a status register returns the last status transferred.
@@ -310,6 +362,14 @@ all nodes leave reset at the same ``ring_clk`` edge, the fourth rising edge afte
 first byte enters ``ring_in`` at or after that edge is handled. Packets that enter earlier are lost whole. A frame strobe on its way when ``rst_n`` is
 asserted is lost with it. The core side sees the ring domain's reset through a reset synchronizer of its own, and the
 ring side sees the core reset through another, so a reset of one domain alone never leaves the two copies different.
+
+A reset of the ring domain alone leaves the core's status as it is, and the ring side of every status crossing reads 0
+until the first transfer after the reset. That transfer is loaded at the ninth ``ring_clk`` edge after ``ring_rst_n``
+rises. The crossing's reset ends with the nodes' reset at the fourth edge, its ring end leaves reset through its own
+reset synchronizer at the sixth, and the request passes its synchronizer at the seventh and eighth edges. The core end
+leaves reset at the second ``clk`` edge after the fourth ``ring_clk`` edge and captures its status at the third,
+before the fifth ``ring_clk`` edge. The next transfer is loaded at the twelfth edge. A status read whose byte 2 the
+node registers at the tenth edge or later therefore returns the core's status as it stood after the release.
 
 Clocks, modes and test
 ----------------------
