@@ -1233,6 +1233,38 @@ module track_formatter_tb;
                      length_ns));
   endtask
 
+  // A ring reset while idle, released 5 ns after a falling ring_clk edge, and a read of the top's PAIRS_LOW whose
+  // byte 2 the top node takes at the given ring_clk edge after the release. The first status transfer after the
+  // reset is loaded at the ninth edge and the next one at the twelfth, and the first already carries the core's
+  // count, which a ring reset leaves as it was.
+  task automatic read_count_after_ring_reset(int read_edge);
+    int id;
+    bit [7:0] count;
+    real released;
+
+    wait_quiet();
+    ring_flush();
+    count = 8'(board.sets.size());
+    if (count == 8'h00)
+      fail("the pair count's low byte is zero before the ring reset, so a lost count would not show");
+    @(negedge ring_clk);
+    wait_ns(5.0);
+    assert_resets(1'b0, 1'b1);
+    wait_ns(RESET_NS);
+    released = $realtime;
+    release_resets(1'b0, 1'b1);
+
+    // byte 0 goes out at the falling edge two periods before byte 2 is taken
+    wait_until(released + 15.0 + RING_PERIOD_NS * real'(read_edge - 3) - 30.0);
+    ring_send({1'b0, 4'b0000, 3'(TOP_NODE)}, TOP_PAIRS_LOW_ADDRESS, 8'($urandom), 3, 1'b1, id);
+    while (!ring_results.exists(id))
+      @(negedge ring_clk);
+    if (ring_results[id] != count)
+      fail($sformatf("top PAIRS_LOW read at ring_clk edge %0d after a ring reset returned %h, expected %h", read_edge,
+                     ring_results[id], count));
+    ring_flush();
+  endtask
+
   task automatic run_ring_reset();
     int id;
     longint base;
@@ -1274,6 +1306,7 @@ module track_formatter_tb;
     ring_expect(TOP_NODE, WRAP_ADDRESS, 8'h00, "WRAP after ring reset");
     ring_expect(TOP_NODE, LENGTH_ADDRESS, 8'hFF, "LENGTH after ring reset");
     ring_expect(1, 8'h04, 8'hE1, "seed after ring reset");
+    read_count_after_ring_reset(11);
 
     // output mid-pair with the input idle, after an even number of writes
     ring_write(TOP_NODE, LENGTH_ADDRESS, 8'd31);
