@@ -113,7 +113,7 @@ group   18      configuration acknowledge, first flop never reset    proof 2
 group   107     ``frame_ready`` ignores ``frame_start`` (control)    group bench, frame_strobe (m2)
 top     7       top's status acknowledge, second flop never reset    proof 3
 top     12      top's core reset synchronizer bypassed               reload bound, core_reset (m2)
-top     24      group 0's configuration ``pending`` never cleared    none, see below
+top     24      group 0's configuration ``pending`` never cleared    seed_bound (m6), see below
 top     30      top node's ring reset taken from the port            reload bound after power-up (m2)
 top     111     a lane's ``staged_last`` never reset (control)       proof 4
 ======= ======= ==================================================== =================================
@@ -148,14 +148,16 @@ lost reset on the first flop changes nothing while its input is 0 in reset (proo
 changes nothing outside reset (proofs 1 and 3). Without either premise the miter fails. It is not kept in the
 repository.
 
-The mutant of ``pending`` in group 0 is not caught by the top's bench. With ``pending`` held at 1 the crossing sends
-the same values again after every acknowledge, so each load carries the ring domain's current registers, and only
-the time at which a later write reaches the core changes, by up to one transfer. The group's seed_load run sees
-exactly that: a copy of the crossing with the same change, simulated in the group's bench outside sign-off, failed it
-with each of three seeds, and so did mutant 96 of the group's ``--seed 2`` draw, which also keeps the crossing
-transferring. The top's bench cannot do the same, because a group reads a pair after its set's words have passed the
-top's staging, whose delay the specification does not give, so the scoreboard holds a seed write only to sets that
-begin 1.5 us after it.
+The mutant of ``pending`` in group 0 was not caught by the top's bench of m1 to m5. With ``pending`` held at 1 the
+crossing sends the same values again after every acknowledge, so each load carries the ring domain's current
+registers, and only the time at which a later write reaches the core changes, by up to one transfer. The group's
+seed_load run sees exactly that: a copy of the crossing with the same change, simulated in the group's bench outside
+sign-off, failed it with each of three seeds, and so did mutant 96 of the group's ``--seed 2`` draw, which also
+keeps the crossing transferring. The top's bench could not do the same while the specification gave neither the
+delay of a write through an idle crossing nor the least delay between a set's first word and the groups' reading of
+its first pair address, so the scoreboard held a seed write only to sets that began 1.5 us after it. The
+specification now gives both (sections Configuration transfer and Staging delay), and the seed_bound run below holds
+the design to them.
 
 The group's ``frame_ready`` mutant is invisible at the top's ports. It keeps ``frame_ready`` high in cycle 2 of a
 strobe, but the lanes' ready holds from when it rises until their start, so the top's frame controller, which
@@ -176,14 +178,85 @@ a crossing transferring). The top catches 26 of 30 and 18 of 20. The survivors:
   ``test_mode`` is high, which no functional run sets.
 * top 19: the top's status ``request`` never reset. It leaves reset at 1, so the first transfer after a reset carries
   the cleared hold register and the count follows one transfer later, while PAIRS reads 0 as it does before the
-  first transfer in the RTL. Not answered, for the same reason as mutant 24.
+  first transfer in the RTL. After a core reset the status that the RTL captures first is all zeros as well, so
+  only a ring reset alone, after which the core's count stands, shows it. Answered in m6 by the PAIRS_LOW read of
+  ring_reset at the eleventh ``ring_clk`` edge after an idle ring reset (below).
 * top 20: group 1's configuration ``request`` inverted, which keeps that crossing transferring. Load timing only, as
-  mutant 24, and seed_load catches the same kind of change in the group.
+  mutant 24. Answered in m6 by seed_bound.
 * top 25: group 1's configuration acknowledge synchronizer, second flop never reset. Equivalent, as proofs 2 and 3.
 * top 98: the IDLE arm of a sequencer's ``index`` update stuck off. Equivalent, because ``index`` is 0 whenever the
   field is IDLE, so the default arm that takes over also loads 1.
 * top 99: ``ends`` taken as 0 in a lane's ``use_head``. Equivalent at RLL_WIDTH = 2. ``staged_count`` is always
   even, so ``ends`` needs ``staged_count`` = 2, where ``use_head`` is 0 in either case.
+
+Write and status bounds
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Mutants 24 and 20 change only when a write reaches a group's core copy, and mutant 19 only when the first status
+transfer after a ring reset shows the core's count. The specification now gives the three figures that a bench at
+the ports needs, each derived from the RTL's registers:
+
+=================================================== ==============================================================
+Figure                                              Value
+=================================================== ==============================================================
+write through an idle crossing into the core copy   2 ``ring_clk`` plus 2 to 3 ``clk`` periods after the node
+                                                    registers byte 2 (95 to 102.5 ns)
+least delay from a set's first word to its seeds    edge A + 4L + 13, A being the edge that accepts the first word
+first status transfers after a ring reset           loaded at the ninth and twelfth ``ring_clk`` edges
+=================================================== ==============================================================
+
+A probe outside the repository checked them on the RTL. Over the 38 transfers of group 0 in seed_bound the core copy
+was loaded 95.05 to 102.45 ns after the node's edge, and in all 128 steps the seeds were taken at A + 17, 21, 25 and
+37 for L = 1, 2, 3 and 6. Reads of the top's PAIRS_LOW after an idle ring reset returned 0 up to the ninth edge and
+the count from the tenth on.
+
+The bench changes:
+
+* seed_bound, a new run and the twelfth, the most that sign-off takes. Each of its 128 steps writes one seed byte of a
+  random lane through an idle crossing, to the groups in turn, and sends a set of L = 1, 2, 3 or 6 whose first word
+  is taken at the earliest ``clk`` edge at which the write is still loaded before the set's seeds are taken. Before
+  every step ``ring_clk`` slips by 0.9 ns, so the writes meet ``clk`` at phases across its whole period. The run
+  checks that each step's set took the write, and that the write and the first word went in at the planned edges.
+  The bound leaves the RTL no cycle to spare: with the first word one edge earlier, all 128 steps failed.
+* The scoreboard holds every run to the same rule. A seed write whose group had no update in the 24 ``ring_clk``
+  periods before it must be used for every set whose edge A + 4L + 13 comes after its latest load.
+* ring_reset reads the top's PAIRS_LOW with byte 2 at the top node at the eleventh ``ring_clk`` edge after an idle
+  ring reset, one edge inside the window in which the first transfer must show the count. The check follows the
+  specification, in which every node leaves ring reset at the fourth edge (see Documents against the RTL below).
+
+Both checks failed on a bad input. A local copy of ``config_crossing.sv`` with ``pending`` never cleared (in all five
+crossings) failed seed_bound with 173 errors, and a local copy of ``status_crossing.sv`` with ``request`` reset to 1
+failed ring_reset:
+
+.. code-block:: text
+
+   ERROR at 5947.5 ns: step 0: group 0's set of L=1 did not take update 6, which was in time for it
+   ERROR at 29731.3 ns: top PAIRS_LOW read at ring_clk edge 11 after a ring reset returned 00, expected 03
+
+Run m6 is ``signoff run --only lock,design,bench,mutants`` of the top with the default draw and with ``--seed 2``,
+and of the group with the default draw, on this bench and the same RTL. All twelve runs pass with no mutant on.
+
+======= ======= ======== ========== ==========
+Level   Seed    Draw     before     m6
+======= ======= ======== ========== ==========
+top     1       all      28 of 30   29 of 30
+top     1       control  19 of 20   19 of 20
+top     2       all      26 of 30   28 of 30
+top     2       control  18 of 20   18 of 20
+group   1       all      28 of 30   28 of 30
+group   1       control  20 of 20   20 of 20
+======= ======= ======== ========== ==========
+
+The earlier figures are those of m2 for the default draws and of the second draw above. seed_bound catches mutants
+24 and 20, and ring_reset catches mutant 19. A run of the bench before the status read was added gave the same
+figures but for mutant 19, which then survived. The survivors left are the ones explained above: top 7, 111, 25, 98
+and 99 and the group's 3 and 18 are proved or argued equivalent, and top 13 is still not caught, because its
+multiplexer input is selected only in test mode, which no functional run sets. The group's second draw, the group's
+own bench and gatesim were not run on the new bench.
+
+The twelve runs took 24.6 s of simulation together (``rtl_simulation_s`` of a bench-only run beside m6), against
+the 40 s budget, of which seed_bound took 1.0 s. The eleven runs before took 24.3 s on the same machine in the same
+hour, which others were sharing (load average 7 to 9), so both figures stand above the 16 s of m2.
 
 Documents against the RTL
 ~~~~~~~~~~~~~~~~~~~~~~~~~
