@@ -547,13 +547,24 @@ left.
 the top's budget plus the top's own path between that port and the group pin, which is the port buffer and the hold
 cell that the top's hold repair puts there. A group port that faces the top's registers takes what the top's path
 leaves of the period. Both hold only while the groups' registers are clocked with the top's, which the top's core
-tree provides (see Clock trees below). The figures were measured on the routed top of run t17 at the slow corner.
+tree provides (see Clock trees below). The figures were measured on the routed top of run t17 at the slow corner, and
+those of the channel on run c7.
+
+A group's input budget is taken against its own mean register arrival, with the derates applied only to the group's
+own clock tree. Flat, the early derate also shortens the top's clock path to the group pin, 2.35 to 2.70 ns at the
+slow corner on run c7, by 0.13 ns against the mean arrival that the top's budget counts from, so ``chan_ready`` takes
+that as well. An output is launched on the late side of the same path, which the top's view of the group times with
+the top's own derates, so its budget is left as the path gives it. The group's timing views carry the derates of the
+group's own paths in every setup and hold arc, which the top cannot add to a check arc. The timing-model writer sets
+them aside, so the view stage adds back, for each input and clock, the difference between the worst slack read with
+and without them.
 
 =============================== ================================== ============== ===================
 Group ports                     Top's path                         Top's share    Group budget
 =============================== ================================== ============== ===================
-``chan_ready``                  port buffer, hold cell, input      4.0 ns budget  4.75 ns in
-                                buffer: 0.72 ns                    at the port
+``chan_ready``                  port buffer, hold cell, input      4.0 ns budget  4.9 ns in
+                                buffer: 0.73 ns, early derate of   at the port
+                                the clock path: 0.13 ns
 ``chan_data``, ``chan_valid``   output buffer, hold cell, port     4.0 ns budget  4.85 ns out
                                 buffer: 0.80 ns                    at the port
 slices, frame strobe, ``rst_n`` clock-to-output, hold cells and    2.5 ns         2.5 ns in
@@ -568,7 +579,7 @@ ring ports                      ring nodes' registers              16 ns        
 scan ports (shift)              port buffers                       16 ns          16 ns
 =============================== ================================== ============== ===================
 
-The channel inputs leave a group 7.5 - 0.2 - 4.75 = 2.55 ns from the pin to its lane registers, and the channel
+The channel inputs leave a group 7.5 - 0.2 - 4.9 = 2.4 ns from the pin to its lane registers, and the channel
 outputs 2.45 ns from its registers to the pin. The spine ports leave 4.8 ns inside the group after the uncertainty.
 
 **Clock trees.** Every tree is built to a stated latency at the slow corner, measured from the clock's port or the
