@@ -271,4 +271,5 @@ signoff:
 	  done; \
 	done; \
 	$(MAKE) -k check-own || status=1; \
+	$(MAKE) tree-latency || status=1; \
 	exit $$status

@@ -31,7 +31,7 @@ IR_TOTAL ?= 2.0
 HOLD_AREA_PCT ?= 8
 
 .PHONY: exceptions check-own check-scan check-xprop check-flat-timing check-clock-slew check-phases check-scan-en check-hold-area \
-  check-ir-shift check-tm2 check-own-faults
+  check-ir-shift check-tm2 check-own-faults tree-latency
 
 check-own: check-scan check-xprop check-flat-timing check-clock-slew check-phases check-scan-en check-hold-area check-ir-shift \
   check-tm2
@@ -191,3 +191,16 @@ exceptions:
 	LEVEL=track_group NETLIST=$(CHECK_GROUP_NETLIST) OUT=doc/exceptions_track_group.rst.inc $(CHECK_STA) scripts/exceptions.tcl
 	LEVEL=track_formatter NETLIST=$(CHECK_TOP_NETLIST) GROUP_LIB=$(BUILD)/track_group/abstract/track_group.slow.lib \
 	  OUT=doc/exceptions_track_formatter.rst.inc $(CHECK_STA) scripts/exceptions.tcl
+
+# register clock latency by tree at the slow corner, for the run record
+tree-latency:
+	@mkdir -p $(CHECKS_DIR)/trees
+	@for mode in func shift; do \
+	  CORNER=slow MODE=$$mode SDC=constraints/track_formatter/$$mode.sdc \
+	  GROUP_NETLIST=$(CHECK_GROUP_NETLIST) TOP_NETLIST=$(CHECK_TOP_NETLIST) \
+	  GROUP_SPEF=$(call CHECK_GROUP_SPEF,slow) TOP_SPEF=$(call CHECK_TOP_SPEF,slow) \
+	  $(CHECK_STA) scripts/checks/tree_latency.tcl > $(CHECKS_DIR)/trees/latency_$$mode.log 2>&1; \
+	  grep -q '^tree_latency: done' $(CHECKS_DIR)/trees/latency_$$mode.log || \
+	    { echo "tree_latency: FAIL mode $$mode"; tail -5 $(CHECKS_DIR)/trees/latency_$$mode.log; exit 1; }; \
+	  sed -n '/^clock /,/^tree_latency: done/p' $(CHECKS_DIR)/trees/latency_$$mode.log; \
+	done
