@@ -40,6 +40,7 @@ module track_formatter_tb;
   logic [7:0] ring_out;
   logic ring_out_frame;
   logic test_clk = 1'b0;
+  logic test_mode = 1'b0;
   logic [19:0] scan_out;
 
   track_formatter dut (
@@ -58,7 +59,7 @@ module track_formatter_tb;
     .ring_out(ring_out),
     .ring_out_frame(ring_out_frame),
     .test_clk(test_clk),
-    .test_mode(1'b0),
+    .test_mode(test_mode),
     .scan_en(1'b0),
     .scan_in(20'h00000),
     .scan_out(scan_out)
@@ -518,7 +519,10 @@ module track_formatter_tb;
       board.core_reset_end();
       ready_seen = 1'b0;
     end
-    block_ready(core, ring);
+
+    // in test mode the reset ports bypass the synchronizers, so the reload can come sooner than the bound
+    if (!test_mode)
+      block_ready(core, ring);
   endtask
 
   task automatic flush_input();
@@ -1265,6 +1269,168 @@ module track_formatter_tb;
     ring_flush();
   endtask
 
+  // A reset in test mode reaches the registers without a synchronizer, so its edges, and those of test_mode, fall
+  // midway between ring_clk edges and early in a clk period.
+  task automatic test_safe_phase();
+    @(negedge ring_clk);
+    core_safe_phase();
+  endtask
+
+  task automatic configure_away_from_reset(bit [7:0] length_register, bit [7:0] wrap, bit [15:0] start);
+    bit [15:0] seed;
+    ring_write(TOP_NODE, LENGTH_ADDRESS, length_register);
+    ring_write(TOP_NODE, WRAP_ADDRESS, wrap);
+    write_start(start);
+    for (int t = 0; t < TRACKS; t++) begin
+      seed = 16'($urandom);
+      if (seed[7:0] == SEED_RESET[7:0] || seed[15:8] == SEED_RESET[15:8])
+        seed = seed ^ 16'h0101;
+      write_seed(t, seed);
+    end
+  endtask
+
+  // reads sent back to back, each byte compared with the value given
+  task automatic expect_registers(int nodes[$], bit [7:0] addresses[$], bit [7:0] expected[$], string what);
+    int ids[$];
+    int id;
+    foreach (nodes[i]) begin
+      ring_send({1'b0, 4'b0000, 3'(nodes[i])}, addresses[i], 8'($urandom), 3, 1'b0, id);
+      ids.push_back(id);
+    end
+    while (!ring_results.exists(ids[ids.size()-1]))
+      @(negedge ring_clk);
+    foreach (ids[i])
+      if (ring_results[ids[i]] != expected[i])
+        fail($sformatf("%s: node %0d address %h read %h, expected %h", what, nodes[i], addresses[i],
+                       ring_results[ids[i]], expected[i]));
+  endtask
+
+  // every configuration register of every node, against the given top values and seeds
+  task automatic expect_configuration(bit [7:0] length_register, bit [7:0] wrap, bit [15:0] start,
+                                      bit [LANES-1:0][15:0] seeds[GROUPS], string what);
+    int nodes[$];
+    bit [7:0] addresses[$];
+    bit [7:0] expected[$];
+    nodes = '{TOP_NODE, TOP_NODE, TOP_NODE, TOP_NODE};
+    addresses = '{LENGTH_ADDRESS, WRAP_ADDRESS, START_LOW_ADDRESS, START_HIGH_ADDRESS};
+    expected = '{length_register, wrap, start[7:0], start[15:8]};
+    for (int g = 0; g < GROUPS; g++)
+      for (int a = 0; a < 2 * LANES; a++) begin
+        nodes.push_back(g);
+        addresses.push_back(8'(a));
+        expected.push_back(seeds[g][a / 2][8 * (a % 2) +: 8]);
+      end
+    expect_registers(nodes, addresses, expected, what);
+  endtask
+
+  task automatic expect_reset_configuration(string what);
+    bit [LANES-1:0][15:0] seeds[GROUPS];
+    foreach (seeds[g])
+      for (int k = 0; k < LANES; k++)
+        seeds[g][k] = SEED_RESET;
+    expect_configuration(8'hFF, 8'h00, 16'h0000, seeds, what);
+  endtask
+
+  task automatic expect_counts_zero(string what);
+    int nodes[$];
+    bit [7:0] addresses[$];
+    bit [7:0] expected[$];
+    for (int g = 0; g < GROUPS; g++) begin
+      nodes.push_back(g);
+      addresses.push_back(GROUP_PAIRS_LOW_ADDRESS);
+      nodes.push_back(g);
+      addresses.push_back(GROUP_PAIRS_HIGH_ADDRESS);
+    end
+    nodes.push_back(TOP_NODE);
+    addresses.push_back(TOP_PAIRS_LOW_ADDRESS);
+    nodes.push_back(TOP_NODE);
+    addresses.push_back(TOP_PAIRS_HIGH_ADDRESS);
+    foreach (nodes[i])
+      expected.push_back(8'h00);
+    expect_registers(nodes, addresses, expected, what);
+  endtask
+
+  task automatic pulse_test_resets(bit core, bit ring);
+    test_safe_phase();
+    assert_resets(core, ring);
+    if (core)
+      flush_input();
+    wait_ns(RESET_NS);
+    test_safe_phase();
+    release_resets(core, ring);
+  endtask
+
+  // Resets with test_mode high, scan_en low and the functional clocks running, as in capture. The bypass takes
+  // each reset port to every node and group, which must then show the same effects as in functional mode.
+  task automatic run_test_mode_resets();
+    longint base;
+
+    // ring reset mid-set, after every register has left its reset value
+    configure_away_from_reset(8'd11, 8'h2C, 16'h5678);
+    settle();
+    ready_mode = 2;
+    enqueue_set(12, 8'h2C, 16'h5678);
+    wait_input_done();
+    wait_quiet();
+    test_safe_phase();
+    test_mode = 1'b1;
+    expect_configuration(8'd11, 8'h2C, 16'h5678, board.seed_mirror, "test mode entered");
+    base = accepted_total + words_ahead();
+    enqueue_set(12, 8'h2C, 16'h5679);
+    wait_accepted(base + 20);
+    pulse_test_resets(1'b0, 1'b1);
+    enqueue_set(MAX_LENGTH, 0, 16'h567A);
+    wait_input_done();
+    drain_and_check();
+    expect_reset_configuration("ring reset in test mode");
+
+    // core reset mid-pair at the output, with the input idle
+    configure_away_from_reset(8'd11, 8'h35, 16'h9ABC);
+    settle();
+    enqueue_set(12, 8'h35, 16'h9ABC);
+    enqueue_set(12, 8'h35, 16'h9ABD);
+    wait_input_done();
+    wait_sets_opened();
+    wait_cycles(20);
+    if (8'(board.sets.size()) == 8'h00)
+      fail("the pair count's low byte is zero before the core reset, so a kept count would not show");
+    pulse_test_resets(1'b1, 1'b0);
+    expect_ready_rises(3000.0);
+    settle();
+    expect_counts_zero("core reset in test mode");
+    expect_configuration(8'd11, 8'h35, 16'h9ABC, board.seed_mirror, "core reset in test mode");
+    enqueue_set(12, 8'h35, 16'h9ABC);
+    wait_input_done();
+    drain_and_check();
+
+    // both together, while idle
+    configure_away_from_reset(8'd2, 8'h4E, 16'h0F0F);
+    settle();
+    enqueue_set(3, 8'h4E, 16'h0F0F);
+    wait_input_done();
+    drain_and_check();
+    pulse_test_resets(1'b1, 1'b1);
+    expect_ready_rises(3000.0);
+    settle();
+    expect_counts_zero("both resets in test mode");
+    expect_reset_configuration("both resets in test mode");
+    ring_write(TOP_NODE, LENGTH_ADDRESS, 8'd0);
+    settle();
+    enqueue_set(1, 0, 16'h0000);
+    wait_input_done();
+    drain_and_check();
+
+    // back in functional mode
+    test_safe_phase();
+    test_mode = 1'b0;
+    ring_idle(2);
+    pulse_resets(1'b1, 1'b1, RESET_NS);
+    expect_ready_rises(3000.0);
+    enqueue_set(MAX_LENGTH, 0, 16'h0000);
+    wait_input_done();
+    drain_and_check();
+  endtask
+
   task automatic run_ring_reset();
     int id;
     longint base;
@@ -1336,6 +1502,8 @@ module track_formatter_tb;
     // resets while the groups hold pairs, one longer than many pairs and one a little longer than a pair
     hold_pairs_in_ring_reset(LONG_RESET_NS, 1'b1);
     hold_pairs_in_ring_reset(SHORT_RESET_NS, 1'b0);
+
+    run_test_mode_resets();
   endtask
 
   // reset edges away from the sample point, moved by the same amount in every step of a sweep
