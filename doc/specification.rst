@@ -371,6 +371,13 @@ leaves reset at the second ``clk`` edge after the fourth ``ring_clk`` edge and c
 before the fifth ``ring_clk`` edge. The next transfer is loaded at the twelfth edge. A status read whose byte 2 the
 node registers at the tenth edge or later therefore returns the core's status as it stood after the release.
 
+While ``test_mode`` is high, the bypass multiplexers of the reset synchronizers and of the distribution take each
+reset port straight to every register of its domain, the top's ring node, every group and both ends of every crossing
+included. A reset then has the effects given in the table above, but every register of the domain leaves it as the
+port rises. The release edges given in this section (the fourth and the ninth ``ring_clk`` edge) therefore hold in
+functional mode only. With the clocks running, the tester releases a reset in test mode between clock edges, because
+no synchronizer stands in front of the registers.
+
 Clocks, modes and test
 ----------------------
 
