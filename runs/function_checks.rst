@@ -174,8 +174,11 @@ a crossing transferring). The top catches 26 of 30 and 18 of 20. The survivors:
 * group 8: lane 4's ready takes ``fifo_count >= 4`` as always true. Not answered. The pair buffer feeds every lane in
   the same cycle, so the seven other lanes, whose ready the group ANDs with lane 4's, should never be ready while
   lane 4 lacks its four bits. This is argued, not proved.
-* top 13: the test-mode input of group 0's ring reset multiplexer stuck at 1. It is selected only while
-  ``test_mode`` is high, which no functional run sets.
+* top 13: pin A1 of a ring reset multiplexer, the input that ``test_mode`` selects, stuck at 1. Sign-off names the
+  net after group 0's multiplexer (``g_group[0].u_ring_reset_bypass.port_reset_n``), which is the ``ring_rst_n``
+  port itself, and the mutated netlist puts the change on pin A1 of the top's own ``u_ring_reset_bypass``, which
+  resets the top's ring node. In test mode ``ring_rst_n`` then no longer reaches that node. No run set
+  ``test_mode`` high until m7, in which the test-mode resets of ring_reset catch it (see Resets in test mode below).
 * top 19: the top's status ``request`` never reset. It leaves reset at 1, so the first transfer after a reset carries
   the cleared hold register and the count follows one transfer later, while PAIRS reads 0 as it does before the
   first transfer in the RTL. After a core reset the status that the RTL captures first is all zeros as well, so
@@ -272,6 +275,55 @@ and the RTL in both:
   value transferred before the reset. The RTL clears the ring side of every status crossing on either reset, so
   PAIRS reads 0 during a core reset and until the first transfer after it. The scoreboard still skips status reads
   during a reset.
+
+Resets in test mode
+~~~~~~~~~~~~~~~~~~~
+
+No run had set ``test_mode`` high, so nothing checked the inputs that the bypass multiplexers select in test mode.
+The specification's section Resets now says what a reset does there, as the RTL's structure gives it: the table's
+effects hold, every register of the domain leaves reset as the port rises, and the release edges given for
+functional mode do not apply. ring_reset now ends with resets in test mode, with ``scan_en`` low and both functional
+clocks running. Before each reset every configuration register of every node (LENGTH, WRAP, START_LOW, START_HIGH
+and all 64 seed bytes) is written away from its reset value. The run then applies a ring reset in the middle of a
+set, a core reset in the middle of a pair with the input idle, and both together while idle. After each, every
+configuration register is read over the ring, at its reset value after a ring reset and at its written value after
+a core reset, and every node's PAIRS_LOW and PAIRS_HIGH must read 0 after a core reset. The sets that follow must take
+the reset configuration with the data set count continued, or the start value after a core reset. The run then
+leaves test mode and resets both domains in functional mode. Reset and ``test_mode`` edges fall midway between
+``ring_clk`` edges and early in a ``clk`` period, and the bench's earliest moment for ``cw_ready`` after a reset is
+applied in functional mode only. The checks were added to ring_reset and not given a run of their own, because a
+thirteenth entry fails the design check (``fail bench/runs: 13 runs (at most 12)``).
+
+Both readings of mutant 13 fail the run. In m7's ``--seed 2`` draw the mutant itself fails ring_reset with 185
+errors, and a local copy of ``track_formatter.sv`` with pin A1 of group 0's ring multiplexer tied to 1 fails it with
+80:
+
+.. code-block:: text
+
+   ERROR at 181758.7 ns: cw_ready high during ring reset
+   ERROR at 291531.3 ns: ring reset in test mode: node 4 address 00 read 0b, expected ff
+
+   ERROR at 197673.7 ns: set 19 (data set 567a wrap 00 L=256) track 0 pair 6: data bit 116 of 2276 differs (2276 bits came, seed ace1)
+   ERROR at 210971.3 ns: ring reset in test mode: node 0 address 00 read f2, expected e1
+
+Run m7 is ``signoff run --only lock,design,bench,mutants`` of the top with the default draw and with ``--seed 2``, on
+this bench and the same RTL. All twelve runs pass with no mutant on.
+
+======= ======= ======== ========== ==========
+Level   Seed    Draw     m6         m7
+======= ======= ======== ========== ==========
+top     1       all      29 of 30   29 of 30
+top     1       control  19 of 20   19 of 20
+top     2       all      28 of 30   29 of 30
+top     2       control  18 of 20   18 of 20
+======= ======= ======== ========== ==========
+
+The survivors are top 7 and 111 in the default draw and top 25, 98 and 99 in the second, each proved or argued
+equivalent above. ring_reset now simulates 298 us instead of 154 us and took 1.7 to 2.7 s. The twelve runs took 20.2,
+21.1 and 27.8 s of simulation together (``rtl_simulation_s`` of a bench-only run and of the two draws of m7), against
+the 40 s budget, on a machine shared with a layout build (load average 6 to 10). The old bench took 26.9 s beside
+them. The group's draws, coverage and gatesim were not run on the new bench. Gatesim needs the synthesized and final
+netlists of a build, which this checkout does not hold.
 
 Coverage
 --------
