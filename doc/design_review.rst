@@ -184,11 +184,11 @@ nothing run. Findings R1 to R4 are serious.
        0.500 ns and the slices missed hold by 0.118 ns (slow) and 0.101 ns (fast), while the abstract-view sign-off
        passed both.
      - serious
-     - Fixed in part. Group budgets are derived from the top's budgets and the top's own path (Budgets, Group
-       ports), and the top's core tree is balanced to the groups' registers through the mean register latency that
-       the group's view carries (Clock trees). Flat hold now passes. Flat setup misses by 0.034 ns at the slow
-       corner on run t22, from ``chan_ready[28]`` into group 3, because the group view's setup arc on ``chan_ready``
-       is 0.12 ns shorter than the flat, derated path through the group (pending, with four attempts).
+     - Fixed. Group budgets are derived from the top's budgets, the top's own path and the early derate of the top's
+       clock path to the group pin (Budgets, Group ports), and the top's core tree is balanced to the groups'
+       registers through the mean register latency that the group's view carries (Clock trees). The group's views
+       carry the group's own derates in their check arcs, which the timing-model writer leaves out. Flat timing
+       passes in every mode at both corners on run c8 (setup +0.118 ns, hold +0.051 ns).
      - ``make check-flat-timing`` in func, shift and capture at both corners on the ``make signoff`` build
    * - R2
      - Phase 0 reached the top's switches and group 0 over one sg13g2_buf_2 and about 2.5 mm, with 1.67 to

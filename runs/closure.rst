@@ -330,26 +330,102 @@ window, hold cells (3.03% and 3.57%), shift IR (0.984% and 0.935%), TopMetal2 sp
 flat setup failed at -0.034 ns in func and capture at the slow corner, so ``make signoff`` ended with status 2 on
 that check alone.
 
+Derated check arcs and the channel budget (c8)
+----------------------------------------------
+
+OpenSTA's timing-model writer moves the constraints' derating factors aside while it times the block, so every setup
+and hold arc of a group view was written without the 5% derates of the group's own data and clock paths. The top
+applies its derates to the view's delay arcs, but a check arc is not derated, so the top closed ``chan_ready`` against
+an arc that flat timing reads longer. On the group of run c7 (the flow of c6 rebuilt) the view's slow setup arc on
+``chan_ready`` was 0.626 ns and the derated one 0.794 ns.
+
+The view stage now adds the derates back. It times each input as the model does, from the default arrival clock
+with the port delays removed, reads the worst slack to each clock with and without the derates, and adds the
+difference to that input's setup or hold arcs on that clock. On c7's group it added 0.09 to 0.31 ns to the 1,016
+check values of the slow view (``chan_ready`` 0.16 to 0.17 ns for setup and 0.10 to 0.12 ns for hold). The step stops
+when an arc of the view has no slack to go with it, and it did so twice while it was written:
+
+.. code-block:: text
+
+   Error: abstract.tcl, 196 .../track_group.slow.lib: hold arc of frame_start on clk has no slack read with and without the derates
+   Error: abstract.tcl, 199 .../track_group.slow.lib: hold arc of ring_rst_n on clk has no slack read with and without the derates
+
+The first came from inputs without a delay, which take no arrival unless ``sta_input_port_default_clock`` is set,
+and the second from the asynchronous checks of all clocks, which share one path group, so each clock is now asked
+for apart.
+
+With the derated view the top would still have missed, since the group used its whole budget on ``chan_ready``
+(+0.057 ns in the group's own timing of c7). The budget was derived from the top's data path alone. Measured on the
+routed top of c7 at the slow corner, that path is 0.727 ns from the port to the group pin (0.804 ns from a group's
+``chan_data`` pin to the port), and the group pin's clock arrives 2.35 to 2.70 ns after the ``clk`` port, early to
+late. The early derate of that clock path, 0.13 ns against the mean arrival that the top's budget counts from, is
+not in the group's budget, which sees only its own tree. The ``chan_ready`` budget became 4.0 + 0.73 + 0.13, rounded
+to 4.9 ns (from 4.75 ns), in all three modes.
+
+Run c8 is ``make signoff THREADS=8`` from a clean checkout of commit 0d781e2 into an empty build folder. Its make
+process was stopped by mistake during the top's detailed routing, whose own process ran on to its end, and the same
+``make signoff`` was started again in the same folder once the routed database was written, at commit 18bdf39, which
+adds only the bench, documents and records to 0d781e2. The group's repair shortened the lanes' ``chan_ready`` paths
+for the new budget, and its derated slow setup arc on ``chan_ready`` fell to 0.582 ns. The table gives the flows'
+final-stage figures. Run c7 is the flow of c6 rebuilt from commit 7c3bf0f, stopped before its sign-off, and its top
+came out as c4's and t22's (+0.126 ns, 5,220,650 um2), not as c6's:
+
+================================ =============== ===============
+Figure                           c7              c8
+================================ =============== ===============
+group flow, final setup          +0.055 ns       +0.102 ns
+group hold cells                 2.40%           2.18%
+view setup arc, ``chan_ready``   0.626 ns        0.582 ns (derated)
+top flow, final setup            +0.126 ns       +0.158 ns
+top hold cells                   3.09%           3.91%
+flat setup, func, slow           not run         +0.118 ns
+flat hold, func, fast            not run         +0.051 ns
+================================ =============== ===============
+
+Flat timing now passes in every mode at both corners:
+
+.. code-block:: text
+
+   flat_timing: PASS mode func corner slow setup 0.118 ns hold 0.208 ns
+   flat_timing: PASS mode func corner fast setup 2.025 ns hold 0.051 ns
+   flat_timing: PASS mode shift corner slow setup 0.779 ns hold 0.135 ns
+   flat_timing: PASS mode shift corner fast setup 4.854 ns hold 0.050 ns
+   flat_timing: PASS mode capture corner slow setup 0.118 ns hold 0.208 ns
+   flat_timing: PASS mode capture corner fast setup 2.025 ns hold 0.051 ns
+
+The top's hold cells rose from 3.09% to 3.91% of its cell area, since the derated hold arcs of the groups' inputs
+are up to 0.09 ns longer at the fast corner and the flow repairs hold against them.
+
 Tree latency and skew
 ---------------------
 
-Register clock latency at the slow corner, from the level's clock port to each register's clock pin, on the final
-databases (run t19 for the top, g11 for the group; the group's figures are taken with its port driven by an
-sg13g2_buf_2):
+Register clock latency at the slow corner on the final layout of c8, both levels flat, from the top's clock ports to
+the mean of each register's early and late arrival (``make tree-latency``). The registers include the SRAMs, whose
+clocks are taken early for their input hold, so each core tree's minimum is an SRAM's clock pin:
 
 =================== ========= ========= ========= ========= ==========
-Tree                Registers Min (ns)  Mean (ns) Max (ns)  Skew (ns)
+Tree and part       Registers Min (ns)  Mean (ns) Max (ns)  Skew (ns)
 =================== ========= ========= ========= ========= ==========
-top clk             2,405     3.659     4.238     4.689     1.029
-top ring_clk        118       4.421     4.429     4.440     0.019
-top shift_clk0      2,523     4.102     4.670     5.131     1.029
-group clk           3,034     1.564     1.721     1.906     0.342
-group ring_clk      302       1.889     1.914     1.925     0.036
-group shift_clk     3,336     1.569     1.750     2.003     0.434
+clk, top            2,409     2.338     4.132     4.639     2.301
+clk, group 0        3,036     3.416     4.254     4.436     1.020
+clk, group 1        3,036     3.212     4.049     4.232     1.020
+clk, group 2        3,036     3.299     4.136     4.319     1.020
+clk, group 3        3,036     3.212     4.049     4.232     1.020
+ring_clk, top       118       4.394     4.402     4.412     0.018
+ring_clk, group 0   302       4.256     4.272     4.285     0.029
+ring_clk, group 1   302       4.184     4.201     4.213     0.029
+ring_clk, group 2   302       4.296     4.313     4.325     0.029
+ring_clk, group 3   302       4.175     4.192     4.204     0.029
+shift_clk0, top     2,527     2.554     4.344     4.856     2.301
+shift_clk0, group 0 3,338     3.955     4.816     5.066     1.111
+shift_clk1, group 1 3,338     3.679     4.540     4.790     1.111
+shift_clk2, group 2 3,338     4.045     4.906     5.156     1.111
+shift_clk3, group 3 3,338     3.726     4.587     4.837     1.111
 =================== ========= ========= ========= ========= ==========
 
-The top's core tree is 4.2 ns deep on average because it is delayed to the groups' registers. The 1 ns of skew comes
-from its gated branches and the early taps of the SRAMs. A designed spine from the ``clk`` pin was not tried.
+The groups' means lie within 0.12 ns of the top's (4.049 to 4.254 against 4.132 ns), the clock stage's balance step
+being 0.1 ns. The top's core tree is about 4.1 ns deep on average because it is delayed to the groups' registers. A
+designed spine from the ``clk`` pin was not tried.
 
 Before and after
 ----------------
