@@ -71,13 +71,6 @@ reason = "each reset is asserted asynchronously and released through a two-flop 
 
 [[crossing]]
 scheme = "static"
-from = ["u_group*.scan_out"]
-to = ["scan_out"]
-modes = ["func", "capture"]
-reason = "a group ANDs its scan outputs with scan_en, so outside shift they stay at 0 whichever domain the chain ends in"
-
-[[crossing]]
-scheme = "static"
 from = ["scan_in"]
 modes = ["func", "capture"]
 reason = "scan inputs reach only scan data pins, which scan_en low deselects outside shift"
