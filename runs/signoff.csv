@@ -4,28 +4,28 @@ track_formatter,bench_input_gbps,8.53
 track_formatter,cell_area_um2,280780
 track_formatter,core_area_um2,6.352e+06
 track_formatter,die_area_um2,6.43759e+06
-track_formatter,excepted_endpoints,10846
+track_formatter,excepted_endpoints,10838
 track_formatter,exceptions,32
-track_formatter,hold_slack_ns,0.032053
+track_formatter,hold_slack_ns,0.051818
 track_formatter,max_delays_ns,47.5
 track_formatter,period_ns,7.5
 track_formatter,power_mw,145.914
-track_formatter,setup_slack_ns,0.063538
+track_formatter,setup_slack_ns,0.049137
 track_formatter,synth_cells,7002
 track_formatter,timed_endpoints,25473
-track_formatter,wire_length_um,1.9851e+06
+track_formatter,wire_length_um,1.95598e+06
 track_group,bench_cycles,16673
 track_group,bench_input_gbps,8.53
 track_group,cell_area_um2,416363
 track_group,core_area_um2,1.10883e+06
 track_group,die_area_um2,1.14307e+06
-track_group,excepted_endpoints,14312
+track_group,excepted_endpoints,14300
 track_group,exceptions,27
-track_group,hold_slack_ns,0.040129
+track_group,hold_slack_ns,0.044864
 track_group,max_delays_ns,7.5
 track_group,period_ns,7.5
 track_group,power_mw,29.607
-track_group,setup_slack_ns,0.056626
+track_group,setup_slack_ns,0.101827
 track_group,synth_cells,19674
 track_group,timed_endpoints,30505
-track_group,wire_length_um,1.19285e+06
+track_group,wire_length_um,1.18949e+06
