@@ -6,10 +6,13 @@ of the set buffer and four placed instances of the hardened partition ``track_gr
 only the top. Its function is given in the Track formatter specification, and what is seen at its ports and
 registers in the Track formatter interfaces.
 
-The figures in these notes come from build t22 of the top and g11 of the group, and every table names its run. The
-group passes the sign-off command with SIGNOFF PASS. The top's sign-off of t22 passed every check but the record,
-which still held the figures of t21 and was then renewed from t22. Flat setup of both levels, one of the project's own
-checks, still fails and is the one item on the pending list, so the block is not signed off (see Known limits).
+The figures in these notes come from build c8, in which ``make signoff`` rebuilt both levels from a clean checkout,
+and every table names its run. Flat timing of both levels, one of the project's own checks, passes in every mode at
+both corners, and so do the other own checks. The first sign-off of c8 failed at both levels on the record, which
+still held the figures of c6. The top also failed on the group's result and on a crossing entry for the groups'
+ring-domain scan outputs, which no longer matches a crossing because every chain of the c8 group ends on a ``clk``
+flip-flop. After the record was renewed from c8 and the entry removed, the sign-off command's release runs on the c8
+build gave SIGNOFF PASS at both levels (see Known limits).
 
 .. list-table:: Runs behind the figures
    :header-rows: 1
@@ -18,13 +21,15 @@ checks, still fails and is the one item on the pending list, so the block is not
    * - Run
      - Level
      - Build
-   * - g11
+   * - c8
      - ``track_group``
-     - ``make signoff`` of commit 8c22412 from a clean checkout. No input of the group's flow has changed up to
-       ba67666.
-   * - t22
+     - ``make signoff`` of commit 0d781e2 from a clean checkout into an empty build folder, with the ``chan_ready``
+       input budget of 4.9 ns and the derated check arcs in the views
+   * - c8
      - ``track_formatter``
-     - rebuilt from synthesis on the views of g11, its final layout from the flow of commit ba67666
+     - rebuilt from synthesis in the same run on the views of the c8 group. The run's make was stopped during the
+       top's detailed routing and started again in the same folder at commit 18bdf39 once the routed database was
+       written. That commit adds only bench runs, documents and records to 0d781e2.
 
 Views
 -----
@@ -49,7 +54,8 @@ one file for each of the modes ``func``, ``shift`` and ``capture``. The corners 
      - outline, pins, obstructions and supply pins
    * - Timing model
      - ``LEVEL.CORNER.lib``
-     - one Liberty file per corner, with the clock-tree paths behind each clock pin
+     - one Liberty file per corner, with the clock-tree paths behind each clock pin and the level's own 5% derates
+       in every setup and hold arc
    * - Netlist
      - ``LEVEL.v``
      - final netlist with scan, clock tree and repair cells
@@ -73,13 +79,19 @@ one file for each of the modes ``func``, ``shift`` and ``capture``. The corners 
 The top's mean register latency from ideal clock pins is written beside its models, as
 ``build/track_formatter/abstract/track_formatter.CORNER.latency``.
 
+OpenSTA's ``write_timing_model`` sets the constraints' derates aside while it times a level, so the view stage adds
+them back to the check arcs. For each input and clock it reads the worst slack with and without the derates (1.05
+late, 0.95 early) and adds the difference to that input's setup or hold arcs on that clock. The delay arcs and
+clock-tree paths are written without derates, and the chip's own derates apply to them. On c8 this added up to
+0.590 ns to the check arcs of the top's slow view and up to 0.238 ns to those of the group's.
+
 Outline and placement
 ---------------------
 
 Both outlines are die-area goals of the locked limits. Coordinates are in micrometres from the lower-left
 corner of the level as drawn.
 
-.. list-table:: Outlines (final databases of t22 and g11)
+.. list-table:: Outlines (final databases of c8)
    :header-rows: 1
    :widths: 20 20 20 20 20
 
@@ -105,7 +117,7 @@ of 462 um between the two rows (y 781.20 to 1243.20). The band holds the top's l
 keep-out. The south row is mirrored, so every group's spine edge faces the band and every channel port faces the
 nearest die edge.
 
-.. list-table:: Placement in the top (run t22)
+.. list-table:: Placement in the top (run c8)
    :header-rows: 1
    :widths: 26 22 14 38
 
@@ -145,7 +157,7 @@ nearest die edge.
 In the group as drawn (R0), the south edge is the spine edge, the north edge the outer edge and the east edge carries
 the ring and scan ports. Its two SRAMs are stacked at the centre of the spine edge at x 363.78, the lower one MX at
 y 7.56 and the upper one R0 at y 189.00, with their pin rows facing a 62.66 um channel. The floorplan check
-(``scripts/check_floorplan.tcl``) passes on the final database of t22: the outline, the SRAM orientations, the sides
+(``scripts/check_floorplan.tcl``) passes on the final database of c8: the outline, the SRAM orientations, the sides
 of all 323 signal pins, the keep-out, both 36 um channels, the routing layers and the four chains.
 
 Pins
@@ -156,7 +168,7 @@ pins on the north and south edges are Metal2, 0.20 x 1.00 um in the top and 0.20
 row of the east and west edges and of the group's spine edge, the ports follow the order given, each bus from bit 0
 upwards, from south to north or from west to east.
 
-.. list-table:: ``track_formatter`` pins (run t22)
+.. list-table:: ``track_formatter`` pins (run c8)
    :header-rows: 1
    :widths: 10 12 50 8 20
 
@@ -197,7 +209,7 @@ Each track t has six channel pins, 0.96 um apart, in the order ``chan_data[4t+3]
 above or below the group pins that they feed, and the tracks of the south row have the same x positions as those of
 the north row.
 
-.. list-table:: x of ``chan_data[4t+3]``, the first pin of track t (run t22)
+.. list-table:: x of ``chan_data[4t+3]``, the first pin of track t (run c8)
    :header-rows: 1
    :widths: 16 21 21 21 21
 
@@ -247,7 +259,7 @@ the north row.
      - 23: 1470.24
      - 31: 3018.24
 
-.. list-table:: ``track_group`` pins, as drawn (run g11)
+.. list-table:: ``track_group`` pins, as drawn (run c8)
    :header-rows: 1
    :widths: 12 12 50 8 18
 
@@ -302,7 +314,7 @@ channel tap is a 4.8 um TopMetal2 stub from its outermost strap to the die edge,
 strap (x 1574.40 to 1589.60 in the south VDD strap and x 1590.40 to 1605.60 in the north VSS strap). The last column
 gives the sides from which a TopMetal2 wire of the chip reaches each tap without crossing the other rail.
 
-.. list-table:: Supply taps on TopMetal2 (run t22)
+.. list-table:: Supply taps on TopMetal2 (run c8)
    :header-rows: 1
    :widths: 8 8 22 22 40
 
@@ -377,7 +389,7 @@ on top of the figures below. Every tap can be reached from outside the outline.
 
 The supply current follows from the sign-off's power figure at the typical corner. The workload is sustained
 32-track writing at 8.53 Gb/s, and each group counts with 29.7 mW, about the power of its own sign-off (29.6 mW on
-g11). The share of each tap was not measured, so the last column is the mean of the six taps of a rail.
+c8). The share of each tap was not measured, so the last column is the mean of the six taps of a rail.
 
 .. list-table:: Supply current at 1.20 V
    :header-rows: 1
@@ -389,24 +401,24 @@ g11). The share of each tap was not measured, so the last column is the mean of 
      - Mean a tap
      - Source
    * - functional workload
-     - 145.2 mW
-     - 121.0 mA
+     - 145.3 mW
+     - 121.1 mA
      - 20.2 mA
-     - sign-off power check, t22
+     - sign-off power check, c8
    * - functional workload, 1.25 times the power
-     - 181.5 mW
-     - 151.3 mA
+     - 181.7 mW
+     - 151.4 mA
      - 25.2 mA
      - scaled from the line above
    * - shift, every clock gate open
-     - 75.7 mW
-     - 63.1 mA
+     - 75.9 mW
+     - 63.3 mA
      - 10.5 mA
-     - ``make check-ir-shift``, t22
+     - ``make check-ir-shift``, c8
    * - shift, 1.25 times the power
-     - 94.6 mW
-     - 78.9 mA
-     - 13.1 mA
+     - 94.9 mW
+     - 79.1 mA
+     - 13.2 mA
      - scaled from the line above
 
 The power rests on activity from a run without cell delays, so glitch power is left out, and inside the top each
@@ -436,29 +448,29 @@ by the same factor with the power, at the same supply voltage.
      - VSS
      - Worst point
    * - ``track_formatter``
-     - t22
-     - 0.906% (10.87 mV)
-     - 0.924% (11.09 mV)
+     - c8
+     - 0.907% (10.88 mV)
+     - 0.925% (11.10 mV)
      - in ``u_group3``, at (2361.44, 403.20) for VDD and (2351.44, 403.09) for VSS
    * - ``track_group``
-     - g11
-     - 0.034% (0.41 mV)
-     - 0.058% (0.69 mV)
-     - (526.04, 676.17) for VDD and (1498.32, 75.21) for VSS, as drawn
+     - c8
+     - 0.036% (0.44 mV)
+     - 0.045% (0.54 mV)
+     - (1502.12, 71.50) for VDD and (1498.32, 75.21) for VSS, as drawn
    * - both levels
      -
-     - 0.940% (11.28 mV)
-     - 0.982% (11.78 mV)
+     - 0.943% (11.32 mV)
+     - 0.970% (11.64 mV)
      - sum of the lines above
    * - both levels, 1.25 times the power
      -
-     - 1.175% (14.10 mV)
-     - 1.227% (14.73 mV)
+     - 1.179% (14.15 mV)
+     - 1.212% (14.55 mV)
      - sum times 1.25, limit 2%
 
 Each level also meets its share of the limit at the workload's power, 1.1% for the top and 0.45% for a group, which
 add up to 1.55% and to 1.94% at 1.25 times the power. In shift with every clock gate open, ``make check-ir-shift``
-gives 0.984% for VDD and 0.935% for VSS for both levels at 1.25 times the power on t22 with g11, by the same sum.
+gives 1.066% for VDD and 0.963% for VSS for both levels at 1.25 times the power on c8, by the same sum.
 
 Keep-out
 --------
@@ -470,7 +482,7 @@ Metal1 to TopMetal1, and its grid holds no shape there below TopMetal2.
 
 Only the top's TopMetal2 power straps cross the keep-out. Four pairs lie wholly within its height, one more VSS strap
 overlaps its south edge and one more VDD strap its north edge. No cell, signal wire or TopMetal1 shape of the block lies in it,
-which the floorplan check confirms on t22. The top's abstract leaves the keep-out open on Metal1 to TopMetal1, so the
+which the floorplan check confirms on c8. The top's abstract leaves the keep-out open on Metal1 to TopMetal1, so the
 chip can place the monitor there. Around it the abstract obstructs those layers, and TopMetal2 over the whole outline,
 so the views give the monitor no route out of the keep-out (see Known limits).
 
@@ -508,8 +520,8 @@ Clocks
      - generated from ``test_clk``, phase k rising 10k ns after phase 0 and high for two ``test_clk`` periods
 
 Every clock carries an uncertainty of 0.2 ns for setup and 0.05 ns for hold and a 5% derate on every cell and net
-delay, and every clock path is limited to 0.75 ns of slew. With both levels flat, the worst clock pin of t22 reads
-0.606 ns at the slow corner (``make check-clock-slew``). ``test_clk`` has no effect while ``test_mode`` is low,
+delay, and every clock path is limited to 0.75 ns of slew. With both levels flat, the worst clock pin of c8 reads
+0.624 ns at the slow corner (``make check-clock-slew``). ``test_clk`` has no effect while ``test_mode`` is low,
 because the divider is then held clear with every phase low. In shift, the chains run on the phases and ``clk`` and
 ``ring_clk`` are parked low. In capture, the tester pulses ``clk`` and ``ring_clk``.
 
@@ -518,11 +530,12 @@ Latency and skew
 
 The top's core tree is balanced to the groups' registers, so its own registers sit as deep as the groups' registers
 seen from the top's ``clk`` pin. The chip balances its registers on the block's interfaces to the mean register
-latency below. The Liberty model carries the shortest and longest clock-tree path of each clock pin, 1.94 ns and
-4.07 ns for ``clk`` at the slow corner on t22. On t21 the shortest ended at an SRAM's early tap. A tree builder that
-takes the mean of the two as the insertion delay places the chip's registers about 0.65 ns before the block's.
+latency below. The Liberty model carries the shortest and longest clock-tree path of each clock pin, 1.80 ns and
+4.10 ns for ``clk`` at the slow corner on c8. The shortest ends at an SRAM's clock pin, which is taken early for the
+SRAM's input hold. A tree builder that takes the mean of the two as the insertion delay places the chip's registers
+about 0.65 ns before the block's.
 
-.. list-table:: Mean register latency in ns (sign-off clock arrival of t22 and g11)
+.. list-table:: Mean register latency in ns (sign-off clock arrival of c8)
    :header-rows: 1
    :widths: 16 34 12 12 12 14
 
@@ -534,106 +547,156 @@ takes the mean of the two as the insertion delay places the chip's registers abo
      - Slow, ideal pin
    * - ``clk``
      - top's own, 2,405
-     - 4.190
-     - 2.643
-     - 1.763
-     - 3.664
+     - 4.135
+     - 2.593
+     - 1.715
+     - 3.600
    * - ``ring_clk``
      - top's own, 118
-     - 4.480
-     - 2.811
-     - 1.881
-     - 4.039
+     - 4.402
+     - 2.757
+     - 1.841
+     - 3.951
    * - ``shift_clk0``
      - top's own, 2,523
-     - 4.417
-     - 2.771
-     - 1.842
-     - 4.312
+     - 4.347
+     - 2.718
+     - 1.792
+     - 4.239
    * - ``test_clk``
      - divider, 4
-     - 0.290
-     - 0.184
-     - 0.124
-     - 0.185
+     - 0.294
+     - 0.186
+     - 0.125
+     - 0.186
    * - ``clk``
      - group's, from its own pin
-     - 1.721
-     - 1.094
-     - 0.731
-     - 1.579
+     - 1.748
+     - 1.112
+     - 0.743
+     - 1.593
    * - ``ring_clk``
      - group's, from its own pin
-     - 1.914
-     - 1.194
-     - 0.785
-     - 1.866
+     - 1.901
+     - 1.187
+     - 0.783
+     - 1.862
    * - ``shift_clk``
      - group's, from its own pin
-     - 1.750
-     - 1.116
-     - 0.753
-     - 1.696
+     - 1.751
+     - 1.119
+     - 0.756
+     - 1.698
 
 The sign-off figures count each port as driven by an sg13g2_buf_2, as the constraints do. The last column is the
-same mean from an ideal pin, from the ``.latency`` files of the two levels. The spread of each tree was last recorded
-on build t19 of the top and on g11:
+same mean from an ideal pin, from the ``.latency`` files of the two levels. ``make tree-latency`` gives the spread of
+each tree on c8 with both levels flat, from the top's clock ports to the mean of each register's early and late
+arrival. Its counts include the SRAMs.
 
 .. list-table:: Register latency at the slow corner in ns (run record Boundary timing, clock trees and the scan_en window, section Tree latency and skew)
    :header-rows: 1
-   :widths: 22 10 14 14 14 14 12
+   :widths: 28 14 14 14 14 16
 
-   * - Tree
-     - Run
+   * - Tree and part
      - Registers
      - Min
      - Mean
      - Max
      - Skew
-   * - top ``clk``
-     - t19
-     - 2,405
-     - 3.659
-     - 4.238
-     - 4.689
-     - 1.029
-   * - top ``ring_clk``
-     - t19
+   * - ``clk``, top
+     - 2,409
+     - 2.338
+     - 4.132
+     - 4.639
+     - 2.301
+   * - ``clk``, group 0
+     - 3,036
+     - 3.416
+     - 4.254
+     - 4.436
+     - 1.020
+   * - ``clk``, group 1
+     - 3,036
+     - 3.212
+     - 4.049
+     - 4.232
+     - 1.020
+   * - ``clk``, group 2
+     - 3,036
+     - 3.299
+     - 4.136
+     - 4.319
+     - 1.020
+   * - ``clk``, group 3
+     - 3,036
+     - 3.212
+     - 4.049
+     - 4.232
+     - 1.020
+   * - ``ring_clk``, top
      - 118
-     - 4.421
-     - 4.429
-     - 4.440
-     - 0.019
-   * - top ``shift_clk0``
-     - t19
-     - 2,523
-     - 4.102
-     - 4.670
-     - 5.131
-     - 1.029
-   * - group ``clk``
-     - g11
-     - 3,034
-     - 1.564
-     - 1.721
-     - 1.906
-     - 0.342
-   * - group ``ring_clk``
-     - g11
+     - 4.394
+     - 4.402
+     - 4.412
+     - 0.018
+   * - ``ring_clk``, group 0
      - 302
-     - 1.889
-     - 1.914
-     - 1.925
-     - 0.036
-   * - group ``shift_clk``
-     - g11
-     - 3,336
-     - 1.569
-     - 1.750
-     - 2.003
-     - 0.434
+     - 4.256
+     - 4.272
+     - 4.285
+     - 0.029
+   * - ``ring_clk``, group 1
+     - 302
+     - 4.184
+     - 4.201
+     - 4.213
+     - 0.029
+   * - ``ring_clk``, group 2
+     - 302
+     - 4.296
+     - 4.313
+     - 4.325
+     - 0.029
+   * - ``ring_clk``, group 3
+     - 302
+     - 4.175
+     - 4.192
+     - 4.204
+     - 0.029
+   * - ``shift_clk0``, top
+     - 2,527
+     - 2.554
+     - 4.344
+     - 4.856
+     - 2.301
+   * - ``shift_clk0``, group 0
+     - 3,338
+     - 3.955
+     - 4.816
+     - 5.066
+     - 1.111
+   * - ``shift_clk1``, group 1
+     - 3,338
+     - 3.679
+     - 4.540
+     - 4.790
+     - 1.111
+   * - ``shift_clk2``, group 2
+     - 3,338
+     - 4.045
+     - 4.906
+     - 5.156
+     - 1.111
+   * - ``shift_clk3``, group 3
+     - 3,338
+     - 3.726
+     - 4.587
+     - 4.837
+     - 1.111
 
-About 1 ns of the top core tree's skew comes from its gated branches and the SRAMs' early taps.
+The minimum of each core tree is an SRAM's clock pin, which is taken early for the SRAM's input hold, and the skew
+figures of those trees include that early tap. The groups' means lie within 0.12 ns of the top's (4.049
+to 4.254 ns against 4.132 ns), since the clock stage balances the groups in steps of 0.1 ns.
 
 Shift-clock phases
 ~~~~~~~~~~~~~~~~~~
@@ -643,7 +706,7 @@ Phase k rises at every fourth rising edge of ``test_clk``, 10k ns after phase 0,
 arrival of each phase's rising edge at every scan flop of both levels flat, counted from the ``test_clk`` edge at
 which the phase rises. The latest arrival of each phase must stay at least 8 ns before the earliest of the next.
 
-.. list-table:: Phase arrival at the scan flops in ns (run t22 with g11)
+.. list-table:: Phase arrival at the scan flops in ns (run c8)
    :header-rows: 1
    :widths: 14 16 20 20 30
 
@@ -654,24 +717,24 @@ which the phase rises. The latest arrival of each phase must stay at least 8 ns 
      - Apart from the next phase, slow and fast
    * - ``shift_clk0``
      - 5,859
-     - 3.983 to 5.105
-     - 1.664 to 2.153
-     - 9.038, 9.609
+     - 3.831 to 5.319
+     - 1.597 to 2.260
+     - 8.807, 9.498
    * - ``shift_clk1``
      - 3,336
-     - 4.143 to 5.035
-     - 1.763 to 2.153
-     - 9.098, 9.582
+     - 4.127 to 5.029
+     - 1.758 to 2.140
+     - 9.445, 9.745
    * - ``shift_clk2``
      - 3,336
-     - 4.133 to 5.025
-     - 1.735 to 2.122
-     - 9.146, 9.651
+     - 4.475 to 5.414
+     - 1.886 to 2.281
+     - 8.758, 9.491
    * - ``shift_clk3``
      - 3,336
-     - 4.170 to 5.065
-     - 1.774 to 2.165
-     - 8.917, 9.499 (to phase 0 of the next period)
+     - 4.172 to 5.079
+     - 1.772 to 2.156
+     - 8.751, 9.441 (to phase 0 of the next period)
 
 Port budgets
 ------------
@@ -766,7 +829,7 @@ the setup time. ``make check-scan-en`` times every load of ``scan_en`` on the fi
 scan enables, 67 clock gates, both latches of the ten clock switches, 12 SRAM enables, the four divider flip-flops and
 the 20 ``scan_out`` ports.
 
-.. list-table:: ``scan_en`` window at a 60 ns stop (``make check-scan-en``, run t22 with g11)
+.. list-table:: ``scan_en`` window at a 60 ns stop (``make check-scan-en``, run c8)
    :header-rows: 1
    :widths: 10 34 16 40
 
@@ -775,21 +838,21 @@ the 20 ``scan_out`` ports.
      - Window
      - ``scan_out`` at the strobe of rule 5
    * - slow
-     - T0 + 2.244 ns to T1 - 17.938 ns
-     - 39.818 ns
-     - settled 7.062 ns before T1 - 5 ns (``scan_out[6]``)
+     - T0 + 2.486 ns to T1 - 19.973 ns
+     - 37.541 ns
+     - settled 5.027 ns before T1 - 5 ns (``scan_out[13]``)
    * - fast
-     - T0 + 1.213 ns to T1 - 9.471 ns
-     - 49.316 ns
-     - settled 15.529 ns before T1 - 5 ns (``scan_out[12]``)
+     - T0 + 1.133 ns to T1 - 10.050 ns
+     - 48.817 ns
+     - settled 14.950 ns before T1 - 5 ns (``scan_out[13]``)
 
-The window of rule 2 lies inside both, with 12.76 ns to spare at its start and 7.06 ns at its end at the slow corner.
+The window of rule 2 lies inside both, with 12.51 ns to spare at its start and 5.03 ns at its end at the slow corner.
 The end is set by ``scan_en`` reaching the far ``scan_out`` gates, through about 24 buffers of its distribution.
 ``make check-scan`` enters and leaves shift at both ends of the window, with and without a capture pulse, and from
-every other state that the divider can hold, and found no mismatch in 22 runs of leaving and entering shift on t22.
+every other state that the divider can hold, and found no mismatch in 22 runs of leaving and entering shift on c8.
 It runs without delays, so the timing rests on the static check.
 
-.. list-table:: Scan chains (chain descriptions of t22 and g11)
+.. list-table:: Scan chains (chain descriptions of c8)
    :header-rows: 1
    :widths: 30 24 22 24
 
@@ -841,8 +904,8 @@ analysis sets each mode and holds the clocks and inputs that the mode does not u
 * ``group_id`` is a strap that the top ties.
 
 The tables below give the endpoints that each exception covers in each mode. ``make exceptions`` writes them from the
-final netlists of t22 and g11 and the constraints of commit ba67666, and their sums equal the sign-off command's
-figures (32 exceptions and 10,862 endpoints summed over them at the top, 27 and 14,312 in the group).
+final netlists of c8 and the constraints of commit 0d781e2, and their sums equal the sign-off command's
+figures (32 exceptions and 10,838 endpoints summed over them at the top, 27 and 14,300 in the group).
 
 .. include:: exceptions_track_formatter.rst.inc
 
@@ -859,31 +922,26 @@ Known limits
      - Figure
      - Run
      - Cause and state
-   * - Flat setup of both levels
-     - -0.034 ns at the slow corner in func and capture, hold met in every mode (+0.040 ns worst)
-     - t22
-     - The worst path runs from ``chan_ready[28]`` through the top's hold cell (0.582 ns) into a lane register of
-       group 3, whose clock arrives at 3.907 ns while the input delay counts from 4.385 ns. Flat timing derates the
-       group's inner tree, which its view carries as a fixed arc, and the clock stage balances the groups to the top
-       in steps of 0.1 ns, so the sign-off on the views passes the same paths. Listed in ``signoff/pending``.
    * - Top core tree depth
-     - 4.19 ns mean register latency at the slow corner
-     - t22
+     - 4.13 ns mean register latency at the slow corner
+     - c8
      - The tree is delayed to the groups' registers. A designed spine from the ``clk`` pin was not tried.
    * - Monitor connection
      - no route out of the keep-out
-     - t22
+     - c8
      - The top's abstract leaves the keep-out open on Metal1 to TopMetal1 but obstructs every layer around it and
        TopMetal2 over it, and the routes to the monitor are not defined.
    * - Power and IR drop
      - estimates
-     - t22, g11
+     - c8
      - Activity without cell delays, and the groups counted by their Liberty models inside the top.
    * - ``scan_en`` timing
      - static check only
-     - t22
+     - c8
      - The scan shift simulation runs without delays.
    * - Sign-off of the final commit
-     - not run
-     -
-     - No ``make signoff`` of the final commit from a clean checkout has been run.
+     - no clean ``make signoff`` of it
+     - c8
+     - c8 was built from 0d781e2 and 18bdf39. Later commits change the bench, the top's sign-off configuration, the
+       records and a latency report, but no input of the flow, and the release runs that passed on the c8 build were
+       made with them.
