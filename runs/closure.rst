@@ -393,8 +393,10 @@ Flat timing now passes in every mode at both corners:
    flat_timing: PASS mode capture corner slow setup 0.118 ns hold 0.208 ns
    flat_timing: PASS mode capture corner fast setup 2.025 ns hold 0.051 ns
 
-The top's hold cells rose from 3.09% to 3.91% of its cell area, since the derated hold arcs of the groups' inputs
-are up to 0.09 ns longer at the fast corner and the flow repairs hold against them.
+The top's hold cells rose from 3.09% to 3.91% of its cell area by the flow's count, since the derated hold arcs of the
+groups' inputs are up to 0.09 ns longer at the fast corner and the flow repairs hold against them. The own check,
+which counts every delay cell, reads 2.84% in the group and 4.47% at the top, under the 8% limit. Every other own
+check passed on c8 as well, and the sign-off of c8 and its release runs are recorded in the release record.
 
 Tree latency and skew
 ---------------------

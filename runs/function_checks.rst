@@ -1,10 +1,12 @@
 Bench, coverage and mutants
 ===========================
 
-The bench's eleven runs pass on the RTL in 15.7 to 16.5 s of simulation together under Verilator (sign-off's
-``rtl_simulation_s`` in run m2 of the group and the top), against its 40 s budget, and the workload run prints
-``FIGURE input_gbps 8.53`` (9 pairs of L = 256 in 9,216 cycles after the buffers have filled). The ten runs before
-pair_count was added took 8.5 to 9.0 s (run m1), and pair_count alone takes about 7.5 s.
+The bench's twelve runs pass on the RTL in 23.9 s (top) and 26.9 s (group) of simulation together under Verilator
+(sign-off's ``rtl_simulation_s`` in the release runs of c8, on a machine that a layout build was sharing), against its
+40 s budget, and the workload run prints ``FIGURE input_gbps 8.53`` (9 pairs of L = 256 in 9,216 cycles after the
+buffers have filled). The eleven runs of m2 took 15.7 to 16.5 s on a quiet machine, the ten runs before pair_count
+was added 8.5 to 9.0 s (run m1), and pair_count alone takes about 7.5 s. The release runs of c8 give the top 29 of
+30 mutants and 19 of 20 in control logic, and the group, by the top's bench alone, 28 of 30 and 19 of 20.
 The group has a bench of its own as well, ``track_group_tb``, with three runs of well under a second each, which
 sign-off counts for the group's mutants and coverage but not at a release.
 

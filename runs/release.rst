@@ -1,5 +1,70 @@
+Releases
+========
+
+Release 1.1
+-----------
+
+Release 1.1 is the commit whose README names it. Its build is run c8, ``make signoff THREADS=8`` of commit 0d781e2
+from a clean checkout beside the locked limits into an empty build folder. Its make process was stopped by mistake
+during the top's detailed routing, whose own process ran on to its end, and the same ``make signoff`` was started
+again in the same folder at commit 18bdf39 once the routed database was written. The commits after 0d781e2 change no
+input of the build: they add the bench's new checks, documents and run records, the top's sign-off configuration
+without the crossing entry that c8 no longer uses, and the figures of c8 in ``runs/signoff.csv`` (commit 66d778f).
+
+c8's own sign-off read:
+
+.. code-block:: text
+
+   fail excepted_endpoints: 14300, recorded as 14312 (within 0.02)
+   SIGNOFF FAIL track_group (not signed off): 29 passed; failed: record; not applicable: frozen, rebuilt, levels, faults
+   fail static/u_group*.scan_out: u_group*.scan_out, scan_out: matches no crossing that an earlier entry has not taken
+   fail excepted_endpoints: 10838, recorded as 10846 (within 0.02)
+   SIGNOFF FAIL track_formatter (not signed off): 28 passed; failed: crossings, levels, record; not applicable: frozen, rebuilt, faults
+
+The record held c6's figures, and every chain of c8's group ends on a ``clk`` flop, where chain 0 of c6 and c7 ended
+on a ``ring_clk`` flop, so the entry for the groups' ring-domain scan outputs matched nothing. The top's ``levels``
+failed with the group's record. After the record was renewed from c8 and the entry removed, the release runs were
+made from a checkout of 66d778f on the build of c8:
+
+.. code-block:: text
+
+   signoff run --release -j 4 -D build=build signoff/track_group.toml --out build/signoff/track_group
+   signoff run --release -j 4 -D build=build signoff/track_formatter.toml --out build/signoff/track_formatter
+
+   SIGNOFF PASS track_group: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   SIGNOFF PASS track_formatter: 31 passed; not applicable: frozen, rebuilt, faults
+
+While the top's release run was going on, ``make pictures`` was started with the build folder given as an absolute
+path. The stage stamps hash the input files' paths as well as their contents, so make took every group stage as out
+of date and re-ran the group's flow in c8's folder from its floorplan. It was stopped in the group's view stage. The
+rebuilt group's GDS, netlist, LEF and slow and fast Liberty views are byte-identical to c8's own (its SPEF differs
+only in the date line), the typical view was restored from c8's hand-off copy, no stage of the top was touched, and
+both release runs had read the group's files before the final stage rewrote them (the top's run ended at 07:12, the
+group's final stage at 07:17). The pictures were then drawn by calling their script directly.
+
+Every own check passed on c8: the scan flush of all 20 chains and the 22 changes of ``scan_en``, the four-state
+runs, flat timing in func, shift and capture at both corners, clock-path slew, phases, the ``scan_en`` window, hold
+cells, shift IR, TopMetal2 spacing and both floorplan checks.
+
+============================================ ================== ==================
+Figure                                       c6 (release 1.0)   c8 (release 1.1)
+============================================ ================== ==================
+group setup, hold, sign-off                  +0.057, +0.040 ns  +0.102, +0.045 ns
+top setup, hold, sign-off                    +0.064, +0.032 ns  +0.049, +0.052 ns
+top wire length                              1,985,100 um       1,955,979 um
+hold cells, group and top (own check)        3.03%, 3.67%       2.84%, 4.47%
+flat setup, slow, func and capture           -0.029 ns          +0.118 ns
+flat hold, worst                             +0.040 ns          +0.050 ns
+clock-path slew, worst                       0.559 ns           0.624 ns
+adjacent phases, slow and fast               8.865, 9.473 ns    8.751, 9.441 ns
+scan_en window at a 60 ns stop, slow         37.2 ns            37.5 ns
+shift IR of both levels at 1.25 x, VDD, VSS  0.959%, 0.947%     1.066%, 0.963%
+workload IR of the top, VDD, VSS             0.906%, 0.924%     0.907%, 0.925%
+top mutants, all and control                 93.3%, 95%         96.7%, 95%
+============================================ ================== ==================
+
 Release 1.0
-===========
+-----------
 
 Release 1.0 is commit d503233. Its build is run c6, ``make signoff THREADS=8`` of commit c388973 from a clean
 checkout beside the locked limits into an empty build folder (104 minutes). Commit d503233 differs from c388973 only
@@ -36,7 +101,7 @@ runs and not in all. It is left in the flow for now. Two clean runs of one flow 
 hold cells, and the record of one run can fail the other by a few endpoints.
 
 Figures of the release build
-----------------------------
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 ============================================ ================== ==================
 Figure                                       c4 (05dee1d)       c6 (release)

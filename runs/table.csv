@@ -49,3 +49,6 @@ t22,track_formatter,final,0.126,0,0.050,,0,5220650,post-route pass sizes for set
 t23,track_formatter,final,0.095,0,0.052,,0,5221252,setup uncertainty 0.25 ns at the group pins through the flow and groups balanced to half a step; flat setup -0.081 ns; sign-off clock check failed two register clock pins at 157 ps (typical); withdrawn; closure
 c4,track_formatter,final,0.126,0,0.050,,0,5220650,clean make signoff of 05dee1d; SIGNOFF PASS at both levels with t22's figures; flat setup -0.034 ns; closure
 c6,track_formatter,final,0.185,0,0.056,,0,5220969,clean make signoff of c388973 (release 1.0 build); placement mirrored one more cell than c4; sign-off passes but the record of c4; release runs pass at d503233; flat setup -0.029 ns; release
+c7,track_formatter,final,0.126,0,0.050,,0,5220650,flow of c6 rebuilt from 7c3bf0f; top identical to c4 and t22; its group's views also written with the derates added in a scratch folder to measure them; stopped before its sign-off; closure
+c8,track_group,final,0.102,0,0.045,,0,602251,chan_ready budget 4.9 ns; views carry the group's own derates in their check arcs; release runs pass; release
+c8,track_formatter,final,0.158,0,0.052,,0,5224836,clean make signoff of 0d781e2 resumed at 18bdf39; flat timing passes in every mode (setup +0.118 ns hold +0.050 ns); sign-off +0.049/+0.052 ns; release 1.1 build; release

@@ -203,10 +203,10 @@ fail on its bad input:
    ir_shift: PASS VSS both levels 0.955% at 1.25 times the power (limit 2.0%)
    tm2: PASS no TopMetal2 space under 5.0 um beside a line wider than 5.0 um over more than 50.0 um
 
-The shift IR maps of both rails of both levels from that run are ``ir_shift_track_group_VDD.png`` (red at 1.86 mV),
-``ir_shift_track_group_VSS.png`` (2.66 mV), ``ir_shift_track_formatter_VDD.png`` (6.08 mV) and
-``ir_shift_track_formatter_VSS.png`` (6.51 mV) in this folder. Each shows the worst drop at each cell's supply pin,
-blue to red up to the figure named; at the top, each group stands as one point that carries its own shift power.
+That run's worst shift drops were 1.86 mV (group VDD), 2.66 mV (group VSS), 6.08 mV (top VDD) and 6.51 mV (top VSS).
+The shift IR maps in this folder (``ir_shift_LEVEL_RAIL.png``) are now those of build c8, with 2.48, 2.91, 7.75 and
+6.34 mV. Each shows the worst drop at each cell's supply pin, blue to red up to the worst; at the top, each group
+stands as one point that carries its own shift power.
 
 Trial: balanced trees and a tighter channel budget
 --------------------------------------------------
