@@ -98,6 +98,8 @@ Open:
 * The group has about 19,700 logic cells against the planned 15,000, so its outline is 1512 x 756 um rather than
   1440 x 720 um, and the top's die grew to 3180 x 2024 um for its band. Nothing was added or removed to reach a size.
 * CI places only the group; the top's floorplan check runs in `make signoff`.
+* The stage stamps hash the input paths with their contents, so a make given the build folder by another path (an
+  absolute one, say) takes every stage as out of date and rebuilds it.
 
 ## Layout of the repository
 
