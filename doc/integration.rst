@@ -12,7 +12,8 @@ both corners, and so do the other own checks. The first sign-off of c8 failed at
 still held the figures of c6. The top also failed on the group's result and on a crossing entry for the groups'
 ring-domain scan outputs, which no longer matches a crossing because every chain of the c8 group ends on a ``clk``
 flip-flop. After the record was renewed from c8 and the entry removed, the sign-off command's release runs on the c8
-build gave SIGNOFF PASS at both levels (see Known limits).
+build gave SIGNOFF PASS at both levels (see Known limits). A later clean ``make signoff`` of the same flow, run c9,
+rebuilt both levels byte-identical to c8 and passed the sign-off command and every own check.
 
 .. list-table:: Runs behind the figures
    :header-rows: 1

@@ -396,7 +396,9 @@ Flat timing now passes in every mode at both corners:
 The top's hold cells rose from 3.09% to 3.91% of its cell area by the flow's count, since the derated hold arcs of the
 groups' inputs are up to 0.09 ns longer at the fast corner and the flow repairs hold against them. The own check,
 which counts every delay cell, reads 2.84% in the group and 4.47% at the top, under the 8% limit. Every other own
-check passed on c8 as well, and the sign-off of c8 and its release runs are recorded in the release record.
+check passed on c8 as well, and the sign-off of c8 and its release runs are recorded in the release record. Run c9,
+a clean ``make signoff`` of commit 66d778f with c8's figures recorded, rebuilt both levels byte-identical to c8 and
+gave SIGNOFF PASS at both levels with every own check passing, which closes the pending list.
 
 Tree latency and skew
 ---------------------

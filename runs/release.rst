@@ -63,6 +63,23 @@ workload IR of the top, VDD, VSS             0.906%, 0.924%     0.907%, 0.925%
 top mutants, all and control                 93.3%, 95%         96.7%, 95%
 ============================================ ================== ==================
 
+Clean run of the released flow (c9)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Run c9 is ``make signoff THREADS=8`` of commit 66d778f, the commit of the release runs, from a clean checkout beside
+the locked limits into an empty build folder, run without a stop in 138 minutes. It rebuilt both levels to GDS
+byte-identical to c8 (both GDS files and both final netlists compared equal), and its sign-off, with the record of
+c8, passed at both levels:
+
+.. code-block:: text
+
+   SIGNOFF PASS track_group: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   SIGNOFF PASS track_formatter: 31 passed; not applicable: frozen, rebuilt, faults
+   check_floorplan: track_group passed
+   check_floorplan: track_formatter passed
+
+Every own check of c9 passed with c8's figures, and ``make signoff`` ended with status 0.
+
 Release 1.0
 -----------
 

@@ -52,3 +52,4 @@ c6,track_formatter,final,0.185,0,0.056,,0,5220969,clean make signoff of c388973 
 c7,track_formatter,final,0.126,0,0.050,,0,5220650,flow of c6 rebuilt from 7c3bf0f; top identical to c4 and t22; its group's views also written with the derates added in a scratch folder to measure them; stopped before its sign-off; closure
 c8,track_group,final,0.102,0,0.045,,0,602251,chan_ready budget 4.9 ns; views carry the group's own derates in their check arcs; release runs pass; release
 c8,track_formatter,final,0.158,0,0.052,,0,5224836,clean make signoff of 0d781e2 resumed at 18bdf39; flat timing passes in every mode (setup +0.118 ns hold +0.050 ns); sign-off +0.049/+0.052 ns; release 1.1 build; release
+c9,track_formatter,final,0.158,0,0.052,,0,5224836,clean make signoff of 66d778f without a stop; both levels byte-identical to c8; SIGNOFF PASS at both levels from make signoff; every own check passes; release

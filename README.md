@@ -18,7 +18,9 @@ build). Its first sign-off failed only the record, which still held c6's figures
 that the new scan chains no longer use; both were renewed in `66d778f`. From a checkout of `66d778f` on build c8,
 `signoff run --release` gave SIGNOFF PASS at `track_group` (30 checks) and at `track_formatter` (31 checks, lock,
 record and levels included), and every own check of the project passes on c8, flat timing of both levels included.
-The design is signed off. The RTL is frozen at commit `2aedaa9`. Release 1.0 (commit `d503233`, build c6) missed
+Run c9, `make signoff` of `66d778f` from a clean checkout into an empty build folder without a stop, rebuilt both
+levels byte-identical to c8 and gave SIGNOFF PASS at both levels with every own check passing. The design is signed
+off. The RTL is frozen at commit `2aedaa9`. Release 1.0 (commit `d503233`, build c6) missed
 flat setup by 0.029 ns.
 
 | Target | Limit | track_group | track_formatter | Source |
