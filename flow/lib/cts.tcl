@@ -149,7 +149,7 @@ repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_p
 repair_timing -setup -skip_pin_swap -repair_tns 100
 global_connect
 detailed_placement
-optimize_mirroring
+mirror_for_wire_length
 check_placement -verbose
 check_supply_pins
 

@@ -71,6 +71,15 @@ proc report_stage {stage} {
     -fields {slew cap fanout} -digits 3 >> $report
   report_checks -path_delay min -sort_by_slack -group_path_count 3 -digits 3 >> $report
   report_check_types -max_slew -max_capacitance -max_fanout -violators >> $report
+
+  # the worst path into each hardened block, with the uncertainty at the block's clock pin
+  foreach block $::block_libs {
+    set pins [get_pins -quiet -of_objects [get_cells -quiet -filter "ref_name == $block"] -filter "direction == input"]
+    if {[llength $pins]} {
+      report_checks -path_delay max -to $pins -format full_clock_expanded -digits 3 >> $report
+    }
+  }
+
   set wns [expr {[sta::worst_slack_cmd max] * 1e9}]
   set tns [expr {[sta::total_negative_slack_cmd max] * 1e9}]
   set hold [expr {[sta::worst_slack_cmd min] * 1e9}]
@@ -256,4 +265,81 @@ proc cut_rows_in {x_min y_min x_max y_max} {
       odb::dbRow_create $block ${name}_east $site $right_x $row_y $orient HORIZONTAL $right_sites $site_width
     }
   }
+}
+
+# the detailed placer's optimize_mirroring takes its candidates from a table keyed by net address, so cells whose
+# nets tie in length are tried in an order that can change from one run to the next, and one flip more or less
+# changes every stage after it
+# this pass follows the same rule (a cell on the edge of one of its net boxes is flipped about its vertical axis
+# unless that lengthens its nets) in an order of lengths and names alone
+proc mirror_for_wire_length {} {
+  set block [ord::get_db_block]
+  set lengths [dict create]
+  set nets {}
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND} || [llength [$net getITerms]] > 100} continue
+    set box [$net getTermBBox]
+    set length [expr {[$box dx] + [$box dy]}]
+    dict set lengths [$net getName] $length
+    lappend nets [list $length [$net getName] $net [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+
+  set candidates {}
+  set seen [dict create]
+  foreach entry [lsort -integer -decreasing -index 0 [lsort -index 1 $nets]] {
+    lassign $entry length name net x_min y_min x_max y_max
+    set pins {}
+    foreach iterm [$net getITerms] {
+      lappend pins [list [[$iterm getInst] getName] [[$iterm getMTerm] getName] $iterm]
+    }
+    foreach pin [lsort -index 0 [lsort -index 1 $pins]] {
+      set iterm [lindex $pin 2]
+      set inst [$iterm getInst]
+      if {![$inst isCore] || [$inst isFixed] || [dict exists $seen [$inst getName]]} continue
+      lassign [$iterm getAvgXY] found x y
+      if {$found && ($x == $x_min || $x == $x_max || $y == $y_min || $y == $y_max)} {
+        dict set seen [$inst getName] 1
+        lappend candidates $inst
+      }
+    }
+  }
+
+  array set flipped {R0 MY MY R0 MX R180 R180 MX}
+  set before_total [tcl::mathop::+ {*}[dict values $lengths]]
+  set count 0
+  foreach inst $candidates {
+    set orient [$inst getOrient]
+    if {![info exists flipped($orient)]} continue
+    set touched {}
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [dict exists $lengths [$net getName]]} {
+        lappend touched $net
+      }
+    }
+    set before 0
+    foreach net $touched {
+      incr before [dict get $lengths [$net getName]]
+    }
+    $inst setLocationOrient $flipped($orient)
+    set after 0
+    set updated [dict create]
+    foreach net $touched {
+      set box [$net getTermBBox]
+      dict set updated [$net getName] [expr {[$box dx] + [$box dy]}]
+      incr after [dict get $updated [$net getName]]
+    }
+    if {$after > $before} {
+      $inst setLocationOrient $orient
+    } else {
+      dict for {name length} $updated {
+        dict set lengths $name $length
+      }
+      incr count
+    }
+  }
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  set after_total [tcl::mathop::+ {*}[dict values $lengths]]
+  puts [format "mirror: %d of %d candidates flipped, net length %.1f to %.1f um" $count [llength $candidates] \
+    [expr {double($before_total) / $dbu}] [expr {double($after_total) / $dbu}]]
 }

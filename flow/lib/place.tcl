@@ -12,7 +12,7 @@ global_placement -density $place_density -timing_driven -routability_driven -pad
 
 source flow/lib/scan.tcl
 set handle [open $build/scan_chains.rpt w]
-foreach chain [stitch_scan_chains $scan_chains] {
+foreach chain [stitch_scan_chains $scan_chains $scan_end_clock] {
   puts $handle "chain [llength $chain] first [[lindex $chain 0] getName] last [[lindex $chain end] getName]"
 }
 close $handle
@@ -52,6 +52,11 @@ if {[info exists ::env(PLACE_STOP)] && $::env(PLACE_STOP) eq "global"} {
   exit
 }
 
+if {[info exists reset_tree]} {
+  source flow/lib/reset_tree.tcl
+  build_reset_trees {*}$reset_tree
+}
+
 estimate_parasitics -placement
 repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 global_connect
@@ -63,7 +68,7 @@ estimate_parasitics -placement
 repair_timing -setup -skip_pin_swap -repair_tns 100
 global_connect
 detailed_placement
-optimize_mirroring
+mirror_for_wire_length
 check_placement -verbose
 
 check_power_grid -net VDD
