@@ -428,7 +428,11 @@ select until the phases fall at T1 and T1 + 10 ns. After T1, ``test_clk`` runs f
 
 Scan chains are four per group and four in the top. Each chain lies within one level and one shift clock, and the
 chains of one level are within 10% of each other in length. Top ``scan_in[3:0]`` and ``scan_out[3:0]`` are the top's
-chains, and bits 4g + 4 to 4g + 7 are group g's. Every ``scan_out`` bit is ANDed with ``scan_en``, so it is low
+chains, and bits 4g + 4 to 4g + 7 are group g's. Chain k of a level starts at the level's ``scan_in[k]`` and ends at
+the AND gate of its ``scan_out[k]``. The flip-flops clocked by ``ring_clk`` in functional mode are stitched ahead of
+those clocked by ``clk``, each domain in the order of placement, so every chain ends on a ``clk`` flip-flop that is not
+the first stage of a synchronizer, in every build. The top's crossing configuration relies on this, and the scan step
+of the flow stops where a chain would end otherwise. Every ``scan_out`` bit is ANDed with ``scan_en``, so it is low
 outside shift. On entering shift, the first bit of each chain is valid at ``scan_out`` from T1 - 5 ns until the
 chain's first shift edge. Reset synchronizers are bypassed while ``test_mode`` is high, so the tester holds the resets. SRAM
 enables are forced off while ``scan_en`` is high. Clock gates are the kit's sg13g2_slgcp_1 behind the wrapper

@@ -60,15 +60,32 @@ proc synchronizer_first_stage {inst} {
   return [regexp {_sync/first\$} [plain_name $inst]]
 }
 
+# names of the registers that a clock reaches, read from the constraints in force
+proc registers_of_clock {clock} {
+  set names [dict create]
+  foreach cell [all_registers -clock [get_clocks $clock] -cells] {
+    dict set names [[sta::sta_to_db_inst $cell] getName] 1
+  }
+  return $names
+}
+
+# a chain's last flop drives scan_out, so every chain ends on a flop of the end clock that is no synchronizer's
+# first stage, whatever the placement
+proc chain_end_legal {inst end_flops} {
+  return [expr {[dict exists $end_flops [$inst getName]] && ![synchronizer_first_stage $inst]}]
+}
+
 # serpentine over horizontal strips, cut into equal chains
 # the strip height balances the wire along the strips against the jumps between neighbours
-proc stitch_scan_chains {count} {
+# flops of the other clocks are stitched ahead of those of the end clock, so that each chain's end lies in one domain
+proc stitch_scan_chains {count end_clock} {
   set block [ord::get_db_block]
   set flops [scan_flops]
   set total [llength $flops]
   if {$total < $count} {
     error "only $total scan flops for $count chains"
   }
+  set end_flops [registers_of_clock $end_clock]
   set centres {}
   foreach inst $flops {
     set box [$inst getBBox]
@@ -79,16 +96,22 @@ proc stitch_scan_chains {count} {
   set bottom [lindex $ys 0]
   set strip [expr {max(1.0, sqrt(2.0 * ([lindex $xs end] - [lindex $xs 0]) * ([lindex $ys end] - $bottom) / $total))}]
   set keyed {}
+  set others 0
   foreach inst $flops centre $centres {
     lassign $centre x y
+    set domain [expr {[dict exists $end_flops [$inst getName]] ? 1 : 0}]
+    if {!$domain} {
+      incr others
+    }
     set row [expr {int(($y - $bottom) / $strip)}]
     set along [expr {$row % 2 == 0 ? $x : -$x}]
-    lappend keyed [list $row $along $inst]
+    lappend keyed [list $domain $row $along [$inst getName] $inst]
   }
   set entries {}
-  foreach entry [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] {
-    lappend entries [lindex $entry 2]
+  foreach entry [lsort -integer -index 0 [lsort -integer -index 1 [lsort -integer -index 2 [lsort -index 3 $keyed]]]] {
+    lappend entries [lindex $entry 4]
   }
+  puts "scan: [expr {$total - $others}] $end_clock flops, $others of other clocks stitched ahead of them"
 
   set scan_enable [port_net scan_en]
   set chains {}
@@ -98,10 +121,13 @@ proc stitch_scan_chains {count} {
     set members [lrange $entries $start [expr {$start + $length - 1}]]
     incr start $length
     set last [expr {$length - 1}]
-    for {set index $last} {$index > 0 && [synchronizer_first_stage [lindex $members $index]]} {incr index -1} {}
+    for {set index $last} {$index > 0 && ![chain_end_legal [lindex $members $index] $end_flops]} {incr index -1} {}
     if {$index != $last} {
       set members [concat [lrange $members 0 [expr {$index - 1}]] [lrange $members [expr {$index + 1}] end] \
         [list [lindex $members $index]]]
+    }
+    if {![chain_end_legal [lindex $members end] $end_flops]} {
+      error "scan chain $chain would end on [plain_name [lindex $members end]], not on a $end_clock flop past every synchronizer's first stage"
     }
 
     set previous [port_net "scan_in\[$chain\]"]
@@ -121,7 +147,7 @@ proc stitch_scan_chains {count} {
       odb::dbNet_destroy $tie_net
     }
     lappend chains $members
-    puts "scan chain $chain: $length flops"
+    puts "scan chain $chain: $length flops, last [plain_name [lindex $members end]]"
   }
   return $chains
 }

@@ -10,6 +10,8 @@ set hierarchy_keep_cost 2000
 set free_inputs {scan_en test_mode}
 set place_density 0.5
 set scan_chains 4
+# every chain ends on a clk flop, so the top's crossings see no ring_clk scan output
+set scan_end_clock clk
 set unscanned_instances {u_shift_divider/*}
 
 # fix stage: the slow corner's capacitance 3% over the sign-off's maximum RC, since a net 1 fF under 300 fF there ended
@@ -19,3 +21,7 @@ set unscanned_instances {u_shift_divider/*}
 set fix_slow_scale 1.15
 set fix_clock_pin_slew 0.16
 set fix_hold_rounds 4
+
+# each reset bypass multiplexer drives its reset pins through a tree at the kit's fanout limit of 8, with buf_4
+# leaves, buf_8 branches and a buf_16 root beside a mux2_2
+set reset_tree {8 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16 sg13g2_mux2_2}

@@ -13,4 +13,6 @@ set hierarchy_keep_cost 2000
 set free_inputs {scan_en test_mode}
 set place_density 0.62
 set scan_chains 4
+# every chain ends on a clk flop, so the top's crossings see no ring_clk scan output
+set scan_end_clock clk
 set unscanned_instances {}
