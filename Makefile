@@ -2,6 +2,7 @@ THREADS ?= 8
 BUILD ?= build
 export FLOW_HOME PDK_ROOT THREADS
 export TMPDIR = /tmp
+export STAMP_BUILD = $(BUILD)
 
 COMMON_RTL = rtl/common/formatter_pkg.sv $(filter-out rtl/common/formatter_pkg.sv,$(sort $(wildcard rtl/common/*.sv)))
 RTL_track_group ?= $(COMMON_RTL) $(sort $(wildcard rtl/group/*.sv))
@@ -99,7 +100,7 @@ $(BUILD)/$(1)/floorplan.odb: $(BUILD)/$(1)/floorplan.stamp
 	  $(call level_openroad,$(1)) flow/lib/floorplan.tcl -log $(BUILD)/$(1)/floorplan.log
 
 $(BUILD)/$(1)/place.stamp: $(BUILD)/$(1)/floorplan.odb $(2) FORCE
-	@scripts/stamp $$@ $(BUILD)/$(1)/floorplan.odb $(2) $$(SDC_$(1)) flow/lib/place.tcl flow/lib/scan.tcl flow/lib/common.tcl flow/$(1)/clock.tcl \
+	@scripts/stamp $$@ $(BUILD)/$(1)/floorplan.odb $(2) $$(SDC_$(1)) flow/lib/place.tcl flow/lib/scan.tcl flow/lib/reset_tree.tcl flow/lib/common.tcl flow/$(1)/clock.tcl \
 	  flow/lib/openroad.tcl flow/$(1)/setup.tcl
 
 $(BUILD)/$(1)/place.odb: $(BUILD)/$(1)/place.stamp
@@ -256,6 +257,17 @@ FORCE:
 include scripts/checks/checks.mk
 include ci.mk
 
+# the top's reset distribution from each bypass multiplexer, at both corners
+.PHONY: reset-report
+reset-report: $(BUILD)/track_formatter/final.odb
+	@for corner in slow fast; do \
+	  DESIGN=track_formatter BUILD_DIR=$(BUILD)/track_formatter SDC_FILE=$(SDC_track_formatter) CORNER=$$corner \
+	    $(OPENROAD) scripts/reset_report.tcl > $(BUILD)/track_formatter/reset_$$corner.log 2>&1; \
+	  grep -q '^reset_report: done' $(BUILD)/track_formatter/reset_$$corner.log || \
+	    { echo "reset_report: FAIL corner $$corner"; tail -5 $(BUILD)/track_formatter/reset_$$corner.log; exit 1; }; \
+	  sed -n '/^driver /,/^reset_report: done/p' $(BUILD)/track_formatter/reset_$$corner.log; \
+	done
+
 # every level rebuilt, signed off and held to the project's own checks; hours on a clean checkout
 .PHONY: signoff
 signoff:
@@ -272,4 +284,5 @@ signoff:
 	done; \
 	$(MAKE) -k check-own || status=1; \
 	$(MAKE) tree-latency || status=1; \
+	$(MAKE) reset-report || status=1; \
 	exit $$status
