@@ -27,13 +27,6 @@ read_constraints
 release_test_inputs
 source flow/$design/clock.tcl
 
-# the clock stage's extra hold uncertainty on the groups' clock pins also takes the place of the SDC's 0.2 ns of
-# setup uncertainty there, so the earlier stages timed paths into the groups without it (chan_ready[1] read
-# +0.195 ns at the final stage of run t22 and -0.002 ns at sign-off); this pass puts it back
-set group_clock_pins [get_pins -quiet {u_group*/clk u_group*/ring_clk}]
-if {[llength $group_clock_pins]} {
-  set_clock_uncertainty -setup 0.2 $group_clock_pins
-}
 set_parasitic_estimates
 set_dont_use $repair_dont_use
 report_stage post_before_repair

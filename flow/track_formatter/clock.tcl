@@ -414,9 +414,11 @@ proc balance_phases {} {
 # the groups' pins 0.05 ns beyond the sign-off's uncertainty (flat hold missed by 0.036 ns there in run t18, and
 # 0.15 ns more lengthened the hold cell on chan_ready until its setup missed by 0.015 ns); the views keep the
 # sign-off's uncertainty
+# an uncertainty on a pin replaces the clock's own there, so the setup side is set again at the SDC's 0.2 ns
 if {![info exists ::env(VIEW)]} {
   set group_clock_pins [get_pins -quiet {u_group*/clk u_group*/ring_clk}]
   if {[llength $group_clock_pins]} {
+    set_clock_uncertainty -setup 0.2 $group_clock_pins
     set_clock_uncertainty -hold 0.1 $group_clock_pins
   }
 }
