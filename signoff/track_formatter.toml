@@ -109,6 +109,7 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops and chains are inserted after synthesis, and the scan ports carry nothing until then"
 
-# each group draws the workload power of its own sign-off run (29.66 mW in run g8s), which its Liberty view lacks
+# each group draws at most this workload power, which its Liberty view lacks (29.58 mW in the group's sign-off of c8);
+# make signoff fails where the group's own sign-off of the same build measures more
 [power]
-macro_mw.track_group = 29.7
+macro_mw.track_group = 30.0

@@ -19,6 +19,9 @@ CHECK_GROUP_ODB ?= $(BUILD)/track_group/final.odb
 CHECK_TOP_ODB ?= $(BUILD)/track_formatter/final.odb
 CHECK_TOP_GDS ?= $(BUILD)/track_formatter/final.gds
 CHECK_GROUP_LIB ?= $(BUILD)/track_group/abstract/track_group.typ.lib
+CHECK_GROUP_SIGNOFF ?= $(BUILD)/signoff/track_group
+CHECK_TOP_SIGNOFF ?= $(BUILD)/signoff/track_formatter
+CHECK_TOP_CONFIG ?= signoff/track_formatter.toml
 CHECK_RTL ?= $(shell $(PYTHON_EXE) -c 'import json; print(" ".join(json.load(open("designs/track_formatter.json"))["files"]))')
 CHECK_SYNTH ?= $(BUILD)/track_group/synth.v $(BUILD)/track_formatter/synth.v
 
@@ -31,10 +34,10 @@ IR_TOTAL ?= 2.0
 HOLD_AREA_PCT ?= 8
 
 .PHONY: exceptions check-own check-scan check-xprop check-flat-timing check-clock-slew check-phases check-scan-en check-hold-area \
-  check-ir-shift check-tm2 check-own-faults tree-latency
+  check-ir-shift check-tm2 check-group-power check-ir-workload check-own-faults tree-latency
 
 check-own: check-scan check-xprop check-flat-timing check-clock-slew check-phases check-scan-en check-hold-area check-ir-shift \
-  check-tm2
+  check-tm2 check-group-power check-ir-workload
 
 check-scan:
 	THREADS=$(CHECK_THREADS) scripts/checks/scan_shift.sh $(CHECKS_DIR)/scan $(CHECK_GROUP_NETLIST) $(CHECK_TOP_NETLIST) \
@@ -137,6 +140,17 @@ check-ir-shift:
 	    $(CHECKS_DIR)/ir/track_group/result.txt $(CHECKS_DIR)/ir/track_formatter/result.txt || failed=1; \
 	done; exit $$failed
 
+# the top's power and IR analysis draws the configured figure for each group, which must cover the group's own run
+check-group-power:
+	@$(PYTHON_EXE) scripts/checks/group_power.py $(CHECK_TOP_CONFIG) track_group $(CHECK_GROUP_SIGNOFF)/report.json
+
+# workload drop of both levels from their own sign-off runs
+check-ir-workload:
+	@failed=0; for net in VDD VSS; do \
+	  $(PYTHON_EXE) scripts/checks/ir_workload.py $$net $(IR_SCALE) $(IR_TOTAL) \
+	    $(CHECK_GROUP_SIGNOFF)/ir/$$net.voltage.csv $(CHECK_TOP_SIGNOFF)/ir/$$net.voltage.csv || failed=1; \
+	done; exit $$failed
+
 # measured on both the database and the stream, since either can carry a TopMetal2 shape that the other lacks
 check-tm2:
 	@mkdir -p $(CHECKS_DIR)/tm2
@@ -182,6 +196,10 @@ check-own-faults:
 	  LIMIT_PCT=$(IR_SHARE_track_group) SCAN_TOGGLE=$(SCAN_TOGGLE) POWER_SCALE=$(IR_SCALE) GROUP_POWER=$(FAULTS_DIR)/ir_power.txt \
 	  OUT_DIR=$(FAULTS_DIR)/ir $(CHECK_OPENROAD) scripts/checks/ir_shift.tcl,ir_shift,^ir_shift: FAIL track_group VDD)
 	@$(call expect_failure,$(PYTHON_EXE) scripts/checks/tm2_spacing.py tests/cases/tm2_close_straps.txt,tm2,^tm2: FAIL 1 places)
+	@$(call expect_failure,$(PYTHON_EXE) scripts/checks/group_power.py tests/cases/group_power_low.toml track_group \
+	  tests/cases/group_power_report.json,group_power,^group_power: FAIL track_group configured 29.500 mW. measured 29.600 mW)
+	@$(call expect_failure,$(PYTHON_EXE) scripts/checks/ir_workload.py VDD $(IR_SCALE) $(IR_TOTAL) \
+	  tests/cases/ir_workload_group.csv tests/cases/ir_workload_top.csv,ir_workload,^ir_workload: FAIL VDD both levels 2.125%)
 	@$(call expect_failure,LEVEL=track_group MODES=shift SDC_DIR=tests/cases/exceptions_no_reason NETLIST=$(CHECK_GROUP_NETLIST) \
 	  OUT=$(FAULTS_DIR)/exceptions.rst.inc $(CHECK_STA) scripts/exceptions.tcl,exceptions,^exceptions: FAIL .* has no reason)
 	@echo "check-own-faults: every check failed on its bad input"
