@@ -256,8 +256,8 @@ The earlier figures are those of m2 for the default draws and of the second draw
 24 and 20, and ring_reset catches mutant 19. A run of the bench before the status read was added gave the same
 figures but for mutant 19, which then survived. The survivors left are the ones explained above: top 7, 111, 25, 98
 and 99 and the group's 3 and 18 are proved or argued equivalent, and top 13 is still not caught, because its
-multiplexer input is selected only in test mode, which no functional run sets. The group's second draw, the group's
-own bench and gatesim were not run on the new bench.
+multiplexer input is selected only in test mode, which no functional run sets. The group's second draw, its own
+bench's runs and its gatesim were run later, in m8 on the final bench (see Group level on the final bench below).
 
 The twelve runs took 24.6 s of simulation together (``rtl_simulation_s`` of a bench-only run beside m6), against
 the 40 s budget, of which seed_bound took 1.0 s. The eleven runs before took 24.3 s on the same machine in the same
@@ -324,8 +324,64 @@ The survivors are top 7 and 111 in the default draw and top 25, 98 and 99 in the
 equivalent above. ring_reset now simulates 298 us instead of 154 us and took 1.7 to 2.7 s. The twelve runs took 20.2,
 21.1 and 27.8 s of simulation together (``rtl_simulation_s`` of a bench-only run and of the two draws of m7), against
 the 40 s budget, on a machine shared with a layout build (load average 6 to 10). The old bench took 26.9 s beside
-them. The group's draws, coverage and gatesim were not run on the new bench. Gatesim needs the synthesized and final
-netlists of a build, which this checkout does not hold.
+them. The group's draws, coverage and gatesim were not run in m7. Gatesim needs the synthesized and final netlists of
+a build, which this checkout does not hold.
+
+Group level on the final bench
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Run m8 is the group's second draw on the final bench and the same RTL, with the group's bench check and its
+gate-level simulation run alone beside it, each into an empty folder of its own. Gate-level simulation takes the
+synthesized and final netlists of build c9, whose RTL is that of this checkout.
+
+.. code-block:: text
+
+   signoff run -j 6 -D build=build signoff/track_group.toml --only lock,design,bench,mutants --seed 2 --out <own folder>
+   signoff run -j 6 -v -D build=build signoff/track_group.toml --only bench --out <own folder>
+   signoff run -j 6 -v -D build=<build c9> signoff/track_group.toml --only gatesim --out <own folder>
+
+   PASS  mutants      2 of 2 items passed, 223 s
+           note: all: 96.7% by the design's own bench alone, which is what binds at a release
+           note: survivor 8 (all): rtl/group/track_lane.sv:128: g_lane[4].u_lane.u_sequencer.fifo_count[6] stuck at 1
+                 in 'fifo_count >= 8'd4', in the logic of g_lane[4].u_lane.ready (Yosys's $ge, pin A, bit 6 of 8)
+           note: control: 100.0% by the design's own bench alone, which is what binds at a release
+   SIGNOFF PARTIAL track_group (not signed off): 4 passed; not run: coverage, gatesim, size, ...
+
+   PASS  bench        17 of 17 items passed, 75 s
+   SIGNOFF PARTIAL track_group (not signed off): 1 passed; not run: lock, design, coverage, mutants, gatesim, ...
+
+   PASS  gatesim      24 of 24 items passed, 143 s
+   SIGNOFF PARTIAL track_group (not signed off): 1 passed; not run: lock, design, bench, coverage, mutants, ...
+
+All twelve runs of the top's bench and the three of the group's pass with no mutant on. The draw gives 29 of 30
+(4 others proved equivalent, 1 set aside) and 20 of 20, and the top's bench alone gives the same. Mutant 96, which
+the m3 bench caught only by seed_load, now also fails the top's ring_traffic run with seed 2, in which a pair's data
+differs. Mutants 20, 22, 23 and 28, all in a lane's data FIFO, were proved equivalent, and mutant 16, which shows
+only in scan mode, was set aside by rule. The tool drew others in their place.
+
+======= ======= ======== ========== ========== ==========
+Level   Seed    Draw     m2 bench   m3 bench   m8
+======= ======= ======== ========== ========== ==========
+group   2       all      29 of 30   29 of 30   29 of 30
+group   2       control  19 of 20   20 of 20   20 of 20
+======= ======= ======== ========== ========== ==========
+
+The earlier figures are those of Second draw above. The only survivor is mutant 8, lane 4's ready taking
+``fifo_count >= 4`` as always true, which is the survivor of the earlier draw. It is still not answered by any run.
+Second draw above argues that the seven other lanes, which the pair buffer feeds in the same cycle and whose ready
+the group ANDs with lane 4's, are never ready while lane 4 lacks its four bits. This is argued, not proved.
+
+The bench check runs only the bench that the group's design file names, which is the top's bench. Its 17 items are
+the twelve runs, the instance check, the three clocks and the reset, and none is a run of ``track_group_tb``. Sign-off
+counts an extra bench for mutants and coverage only, so the three runs of the group's own bench (frame_strobe with
+seeds 1 and 2, and seed_load) were run by the mutants check of m8, twice each with no mutant on. Every one printed
+``BENCH PASS`` (20 pairs on each of 8 lanes in frame_strobe, 12 pairs in seed_load) in about 0.03 s. They are seen
+in that check's logs and are not items of its report. The group's coverage was not run in m8.
+
+Gate-level simulation passes all twelve runs of the top's bench on each netlist from three random starts and from
+all ones, as it did in c9's own sign-off run. The group's own bench is not part of it. The twelve runs took 22.9 s of
+simulation together in the bench check and 26.4 s in the mutants run, which ran side by side (load average up to
+10), against the 40 s budget.
 
 Coverage
 --------
