@@ -16,16 +16,16 @@ track_formatter,timed_endpoints,25473
 track_formatter,wire_length_um,1.95598e+06
 track_group,bench_cycles,16673
 track_group,bench_input_gbps,8.53
-track_group,cell_area_um2,416363
+track_group,cell_area_um2,416399
 track_group,core_area_um2,1.10883e+06
 track_group,die_area_um2,1.14307e+06
-track_group,excepted_endpoints,14300
+track_group,excepted_endpoints,14174
 track_group,exceptions,27
-track_group,hold_slack_ns,0.044864
+track_group,hold_slack_ns,0.051026
 track_group,max_delays_ns,7.5
 track_group,period_ns,7.5
-track_group,power_mw,29.607
-track_group,setup_slack_ns,0.101827
+track_group,power_mw,29.6193
+track_group,setup_slack_ns,0.098191
 track_group,synth_cells,19674
 track_group,timed_endpoints,30505
-track_group,wire_length_um,1.18949e+06
+track_group,wire_length_um,1.19635e+06
