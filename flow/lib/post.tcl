@@ -8,7 +8,7 @@ set dbu [$block getDbUnitsPerMicron]
 
 # the fix stage judged its nets before its own reroute, which lengthened some (read_data[50] ended 50 fF over its
 # capacitance limit in run t21), so this pass reads the routed result again, with the fix stage's corner spread
-foreach {name value} {fix_slow_scale 1.12 post_clock_slew 0.6 post_repeater_spacing 400.0} {
+foreach {name value} {fix_slow_scale 1.12 fix_clock_pin_slew 0.2 post_clock_slew 0.6 post_repeater_spacing 400.0} {
   if {![info exists $name]} {
     set $name $value
   }
@@ -136,6 +136,29 @@ foreach load $slow_loads {
   }
   puts [format "post: %d repeaters over %.0f um to %s/%s" $count $length [[$load getInst] getName] \
     [[$load getMTerm] getName]]
+}
+
+# the fix stage's reroute can lengthen a leaf net whose other registers it left alone (three slot registers of
+# the column assembler read 249 ps at the typical corner in run c10, against the sign-off's 150 ps), so every
+# register clock pin still over the fix stage's threshold at the slow corner gets a buffer of its own beside it
+set clock_pin_buffers 0
+foreach pin [all_registers -clock_pins] {
+  if {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall]) <= $fix_clock_pin_slew} continue
+  set iterm [sta::sta_to_db_pin $pin]
+  if {[[[$iterm getInst] getMaster] isBlock]} continue
+  set net [$iterm getNet]
+  set name post_clock_pin_buffer$clock_pin_buffers
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_8] $name]
+  set branch [odb::dbNet_create $block ${name}_net]
+  $branch setSigType CLOCK
+  $buffer setLocation {*}[[$iterm getInst] getLocation]
+  $buffer setPlacementStatus PLACED
+  $iterm disconnect
+  $iterm connect $branch
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm X] connect $branch
+  puts "post: $name for [get_full_name $pin]"
+  incr clock_pin_buffers
 }
 
 # the repeaters clock their branch later, and stronger cells are faster, so hold is repaired again, on estimated
