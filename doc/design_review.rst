@@ -295,3 +295,74 @@ before any file was edited.
      - The specification's test paragraph, port table and clock table contradict the change.
      - must fix
      - Fixed in the specification and the integration notes.
+
+Review of release 1.1
+---------------------
+
+The records, constraints, flow and sign-off configuration of release 1.1 were read with its worst paths, and one
+clean ``make signoff`` of the release commit was run, which reproduced c8's figures. Findings R9 and R10 are serious,
+because each can turn a clean rebuild of the signed-off commit into SIGNOFF FAIL. Release 1.2 answers R9 to R14 and
+leaves R15 open.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 32 25
+
+   * - Finding
+     - Failing case
+     - Severity
+     - Disposition
+     - Covered by
+   * - R9
+     - The domain of a group chain's last flop followed from placement: chain 0 ended on a ``ring_clk`` flop in c6
+       and c7 and on a ``clk`` flop in c8, and the top's crossing entry for the groups' scan outputs was added or
+       removed by hand to match.
+     - serious
+     - Fixed. The scan step stitches the flops that ``ring_clk`` reaches in functional mode ahead of the ``clk``
+       flops, each domain in placement order, finds both sets by a query of the constraints, and stops where a
+       chain would end on anything but a ``clk`` flop past the synchronizers' first stages (Clocks, modes and test).
+       The top's crossing configuration has no entry for the groups' scan outputs and holds for every build.
+     - chain descriptions of c10 to c13 (every chain ends on a ``clk`` flop), the top's crossings check passing on
+       all four
+   * - R10
+     - From identical inputs c6 mirrored 5,005 instances after the top's detailed placement where c4 mirrored 5,004,
+       and its hold cells, endpoints and figures differed from there.
+     - serious
+     - Fixed. The tool's mirroring step takes its candidates in an order of net addresses. The flow's own pass
+       applies the same rule in an order of net lengths and names (release record, Release 1.2).
+     - c10 and c11, and c12 and c13, each pair clean builds of one commit side by side, compared stage by stage
+       from synthesis on
+   * - R11
+     - The clock stage's 0.1 ns hold uncertainty on the groups' clock pins replaced the SDC's 0.2 ns setup
+       uncertainty there, so every stage before the post-route pass timed paths into the groups 0.2 ns
+       optimistically.
+     - minor
+     - Fixed. The clock stage sets both on those pins, and the post-route pass no longer restores the setup side.
+     - the worst path into each group in the stage reports of c12 (clock tree and global route)
+   * - R12
+     - A make given the build folder by an absolute path rebuilt every stage.
+     - minor
+     - Fixed. The stamps hash each input's content with its path in the project, the build folder named ``build/``.
+     - ``make place`` by the absolute path after a build by ``build``, which runs nothing
+   * - R13
+     - The top took each group at 29.7 mW from run g8s, some integration-note figures came from earlier runs, and
+       the group's own bench and second mutant draw were not run on the final bench.
+     - minor
+     - Fixed. ``make signoff`` holds the configured group power (30.0 mW) to at least the group's measured power of
+       the same build, and adds the workload drop of both levels at 1.25 times the power. The group's draw, bench
+       and gatesim were run again (m8), and the integration notes take their figures from the release build.
+     - ``make check-group-power`` and ``make check-ir-workload``, each seen to fail on a bad input; run m8
+   * - R14
+     - The core reset bypass multiplexer (mux2_1) drove 197 fF at 1.24 ns of slew, and repair had buffered its
+       fanout to the slice senders as a chain of nine buf_2, 4.8 ns from the synchronizer to the last reset pin.
+     - minor
+     - Fixed. The top's placement stage finds every bypass multiplexer that reaches more than eight reset pins,
+       gives it a mux2_2 and a buf_16 root, and builds its fanout as a tree of buf_8 branches and buf_4 leaves of
+       eight loads each, before repair.
+     - ``make reset-report`` (recovery, removal and slew of each tree), run by ``make signoff``
+   * - R15
+     - The top's core tree reaches the groups' latency through 67 buf_16 delay buffers, and clock power is 6.7 mW of
+       the top's own 16.7 mW.
+     - minor
+     - Open. Not part of release 1.2.
+     - none

@@ -446,3 +446,68 @@ scan_en window                   0.26 to 1.13 ns       37.1 ns               39.
 top hold cells                   6.54%                 5.07%                 3.57%
 top sign-off                     PASS                  OPEN (2 items)        30 of 31 checks before the record
 ================================ ===================== ===================== ==========================
+
+Release 1.2 flow changes (c10 to c13)
+-------------------------------------
+
+Four clean builds ran with the changes of release 1.2: c10 and c11 of commit 49f2f6c, and c12 and c13 of commit
+2fd848d, which adds a buffer rule to the post-route pass. The release record gives their comparison. This section
+gives what each change did to the top.
+
+Setup uncertainty at the group pins
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The clock stage's 0.1 ns hold uncertainty on the groups' clock pins had replaced the SDC's 0.2 ns setup uncertainty
+there until the post-route pass put it back. Both are now set together, and the pass no longer restores anything.
+Every stage report ends with the worst path into each hardened block. In c12 the worst ``chan_ready`` path reads:
+
+.. code-block:: text
+
+   cts  chan_ready[8] to u_group1:   u_group1/clk 10.265   clock uncertainty -0.200   setup -0.579   slack 0.600
+   grt  chan_ready[29] to u_group3:  u_group3/clk 10.568   clock uncertainty -0.200   setup -0.532   slack 0.019
+
+Reset distribution
+~~~~~~~~~~~~~~~~~~
+
+Repair had buffered the core reset from its bypass multiplexer (a mux2_1) as it found it, 398 buffers in up to 13
+levels counting the multiplexer, among them the chain of nine buf_2 to the slice senders that the design review
+found. The placement stage now finds every multiplexer whose output
+reaches more than eight reset pins, through any buffers, removes those buffers, gives it a mux2_2 and a buf_16
+beside it, and builds the fanout by halving the pins along their wider spread into clusters of eight, with a buf_4
+at the centre of each cluster, then a buf_8 for each eight of those, until eight or fewer are left for the root. It
+found the five bypass multiplexers of the top. ``make reset-report`` reads each tree on the final database with the
+flow's extracted parasitics:
+
+==================================== ================ ================
+Core reset (``u_core_reset_sync``)   c8 (before)      c12 (after)
+==================================== ================ ================
+reset pins                           2,385            2,376
+buffers, levels from the multiplexer 398, 13          341, 5
+worst slew, slow corner              1.251 ns         0.493 ns
+recovery slack, slow corner          +0.458 ns        +4.144 ns
+removal slack, fast corner           +0.608 ns        +0.458 ns
+==================================== ================ ================
+
+The other four trees (55, 37, 21 and 21 pins) went from 0.594 ns of slow slew at worst to 0.140 ns. In c8 the
+count of reset pins included nine delay cells that hold repair had put in the chain. The trees keep a removal slack
+of at least 0.360 ns at the fast corner, and hold repair added no cell to them.
+
+Hold cells
+~~~~~~~~~~
+
+The top's hold cells grew from 751 (4.47% of the cell area, c8) to 1,080 (6.26%, c12), under the 8% limit. They
+were counted by the D pin that each feeds, on the clock-tree database of c10, which c12 repeats. There the column
+registers behind the SRAMs took 157 against 34 in c8, the slice senders' held data 135 against 98 and the codeword
+input's edge data 64 against 41. The clock tree is built anew from a placement that differs from c8's, and no hold
+cell went into the reset trees. The cause of the larger hold needs at the column registers was not looked into
+further.
+
+Register clock pins after the fix stage
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+In c10 the top's sign-off failed its clocks check on three register clock pins of the column assembler, 249 ps at
+the typical corner against 150 ps. The tree builder had left the leaf buffer of slot gate 2's branch about 600 um
+from its seven registers. The fix stage buffered four of them from the slew it read before its own reroute, and the
+reroute then left the other three behind 184 fF of wire. The post-route pass now gives every register clock pin
+still over the fix stage's threshold (0.16 ns at the slow corner) a buffer beside it, on the fix stage's rerouted and
+extracted result. In c12 it added three, and the clocks check passes.

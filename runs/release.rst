@@ -1,6 +1,152 @@
 Releases
 ========
 
+Release 1.2
+-----------
+
+Release 1.2 is the commit whose README names it. It makes one clean ``make signoff`` repeat the next, and it
+answers the design review of release 1.1 (design review, Review of release 1.1). The RTL is unchanged. Its builds
+are c12 and c13, each ``make signoff THREADS=8`` of commit 2fd848d from a clean checkout beside the locked limits
+into an empty build folder of its own, run side by side on one machine of the project's kind with the flow's
+pinned thread counts (six in the group, eight at the top).
+
+Cause of the unrepeatable top placement (R10)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Of the clean builds of one flow, c3, c4 and c7 matched one another bit for bit, and so did c8 and c9, while c6 parted
+from c4 in the top's placement stage. All of them ran on machines of one kind, with every stage's thread count pinned
+by the Makefile (six threads in the group, eight at the top, since commit f091a02, which is older than c3). The first
+line that differed in the two placement logs was the mirroring step after detailed placement:
+
+.. code-block:: text
+
+   c4: [INFO DPL-0020] Mirrored 5004 instances   [INFO DPL-0022] HPWL after 1556728.4 u
+   c6: [INFO DPL-0020] Mirrored 5005 instances   [INFO DPL-0022] HPWL after 1556731.0 u
+
+That step was OpenROAD's ``optimize_mirroring``. Its class in the installed OpenROAD (26Q2; the binary holds
+``dpl::OptimizeMirroring`` with ``findNetBoxes``, ``findMirrorCandidates`` and ``mirrorCandidates``) keeps each net's
+box in a hash table keyed by the net's address, copies the table into a list, and sorts the list by box length with
+an unstable sort. The candidate cells are taken in that list's order and flipped one at a time, each only if its
+nets do not get longer, so a flip depends on the flips before it. Nets of equal length therefore come in an order of
+memory addresses, which follow the session's allocation history and the address-space randomisation, and a cell
+whose nets tie can be flipped in one run and not in the next. The tool's other steps in the flow were not read.
+
+The step repeats in most sessions. On the top's placement of c8, with every flip undone, ``optimize_mirroring`` gave
+the same 4,932 flips and the same net length in eight fresh sessions, with and without address randomisation
+(``setarch -R``), and so did the group's in four. That is consistent with one build in six parting from the others.
+
+The flow no longer calls ``optimize_mirroring``. ``mirror_for_wire_length`` (``flow/lib/openroad.tcl``) applies the
+same rule in the placement and clock-tree stages, with the nets ordered by length and then name and each net's pins
+by cell and pin name, so the order depends on the database's content alone. On the same two placements it gives the
+tool's gain:
+
+======================= ====================== ====================== ========================
+Placement of c8         before                 optimize_mirroring     mirror_for_wire_length
+======================= ====================== ====================== ========================
+track_group             918,471 um             897,302 um (11,362)    897,291 um (11,356)
+track_formatter         1,566,975 um           1,552,702 um (4,932)   1,552,728 um (4,935)
+======================= ====================== ====================== ========================
+
+Lengths are the sum of every signal net's box, as the tool reports them. The count of flipped cells is in brackets.
+It runs in 3.6 s in the group and 1.3 s at the top.
+
+First builds (c10, c11)
+~~~~~~~~~~~~~~~~~~~~~~~
+
+c10 and c11 were the same two runs of commit 49f2f6c, which held every change of this release but the last. Their
+outputs were compared stage by stage with ``scripts/compare_builds.sh``, from the synthesized netlist through every
+stage's database, the final DEF, netlist, GDS and SPEF (without its date line) to the views, and all 45 files were
+identical. The record was renewed from c10 while both flows ran (commits 28db47d and 2b3c179), before their sign-off
+steps read it, and no input of the flow differs between 49f2f6c and 2b3c179. Both sign-offs read:
+
+.. code-block:: text
+
+   SIGNOFF PASS track_group: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   fail slew/func/typ_1p20V_25C: 248.81 ps (at most 150), u_column_assembler/g_partial[2].slot[31]$_DFF_PN0_/CLK; 3 of 2527 pins over
+   SIGNOFF FAIL track_formatter (not signed off): 30 passed; failed: clocks; not applicable: frozen, rebuilt, faults
+
+The tree builder had left a leaf buffer of the column assembler's slot gate 2 about 600 um from its seven registers.
+The fix stage gave four of them a buffer each, from the slew it read before its own reroute, and the reroute of that
+net then left the other three at 249 ps (typical) behind 184 fF of wire. The post-route pass now applies the fix
+stage's rule once more on the rerouted result (commit 2fd848d). On a copy of c10's fix database it added three
+buffers, and the sign-off's clocks, slack, electrical, routing and antenna checks then passed at the top. Every own
+check of c10 passed (the make of c11 was stopped during its own checks, since its outputs equal c10's).
+
+Release builds (c12, c13)
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+c12 and c13 are ``make signoff THREADS=8`` of commit 2fd848d, started together at 14:05 from two clean checkouts,
+each into an empty build folder of its own. Their stage outputs, compared as above, are identical in all 45 files
+(``compare_builds: PASS every stage output identical``). Every group output and every top output up to the fix stage is also identical to c10's and c11's, so the
+four builds agree wherever their inputs do. Both sign-offs read the record of c10 and gave:
+
+.. code-block:: text
+
+   SIGNOFF PASS track_group: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   SIGNOFF PASS track_formatter: 31 passed; not applicable: frozen, rebuilt, faults
+   check_floorplan: track_group passed
+   check_floorplan: track_formatter passed
+
+Every own check passed in both runs, with the same figures: the scan flush of all 20 chains and the 22 changes of
+``scan_en``, the four-state runs on the RTL and the netlists, flat timing in func, shift and capture at both corners,
+clock-path slew, phases, the ``scan_en`` window, hold cells, shift IR, TopMetal2 spacing, the configured group power
+and the workload IR of both levels, and both made the tree latency and reset reports. Both makes ended with status 0.
+
+The release runs were made from c12's checkout on its build, each into a folder of its own:
+
+.. code-block:: text
+
+   signoff run --release -j 4 -D build=build signoff/track_group.toml --out <folder of its own>
+   signoff run --release -j 4 -D build=build signoff/track_formatter.toml --out <folder of its own>
+
+.. code-block:: text
+
+   SIGNOFF PASS track_group: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   SIGNOFF PASS track_formatter: 31 passed; not applicable: frozen, rebuilt, faults
+
+The record in ``runs/signoff.csv`` holds c10's figures, which c12 matches within the record's 2% (the top's hold
+slack reads +0.051 ns against the recorded +0.055 ns, and its cell area 286,330 against 286,243 um2, from the three
+buffers of the post-route pass).
+
+The stage stamps no longer depend on how the build folder is named. After c10 was built with ``BUILD=build``, make
+given the same folder by its absolute path and by the path of the folder behind the link ran nothing and touched no
+file:
+
+.. code-block:: text
+
+   $ make place BUILD=/work/rel_a/build                     (prints nothing, status 0)
+   $ make place BUILD=/var/cache/track_formatter/rel_a      (prints nothing, status 0)
+
+Both clean builds ran side by side on one machine with 15 cores, so at the top their 16 pinned threads shared them.
+Each took 142 minutes to the end of its own checks.
+
+Figures of the release build
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+============================================ ================== ==================
+Figure                                       c8 (release 1.1)   c12 (release 1.2)
+============================================ ================== ==================
+group setup, hold, sign-off                  +0.102, +0.045 ns  +0.098, +0.051 ns
+top setup, hold, sign-off                    +0.049, +0.052 ns  +0.064, +0.051 ns
+group wire length                            1,189,493 um       1,196,353 um
+top wire length                              1,955,979 um       1,980,313 um
+hold cells, group and top (own check)        2.84%, 4.47%       2.93%, 6.26%
+flat setup, slow, func and capture           +0.118 ns          +0.044 ns
+flat hold, worst                             +0.050 ns          +0.051 ns
+clock-path slew, worst                       0.624 ns           0.695 ns
+adjacent phases, slow and fast               8.751, 9.441 ns    8.521, 9.376 ns
+scan_en window at a 60 ns stop, slow         37.5 ns            40.1 ns
+shift IR of both levels at 1.25 x, VDD, VSS  1.066%, 0.963%     1.173%, 0.973%
+workload IR of both levels at 1.25 x         not measured       1.198%, 1.228%
+group power, configured for the top          29.58, 29.7 mW     29.62, 30.0 mW
+core reset, slew and recovery, slow          1.251 ns, +0.458   0.493 ns, +4.144
+top mutants, all and control                 96.7%, 95%         96.7%, 95%
+============================================ ================== ==================
+
+The top's flat setup margin fell from +0.118 to +0.044 ns and its hold cells rose by a third, both with a
+placement that differs from c8's everywhere (closure record, Release 1.2 flow changes). Both stay inside their
+limits. The core reset figures are from ``make reset-report``.
+
 Release 1.1
 -----------
 

@@ -53,3 +53,9 @@ c7,track_formatter,final,0.126,0,0.050,,0,5220650,flow of c6 rebuilt from 7c3bf0
 c8,track_group,final,0.102,0,0.045,,0,602251,chan_ready budget 4.9 ns; views carry the group's own derates in their check arcs; release runs pass; release
 c8,track_formatter,final,0.158,0,0.052,,0,5224836,clean make signoff of 0d781e2 resumed at 18bdf39; flat timing passes in every mode (setup +0.118 ns hold +0.050 ns); sign-off +0.049/+0.052 ns; release 1.1 build; release
 c9,track_formatter,final,0.158,0,0.052,,0,5224836,clean make signoff of 66d778f without a stop; both levels byte-identical to c8; SIGNOFF PASS at both levels from make signoff; every own check passes; release
+c10,track_group,final,0.098,0,0.051,,0,602760,clean make signoff of 49f2f6c; chains end on clk flops; own mirroring pass; SIGNOFF PASS; c11 byte-identical; release
+c10,track_formatter,final,0.064,0,0.058,,0,5231254,same run; designed reset trees; sign-off failed clocks (three register clock pins at 249 ps typical); every own check passed; flat setup +0.044 ns; release
+c11,both,final,,,,,,,second clean make signoff of 49f2f6c side by side with c10; every stage output byte-identical to c10; make stopped during own checks; release
+c12,track_group,final,0.098,0,0.051,,0,602760,clean make signoff of 2fd848d (release 1.2 build); identical to c10; SIGNOFF PASS; release
+c12,track_formatter,final,0.064,0,0.051,,0,5231341,post-route pass buffers three register clock pins; SIGNOFF PASS at both levels; release
+c13,both,final,,,,,,,second clean make signoff of 2fd848d side by side with c12; every stage output byte-identical to c12; SIGNOFF PASS at both levels; release
