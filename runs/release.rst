@@ -23,17 +23,21 @@ line that differed in the two placement logs was the mirroring step after detail
    c4: [INFO DPL-0020] Mirrored 5004 instances   [INFO DPL-0022] HPWL after 1556728.4 u
    c6: [INFO DPL-0020] Mirrored 5005 instances   [INFO DPL-0022] HPWL after 1556731.0 u
 
-That step was OpenROAD's ``optimize_mirroring``. Its class in the installed OpenROAD (26Q2; the binary holds
-``dpl::OptimizeMirroring`` with ``findNetBoxes``, ``findMirrorCandidates`` and ``mirrorCandidates``) keeps each net's
-box in a hash table keyed by the net's address, copies the table into a list, and sorts the list by box length with
+That step was OpenROAD's ``optimize_mirroring``. The installed OpenROAD (26Q2) holds the class
+``dpl::OptimizeMirroring`` with ``findNetBoxes``, ``findMirrorCandidates`` and ``mirrorCandidates``, and the public
+source of that class, read beside it (the installed build's own source was not read), keeps each net's box in a hash
+table keyed by the net's address, copies the table into a list, and sorts the list by box length with
 an unstable sort. The candidate cells are taken in that list's order and flipped one at a time, each only if its
 nets do not get longer, so a flip depends on the flips before it. Nets of equal length therefore come in an order of
 memory addresses, which follow the session's allocation history and the address-space randomisation, and a cell
 whose nets tie can be flipped in one run and not in the next. The tool's other steps in the flow were not read.
 
 The step repeats in most sessions. On the top's placement of c8, with every flip undone, ``optimize_mirroring`` gave
-the same 4,932 flips and the same net length in eight fresh sessions, with and without address randomisation
-(``setarch -R``), and so did the group's in four. That is consistent with one build in six parting from the others.
+the same 4,932 flips and the same net length in eight fresh sessions, and so did the group's in four. Run again on
+the top's placement as it stood, it gave the same result in six sessions and in three more without address
+randomisation (``setarch -R``). A fresh session reads the database in one order, so these runs do not reproduce the
+allocation history of a flow stage. That is consistent with one build in six (c3, c4, c6, c7, c8 and c9) parting
+from the others.
 
 The flow no longer calls ``optimize_mirroring``. ``mirror_for_wire_length`` (``flow/lib/openroad.tcl``) applies the
 same rule in the placement and clock-tree stages, with the nets ordered by length and then name and each net's pins
@@ -43,12 +47,13 @@ tool's gain:
 ======================= ====================== ====================== ========================
 Placement of c8         before                 optimize_mirroring     mirror_for_wire_length
 ======================= ====================== ====================== ========================
-track_group             918,471 um             897,302 um (11,362)    897,291 um (11,356)
-track_formatter         1,566,975 um           1,552,702 um (4,932)   1,552,728 um (4,935)
+track_group             918,471 um             897,302 um (11,362)    897,294 um (11,352)
+track_formatter         1,566,975 um           1,552,702 um (4,932)   1,552,714 um (4,931)
 ======================= ====================== ====================== ========================
 
 Lengths are the sum of every signal net's box, as the tool reports them. The count of flipped cells is in brackets.
-It runs in 3.6 s in the group and 1.3 s at the top.
+It runs in 3.5 s in the group and 1.9 s at the top. The pass prints its own length sum, which leaves out the
+nets of more than 100 pins as the tool does when it chooses.
 
 First builds (c10, c11)
 ~~~~~~~~~~~~~~~~~~~~~~~
