@@ -6,14 +6,19 @@ of the set buffer and four placed instances of the hardened partition ``track_gr
 only the top. Its function is given in the Track formatter specification, and what is seen at its ports and
 registers in the Track formatter interfaces.
 
-The figures in these notes come from build c8, in which ``make signoff`` rebuilt both levels from a clean checkout,
-and every table names its run. Flat timing of both levels, one of the project's own checks, passes in every mode at
-both corners, and so do the other own checks. The first sign-off of c8 failed at both levels on the record, which
-still held the figures of c6. The top also failed on the group's result and on a crossing entry for the groups'
-ring-domain scan outputs, which no longer matches a crossing because every chain of the c8 group ends on a ``clk``
-flip-flop. After the record was renewed from c8 and the entry removed, the sign-off command's release runs on the c8
-build gave SIGNOFF PASS at both levels (see Known limits). A later clean ``make signoff`` of the same flow, run c9,
-rebuilt both levels byte-identical to c8 and passed the sign-off command and every own check.
+The figures in these notes come from the release build c12, in which ``make signoff`` rebuilt both levels from a clean
+checkout of commit 2fd848d, and every table names its run. Its sign-off gave SIGNOFF PASS for ``track_group`` with 30
+checks passed and SIGNOFF PASS for ``track_formatter`` with 31 checks passed. Every own check of the project passed,
+flat timing of both levels in every mode at both corners included. A second clean build of the same commit, c13, gave
+the same verdicts and the same own-check results, and ``scripts/compare_builds.sh`` found every stage output of both
+levels identical to c12's.
+
+The earlier builds c10 and c11, both of commit 49f2f6c, were not signed off. Their top failed the sign-off's clocks
+check, because the fix stage's reroute had lengthened a leaf net of the column assembler and left three register clock
+pins over the limit of 150 ps at the typical corner, at 248.81 ps at the worst. Commit 2fd848d adds one rule to the
+top's post-route pass, which gives every register clock pin still over 0.16 ns of slew at the slow corner after the
+fix stage a buffer of its own. Every group output of c12 and every top stage output up to the fix stage is
+byte-identical to c10's, so the group's figures are the same in both builds.
 
 .. list-table:: Runs behind the figures
    :header-rows: 1
@@ -22,15 +27,34 @@ rebuilt both levels byte-identical to c8 and passed the sign-off command and eve
    * - Run
      - Level
      - Build
-   * - c8
+   * - c12
      - ``track_group``
-     - ``make signoff`` of commit 0d781e2 from a clean checkout into an empty build folder, with the ``chan_ready``
-       input budget of 4.9 ns and the derated check arcs in the views
-   * - c8
+     - ``make signoff THREADS=8`` of commit 2fd848d from a clean checkout into an empty build folder. Every stage
+       output is byte-identical to the c10 group's. The record (``runs/signoff.csv``) holds the figures of c10,
+       renewed at commits 28db47d and 2b3c179, which change no input of the flow. The sign-off gave SIGNOFF PASS with
+       30 checks passed.
+   * - c12
      - ``track_formatter``
-     - rebuilt from synthesis in the same run on the views of the c8 group. The run's make was stopped during the
-       top's detailed routing and started again in the same folder at commit 18bdf39 once the routed database was
-       written. That commit adds only bench runs, documents and records to 0d781e2.
+     - rebuilt from synthesis in the same run on the views of the c12 group. Every stage output up to the fix stage
+       is byte-identical to c10's. The post-route pass buffered the clock pins of ``slot[23]``, ``slot[26]`` and
+       ``slot[31]`` in ``u_column_assembler/g_partial[2]``, and its hold repair inserted one delay cell more than in
+       c10. The sign-off gave SIGNOFF PASS with 31 checks passed, and every own check of the run passed.
+   * - c13
+     - both levels
+     - a second ``make signoff THREADS=8`` of commit 2fd848d from a clean checkout into an empty build folder, run
+       beside c12. ``scripts/compare_builds.sh`` compared it with c12 and printed ``compare_builds: PASS every stage
+       output identical``. The sign-off gave SIGNOFF PASS at both levels with 30 and 31 checks passed, and every own
+       check passed with the same results as c12's.
+   * - c10
+     - both levels
+     - ``make signoff THREADS=8`` of commit 49f2f6c from a clean checkout into an empty build folder. The sign-off
+       gave SIGNOFF PASS for ``track_group`` and SIGNOFF FAIL for ``track_formatter``, whose clocks check failed and
+       whose other 30 checks passed (see Known limits). Every own check passed.
+   * - c11
+     - both levels
+     - a second ``make signoff THREADS=8`` of commit 49f2f6c from a clean checkout into an empty build folder. Every
+       stage output of both levels is byte-identical to c10's, and its sign-off gave the same verdicts. Its make was
+       stopped during the own checks.
 
 Views
 -----
@@ -83,8 +107,8 @@ The top's mean register latency from ideal clock pins is written beside its mode
 OpenSTA's ``write_timing_model`` sets the constraints' derates aside while it times a level, so the view stage adds
 them back to the check arcs. For each input and clock it reads the worst slack with and without the derates (1.05
 late, 0.95 early) and adds the difference to that input's setup or hold arcs on that clock. The delay arcs and
-clock-tree paths are written without derates, and the chip's own derates apply to them. On c8 this added up to
-0.590 ns to the check arcs of the top's slow view and up to 0.238 ns to those of the group's.
+clock-tree paths are written without derates, and the chip's own derates apply to them. On c12 this added up to
+0.475 ns to the check arcs of the top's slow view and up to 0.231 ns to those of the group's.
 
 Outline and placement
 ---------------------
@@ -92,7 +116,7 @@ Outline and placement
 Both outlines are die-area goals of the locked limits. Coordinates are in micrometres from the lower-left
 corner of the level as drawn.
 
-.. list-table:: Outlines (final databases of c8)
+.. list-table:: Outlines (final databases of c12)
    :header-rows: 1
    :widths: 20 20 20 20 20
 
@@ -118,7 +142,7 @@ of 462 um between the two rows (y 781.20 to 1243.20). The band holds the top's l
 keep-out. The south row is mirrored, so every group's spine edge faces the band and every channel port faces the
 nearest die edge.
 
-.. list-table:: Placement in the top (run c8)
+.. list-table:: Placement in the top (run c12)
    :header-rows: 1
    :widths: 26 22 14 38
 
@@ -158,7 +182,7 @@ nearest die edge.
 In the group as drawn (R0), the south edge is the spine edge, the north edge the outer edge and the east edge carries
 the ring and scan ports. Its two SRAMs are stacked at the centre of the spine edge at x 363.78, the lower one MX at
 y 7.56 and the upper one R0 at y 189.00, with their pin rows facing a 62.66 um channel. The floorplan check
-(``scripts/check_floorplan.tcl``) passes on the final database of c8: the outline, the SRAM orientations, the sides
+(``scripts/check_floorplan.tcl``) passes on the final database of c12: the outline, the SRAM orientations, the sides
 of all 323 signal pins, the keep-out, both 36 um channels, the routing layers and the four chains.
 
 Pins
@@ -169,7 +193,7 @@ pins on the north and south edges are Metal2, 0.20 x 1.00 um in the top and 0.20
 row of the east and west edges and of the group's spine edge, the ports follow the order given, each bus from bit 0
 upwards, from south to north or from west to east.
 
-.. list-table:: ``track_formatter`` pins (run c8)
+.. list-table:: ``track_formatter`` pins (run c12)
    :header-rows: 1
    :widths: 10 12 50 8 20
 
@@ -210,7 +234,7 @@ Each track t has six channel pins, 0.96 um apart, in the order ``chan_data[4t+3]
 above or below the group pins that they feed, and the tracks of the south row have the same x positions as those of
 the north row.
 
-.. list-table:: x of ``chan_data[4t+3]``, the first pin of track t (run c8)
+.. list-table:: x of ``chan_data[4t+3]``, the first pin of track t (run c12)
    :header-rows: 1
    :widths: 16 21 21 21 21
 
@@ -260,7 +284,7 @@ the north row.
      - 23: 1470.24
      - 31: 3018.24
 
-.. list-table:: ``track_group`` pins, as drawn (run c8)
+.. list-table:: ``track_group`` pins, as drawn (run c12)
    :header-rows: 1
    :widths: 12 12 50 8 18
 
@@ -315,7 +339,7 @@ channel tap is a 4.8 um TopMetal2 stub from its outermost strap to the die edge,
 strap (x 1574.40 to 1589.60 in the south VDD strap and x 1590.40 to 1605.60 in the north VSS strap). The last column
 gives the sides from which a TopMetal2 wire of the chip reaches each tap without crossing the other rail.
 
-.. list-table:: Supply taps on TopMetal2 (run c8)
+.. list-table:: Supply taps on TopMetal2 (run c12)
    :header-rows: 1
    :widths: 8 8 22 22 40
 
@@ -389,8 +413,10 @@ The sign-off's IR analysis treats all six taps of a rail as ideal sources, and t
 on top of the figures below. Every tap can be reached from outside the outline.
 
 The supply current follows from the sign-off's power figure at the typical corner. The workload is sustained
-32-track writing at 8.53 Gb/s, and each group counts with 29.7 mW, about the power of its own sign-off (29.6 mW on
-c8). The share of each tap was not measured, so the last column is the mean of the six taps of a rail.
+32-track writing at 8.53 Gb/s, and each group counts with the 30.0 mW that the top's sign-off configuration gives it
+(``signoff/track_formatter.toml``). The group's own sign-off measures 29.62 mW on c12, and ``make signoff`` holds the
+configured figure to at least that (``make check-group-power``). The share of each tap was not measured, so the last
+column is the mean of the six taps of a rail.
 
 .. list-table:: Supply current at 1.20 V
    :header-rows: 1
@@ -402,24 +428,24 @@ c8). The share of each tap was not measured, so the last column is the mean of t
      - Mean a tap
      - Source
    * - functional workload
-     - 145.3 mW
-     - 121.1 mA
-     - 20.2 mA
-     - sign-off power check, c8
+     - 147.0 mW
+     - 122.5 mA
+     - 20.4 mA
+     - sign-off power check, c12
    * - functional workload, 1.25 times the power
-     - 181.7 mW
-     - 151.4 mA
-     - 25.2 mA
+     - 183.8 mW
+     - 153.1 mA
+     - 25.5 mA
      - scaled from the line above
    * - shift, every clock gate open
-     - 75.9 mW
-     - 63.3 mA
-     - 10.5 mA
-     - ``make check-ir-shift``, c8
+     - 76.4 mW
+     - 63.7 mA
+     - 10.6 mA
+     - ``make check-ir-shift``, c12
    * - shift, 1.25 times the power
-     - 94.9 mW
-     - 79.1 mA
-     - 13.2 mA
+     - 95.5 mW
+     - 79.6 mA
+     - 13.3 mA
      - scaled from the line above
 
 The power rests on activity from a run without cell delays, so glitch power is left out, and inside the top each
@@ -449,29 +475,29 @@ by the same factor with the power, at the same supply voltage.
      - VSS
      - Worst point
    * - ``track_formatter``
-     - c8
-     - 0.907% (10.88 mV)
-     - 0.925% (11.10 mV)
+     - c12
+     - 0.917% (11.01 mV)
+     - 0.936% (11.23 mV)
      - in ``u_group3``, at (2361.44, 403.20) for VDD and (2351.44, 403.09) for VSS
    * - ``track_group``
-     - c8
-     - 0.036% (0.44 mV)
-     - 0.045% (0.54 mV)
-     - (1502.12, 71.50) for VDD and (1498.32, 75.21) for VSS, as drawn
+     - c12
+     - 0.041% (0.50 mV)
+     - 0.046% (0.55 mV)
+     - (1497.80, 71.50) for VDD and (1498.32, 75.21) for VSS, as drawn
    * - both levels
      -
-     - 0.943% (11.32 mV)
-     - 0.970% (11.64 mV)
+     - 0.959% (11.50 mV)
+     - 0.982% (11.78 mV)
      - sum of the lines above
    * - both levels, 1.25 times the power
      -
-     - 1.179% (14.15 mV)
-     - 1.212% (14.55 mV)
-     - sum times 1.25, limit 2%
+     - 1.198% (14.38 mV)
+     - 1.228% (14.73 mV)
+     - sum times 1.25, limit 2% (``make check-ir-workload``)
 
 Each level also meets its share of the limit at the workload's power, 1.1% for the top and 0.45% for a group, which
 add up to 1.55% and to 1.94% at 1.25 times the power. In shift with every clock gate open, ``make check-ir-shift``
-gives 1.066% for VDD and 0.963% for VSS for both levels at 1.25 times the power on c8, by the same sum.
+gives 1.173% for VDD and 0.973% for VSS for both levels at 1.25 times the power on c12, by the same sum.
 
 Keep-out
 --------
@@ -483,7 +509,7 @@ Metal1 to TopMetal1, and its grid holds no shape there below TopMetal2.
 
 Only the top's TopMetal2 power straps cross the keep-out. Four pairs lie wholly within its height, one more VSS strap
 overlaps its south edge and one more VDD strap its north edge. No cell, signal wire or TopMetal1 shape of the block lies in it,
-which the floorplan check confirms on c8. The top's abstract leaves the keep-out open on Metal1 to TopMetal1, so the
+which the floorplan check confirms on c12. The top's abstract leaves the keep-out open on Metal1 to TopMetal1, so the
 chip can place the monitor there. Around it the abstract obstructs those layers, and TopMetal2 over the whole outline,
 so the views give the monitor no route out of the keep-out (see Known limits).
 
@@ -521,8 +547,8 @@ Clocks
      - generated from ``test_clk``, phase k rising 10k ns after phase 0 and high for two ``test_clk`` periods
 
 Every clock carries an uncertainty of 0.2 ns for setup and 0.05 ns for hold and a 5% derate on every cell and net
-delay, and every clock path is limited to 0.75 ns of slew. With both levels flat, the worst clock pin of c8 reads
-0.624 ns at the slow corner (``make check-clock-slew``). ``test_clk`` has no effect while ``test_mode`` is low,
+delay, and every clock path is limited to 0.75 ns of slew. With both levels flat, the worst clock pin of c12 reads
+0.695 ns at the slow corner (``make check-clock-slew``). ``test_clk`` has no effect while ``test_mode`` is low,
 because the divider is then held clear with every phase low. In shift, the chains run on the phases and ``clk`` and
 ``ring_clk`` are parked low. In capture, the tester pulses ``clk`` and ``ring_clk``.
 
@@ -531,12 +557,12 @@ Latency and skew
 
 The top's core tree is balanced to the groups' registers, so its own registers sit as deep as the groups' registers
 seen from the top's ``clk`` pin. The chip balances its registers on the block's interfaces to the mean register
-latency below. The Liberty model carries the shortest and longest clock-tree path of each clock pin, 1.80 ns and
-4.10 ns for ``clk`` at the slow corner on c8. The shortest ends at an SRAM's clock pin, which is taken early for the
+latency below. The Liberty model carries the shortest and longest clock-tree path of each clock pin, 1.91 ns and
+4.23 ns for ``clk`` at the slow corner on c12. The shortest ends at an SRAM's clock pin, which is taken early for the
 SRAM's input hold. A tree builder that takes the mean of the two as the insertion delay places the chip's registers
-about 0.65 ns before the block's.
+about 0.75 ns before the block's.
 
-.. list-table:: Mean register latency in ns (sign-off clock arrival of c8)
+.. list-table:: Mean register latency in ns (sign-off clock arrival of c12)
    :header-rows: 1
    :widths: 16 34 12 12 12 14
 
@@ -548,53 +574,53 @@ about 0.65 ns before the block's.
      - Slow, ideal pin
    * - ``clk``
      - top's own, 2,405
-     - 4.135
-     - 2.593
-     - 1.715
-     - 3.600
+     - 4.383
+     - 2.766
+     - 1.849
+     - 3.819
    * - ``ring_clk``
      - top's own, 118
-     - 4.402
-     - 2.757
-     - 1.841
-     - 3.951
+     - 4.431
+     - 2.772
+     - 1.847
+     - 3.979
    * - ``shift_clk0``
      - top's own, 2,523
-     - 4.347
-     - 2.718
-     - 1.792
-     - 4.239
+     - 4.468
+     - 2.812
+     - 1.872
+     - 4.370
    * - ``test_clk``
      - divider, 4
-     - 0.294
-     - 0.186
-     - 0.125
-     - 0.186
+     - 0.286
+     - 0.182
+     - 0.123
+     - 0.187
    * - ``clk``
      - group's, from its own pin
-     - 1.748
-     - 1.112
-     - 0.743
-     - 1.593
+     - 1.759
+     - 1.119
+     - 0.748
+     - 1.599
    * - ``ring_clk``
      - group's, from its own pin
-     - 1.901
-     - 1.187
-     - 0.783
-     - 1.862
+     - 1.912
+     - 1.193
+     - 0.786
+     - 1.868
    * - ``shift_clk``
      - group's, from its own pin
-     - 1.751
-     - 1.119
-     - 0.756
-     - 1.698
+     - 1.757
+     - 1.123
+     - 0.760
+     - 1.703
 
 The sign-off figures count each port as driven by an sg13g2_buf_2, as the constraints do. The last column is the
 same mean from an ideal pin, from the ``.latency`` files of the two levels. ``make tree-latency`` gives the spread of
-each tree on c8 with both levels flat, from the top's clock ports to the mean of each register's early and late
+each tree on c12 with both levels flat, from the top's clock ports to the mean of each register's early and late
 arrival. Its counts include the SRAMs.
 
-.. list-table:: Register latency at the slow corner in ns (run record Boundary timing, clock trees and the scan_en window, section Tree latency and skew)
+.. list-table:: Register latency at the slow corner in ns (``make tree-latency``, run c12)
    :header-rows: 1
    :widths: 28 14 14 14 14 16
 
@@ -606,98 +632,98 @@ arrival. Its counts include the SRAMs.
      - Skew
    * - ``clk``, top
      - 2,409
-     - 2.338
-     - 4.132
-     - 4.639
-     - 2.301
+     - 2.474
+     - 4.380
+     - 4.796
+     - 2.322
    * - ``clk``, group 0
      - 3,036
-     - 3.416
-     - 4.254
-     - 4.436
-     - 1.020
+     - 3.727
+     - 4.569
+     - 4.748
+     - 1.021
    * - ``clk``, group 1
      - 3,036
-     - 3.212
-     - 4.049
-     - 4.232
-     - 1.020
+     - 3.499
+     - 4.340
+     - 4.520
+     - 1.021
    * - ``clk``, group 2
      - 3,036
-     - 3.299
-     - 4.136
-     - 4.319
-     - 1.020
+     - 3.601
+     - 4.443
+     - 4.622
+     - 1.021
    * - ``clk``, group 3
      - 3,036
-     - 3.212
-     - 4.049
-     - 4.232
-     - 1.020
+     - 3.500
+     - 4.341
+     - 4.521
+     - 1.021
    * - ``ring_clk``, top
      - 118
-     - 4.394
-     - 4.402
-     - 4.412
-     - 0.018
+     - 4.426
+     - 4.431
+     - 4.440
+     - 0.013
    * - ``ring_clk``, group 0
      - 302
-     - 4.256
-     - 4.272
-     - 4.285
-     - 0.029
+     - 4.147
+     - 4.269
+     - 4.286
+     - 0.139
    * - ``ring_clk``, group 1
      - 302
-     - 4.184
-     - 4.201
-     - 4.213
-     - 0.029
+     - 4.112
+     - 4.234
+     - 4.251
+     - 0.139
    * - ``ring_clk``, group 2
      - 302
-     - 4.296
-     - 4.313
-     - 4.325
-     - 0.029
+     - 4.144
+     - 4.267
+     - 4.283
+     - 0.139
    * - ``ring_clk``, group 3
      - 302
-     - 4.175
-     - 4.192
-     - 4.204
-     - 0.029
+     - 4.097
+     - 4.220
+     - 4.236
+     - 0.139
    * - ``shift_clk0``, top
      - 2,527
-     - 2.554
-     - 4.344
-     - 4.856
-     - 2.301
+     - 2.567
+     - 4.465
+     - 4.889
+     - 2.322
    * - ``shift_clk0``, group 0
      - 3,338
-     - 3.955
-     - 4.816
-     - 5.066
-     - 1.111
+     - 3.801
+     - 4.666
+     - 4.915
+     - 1.114
    * - ``shift_clk1``, group 1
      - 3,338
-     - 3.679
-     - 4.540
-     - 4.790
-     - 1.111
+     - 3.844
+     - 4.709
+     - 4.958
+     - 1.114
    * - ``shift_clk2``, group 2
      - 3,338
-     - 4.045
-     - 4.906
-     - 5.156
-     - 1.111
+     - 3.885
+     - 4.749
+     - 4.999
+     - 1.114
    * - ``shift_clk3``, group 3
      - 3,338
-     - 3.726
-     - 4.587
-     - 4.837
-     - 1.111
+     - 3.940
+     - 4.805
+     - 5.054
+     - 1.114
 
 The minimum of each core tree is an SRAM's clock pin, which is taken early for the SRAM's input hold, and the skew
-figures of those trees include that early tap. The groups' means lie within 0.12 ns of the top's (4.049
-to 4.254 ns against 4.132 ns), since the clock stage balances the groups in steps of 0.1 ns.
+figures of those trees include that early tap. The groups' means lie within 0.19 ns of the top's (4.340
+to 4.569 ns against 4.380 ns), since the clock stage balances the groups in steps of 0.1 ns.
 
 Shift-clock phases
 ~~~~~~~~~~~~~~~~~~
@@ -707,7 +733,7 @@ Phase k rises at every fourth rising edge of ``test_clk``, 10k ns after phase 0,
 arrival of each phase's rising edge at every scan flop of both levels flat, counted from the ``test_clk`` edge at
 which the phase rises. The latest arrival of each phase must stay at least 8 ns before the earliest of the next.
 
-.. list-table:: Phase arrival at the scan flops in ns (run c8)
+.. list-table:: Phase arrival at the scan flops in ns (run c12)
    :header-rows: 1
    :widths: 14 16 20 20 30
 
@@ -718,24 +744,24 @@ which the phase rises. The latest arrival of each phase must stay at least 8 ns 
      - Apart from the next phase, slow and fast
    * - ``shift_clk0``
      - 5,859
-     - 3.831 to 5.319
-     - 1.597 to 2.260
-     - 8.807, 9.498
+     - 3.828 to 5.161
+     - 1.610 to 2.226
+     - 9.128, 9.596
    * - ``shift_clk1``
      - 3,336
-     - 4.127 to 5.029
-     - 1.758 to 2.140
-     - 9.445, 9.745
+     - 4.289 to 5.206
+     - 1.822 to 2.202
+     - 9.121, 9.608
    * - ``shift_clk2``
      - 3,336
-     - 4.475 to 5.414
-     - 1.886 to 2.281
-     - 8.758, 9.491
+     - 4.327 to 5.249
+     - 1.811 to 2.190
+     - 9.131, 9.661
    * - ``shift_clk3``
      - 3,336
-     - 4.172 to 5.079
-     - 1.772 to 2.156
-     - 8.751, 9.441 (to phase 0 of the next period)
+     - 4.380 to 5.307
+     - 1.850 to 2.233
+     - 8.521, 9.376 (to phase 0 of the next period)
 
 Port budgets
 ------------
@@ -826,11 +852,11 @@ Test protocol
 Rules 3 and 4 fix the divider's state at each change: all phases low when entering, phases 2 and 3 high when
 leaving. During the stop no flip-flop, clock gate or clock switch latch sees a clock edge, so ``scan_en`` has only to
 reach each load after the last edge before the stop, plus the hold time, and before the first edge after it, less
-the setup time. ``make check-scan-en`` times every load of ``scan_en`` on the final layout at both corners: 15,867
-scan enables, 67 clock gates, both latches of the ten clock switches, 12 SRAM enables, the four divider flip-flops and
-the 20 ``scan_out`` ports.
+the setup time. ``make check-scan-en`` times every load of ``scan_en`` on the final layout at both corners, which on
+c12 are 15,867 scan enables, 67 clock gates, both latches of the ten clock switches, 12 SRAM enables, the four divider
+flip-flops and the 20 ``scan_out`` ports.
 
-.. list-table:: ``scan_en`` window at a 60 ns stop (``make check-scan-en``, run c8)
+.. list-table:: ``scan_en`` window at a 60 ns stop (``make check-scan-en``, run c12)
    :header-rows: 1
    :widths: 10 34 16 40
 
@@ -839,21 +865,26 @@ the 20 ``scan_out`` ports.
      - Window
      - ``scan_out`` at the strobe of rule 5
    * - slow
-     - T0 + 2.486 ns to T1 - 19.973 ns
-     - 37.541 ns
-     - settled 5.027 ns before T1 - 5 ns (``scan_out[13]``)
+     - T0 + 2.822 ns to T1 - 17.064 ns
+     - 40.113 ns
+     - settled 7.936 ns before T1 - 5 ns (``scan_out[14]``)
    * - fast
-     - T0 + 1.133 ns to T1 - 10.050 ns
-     - 48.817 ns
-     - settled 14.950 ns before T1 - 5 ns (``scan_out[13]``)
+     - T0 + 1.353 ns to T1 - 9.430 ns
+     - 49.218 ns
+     - settled 15.570 ns before T1 - 5 ns (``scan_out[7]``)
 
-The window of rule 2 lies inside both, with 12.51 ns to spare at its start and 5.03 ns at its end at the slow corner.
-The end is set by ``scan_en`` reaching the far ``scan_out`` gates, through about 24 buffers of its distribution.
+The window of rule 2 lies inside both, with 12.18 ns to spare at its start and 7.94 ns at its end at the slow corner.
+The end is set at both corners by ``scan_en`` reaching the far ``scan_out`` gates. On c12 the latest of these paths
+at the slow corner runs from the ``scan_en`` port to the AND gate of ``scan_out[14]`` in ``u_group2`` through 19
+buffers of the distribution, 14 in the top and 5 in the group, and three more buffers carry the gate's output to the
+port. The buffers were counted on that path as OpenSTA reports it from the final netlists and slow-corner parasitics
+of both levels flat. The latest path at the fast corner, to ``scan_out[7]`` in ``u_group0``, passes the same 19
+distribution buffers.
 ``make check-scan`` enters and leaves shift at both ends of the window, with and without a capture pulse, and from
-every other state that the divider can hold, and found no mismatch in 22 runs of leaving and entering shift on c8.
+every other state that the divider can hold, and found no mismatch in 22 runs of leaving and entering shift on c12.
 It runs without delays, so the timing rests on the static check.
 
-.. list-table:: Scan chains (chain descriptions of c8)
+.. list-table:: Scan chains (chain descriptions of c12)
    :header-rows: 1
    :widths: 30 24 22 24
 
@@ -905,8 +936,8 @@ analysis sets each mode and holds the clocks and inputs that the mode does not u
 * ``group_id`` is a strap that the top ties.
 
 The tables below give the endpoints that each exception covers in each mode. ``make exceptions`` writes them from the
-final netlists of c8 and the constraints of commit 0d781e2, and their sums equal the sign-off command's
-figures (32 exceptions and 10,838 endpoints summed over them at the top, 27 and 14,300 in the group).
+final netlists of c12 and the constraints, and their sums equal the sign-off command's figures of c12 (32 exceptions
+and 10,674 endpoints summed over them at the top, 27 and 14,174 in the group).
 
 .. include:: exceptions_track_formatter.rst.inc
 
@@ -924,25 +955,30 @@ Known limits
      - Run
      - Cause and state
    * - Top core tree depth
-     - 4.13 ns mean register latency at the slow corner
-     - c8
+     - 4.38 ns mean register latency at the slow corner
+     - c12
      - The tree is delayed to the groups' registers. A designed spine from the ``clk`` pin was not tried.
    * - Monitor connection
      - no route out of the keep-out
-     - c8
+     - c12
      - The top's abstract leaves the keep-out open on Metal1 to TopMetal1 but obstructs every layer around it and
        TopMetal2 over it, and the routes to the monitor are not defined.
    * - Power and IR drop
      - estimates
-     - c8
+     - c12
      - Activity without cell delays, and the groups counted by their Liberty models inside the top.
    * - ``scan_en`` timing
      - static check only
-     - c8
+     - c12
      - The scan shift simulation runs without delays.
+   * - Top clock slew at the typical corner
+     - 116.23 ps at the worst register clock pin, limit 150 ps
+     - c12
+     - In c10 and c11 the sign-off's clocks check failed in every mode at ``u_column_assembler/g_partial[2].slot[31]``,
+       ``slot[26]`` and ``slot[23]``, at 248.81 ps at the worst. The post-route pass of 2fd848d buffers these three
+       clock pins in c12, and the clocks check passes in every mode with no pin over the limit.
    * - Sign-off of the final commit
-     - no clean ``make signoff`` of it
-     - c8
-     - c8 was built from 0d781e2 and 18bdf39. Later commits change the bench, the top's sign-off configuration, the
-       records and a latency report, but no input of the flow, and the release runs that passed on the c8 build were
-       made with them.
+     - built from 2fd848d
+     - c12
+     - Commits 28db47d and 2b3c179 renewed the record from c10, and the record check of c12 passed at both levels.
+       The later commit 2dc3096 adds only ``scripts/compare_builds.sh``, which is no input of the flow.
