@@ -286,5 +286,6 @@ signoff:
 	$(MAKE) tree-latency || status=1; \
 	$(MAKE) reset-report || status=1; \
 	$(MAKE) clock-power || status=1; \
+	$(MAKE) power-report || status=1; \
 	$(MAKE) clock-picture || status=1; \
 	exit $$status

@@ -34,7 +34,7 @@ IR_TOTAL ?= 2.0
 HOLD_AREA_PCT ?= 8
 
 .PHONY: exceptions check-own check-scan check-xprop check-flat-timing check-clock-slew check-phases check-scan-en check-hold-area \
-  check-ir-shift check-tm2 check-group-power check-ir-workload check-own-faults tree-latency clock-power \
+  check-ir-shift check-tm2 check-group-power check-ir-workload check-own-faults tree-latency clock-power power-report \
   clock-picture
 
 check-own: check-scan check-xprop check-flat-timing check-clock-slew check-phases check-scan-en check-hold-area check-ir-shift \
@@ -177,6 +177,24 @@ clock-power:
 	    { echo "clock_power: FAIL no result for $$level"; tail -5 $(CHECKS_DIR)/clock_power/$$level.log; failed=1; }; \
 	done; exit $$failed
 
+# power of both levels by report_power group, unit, counted-apart bucket and flip-flop class, on the same views and
+# workload as clock-power
+power-report:
+	@mkdir -p $(CHECKS_DIR)/power_report
+	@failed=0; \
+	LEVEL=track_group LAYOUT=$(CHECK_GROUP_ODB) SPEF=$(call CHECK_GROUP_SPEF,typ) SDC=constraints/track_group/func.sdc \
+	  ACTIVITY=$(CHECK_GROUP_SIGNOFF)/activity/activity.tcl SUMMARY=$(BUILD)/track_group/final.summary \
+	  $(CHECK_OPENROAD) scripts/checks/power_report.tcl > $(CHECKS_DIR)/power_report/track_group.log 2>&1 || failed=1; \
+	LEVEL=track_formatter LAYOUT=$(CHECK_TOP_ODB) SPEF=$(call CHECK_TOP_SPEF,typ) SDC=constraints/track_formatter/func.sdc \
+	  ACTIVITY=$(CHECK_TOP_SIGNOFF)/activity/activity.tcl SUMMARY=$(BUILD)/track_formatter/final.summary \
+	  GROUP_LIB=$(CHECK_GROUP_LIB) \
+	  $(CHECK_OPENROAD) scripts/checks/power_report.tcl > $(CHECKS_DIR)/power_report/track_formatter.log 2>&1 || failed=1; \
+	for level in track_group track_formatter; do \
+	  grep '^power_report:' $(CHECKS_DIR)/power_report/$$level.log; \
+	  grep -q "^power_report: done $$level$$" $(CHECKS_DIR)/power_report/$$level.log || \
+	    { echo "power_report: FAIL no result for $$level"; tail -5 $(CHECKS_DIR)/power_report/$$level.log; failed=1; }; \
+	done; exit $$failed
+
 # every check must be seen to fail on its bad input, with its own failure line
 FAULTS_DIR = $(CHECKS_DIR)/faults
 expect_failure = ! $(1) > $(FAULTS_DIR)/$(2).log 2>&1 || { echo "$(2): passed on its bad input"; exit 1; }; \
@@ -226,6 +244,10 @@ check-own-faults:
 	@$(call expect_failure,LEVEL=track_formatter LAYOUT=$(CHECK_TOP_ODB) SPEF=$(call CHECK_TOP_SPEF,typ) \
 	  SDC=constraints/track_formatter/func.sdc ACTIVITY=tests/cases/clock_power_no_clock.activity.tcl GROUP_LIB=$(CHECK_GROUP_LIB) \
 	  $(CHECK_OPENROAD) scripts/checks/clock_power.tcl,clock_power_no_clock,^clock_power: FAIL track_formatter 0 of [0-9]+ clock pins annotated)
+# power report: a workload that names the ports but no flip-flop pin
+	@$(call expect_failure,LEVEL=track_group LAYOUT=$(CHECK_GROUP_ODB) SPEF=$(call CHECK_GROUP_SPEF,typ) \
+	  SDC=constraints/track_group/func.sdc ACTIVITY=tests/cases/power_report_ports_only.activity.tcl \
+	  SUMMARY=$(BUILD)/track_group/final.summary $(CHECK_OPENROAD) scripts/checks/power_report.tcl,power_report_ports_only,^power_report: FAIL track_group no workload activity for [0-9]+ flip-flop pins)
 	@echo "check-own-faults: every check failed on its bad input"
 
 # endpoints under each timing exception by mode, the tables of the specification's constraints section

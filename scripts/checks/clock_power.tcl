@@ -29,32 +29,14 @@ set purposes [list \
   {"trunk repeater" {clk_trunk_* core_trunk_* clock_repeater_* phase*_tree_*}} \
   {"tap or cluster driver" {clk_tap_* clk_cluster_* clock_split_* *_clock_switch_driver* sram_clock_*}} \
   [list $delay_purpose {clk_balance_* delaybuf_* core_delay_* group_*clk_delay* ring_delay* phase_delay_*}] \
+  {"leaf or branch buffer" {clk_leaf_* clk_branch_*}} \
   {"tree builder's buffer" {clkbuf_*}} \
   {"post-route pin buffer" {clock_pin_buffer* post_clock_pin_buffer*}}]
 
 # workload activity
-# the file is parsed here rather than sourced, so that a truncated or foreign line fails instead of being skipped
-set handle [open $::env(ACTIVITY)]
-set number 0
-set complete 0
-while {[gets $handle line] >= 0} {
-  incr number
-  if {[regexp {^set "::so::activity\((.+)\)" \{(\S+) (\S+)\}$} $line -> name density duty] &&
-      [string is double -strict $density] && [string is double -strict $duty]} {
-    set workload([subst -nocommands -novariables $name]) [list $density $duty]
-  } elseif {[string match "foreach *" $line]} {
-    set complete 1
-    break
-  } else {
-    puts "clock_power: FAIL $level unparsed line $number of $::env(ACTIVITY): $line"
-    exit 1
-  }
-}
-close $handle
-if {!$complete || [array size workload] == 0} {
-  puts "clock_power: FAIL $level $::env(ACTIVITY) ends after $number lines without its annotation loop"
-  exit 1
-}
+source [file join [file dirname [info script]] power_inputs.tcl]
+set workload_dict [read_workload $::env(ACTIVITY) clock_power $level]
+array set workload $workload_dict
 
 # design
 foreach liberty $liberties {
@@ -74,33 +56,8 @@ if {![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated] || $u
   exit 1
 }
 
-set ::clock_tree_built 1
-sta::redirect_string_begin
-set failed [catch {read_sdc $::env(SDC)} message]
-set log [sta::redirect_string_end]
-puts -nonewline $log
-if {$failed || [regexp -line {^(\[WARNING|Warning|Error)} $log]} {
-  puts "clock_power: FAIL $level reading $::env(SDC): $message"
-  exit 1
-}
-set_propagated_clock [all_clocks]
-
-# the sign-off's annotation: every pin and port that the workload names, '/' written as '.'
-set annotated 0
-foreach pin [get_pins -hierarchical *] {
-  set name [string map {\\ {} / .} [get_full_name $pin]]
-  if {[info exists workload($name)]} {
-    sta::set_power_pin_activity $pin {*}$workload($name)
-    incr annotated
-  }
-}
-foreach port [get_ports *] {
-  set name [string map {\\ {} / .} [get_full_name $port]]
-  if {[info exists workload($name)]} {
-    sta::set_power_input_port_activity $port {*}$workload($name)
-    incr annotated
-  }
-}
+read_checked_sdc $::env(SDC) "clock_power: FAIL $level"
+set annotated [annotate_workload $workload_dict]
 puts "clock_power: $level workload [array size workload] entries, $annotated pins and ports annotated"
 
 # power groups as report_power prints them
