@@ -101,7 +101,7 @@ $(BUILD)/$(1)/floorplan.odb: $(BUILD)/$(1)/floorplan.stamp
 
 $(BUILD)/$(1)/place.stamp: $(BUILD)/$(1)/floorplan.odb $(2) FORCE
 	@scripts/stamp $$@ $(BUILD)/$(1)/floorplan.odb $(2) $$(SDC_$(1)) flow/lib/place.tcl flow/lib/scan.tcl flow/lib/reset_tree.tcl flow/lib/common.tcl flow/$(1)/clock.tcl \
-	  flow/lib/openroad.tcl flow/$(1)/setup.tcl
+	  flow/lib/clock_distribution.tcl flow/lib/openroad.tcl flow/$(1)/setup.tcl
 
 $(BUILD)/$(1)/place.odb: $(BUILD)/$(1)/place.stamp
 	DESIGN=$(1) BUILD_DIR=$(BUILD)/$(1) SDC_FILE=$$(SDC_$(1)) \
@@ -109,14 +109,14 @@ $(BUILD)/$(1)/place.odb: $(BUILD)/$(1)/place.stamp
 
 $(BUILD)/$(1)/cts.stamp: $(BUILD)/$(1)/place.odb $(2) FORCE
 	@scripts/stamp $$@ $(BUILD)/$(1)/place.odb $(2) $$(SDC_$(1)) flow/lib/cts.tcl $(STAGE_COMMON) flow/$(1)/setup.tcl \
-	  flow/$(1)/clock.tcl
+	  flow/$(1)/clock.tcl flow/lib/clock_distribution.tcl
 
 $(BUILD)/$(1)/cts.odb: $(BUILD)/$(1)/cts.stamp
 	DESIGN=$(1) BUILD_DIR=$(BUILD)/$(1) SDC_FILE=$$(SDC_$(1)) \
 	  $(call level_openroad,$(1)) flow/lib/cts.tcl -log $(BUILD)/$(1)/cts.log
 
 $(BUILD)/$(1)/grt.stamp: $(BUILD)/$(1)/cts.odb FORCE
-	@scripts/stamp $$@ $(BUILD)/$(1)/cts.odb flow/lib/global_route.tcl $(STAGE_COMMON) flow/$(1)/setup.tcl flow/$(1)/clock.tcl
+	@scripts/stamp $$@ $(BUILD)/$(1)/cts.odb flow/lib/global_route.tcl $(STAGE_COMMON) flow/$(1)/setup.tcl flow/$(1)/clock.tcl flow/lib/clock_distribution.tcl
 
 $(BUILD)/$(1)/grt.odb: $(BUILD)/$(1)/grt.stamp
 	DESIGN=$(1) BUILD_DIR=$(BUILD)/$(1) SDC_FILE=$$(SDC_$(1)) \
@@ -130,7 +130,7 @@ $(BUILD)/$(1)/route.odb: $(BUILD)/$(1)/route.stamp
 	  $(call level_openroad,$(1)) flow/lib/detail_route.tcl -log $(BUILD)/$(1)/route.log
 
 $(BUILD)/$(1)/eco.stamp: $(BUILD)/$(1)/route.odb FORCE
-	@scripts/stamp $$@ $(BUILD)/$(1)/route.odb flow/lib/eco.tcl $(STAGE_COMMON) flow/$(1)/setup.tcl flow/$(1)/clock.tcl
+	@scripts/stamp $$@ $(BUILD)/$(1)/route.odb flow/lib/eco.tcl $(STAGE_COMMON) flow/$(1)/setup.tcl flow/$(1)/clock.tcl flow/lib/clock_distribution.tcl
 
 $(BUILD)/$(1)/eco.odb: $(BUILD)/$(1)/eco.stamp
 	DESIGN=$(1) BUILD_DIR=$(BUILD)/$(1) SDC_FILE=$$(SDC_$(1)) \
@@ -140,7 +140,7 @@ $(BUILD)/$(1)/eco.odb: $(BUILD)/$(1)/eco.stamp
 # routed database
 $(BUILD)/$(1)/fix.stamp: $(BUILD)/$(1)/eco.odb FORCE
 	@scripts/stamp $$@ $(BUILD)/$(1)/eco.odb flow/lib/extract.tcl flow/lib/fix.tcl $(STAGE_COMMON) flow/$(1)/setup.tcl \
-	  flow/$(1)/clock.tcl constraints/$(1)/shift.sdc
+	  flow/$(1)/clock.tcl flow/lib/clock_distribution.tcl constraints/$(1)/shift.sdc
 
 $(BUILD)/$(1)/fix.odb: $(BUILD)/$(1)/fix.stamp
 	DESIGN=$(1) BUILD_DIR=$(BUILD)/$(1) SDC_FILE=$$(SDC_$(1)) SOURCE_STAGE=eco \
@@ -152,7 +152,7 @@ $(BUILD)/$(1)/fix.odb: $(BUILD)/$(1)/fix.stamp
 # the clock loads that the tree left far from their drivers
 $(BUILD)/$(1)/post.stamp: $(BUILD)/$(1)/fix.odb FORCE
 	@scripts/stamp $$@ $(BUILD)/$(1)/fix.odb flow/lib/extract.tcl flow/lib/post.tcl $(STAGE_COMMON) flow/$(1)/setup.tcl \
-	  flow/$(1)/clock.tcl
+	  flow/$(1)/clock.tcl flow/lib/clock_distribution.tcl
 
 $(BUILD)/$(1)/post.odb: $(BUILD)/$(1)/post.stamp
 	DESIGN=$(1) BUILD_DIR=$(BUILD)/$(1) SDC_FILE=$$(SDC_$(1)) SOURCE_STAGE=fix \
@@ -161,7 +161,7 @@ $(BUILD)/$(1)/post.odb: $(BUILD)/$(1)/post.stamp
 	  $(call level_openroad,$(1)) flow/lib/post.tcl -log $(BUILD)/$(1)/post.log
 
 $(BUILD)/$(1)/final.stamp: $(BUILD)/$(1)/$(6).odb FORCE
-	@scripts/stamp $$@ $(BUILD)/$(1)/$(6).odb flow/lib/final.tcl $(STAGE_COMMON) flow/$(1)/setup.tcl flow/$(1)/clock.tcl
+	@scripts/stamp $$@ $(BUILD)/$(1)/$(6).odb flow/lib/final.tcl $(STAGE_COMMON) flow/$(1)/setup.tcl flow/$(1)/clock.tcl flow/lib/clock_distribution.tcl
 
 $(BUILD)/$(1)/final.odb: $(BUILD)/$(1)/final.stamp
 	DESIGN=$(1) BUILD_DIR=$(BUILD)/$(1) SDC_FILE=$$(SDC_$(1)) SOURCE_STAGE=$(6) \
@@ -204,7 +204,7 @@ $(eval $(call level_rules,track_formatter,$(GROUP_VIEWS),$(BUILD)/track_group/fi
 # (GROUP_VIEW_STAGE=place gives early views from a trial tree, for starting the top before the group is routed)
 GROUP_VIEW_STAGE ?= final
 VIEW_INPUTS = $(BUILD)/track_group/$(GROUP_VIEW_STAGE).odb $(SDC_track_group) flow/lib/abstract.tcl flow/lib/openroad.tcl \
-  flow/lib/common.tcl flow/track_group/setup.tcl flow/track_group/clock.tcl
+  flow/lib/common.tcl flow/track_group/setup.tcl flow/track_group/clock.tcl flow/lib/clock_distribution.tcl
 
 $(BUILD)/track_group/abstract.stamp: $(BUILD)/track_group/$(GROUP_VIEW_STAGE).odb FORCE
 	@STAMP_EXTRA=$(GROUP_VIEW_STAGE) scripts/stamp $@ $(VIEW_INPUTS)
@@ -221,7 +221,7 @@ $(BUILD)/track_group/abstract/track_group.%.lib $(BUILD)/track_group/abstract/tr
 
 $(BUILD)/track_formatter/abstract.stamp: $(BUILD)/track_formatter/final.odb $(GROUP_VIEWS) FORCE
 	@scripts/stamp $@ $(BUILD)/track_formatter/final.odb $(GROUP_VIEWS) $(SDC_track_formatter) flow/lib/abstract.tcl \
-	  flow/lib/openroad.tcl flow/lib/common.tcl flow/track_formatter/setup.tcl flow/track_formatter/clock.tcl
+	  flow/lib/openroad.tcl flow/lib/common.tcl flow/track_formatter/setup.tcl flow/track_formatter/clock.tcl flow/lib/clock_distribution.tcl
 
 $(BUILD)/track_formatter/abstract/track_formatter.lef: $(BUILD)/track_formatter/abstract.stamp
 	DESIGN=track_formatter BUILD_DIR=$(BUILD)/track_formatter SDC_FILE=$(SDC_track_formatter) VIEW=lef VIEW_STAGE=final \

@@ -510,3 +510,79 @@ through it. The trial met the phases (8.83 ns slow, 9.12 ns fast), the boundary 
      - The flow's full reroute after an incremental run with congestion ends without overflow; the record gives the
        overflow of the release build.
      - the global-route log of the release build
+
+Review of the release 1.4 group clock plan
+------------------------------------------
+
+The plan of Group clock distribution and the Power section, the group's clock stage and global-route stage, and trial
+p4 (release 1.3's placement through the final views, with the tree as it stood then) were read by one reviewer, who
+worked the cases below through them with queries of their own on p4's clock-stage, routed and final databases and
+the project's flat phase and timing scripts with release 1.3's top. Clock gating setup (worst +1.70 ns, and only
+``u_field_gate``'s enable, ``frame_start`` itself, is launched in the frame strobe's cycle), each reset alone with
+the gates closed (recovery and removal within 0.06 ns of release 1.3), the scan chains (unchanged, four of 834 flops
+ending on ``clk`` flops), fast-corner hold at the group's ports (smallest +0.16 ns), the fanout limit, clock-pin slew
+(0.114 ns at typical), the SRAM bounds, the top's expected latency (about 3.29 ns) and the build's repeatability (the
+clock stage byte-identical at four and six threads) showed no fault. Shift IR was not checked by the review.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 32 25
+
+   * - Finding
+     - Failing case
+     - Severity
+     - Disposition
+     - Covered by
+   * - R31
+     - The roots were balanced on the platform's placement estimate of a clock wire (2.49 ohm and 0.145 fF a
+       micrometre), where the group's routed clock nets over 300 um read 1.51 ohm. Within 0.1 ns at the clock stage,
+       on p4's final extraction the columns without balance cells sat 0.07 to 0.145 ns before the mean and those
+       with delay cells or a gate up to 0.29 ns after it; registers spread over -0.22 to +0.57 ns (release 1.3:
+       +-0.20 ns).
+     - serious
+     - Fixed in part. Column roots are sg13g2_buf_16 and branches sg13g2_buf_8, whose delays move less with their
+       loads, and a root is raised when at least half a balance cell short of the target (trials p5 to p7: group
+       setup -0.135 to +0.026 ns). Estimates with the group's own routed clock wire (1.51 ohm and 0.17 fF a
+       micrometre) were built in p9 together with R32's and R35's changes and left setup at -0.023 ns, so they were
+       dropped; balancing on the routed figures stays open.
+     - the group's setup and clock checks at sign-off and ``make tree-latency`` of the release build
+   * - R32
+     - A branch of column 4 grouped leaves in the SRAM channel with leaves above bank 1; routed round the SRAM it
+       drove 260 fF with a 0.42 ns edge, and its registers (``u_slice_receiver/count[2]`` among them, a port
+       register of ``rst_n``) sat 0.57 ns after the mean, past the sign-off's 0.5 ns port-skew bar with macros.
+     - serious
+     - Fixed in part. Branches are sg13g2_buf_8, and p7's sign-off passed every clock check, port skew included.
+       Open: a branch may still group loads on both sides of an SRAM; the rule against it was built only in p9 and
+       dropped with it.
+     - the sign-off's clock checks and ``make check-clock-slew`` of the release build
+   * - R33
+     - ``chan_ready`` setup failed: -0.135 ns at the group on ``g_lane[0]``'s ``count[6]``, 0.257 ns before the
+       mean in an early column, and -0.035 ns flat with release 1.3's top.
+     - serious
+     - Fixed with R31 and R32; the trials that followed are in the record.
+     - the group's setup at sign-off and ``make check-flat-timing`` of the release build
+   * - R34
+     - The shift phases kept 8 ns by 0.08 ns flat (8.076 ns from phase 3 to phase 0 at the slow corner), since R32's
+       late registers were every group's latest scan flop and the view's span also counts the SRAM's clock, now
+       0.22 ns earlier with one sg13g2_buf_16 below the switch where release 1.3 had two.
+     - minor
+     - Fixed for R32's part. Open: the top spaces the phases on each group's view span, which counts the SRAM's
+       clock though the SRAM has no scan path; spacing on the scan flops' own span would give about 0.5 ns a gap.
+     - ``make check-phases`` of the release build
+   * - R35
+     - With the incremental router off, the global-route stage's repair ran on routes that missed their new pins
+       (1,001 EST-0026 warnings on 158 nets) and ended worse than it began (-0.327 against -0.287 ns); the net behind
+       the incremental router's underflow (GRT-0228 in p3) was not found.
+     - minor
+     - Open. A repair on placement estimates before the stage's second route (p9) left hold at -0.127 ns there and
+       was dropped; p6's ECO stage stopped on a net of the global-route repair whose guide missed a pin (RSZ-0074),
+       and p7 ran through. The later stages repair on extracted parasitics.
+     - the global-route and ECO logs of the release build
+   * - R36
+     - The specification said the SRAM clock was one buffer below the switch as before (release 1.3 had two), gave
+       the ring tree an sg13g2_buf_16 after its switch (the flow puts sg13g2_buf_4 there), summed the rarely loaded
+       flip-flops to 2,378 from parts that make 1,604, and put the block at about 124 mW where the expected saving
+       gives 125 to 127 mW.
+     - minor
+     - Fixed in the specification.
+     - the specification, Group clock distribution and Power

@@ -533,6 +533,79 @@ sg13g2_buf_8 delay buffers, up to 19 in series) and 4.22 mW to the tree builder'
 being sg13g2_buf_16. The distribution removes the delay buffers but for about 25 balance cells, and gives the tree
 builder sg13g2_buf_8 at every level, so it is expected to draw about 4.3 to 4.5 mW, about a third less.
 
+Group clock distribution
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The group's ``clk`` is distributed by a designed tree that is built to its sinks. The clock stage builds it by script,
+with every object found by query and handled in the order of instance names, so that the build repeats. The tree
+builder builds only the ring clock's tree. The core switch stays where placement put it, beside the ``clk`` and
+``shift_clk`` pins at the south-east corner (about x = 1490 um, y = 80 um).
+
+=========================== ============================================================================================
+Part                        Design
+=========================== ============================================================================================
+root                        sg13g2_buf_16 ``core_trunk_root`` beside the core switch, driving the switch's output, in
+                            place of the buffer that the flow put after the switch
+trunk                       sg13g2_buf_16 repeaters ``core_trunk_*`` evenly spaced along the path from the root up to the
+                            die's centre line (y = 378 um) and west along it to ``core_trunk_branch`` at the die's
+                            middle (x = 756 um), at most 600 um apart (two segments of 516 um)
+column roots                sg13g2_buf_16 ``clk_cluster_column_*`` on the branch's net, one for each of the eight
+                            columns of the die (189 um wide), at the centroid of the column's registers, moved clear of
+                            the SRAMs
+gate roots                  sg13g2_buf_8 ``clk_cluster_gates_*`` on the root's net, each driving up to eight clock
+                            gates' clock pins, in order of position along the die, at the gates' centroid
+gate drivers                sg13g2_buf_8 ``clk_gate_driver_*`` beside each functional clock gate, the gate's only load
+branches                    sg13g2_buf_8 ``clk_branch_*``, each over up to eight leaves within 300 um, at their centroid;
+                            a column or a gated tree takes as many levels as leave eight or fewer for its root
+leaves                      sg13g2_buf_2 ``clk_leaf_*``, each over up to eight clock pins within 100 um, at their
+                            centroid; the sinks are split in halves across the longer side of their spread until every
+                            group fits
+SRAM clock pins             on the root's net, one sg13g2_buf_16 below the switch (release 1.3 had two there)
+balance cells               ``clk_balance_*``, as in the top: sg13g2_dlygate4sd3_1, sg13g2_dlygate4sd1_1 and
+                            sg13g2_buf_4 at a gate's clock pin (at most two) and at a root (at most three in series)
+ring tree                   the tree builder's, from an sg13g2_buf_4 after the ring switch, with sg13g2_buf_4 at its
+                            levels and root and sg13g2_buf_2 at its leaves
+=========================== ============================================================================================
+
+**Sizes.** A leaf drives at most the kit's fanout limit of eight clock pins (2.94 fF each) and up to about 100 um of
+wire, under 50 fF, which sg13g2_buf_2 drives with a 0.11 ns edge at the typical corner, inside the 0.15 ns limit at a
+register's clock pin (sg13g2_buf_1 gives 0.19 ns). A branch drives eight leaf inputs of 2.6 fF and up to 300 um of
+wire, 40 to 120 fF, on sg13g2_buf_8, whose delay at the slow corner moves by 0.05 ns over that range against 0.13 ns
+for an sg13g2_buf_4. Routed, sg13g2_buf_4 branches took 0.22 to 0.36 ns and left the lanes' registers on the
+``chan_ready`` paths 0.2 ns ahead of the group's mean, where their input budget is taken. A column root drives up
+to eight branch inputs across the column's 740 um height, about 180 fF, on sg13g2_buf_16, since an sg13g2_buf_8 there
+gave its branches edges from 0.10 to 0.18 ns with the load, which spread the columns' registers once extracted. The trunk keeps the top's
+sg13g2_buf_16 at a 600 um pitch, derived under Top clock distribution. Per clock edge at the typical corner an
+sg13g2_buf_2 takes 10 fJ of internal energy against 36 fJ for an sg13g2_buf_8, and its input is 2.6 fF against 8.6 fF.
+
+**Depth.** Every register stands the same number of stages from the root's net: two repeaters, a column root and
+its branch and leaf levels, or a gate root, the gate, its driver and the same levels. A clock gate with its weak
+output and its driver takes about the delay of the two repeaters and the branch, so the gate roots hang on the root's
+own net. The clock stage measures every root's registers by timing query on placement parasitics at the slow corner,
+brings each gated tree to within 0.15 ns of the deepest one of its gate root, and then every root to the latest with
+balance cells. In trial p7 the target was 2.06 ns at that stage and the registers' mean 1.63 ns behind the group's
+pin in the final views (release 1.3's tree builder read 2.03 ns at the clock stage and 1.60 ns in its views).
+The clock stage warns above 2.4 ns, about 1.9 ns in the views, past which the top's registers, balanced to its taps at
+about 1.57 ns plus the view's mean register latency, would stand beyond the top's 3.5 ns limit.
+
+**Estimates.** The clock stage balances on placement parasitics. The platform's clock wire there (2.49 ohm and
+0.145 fF a micrometre) reads the long nets from the branch to the column roots and from the roots to their branches,
+700 to 1,300 um on the upper layers, slower than routing makes them (about 1.5 ohm a micrometre), so the columns fed
+over the longest wires come out earlier once extracted than the stage measured. Column roots of sg13g2_buf_16 and
+branches of sg13g2_buf_8 keep their delays from moving much with the load, and a root is raised when it stands at
+least half the smallest balance cell's delay short of the target, so that the roots stand within 0.075 ns either
+side of it. Together these took the group's worst setup, on ``chan_ready``, from -0.135 to +0.026 ns in the trials
+(p4 and p7 of the release record).
+
+**SRAM clock.** The SRAMs' clock pins hang on the root's net, about 1.2 ns ahead of the registers' mean at the slow
+corner once routed, inside the SRAM model's bounds under Top clock distribution (the earliest
+launching register changes at least 1.06 ns after the SRAM's clock at the slow corner and 0.43 ns at the fast one, and
+the lead stays under 4.3 ns and 5.8 ns). The clock stage prints both for every SRAM at both corners.
+
+**Shift.** ``shift_clk`` takes the same tree through the same switch, so the shift phases at the top see the group's
+new span of register arrivals through its view's shortest and longest clock-tree paths, and the top's phase delays
+space the phases again from those.
+
 Wrappers
 --------
 
@@ -695,8 +768,10 @@ period, in every mode at both levels.
 =================== =============================== ===================================================================
 Tree                Root                            Latency target
 =================== =============================== ===================================================================
-group core and ring the group's clock switches      as short as the tree builder makes it; the view carries the mean
-                                                    register latency behind each clock pin
+group core          the group's core clock switch   the latest root of Group clock distribution, every root within
+                                                    0.1 ns of it, at most 2.4 ns at the clock stage; the view carries
+                                                    the mean register latency behind each clock pin
+group ring          the group's ring clock switch   the core tree's mean, within 0.3 ns
 top core            ``clk`` through the entry       the latest branch: groups 1 and 3's registers (eastern tap's pin
                     buffer, trunk and core switch   arrival plus the view's mean register latency, about 3.1 ns) or a
                                                     cluster's mean; every branch within 0.1 ns of it, and at most
@@ -728,6 +803,57 @@ clock gate open.
 
 **Hold buffers.** Cells added to repair hold must stay under 8% of each level's cell area.
 
+
+Power
+-----
+
+Power is judged at the typical corner with the sign-off's workload activity (the sustained workload of the locked
+testbench) and the release build's extracted parasitics, by the sign-off's power check and by ``make power-report``,
+which splits it by report_power's groups, by unit and by flip-flop class. The top draws each group at its configured
+figure, which must cover the group's own measured figure.
+
+In release 1.3 (build c14) a group drew 29.59 mW and the block 144.56 mW with each group at its configured 30.0 mW.
+
+=================================== ============ ==================================================================
+Group, release 1.3 (c14)            Power        Report lines
+=================================== ============ ==================================================================
+clock network                       9.45 mW      707 cells: 262 sg13g2_buf_16 and 430 sg13g2_buf_8 for 3,340 sinks;
+                                                 the tree builder's buffers 9.21 mW; 4.14 mW of switching, of which
+                                                 2.31 mW on pin load (18.3 pF, about 8.2 pF of it the tree's own
+                                                 buffer inputs) and 1.84 mW on wire (13.7 pF)
+flip-flops, free-running, loaded in 10.63 mW     2,378 flip-flops, among them the data FIFO words (145 a lane), the
+under a quarter of the cycles                    byte FIFO entries (45 a lane) and the group's registers (444)
+other free-running flip-flops       2.29 mW      280
+flip-flops behind a clock gate      0.59 mW      678
+SRAMs                               2.70 mW      enable high in 18.4% of the cycles
+combinational, hold and repair      3.93 mW      hold cells 0.12 mW, repair buffers 0.24 mW at the level's top,
+                                                 mostly sg13g2_buf_2
+=================================== ============ ==================================================================
+
+Release 1.4 takes the saving where the clock network spends it, with no change to the RTL. The candidates below
+were weighed from the same report.
+
+=================================== ==================================================================== ==========
+Saving                              Mechanism                                                            Expected
+=================================== ==================================================================== ==========
+group tree built to its sinks       leaves of sg13g2_buf_2 in place of sg13g2_buf_8 (internal energy     4 to 4.5 mW
+(Group clock distribution)          per cycle 20 fJ against 73 fJ, input 2.6 fF against 8.6 fF), one
+                                    branch level of sg13g2_buf_8 in place of the tree builder's levels,
+                                    and no sg13g2_buf_16 below the trunk (162 of them drove four
+                                    registers each in the gated trees); a trial on release 1.3's
+                                    placement read 9.52 mW for the old tree and 4.81 mW for the new one
+                                    at the clock stage
+clock gates on the data FIFO words  one gate a word, enabled by the word's write, behind ``clock_gate``,    about 4 mW
+and the group's registers           would take most of the 10.63 mW clock-driven internal power of the   (not taken)
+                                    rarely loaded flip-flops; not taken, since the tree alone meets the
+                                    release's targets and an RTL change reopens the frozen design's
+                                    equivalence, coverage and mutants
+SRAM enables on access only         already so: the enable is high only on a read or a write             none
+oversized repair cells              repair buffers draw 0.24 mW in all                                   under 0.1 mW
+=================================== ==================================================================== ==========
+
+A group is so expected at about 25 mW and its clock network at about 5 mW. The top's configured group power follows
+the group's measured figure, rounded up to 0.1 mW, which brings the block to about 125 to 127 mW.
 
 Constraints
 -----------

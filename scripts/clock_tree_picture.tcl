@@ -1,4 +1,4 @@
-# usage: LAYOUT=final.odb OUT=geometry.txt openroad -exit clock_tree_picture.tcl
+# usage: LAYOUT=final.odb OUT=geometry.txt [LEVEL=track_group] openroad -exit clock_tree_picture.tcl
 set layout $::env(LAYOUT)
 set out $::env(OUT)
 if {![file exists $layout]} {
@@ -25,8 +25,32 @@ proc centre_um {box} {
   return "[um [expr {([$box xMin] + [$box xMax]) / 2}]] [um [expr {([$box yMin] + [$box yMax]) / 2}]]"
 }
 
+# the level by its designed cells: the top's entry buffer and trunk, or the group's trunk root, which the top has too
+set found [dict create clk_entry 0 clk_trunk_* 0 core_trunk_root 0]
+foreach inst [$block getInsts] {
+  set name [plain_name $inst]
+  foreach pattern [dict keys $found] {
+    if {[string match $pattern $name]} {
+      dict set found $pattern 1
+    }
+  }
+}
+if {[dict get $found clk_entry] && [dict get $found clk_trunk_*]} {
+  set level track_formatter
+} elseif {[dict get $found core_trunk_root] && ![dict get $found clk_entry]} {
+  set level track_group
+} else {
+  puts "clock_picture: FAIL no designed clock distribution in $layout\
+ ([join [lmap {pattern seen} $found {list $pattern [expr {$seen ? "found" : "missing"}]}] {, }])"
+  exit 1
+}
+if {[info exists ::env(LEVEL)] && $::env(LEVEL) ne $level} {
+  puts "clock_picture: FAIL $layout holds the $level clock distribution, not the $::env(LEVEL) one"
+  exit 1
+}
+
 # purpose by instance name, first match wins, and the tree builder's buffers, splits and clones as the tree
-set purposes {
+set purposes [dict create track_formatter {
   switch {u_core_clock_switch/*}
   entry {clk_entry}
   trunk {clk_trunk_* core_trunk_* clock_repeater_*}
@@ -34,10 +58,19 @@ set purposes {
   cluster {clk_cluster_*}
   balance {clk_balance_* delaybuf_*}
   sram {sram_clock_*}
-}
+} track_group {
+  switch {u_core_clock_switch/*}
+  trunk {core_trunk_*}
+  column {clk_cluster_column_*}
+  gates {clk_cluster_gates_*}
+  driver {clk_gate_driver_*}
+  branch {clk_branch_*}
+  leaf {clk_leaf_*}
+  balance {clk_balance_* delaybuf_*}
+}]
 proc purpose_of {inst} {
   set name [plain_name $inst]
-  foreach {purpose patterns} $::purposes {
+  foreach {purpose patterns} [dict get $::purposes $::level] {
     foreach pattern $patterns {
       if {[string match $pattern $name]} {
         return $purpose
@@ -50,9 +83,20 @@ proc purpose_of {inst} {
   return tree
 }
 
-# the wire class follows the driver, and the core trunk is told apart from the trunk to the groups
-proc wire_class {inst} {
+# the wire class follows the driver, and the core trunk is told apart from the trunk to the groups; in the group the
+# trunk's nets are split by load into the trunk itself, the SRAM clock pins and the roots
+proc wire_class {inst load} {
   set purpose [purpose_of $inst]
+  if {$::level eq "track_group"} {
+    if {$purpose eq "trunk" && [[$load getMaster] isBlock]} {
+      return sram
+    } elseif {$purpose eq "trunk"} {
+      return [expr {[purpose_of $load] eq "trunk" ? "core" : "tap"}]
+    }
+    set classes {switch core column root gates gate driver root branch branch leaf leaf balance balance gate gate
+      tree tree}
+    return [dict get $classes $purpose]
+  }
   if {$purpose eq "switch" || [string match core_trunk_* [plain_name $inst]]} {
     return core
   }
@@ -60,23 +104,10 @@ proc wire_class {inst} {
   return [dict get $classes $purpose]
 }
 
-set entry_found 0
-set trunk_found 0
-foreach inst [$block getInsts] {
-  set name [plain_name $inst]
-  if {$name eq "clk_entry"} {
-    set entry_found 1
-  } elseif {[string match clk_trunk_* $name]} {
-    set trunk_found 1
-  }
+set lines [list "database [file normalize $layout]" "level $level" "die [box_um [$block getDieArea]]"]
+if {$level eq "track_group"} {
+  lappend lines "core [box_um [$block getCoreArea]]"
 }
-if {!$entry_found || !$trunk_found} {
-  puts "clock_picture: FAIL no designed clock distribution in $layout\
- (clk_entry [expr {$entry_found ? "found" : "missing"}], clk_trunk_* [expr {$trunk_found ? "found" : "missing"}])"
-  exit 1
-}
-
-set lines [list "database [file normalize $layout]" "die [box_um [$block getDieArea]]"]
 
 # floorplan
 set south {}
@@ -119,11 +150,10 @@ while {[llength $pending]} {
   set pending [lrange $pending 1 end]
   if {[dict exists $visited [$net getName]]} continue
   dict set visited [$net getName] 1
+  set driver {}
   if {$net eq $port_net} {
     set from $start
-    set class trunk
   } else {
-    set driver {}
     foreach iterm [$net getITerms] {
       if {[$iterm isOutputSignal]} {
         set driver $iterm
@@ -131,11 +161,15 @@ while {[llength $pending]} {
     }
     if {$driver eq {}} continue
     set from [centre_um [$driver getBBox]]
-    set class [wire_class [$driver getInst]]
   }
   foreach iterm [$net getITerms] {
     if {![$iterm isInputSignal]} continue
     set inst [$iterm getInst]
+    if {$driver eq {}} {
+      set class [expr {$level eq "track_group" ? "core" : "trunk"}]
+    } else {
+      set class [wire_class [$driver getInst] $inst]
+    }
     set pin [[$iterm getMTerm] getName]
     set to [centre_um [$iterm getBBox]]
     set output NULL
@@ -170,5 +204,5 @@ set handle [open $out w]
 puts $handle [join $lines \n]
 close $handle
 set tally [join [lmap {purpose count} $counts {list $purpose $count}] {, }]
-puts "clock_picture: [dict size $cells] clock cells ($tally),\
+puts "clock_picture: $level [dict size $cells] clock cells ($tally),\
  $wires wires from [dict size $visited] nets of $layout"

@@ -66,13 +66,20 @@ estimate_parasitics -global_routing
 report_stage grt_before_repair
 
 # the router's estimate reads setup worse than extraction will, so setup is only brought back to zero here
-global_route -start_incremental
-repair_timing -setup -skip_pin_swap -repair_tns 100
-repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
-detailed_placement
-# the incremental router gives up sooner than a full run, so where it leaves congestion every net is routed again
-if {[catch {global_route -end_incremental -congestion_report_file $build/grt_incremental.congestion.rpt} message]} {
-  puts "incremental global route: $message"
+if {![info exists grt_incremental_repair] || $grt_incremental_repair} {
+  global_route -start_incremental
+  repair_timing -setup -skip_pin_swap -repair_tns 100
+  repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
+  detailed_placement
+  # the incremental router gives up sooner than a full run, so where it leaves congestion every net is routed again
+  if {[catch {global_route -end_incremental -congestion_report_file $build/grt_incremental.congestion.rpt} message]} {
+    puts "incremental global route: $message"
+    global_route -congestion_iterations 100 -congestion_report_file $build/grt.congestion.rpt -verbose
+  }
+} else {
+  repair_timing -setup -skip_pin_swap -repair_tns 100
+  repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
+  detailed_placement
   global_route -congestion_iterations 100 -congestion_report_file $build/grt.congestion.rpt -verbose
 }
 

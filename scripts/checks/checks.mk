@@ -248,6 +248,9 @@ check-own-faults:
 	@$(call expect_failure,LEVEL=track_group LAYOUT=$(CHECK_GROUP_ODB) SPEF=$(call CHECK_GROUP_SPEF,typ) \
 	  SDC=constraints/track_group/func.sdc ACTIVITY=tests/cases/power_report_ports_only.activity.tcl \
 	  SUMMARY=$(BUILD)/track_group/final.summary $(CHECK_OPENROAD) scripts/checks/power_report.tcl,power_report_ports_only,^power_report: FAIL track_group no workload activity for [0-9]+ flip-flop pins)
+# clock picture: the group before its clock stage
+	@$(call expect_failure,LAYOUT=$(BUILD)/track_group/place.odb OUT=$(FAULTS_DIR)/clock_picture_place.txt \
+	  $(CHECK_OPENROAD) scripts/clock_tree_picture.tcl,clock_picture_place,^clock_picture: FAIL no designed clock distribution in .*core_trunk_root missing)
 	@echo "check-own-faults: every check failed on its bad input"
 
 # endpoints under each timing exception by mode, the tables of the specification's constraints section
@@ -269,16 +272,26 @@ tree-latency:
 	  sed -n '/^clock /,/^tree_latency: done/p' $(CHECKS_DIR)/trees/latency_$$mode.log; \
 	done
 
-# the designed core clock distribution over the floorplan, drawn from one database of the top
+# the designed core clock distribution over the floorplan, drawn from one database of each level
 CLOCK_PICTURE_ODB ?= $(BUILD)/track_formatter/final.odb
 CLOCK_PICTURE ?= $(BUILD)/track_formatter/clock_tree.png
+GROUP_CLOCK_PICTURE_ODB ?= $(BUILD)/track_group/final.odb
+GROUP_CLOCK_PICTURE ?= $(BUILD)/track_group/clock_tree.png
 CLOCK_PICTURE_DIR = $(CHECKS_DIR)/clock_picture
 
+# level, database, picture
+draw_clock_picture = rm -f $(3) $(CLOCK_PICTURE_DIR)/$(1).txt; \
+  LEVEL=$(1) LAYOUT=$(2) OUT=$(CLOCK_PICTURE_DIR)/$(1).txt $(CHECK_OPENROAD) scripts/clock_tree_picture.tcl \
+    > $(CLOCK_PICTURE_DIR)/$(1).log 2>&1 || \
+    { grep '^clock_picture: FAIL' $(CLOCK_PICTURE_DIR)/$(1).log || \
+      { echo "clock_picture: FAIL openroad stopped on $(2)"; tail -5 $(CLOCK_PICTURE_DIR)/$(1).log; }; false; } && \
+  { grep '^clock_picture:' $(CLOCK_PICTURE_DIR)/$(1).log || { echo "clock_picture: FAIL no result for $(1)"; false; }; } && \
+  $(PYTHON_EXE) scripts/clock_tree_picture.py $(CLOCK_PICTURE_DIR)/$(1).txt $(3)
+
+# both levels are drawn even when the first fails
 clock-picture:
-	@rm -f $(CLOCK_PICTURE) $(CLOCK_PICTURE_DIR)/geometry.txt && mkdir -p $(CLOCK_PICTURE_DIR)
-	@LAYOUT=$(CLOCK_PICTURE_ODB) OUT=$(CLOCK_PICTURE_DIR)/geometry.txt $(CHECK_OPENROAD) scripts/clock_tree_picture.tcl \
-	  > $(CLOCK_PICTURE_DIR)/geometry.log 2>&1 || \
-	  { grep '^clock_picture: FAIL' $(CLOCK_PICTURE_DIR)/geometry.log || \
-	    { echo "clock_picture: FAIL openroad stopped on $(CLOCK_PICTURE_ODB)"; tail -5 $(CLOCK_PICTURE_DIR)/geometry.log; }; exit 1; }
-	@grep '^clock_picture:' $(CLOCK_PICTURE_DIR)/geometry.log
-	@$(PYTHON_EXE) scripts/clock_tree_picture.py $(CLOCK_PICTURE_DIR)/geometry.txt $(CLOCK_PICTURE)
+	@mkdir -p $(CLOCK_PICTURE_DIR)
+	@failed=0; \
+	{ $(call draw_clock_picture,track_formatter,$(CLOCK_PICTURE_ODB),$(CLOCK_PICTURE)); } || failed=1; \
+	{ $(call draw_clock_picture,track_group,$(GROUP_CLOCK_PICTURE_ODB),$(GROUP_CLOCK_PICTURE)); } || failed=1; \
+	exit $$failed

@@ -27,7 +27,7 @@ set purposes [list \
   [list $gate_purpose {u_*_clock_switch/*}] \
   {"entry buffer" {clk_entry*}} \
   {"trunk repeater" {clk_trunk_* core_trunk_* clock_repeater_* phase*_tree_*}} \
-  {"tap or cluster driver" {clk_tap_* clk_cluster_* clock_split_* *_clock_switch_driver* sram_clock_*}} \
+  {"tap or cluster driver" {clk_tap_* clk_cluster_* clk_gate_driver_* clock_split_* *_clock_switch_driver* sram_clock_*}} \
   [list $delay_purpose {clk_balance_* delaybuf_* core_delay_* group_*clk_delay* ring_delay* phase_delay_*}] \
   {"leaf or branch buffer" {clk_leaf_* clk_branch_*}} \
   {"tree builder's buffer" {clkbuf_*}} \
