@@ -559,15 +559,17 @@ clock stage byte-identical at four and six threads) showed no fault. Shift IR wa
      - ``chan_ready`` setup failed: -0.135 ns at the group on ``g_lane[0]``'s ``count[6]``, 0.257 ns before the
        mean in an early column, and -0.035 ns flat with release 1.3's top.
      - serious
-     - Fixed with R31 and R32; the trials that followed are in the record.
+     - Fixed with R31's changes: trial p7's group sign-off read setup +0.025 ns, and with the top rebuilt on its
+       views (p7t) flat setup was +0.106 ns on ``cw_valid`` and +0.112 ns on ``chan_ready``.
      - the group's setup at sign-off and ``make check-flat-timing`` of the release build
    * - R34
      - The shift phases kept 8 ns by 0.08 ns flat (8.076 ns from phase 3 to phase 0 at the slow corner), since R32's
        late registers were every group's latest scan flop and the view's span also counts the SRAM's clock, now
        0.22 ns earlier with one sg13g2_buf_16 below the switch where release 1.3 had two.
      - minor
-     - Fixed for R32's part. Open: the top spaces the phases on each group's view span, which counts the SRAM's
-       clock though the SRAM has no scan path; spacing on the scan flops' own span would give about 0.5 ns a gap.
+     - Met in p7t (8.358 ns slow, 9.300 ns fast, the latest scan flop now a gated slice-receiver register).
+       Open: the top spaces the phases on each group's view span, which counts the SRAM's clock though the SRAM has
+       no scan path; spacing on the scan flops' own span would give about 0.5 ns a gap.
      - ``make check-phases`` of the release build
    * - R35
      - With the incremental router off, the global-route stage's repair ran on routes that missed their new pins

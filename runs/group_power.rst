@@ -165,4 +165,38 @@ Open after p7
   SRAM channel).
 - The global-route repair runs outside the incremental router on routes that miss their new pins; the net behind
   the router's underflow was not found.
-- The top rebuilt on p7's views is recorded below as p7t.
+
+The top on p7's views: trial p7t
+--------------------------------
+
+p7t rebuilt the top from its floorplan on p7's group views with the flow of commit ``aa412a1`` and signed it off
+with the configured group power of 25.1 mW. Its distribution rebalanced to the group's new latency (1.625 ns behind
+the pin, against 1.599 ns); the clock stage put the target at 3.125 ns (c14: 3.170 ns) and spaced the phases at
+8.433 to 8.539 ns at the slow corner.
+
+============================================== =============== =============== =========================
+Figure (top)                                   c14             p7t             Target
+============================================== =============== =============== =========================
+block workload power, each group at its figure 144.56 mW       about 124.6 mW  at most 133 mW
+top setup and hold (c14 sign-off, p7t the      +0.065,         +0.041,         at least 0
+flow's final report)                           +0.059 ns       +0.053 ns
+flat setup and hold, every mode, both corners  +0.109,         +0.106,         at least 0
+                                               +0.051 ns       +0.053 ns
+worst flat setup path                          ``cw_valid`` to ``cw_valid`` to
+                                               ``cw_ready``    ``cw_ready``;
+                                                               ``chan_ready``
+                                                               next, +0.112 ns
+adjacent shift phases, slow and fast           8.516,          8.358,          at least 8 ns
+                                               9.357 ns        9.300 ns
+top's register latency, mean (slow, flat)      3.170 ns        3.156 ns        at most 3.5 ns
+top clock network power                        4.67 mW         4.61 mW
+core-tree delay cells                          21              21              at most 27
+top hold cells (``make check-hold-area``)      3.80%           3.96%           at most 4.5%
+static IR drop in shift, both levels, 1.25 x   1.169%,         1.054%,         2%
+                                               0.978%          0.954%
+============================================== =============== =============== =========================
+
+Every own check that p7t ran passed: scan flush, four-state, flat timing in every mode, clock-path slew (0.508 ns
+slow), phases, the ``scan_en`` window, hold cells, shift IR, TopMetal2 spacing and the group power against its
+configured figure (25.1 against 25.063 mW). The latest scan flop of every phase is now the slice receiver's
+``entry_value[195]``, on a gated tree that stands late in its group. The top's sign-off of p7t passed lock, design, bench, coverage, mutants, structure, equivalence, crossings, placement, grid, routing, antenna, macros, parasitics, corners, slack (every mode at both corners), clocks, electrical, SDC, exceptions, gate simulation, power and IR. Its LVS stopped on the group, since the sign-off found no passing sign-off of the group on the same build (the group's was then signed off on p7t's folder from another checkout, and a second LVS run gave the same error), and its DRC had not ended when this record was written, so the top's slack figures and its power figure were not read; the table gives the flow's own final report for slack and the computed block power. The block power is the top's own 24.25 mW by ``make power-report`` plus four groups at their configured 25.1 mW.

@@ -69,3 +69,14 @@ d5,track_formatter,final,0.080,0,0.059,,,5213164,post-route pass and final stage
 c14,track_group,final,0.098,0,0.051,,0,602760,clean make signoff (release 1.3 build); every group stage output identical to c12; SIGNOFF PASS; release
 c14,track_formatter,final,0.080,0,0.059,0,0,5213164,designed core clock distribution; clock power 4.67 mW (c12 6.98); register latency 3.170 ns; 613 hold cells (3.80%); SIGNOFF PASS at both levels; every own check passed; top_clock_tree
 c15,both,final,,,,,,,second clean make signoff side by side with c14; every stage output byte-identical to c14; SIGNOFF PASS at both levels; release
+p1,track_group,cts,,,,,,,c14's tree builder rerun on c14's placement; mean clock arrival 2.027 ns; clock network 9.52 mW on placement parasitics; group_power
+p2,track_group,cts,,,,,,,designed tree built by script; gate roots behind the first repeater; clock network 4.81 mW; gated trees 0.3 ns late; group_power
+p3,track_group,grt,,,,,,,gate roots on the root's net; stopped in the global-route repair by GRT-0228 (edge usage underflow); group_power
+p3b,track_group,grt,-0.105,,0.130,0,,587920,p3 with the global-route repair outside the incremental router; 716 hold buffers; group_power
+p4,track_group,final,-0.135,-0.182,0.078,,,588684,leaf and branch spread limits and gate drivers; chan_ready[0] to count[6]; clock network 5.13 mW; reviewed; group_power
+p5,track_group,final,-0.034,-0.034,0.052,,,587768,column roots sg13g2_buf_16; leaves within 100 um; group_power
+p6,track_group,grt,-0.314,-2.198,0.076,,,586683,branches sg13g2_buf_8; 533 hold buffers; ECO stage stopped by RSZ-0074; group_power
+p7,track_group,final,0.026,0,0.064,,0,587372,roots raised at half a balance cell; sign-off 25.063 mW; clock network 5.17 mW; every check but record passed; group_power
+p8,track_group,cts,,,,,,,p7 with the top's trunk wire in the clock estimates and two more changes; target 2.292 ns; stopped; group_power
+p9,track_group,final,-0.023,-0.023,0.066,,,585021,p8 with the clock wire fitted to p4's routed nets; dropped; group_power
+p7t,track_formatter,final,0.041,0,0.053,,,5213618,top on p7's views; flat setup +0.106 ns hold +0.053 ns; phases 8.358 and 9.300 ns; hold cells 3.96%; sign-off LVS stopped for want of the group's sign-off on the same build and DRC not ended when recorded; group_power

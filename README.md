@@ -11,6 +11,27 @@ header and resync fields onto a 4-bit write-channel port per track. It is built 
 
 ## Results
 
+Release 1.4, whose subject is the group's power (`runs/group_power.rst`), is built in trials but not yet released.
+From commit `aa412a1` the group's clock is a designed distribution built to its sinks (specification, Group clock
+distribution), and the top's configured group power follows the group's new figure (25.1 mW). Trial p7, whose flow
+is that commit's, built the group from release 1.3's placement and signed it off: every check passed but `record`,
+whose figures are release 1.3's. Trial p7t rebuilt the top on p7's views; its sign-off passed every check that it finished but LVS, which found no passing sign-off of the group on the same build (the group's was run from another checkout), and its DRC had not ended when this was written. The two release builds of one commit and
+`signoff run --release` have not been run for release 1.4, so the signed-off design is still release 1.3, below.
+
+| Figure | c14 (release 1.3) | p7 / p7t (trial) | Target | Source |
+|---|---|---|---|---|
+| Group workload power, typical | 29.62 mW | 25.06 mW | at most 26.6 mW | group sign-off, p7 |
+| Group clock network power, workload, typical | 9.45 mW | 5.17 mW (-45%) | at most 6.6 mW | `make clock-power`, p7 |
+| Group setup and hold, every mode, both corners | +0.098, +0.051 ns | +0.025, +0.064 ns | at least 0 | group sign-off, p7 |
+| Group hold cells | 2.93% | 3.02% | at most 3.5% | `make check-hold-area`, p7 |
+| Top's configured group power | 30.0 mW | 25.1 mW | the group's figure rounded up | `signoff/track_formatter.toml` |
+| Block workload power at the top, each group at its configured figure | 144.56 mW | about 124.6 mW (the top's own 24.25 mW by `make power-report` plus 4 x 25.1 mW; the sign-off's figure not read) | at most 133 mW | `make power-report`, p7t |
+| Top setup and hold | +0.065, +0.059 ns (sign-off) | +0.041, +0.053 ns (the flow's final report; the sign-off's slack check passed, its figures not read) | at least 0 | p7t |
+| Flat setup and hold, every mode, both corners | +0.109, +0.051 ns | +0.106, +0.053 ns (worst setup `cw_valid` into `cw_ready`; `chan_ready` +0.112 ns) | at least 0 | `make check-flat-timing`, p7t |
+| Adjacent shift phases at every scan flop | 8.516 ns, 9.357 ns fast | 8.358 ns, 9.300 ns fast | at least 8 ns | `make check-phases`, p7t |
+| Top's register latency, top clock power, core-tree delay cells, hold cells | 3.170 ns, 4.67 mW, 21, 3.80% | 3.156 ns, 4.61 mW, 21, 3.96% | 3.5 ns, release 1.3's, 27, 4.5% | `make tree-latency`, `make clock-power`, `make check-hold-area`, p7t |
+| Shift IR at 1.25 times the power, both levels | 1.169%, 0.978% | 1.054%, 0.954% | 2% | `make check-ir-shift`, p7t |
+
 This is release 1.3 (`runs/release.rst`), whose subject is the top's core clock distribution
 (`runs/top_clock_tree.rst`). Its builds are c14 and c15, two runs of `make signoff THREADS=8`, each from a clean
 checkout into an empty build folder of its own, run side by side. Both started at commit `f5f2533`; during the top's
@@ -71,7 +92,35 @@ Both outlines meet the die-area goals of the locked limits.
 
 ## Closed and open
 
-RTL freeze is declared at commit `2aedaa9` (`runs/rtl_freeze.rst`): no RTL file has changed since.
+RTL freeze is declared at commit `2aedaa9` (`runs/rtl_freeze.rst`): no RTL file has changed since, and release 1.4
+changes none.
+
+Release 1.4, done in trials (`runs/group_power.rst`, `doc/design_review.rst`, Review of the release 1.4 group clock
+plan):
+
+* `make power-report` splits each level's workload power by report_power group, by unit and by flip-flop class,
+  fails on a missing input or an unparsed line, and is seen to fail on a workload that names no flip-flop.
+* The group's clock is built to its sinks (specification, Group clock distribution, and the plan under Power), and in
+  trial p7 its clock network fell from 9.45 to 5.17 mW and the group from 29.62 to 25.06 mW, with every target of the
+  issue's table met in p7 and p7t.
+
+Open for release 1.4:
+
+* The two release builds of one commit, their comparison and `signoff run --release` have not been run, so release
+  1.4 is not signed off; p7 and p7t are trials of commit `aa412a1`'s flow started from release 1.3's placement of the
+  group.
+* The clock stage balances the group on placement estimates, which read the long clock nets slower than routing
+  makes them (R31); a fitted clock wire was tried and dropped. The margins left in p7 are thin: clock-pin slew
+  149.86 ps against 150 ps, port skew 0.447 ns against 0.5 ns, setup +0.025 ns.
+* A branch of the group's tree may group loads on both sides of an SRAM (R32), and the top spaces the shift phases on
+  views that count the SRAM's early clock (R34).
+* p7t's top sign-off: LVS not judged for want of the group's sign-off on the same build, DRC not finished, slack and
+  power figures not read (the checks passed).
+* The integration notes and `runs/signoff.csv` still carry release 1.3's figures; the release build renews them.
+* The group's global-route repair runs outside the incremental router, whose usage count underflowed (GRT-0228), on
+  routes that miss its new pins (R35).
+* Clock gates on the rarely loaded free-running flip-flops (10.4 mW of clock-driven power in the data FIFO words,
+  byte FIFO entries and the group's registers) would need an RTL change and are left for a later release.
 
 Closed in release 1.3 (`runs/top_clock_tree.rst`, `runs/release.rst`, `doc/design_review.rst`, Review of release 1.2
 and Review of the release 1.3 clock plan):
@@ -158,5 +207,6 @@ group's flow through global placement with every constraint check as an error, `
 and the floorplan and scan target check with its failing case. `make place` builds both levels through placement,
 `make signoff` rebuilds every level and runs the whole sign-off and the project's own checks, `make views` builds
 the hand-off views of both levels, `make pictures` draws the layout pictures, `make reset-report` reports the
-top's reset trees, `make clock-power` reports each level's clock network power and cells, and `make clock-picture`
-draws the top's core clock tree. `scripts/compare_builds.sh A B` compares two build folders stage by stage, byte for byte.
+top's reset trees, `make clock-power` reports each level's clock network power and cells, `make power-report` splits each
+level's workload power by report_power group, unit and flip-flop class, and `make clock-picture` draws both levels'
+designed core clock trees. `scripts/compare_builds.sh A B` compares two build folders stage by stage, byte for byte.
