@@ -116,7 +116,9 @@ Open for release 1.4:
   views that count the SRAM's early clock (R34).
 * p7t's top sign-off: LVS not judged for want of the group's sign-off on the same build, DRC not finished, slack and
   power figures not read (the checks passed).
-* The integration notes and `runs/signoff.csv` still carry release 1.3's figures; the release build renews them.
+* The integration notes still carry release 1.3's figures; the release build renews them. The sign-off's record
+  (`runs/signoff.csv`) holds the figures of trials p7 (group) and p7t (top, `--only routing,slack,exceptions,power,placement
+  --record`), against which the release builds' record check compares, and is renewed from the release build.
 * The group's global-route repair runs outside the incremental router, whose usage count underflowed (GRT-0228), on
   routes that miss its new pins (R35).
 * Clock gates on the rarely loaded free-running flip-flops (10.4 mW of clock-driven power in the data FIFO words,
