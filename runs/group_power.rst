@@ -4,8 +4,9 @@ Group power and its clock distribution
 Release 1.4 recovers the group's workload power by building its clock network to its sinks, as the specification
 draws it under Group clock distribution, with no change to the RTL. This record gives the before figures of release
 1.3's build c14, the trials that led to the flow, the review's findings, and the figures of trial p7, whose flow is
-that of commit ``aa412a1`` (its clock stage rerun from that commit gave a byte-identical database). The release
-builds of one commit are not yet run; every after figure below is p7's and is named so.
+that of commit ``aa412a1`` (its clock stage rerun from that commit gave a byte-identical database), and the figures
+of the release build c16, whose group is byte-identical to p7's and whose top is byte-identical to trial p7t's, so
+that p7's and p7t's figures below are c16's too.
 
 Before: build c14
 -----------------
@@ -151,7 +152,8 @@ The saving is the clock network's: 4.28 mW, 45%. The rarely loaded free-running 
 clock-driven internal power, which clock gates on the data FIFO words and the group's registers would address; that
 needs an RTL change and is left for a later release (Power, in the specification).
 
-The picture ``track_group_clock_tree.png`` is p7's tree over the group's floorplan (its trial folder is named g6):
+The picture ``track_group_clock_tree.png`` is c16's tree over the group's floorplan (``make clock-picture`` of the release
+build, folder rel_g; p7's tree is the same):
 the trunk from the switch to the branch, the eight column roots, the gate roots in the SRAM channel with the gates and
 their drivers, 66 branches and 431 leaves.
 
@@ -200,3 +202,73 @@ Every own check that p7t ran passed: scan flush, four-state, flat timing in ever
 slow), phases, the ``scan_en`` window, hold cells, shift IR, TopMetal2 spacing and the group power against its
 configured figure (25.1 against 25.063 mW). The latest scan flop of every phase is now the slice receiver's
 ``entry_value[195]``, on a gated tree that stands late in its group. The top's sign-off of p7t passed lock, design, bench, coverage, mutants, structure, equivalence, crossings, placement, grid, routing, antenna, macros, parasitics, corners, slack (every mode at both corners), clocks, electrical, SDC, exceptions, gate simulation, power and IR. Its LVS stopped on the group, since the sign-off found no passing sign-off of the group on the same build (the group's was then signed off on p7t's folder from another checkout, and a second LVS run gave the same error), and its DRC had not ended when this record was written, so the top's slack figures and its power figure were not read; the table gives the flow's own final report for slack and the computed block power. The block power is the top's own 24.25 mW by ``make power-report`` plus four groups at their configured 25.1 mW.
+
+Release build c16
+-----------------
+
+c16 and c17 are the release builds of release 1.4, two clean ``make signoff THREADS=8`` runs of commit
+``146ab3b`` (``runs/release.rst``). Their group is byte-identical to p7's at every stage output, from the
+placement (c14's) through the clock stage, the routes, the extraction and the views, and their top to p7t's
+(``scripts/compare_builds.sh`` on p7t's folder, which holds p7's group, and c16's printed ``compare_builds: PASS
+every stage output identical``), so every figure of p7 and p7t above is c16's. The
+sign-off of c16 gave SIGNOFF PASS at both levels with the record renewed from p7 and p7t, and it reads what p7t's
+left unread:
+
+.. code-block:: text
+
+   SIGNOFF PASS track_group: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   figures: ... power_mw=25.063 period_ns=7.5 setup_slack_ns=0.025227 hold_slack_ns=0.063573 ...
+   SIGNOFF PASS track_formatter: 31 passed; not applicable: frozen, rebuilt, faults
+   figures: ... cell_area_um2=2.6861e+05 wire_length_um=1.9595e+06 power_mw=124.97 period_ns=7.5 setup_slack_ns=0.058304 hold_slack_ns=0.052779 ...
+   ir/drop/VDD: 0.80583 % (at most 1.1), 9.67 mV at clk_trunk_branch (2038.8, 1009.77)
+   ir/drop/VSS: 0.80083 % (at most 1.1), 9.61 mV at core_trunk_east_1 (2073.36, 1020.21)
+   clocks/slew/func/typ_1p20V_25C: 87.541 ps (at most 150), u_track_rotator/middle[225]$_DFF_PN0_/CLK; 0 of 2527 pins over
+   ir_workload: PASS VDD both levels 1.064% at 1.25 times the power (limit 2%), group 0.045% and top 0.806% at the workload's power
+   ir_workload: PASS VSS both levels 1.065% at 1.25 times the power (limit 2%), group 0.051% and top 0.801% at the workload's power
+
+============================================== =============== =============== =========================
+Figure                                         c14             c16             Target
+============================================== =============== =============== =========================
+group workload power, typical (sign-off)       29.62 mW        25.06 mW        at most 26.6 mW
+group clock network, workload, typical         9.45 mW         5.17 mW         at most 6.6 mW
+block workload power, each group at its figure 144.56 mW       124.97 mW       at most 133 mW
+top's configured group power                   30.0 mW         25.1 mW         the group's figure rounded up
+group setup, hold, every mode, both corners    +0.098,         +0.025,         at least 0
+                                               +0.051 ns       +0.064 ns
+group hold cells (``make check-hold-area``)    2.93%           3.02%           at most 3.5%
+adjacent shift phases, slow and fast           8.516,          8.358,          at least 8 ns
+                                               9.357 ns        9.300 ns
+flat setup and hold, every mode, both corners  +0.109,         +0.106,         at least 0, worst path named
+                                               +0.051 ns       +0.053 ns       (``cw_valid`` to ``cw_ready``)
+top setup and hold (sign-off)                  +0.065,         +0.058,         at least 0
+                                               +0.059 ns       +0.053 ns
+top's register latency, mean (slow, flat)      3.170 ns        3.156 ns        at most 3.5 ns
+top clock network power                        4.67 mW         4.61 mW         release 1.3's
+core-tree delay cells                          21              21              at most 27
+top hold cells                                 3.80%           3.96%           at most 4.5%
+clock-path slew, flat, slow and fast           0.468,          0.508,          0.75 ns
+                                               0.273 ns        0.307 ns
+static IR drop in workload, both levels, 1.25x 1.178%,         1.064%,         2%
+                                               1.205%          1.065%
+static IR drop in shift, both levels, 1.25 x   1.169%,         1.054%,         2%
+                                               0.978%          0.954%
+============================================== =============== =============== =========================
+
+The top's tree items left open in release 1.3
+---------------------------------------------
+
+Release 1.4 did not work on the top's tree; the top's clock stage only rebalanced it to the group's new latency. On
+c16:
+
+- The cloned cluster root is still there: timing repair cloned ``clk_cluster_east_column_gates`` again for the
+  codeword input's edge gate, which the clock stage had moved to x 232.80, and the clone takes its clock from
+  ``core_trunk_east_1`` through two sg13g2_buf_16 of the repair (``max_length5558``, ``wire5557``), past the
+  cluster's balance cells. Not moved.
+- The keep-out region's gate root (``clk_cluster_keepout_gates`` at x 951.84) still takes its clock from
+  ``core_trunk_root`` at x 1590.24, about 640 um away, with no repeater (its balance cell stands beside it). Not moved.
+- The west group pair still stands behind the east pair once routed: groups 0 and 2 at 3.383 and 3.244 ns, groups 1
+  and 3 at 3.104 and 3.098 ns (``make tree-latency``, slow), 0.15 to 0.28 ns apart as on c14, where the clock stage
+  had the two taps within 0.013 ns. Not moved.
+- The top's register arrivals spread over 1.512 to 3.770 ns at the slow corner (c14: 1.531 to 3.799 ns). Moved by
+  0.02 to 0.03 ns, which is the rebalance, not a fix.
+- The sign-off's clock skew at the top is 1.353 ns (c14: 1.483 ns; c12: 0.860 ns). Moved down by 0.13 ns with the groups' new trees, and still above c12's.

@@ -1,6 +1,69 @@
 Releases
 ========
 
+Release 1.4
+-----------
+
+Release 1.4 is the commit whose README names it. It builds the group's clock as a designed distribution to its sinks
+(specification, Group clock distribution, and the plan under Power) and answers the review of that plan (R31 to R36),
+with no change to the RTL, the testbench, a port or a cycle at the ports. The record of the group's power, with the
+before figures of c14, the trials and the before-and-after tables, is ``runs/group_power.rst``.
+
+Release builds (c16, c17)
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+c16 and c17 are each ``make signoff THREADS=8`` of commit 146ab3b from a clean checkout beside the locked limits into
+an empty build folder of its own (``rel_g`` and ``rel_h``), started together at 04:40 on one machine of the
+project's kind with the flow's pinned thread counts and run to the end with no stop and no change of checkout. Commit
+146ab3b renews the record (``runs/signoff.csv``) from trial p7's group sign-off and trial p7t's top, so that the
+builds' record check compares them with the new power. A first pair started at commit 7aac3d7, whose record still
+held release 1.3's power, was stopped during the group's synthesis, when that was seen, and both its folders were
+emptied before the pair of 146ab3b started. Both makes ended with status 0 after 168 and 169 minutes.
+
+``scripts/compare_builds.sh`` compared the two builds:
+
+.. code-block:: text
+
+   compare_builds: PASS every stage output identical
+
+The same script found c16's group identical to trial p7's and c16's top identical to trial p7t's at every stage
+output, and against release 1.3's c14 the synthesized netlists and floorplans of both levels and the group's
+placement identical; the top's placement differs, since its timing-driven placement reads the group's new views.
+
+Both sign-offs gave the same verdicts:
+
+.. code-block:: text
+
+   SIGNOFF PASS track_group: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   SIGNOFF PASS track_formatter: 31 passed; not applicable: frozen, rebuilt, faults
+
+Every own check passed in both, with the same figures: the scan flush of all 20 chains and the 22 changes of
+``scan_en``, the four-state checks, flat timing in every mode at both corners (setup +0.106 ns, hold +0.053 ns),
+clock-path slew (0.508 ns slow, 0.307 ns fast), the phases (8.358 ns slow, 9.300 ns fast), the ``scan_en`` window
+(T0 + 1.67 to T1 - 17.81 ns allowed at the slow corner), hold cells (3.02% and 3.96%), the shift IR drop of both
+levels (1.054% VDD, 0.954% VSS), TopMetal2 spacing, the group power (25.1 mW configured, 25.06 mW measured), the
+workload IR drop of both levels (1.064% VDD, 1.065% VSS), the floorplan checks, the tree latencies, the reset trees and
+``make power-report``. ``make clock-power`` read 5,169.3 uW for the group's clock network (9,450.0 uW in c14) and
+4,608.8 uW for the top's (4,667.1 uW).
+
+Release runs
+~~~~~~~~~~~~
+
+From c16's checkout on its build, ``signoff run --release`` gave:
+
+.. code-block:: text
+
+   SIGNOFF PASS track_group: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   SIGNOFF PASS track_formatter: 31 passed; not applicable: frozen, rebuilt, faults
+
+Coverage was 99.6% of lines and 99.5% of branches in the group and 99.2% and 99.4% at the top, and the mutant draws
+caught 93.3% (95% of the control mutants) and 96.7% (95%), as in release 1.3's release runs; the survivors are the
+ones that the function checks' record answers (the group's 3, 18 and 107, the top's 7 and 111).
+
+The record was then renewed from c16 at both levels (``--only routing,slack,exceptions,power,placement --record``),
+which left ``runs/signoff.csv`` unchanged: c16's figures equal p7's and p7t's. The top's ``timed_endpoints`` row,
+25,459, is not among those checks and stays c14's; c16's sign-off reads 25,473, within the record's 2%.
+
 Release 1.3
 -----------
 

@@ -80,3 +80,6 @@ p7,track_group,final,0.026,0,0.064,,0,587372,roots raised at half a balance cell
 p8,track_group,cts,,,,,,,p7 with the top's trunk wire in the clock estimates and two more changes; target 2.292 ns; stopped; group_power
 p9,track_group,final,-0.023,-0.023,0.066,,,585021,p8 with the clock wire fitted to p4's routed nets; dropped; group_power
 p7t,track_formatter,final,0.041,0,0.053,,,5213618,top on p7's views; flat setup +0.106 ns hold +0.053 ns; phases 8.358 and 9.300 ns; hold cells 3.96%; sign-off LVS stopped for want of the group's sign-off on the same build and DRC not ended when recorded; group_power
+c16,track_group,final,0.026,0,0.064,0,0,587372,clean make signoff of 146ab3b (release 1.4 build); every stage output identical to p7; sign-off 25.06 mW; clock network 5.17 mW; 742 hold cells (3.02%); SIGNOFF PASS; release
+c16,track_formatter,final,0.041,0,0.053,0,0,5213618,top on c16's group views; every stage output identical to p7t; block 124.97 mW; flat setup +0.106 ns hold +0.053 ns; phases 8.358 and 9.300 ns; 639 hold cells (3.96%); SIGNOFF PASS at both levels; every own check passed; release
+c17,both,final,,,,,,,second clean make signoff of 146ab3b side by side with c16; every stage output byte-identical to c16; SIGNOFF PASS at both levels; release
