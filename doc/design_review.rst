@@ -544,8 +544,9 @@ clock stage byte-identical at four and six threads) showed no fault. Shift IR wa
        loads, and a root is raised when at least half a balance cell short of the target (trials p5 to p7: group
        setup -0.135 to +0.026 ns). Estimates with the group's own routed clock wire (1.51 ohm and 0.17 fF a
        micrometre) were built in p9 together with R32's and R35's changes and left setup at -0.023 ns, so they were
-       dropped; balancing on the routed figures stays open.
-     - the group's setup and clock checks at sign-off and ``make tree-latency`` of the release build
+       dropped; balancing on the routed figures stays open. Release build c16 (byte-identical to p7 in the group):
+       group setup +0.025 ns, clock-pin slew 149.86 ps against 150 ps, port skew 0.447 ns against 0.5 ns.
+     - the group's setup and clock checks at sign-off and ``make tree-latency`` of c16
    * - R32
      - A branch of column 4 grouped leaves in the SRAM channel with leaves above bank 1; routed round the SRAM it
        drove 260 fF with a 0.42 ns edge, and its registers (``u_slice_receiver/count[2]`` among them, a port
@@ -553,15 +554,15 @@ clock stage byte-identical at four and six threads) showed no fault. Shift IR wa
      - serious
      - Fixed in part. Branches are sg13g2_buf_8, and p7's sign-off passed every clock check, port skew included.
        Open: a branch may still group loads on both sides of an SRAM; the rule against it was built only in p9 and
-       dropped with it.
-     - the sign-off's clock checks and ``make check-clock-slew`` of the release build
+       dropped with it. The sign-off's clock checks of c16 pass.
+     - the sign-off's clock checks and ``make check-clock-slew`` of c16
    * - R33
      - ``chan_ready`` setup failed: -0.135 ns at the group on ``g_lane[0]``'s ``count[6]``, 0.257 ns before the
        mean in an early column, and -0.035 ns flat with release 1.3's top.
      - serious
      - Fixed with R31's changes: trial p7's group sign-off read setup +0.025 ns, and with the top rebuilt on its
-       views (p7t) flat setup was +0.106 ns on ``cw_valid`` and +0.112 ns on ``chan_ready``.
-     - the group's setup at sign-off and ``make check-flat-timing`` of the release build
+       views (p7t) flat setup was +0.106 ns on ``cw_valid`` and +0.112 ns on ``chan_ready``; c16 gave the same.
+     - the group's setup at sign-off and ``make check-flat-timing`` of c16
    * - R34
      - The shift phases kept 8 ns by 0.08 ns flat (8.076 ns from phase 3 to phase 0 at the slow corner), since R32's
        late registers were every group's latest scan flop and the view's span also counts the SRAM's clock, now
@@ -569,8 +570,8 @@ clock stage byte-identical at four and six threads) showed no fault. Shift IR wa
      - minor
      - Met in p7t (8.358 ns slow, 9.300 ns fast, the latest scan flop now a gated slice-receiver register).
        Open: the top spaces the phases on each group's view span, which counts the SRAM's clock though the SRAM has
-       no scan path; spacing on the scan flops' own span would give about 0.5 ns a gap.
-     - ``make check-phases`` of the release build
+       no scan path; spacing on the scan flops' own span would give about 0.5 ns a gap. c16: 8.358 ns and 9.300 ns.
+     - ``make check-phases`` of c16
    * - R35
      - With the incremental router off, the global-route stage's repair ran on routes that missed their new pins
        (1,001 EST-0026 warnings on 158 nets) and ended worse than it began (-0.327 against -0.287 ns); the net behind
@@ -578,8 +579,8 @@ clock stage byte-identical at four and six threads) showed no fault. Shift IR wa
      - minor
      - Open. A repair on placement estimates before the stage's second route (p9) left hold at -0.127 ns there and
        was dropped; p6's ECO stage stopped on a net of the global-route repair whose guide missed a pin (RSZ-0074),
-       and p7 ran through. The later stages repair on extracted parasitics.
-     - the global-route and ECO logs of the release build
+       and p7 ran through, as did both release builds. The later stages repair on extracted parasitics.
+     - the global-route and ECO logs of c16 and c17
    * - R36
      - The specification said the SRAM clock was one buffer below the switch as before (release 1.3 had two), gave
        the ring tree an sg13g2_buf_16 after its switch (the flow puts sg13g2_buf_4 there), summed the rarely loaded
