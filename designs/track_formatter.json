@@ -11,6 +11,7 @@
     "rtl/common/sram_256x64.sv",
     "rtl/common/status_crossing.sv",
     "rtl/common/sync_2ff.sv",
+    "rtl/common/sync_3ff.sv",
     "rtl/group/byte_fifo.sv",
     "rtl/group/data_fifo.sv",
     "rtl/group/frame_control.sv",

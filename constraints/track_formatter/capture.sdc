@@ -69,7 +69,8 @@ set_max_delay 40.0 -ignore_clock_latency -from [get_ports {scan_in[*]}]
 set_false_path -hold -from [get_ports {scan_in[*]}]
 
 # ring and core clocks are asynchronous and meet only at the toggle synchronizers and their held words,
-# and one core period keeps each held word settled before the core loads it two synchronizer stages later
+# and one core period keeps each held word settled before the other side loads it, two or three synchronizer
+# stages later
 set_max_delay 7.5 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks ring_clk]
 set_max_delay 7.5 -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks clk]
 set_false_path -hold -from [get_clocks clk] -to [get_clocks ring_clk]

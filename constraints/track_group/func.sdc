@@ -60,8 +60,9 @@ set_output_delay {*}$ring -max 16.0 $ring_outputs
 set_output_delay {*}$ring -min 0.0 $ring_outputs
 
 # ring reset, from the top's ring reset register
-# it also clears the core side of every handshake within the 7.5 ns crossing bound, so it takes the
-# spine's 2.5 ns rather than the ring's 16 ns
+# it also reaches the core end of every handshake within the 7.5 ns crossing bound, through a synchronizer in
+# each configuration crossing and a reset synchronizer in each status crossing, so it takes the spine's 2.5 ns
+# rather than the ring's 16 ns
 set_input_delay {*}$ring -max 2.5 [get_ports ring_rst_n]
 set_input_delay {*}$ring -min 0.0 [get_ports ring_rst_n]
 
@@ -70,7 +71,8 @@ set_max_delay 7.5 -ignore_clock_latency -from [get_ports {group_id[*]}]
 set_false_path -hold -from [get_ports {group_id[*]}]
 
 # ring and core clocks are asynchronous and meet only at the toggle synchronizers and their held words,
-# and one core period keeps each held word settled before the core loads it two synchronizer stages later
+# and one core period keeps each held word settled before the other side loads it, two or three synchronizer
+# stages later
 set_max_delay 7.5 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks ring_clk]
 set_max_delay 7.5 -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks clk]
 set_false_path -hold -from [get_clocks clk] -to [get_clocks ring_clk]

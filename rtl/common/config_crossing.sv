@@ -17,7 +17,7 @@ module config_crossing #(
 
   logic             either_reset_n;
   logic             ring_side_reset_n;
-  logic             core_side_reset_n;
+  logic             core_clear_n;
   logic             pending;
   logic             request;
   logic             acknowledge_synced;
@@ -36,16 +36,20 @@ module config_crossing #(
     .sync_reset_n(ring_side_reset_n)
   );
 
-  reset_sync u_core_reset_sync (
-    .clk         (clk),
-    .reset_n     (either_reset_n),
-    .test_mode   (test_mode),
-    .sync_reset_n(core_side_reset_n)
+  // The core end sees the ring reset through a synchronizer, as a clear at clk edges, in every mode: core registers
+  // that only rst_n clears sample core_load, core_loaded and the copy, and an asynchronous clear between edges would
+  // reach them through paths of different delays in one cycle. The core reset clears the core end directly.
+  sync_2ff u_core_clear_sync (
+    .clk    (clk),
+    .reset_n(core_reset_n),
+    .d      (ring_reset_n),
+    .q      (core_clear_n)
   );
 
   // ring side
-  // pending comes out of reset set, so every reset is followed by a full reload
-  assign ring_launch = pending && (request == acknowledge_synced);
+  // pending comes out of reset set, so every reset is followed by a full reload; nothing is launched while the ring
+  // end is in reset, so the held word stays as it is through a reset
+  assign ring_launch = ring_side_reset_n && pending && (request == acknowledge_synced);
 
   always_ff @(posedge ring_clk or negedge ring_side_reset_n) begin
     if (!ring_side_reset_n) begin
@@ -63,10 +67,10 @@ module config_crossing #(
     end
   end
 
-  always_ff @(posedge ring_clk or negedge ring_side_reset_n) begin
-    if (!ring_side_reset_n) begin
-      hold <= RESET_VALUE;
-    end else if (ring_launch) begin
+  // The held word has no reset: a reset may meet a transfer in flight, whose load in the core must find the word
+  // unchanged. Every reset is followed by a launch, which loads it before the core can take it.
+  always_ff @(posedge ring_clk) begin
+    if (ring_launch) begin
       hold <= ring_value;
     end
   end
@@ -79,17 +83,23 @@ module config_crossing #(
   );
 
   // core side
-  sync_2ff u_request_sync (
+  // A ring reset clears the request at once, so the request's synchronizer has one stage more than the clear's: the
+  // core end is cleared at the same edge as the cleared request arrives or before it, and never loads because of it.
+  sync_3ff u_request_sync (
     .clk    (clk),
-    .reset_n(core_side_reset_n),
+    .reset_n(core_reset_n),
     .d      (request),
     .q      (request_synced)
   );
 
-  assign take = request_synced != acknowledge;
+  assign take = core_clear_n && (request_synced != acknowledge);
 
-  always_ff @(posedge clk or negedge core_side_reset_n) begin
-    if (!core_side_reset_n) begin
+  always_ff @(posedge clk or negedge core_reset_n) begin
+    if (!core_reset_n) begin
+      acknowledge <= 1'b0;
+      core_load <= 1'b0;
+      core_loaded <= 1'b0;
+    end else if (!core_clear_n) begin
       acknowledge <= 1'b0;
       core_load <= 1'b0;
       core_loaded <= 1'b0;
