@@ -508,9 +508,11 @@ Configuration and status transfer
 
 Configuration registers are written only by the ring and status registers only by the core. A node keeps its
 writable registers in the ring domain. After every write it copies all of them, with the start flag, into a hold
-register and toggles a request. The core side synchronizes the request in two flops, loads the whole hold register
+register and toggles a request. The core side synchronizes the request in three flops, loads the whole hold register
 into its core copy in one cycle and returns an acknowledge through two flops. The hold register does not change
-while a transfer is in flight.
+while a transfer is in flight and keeps its value through either reset. The core copy holds a write 2 ``ring_clk``
+periods plus 3 to 4 ``clk`` periods after the edge at which the addressed node registers byte 2 (Track formatter
+specification, Configuration transfer).
 
 The core applies a loaded copy at the next set boundary in the top, which is the edge at which the last word of a
 set is accepted, or any edge at which no set is in progress and no word is accepted. A set keeps the tag {data set
@@ -576,8 +578,12 @@ enable is off. ``scan_out`` is low whenever ``scan_en`` is low. The protocol for
 Resets
 ------
 
-Each reset is asserted asynchronously and must last at least 160 ns with both clocks running. The core side sees
-the ring reset through a synchronizer of its own and the ring side sees the core reset likewise.
+Each reset is asserted asynchronously and must last at least 160 ns with both clocks running. The ring side sees
+the core reset through a synchronizer of its own and the core side sees the ring reset likewise. In each
+configuration crossing that synchronizer clears the core end at ``clk`` edges. Counting the first ``clk`` edge after
+``ring_rst_n`` falls as edge 1, a set whose first word is accepted at edges 1 to 4, or a pair whose address 0 is read
+at edges 1 to 3, keeps the configuration from before the reset. No later set or pair starts before the reload is
+loaded. In silicon a fall close to an edge can be taken one edge later.
 
 .. list-table::
    :header-rows: 1

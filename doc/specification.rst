@@ -306,10 +306,13 @@ Configuration transfer
 
 A node holds its writable registers in the ring domain. After every write, it copies all of them and the start flag
 into a hold register and toggles a request, unless a transfer is already in flight, in which case it sends another
-transfer as soon as that one is acknowledged. The core side passes the request through a two-flop synchronizer, loads
-the hold register into its core copy in one cycle, so core logic sees a whole update at once, and toggles an
-acknowledge back through another two-flop synchronizer. The hold register does not change while a transfer is in
-flight. The core then applies the loaded copy at a set boundary (top) or when a pair's first address is read (group).
+transfer as soon as that one is acknowledged. The core side passes the request through a three-flop synchronizer,
+loads the hold register into its core copy in one cycle, so core logic sees a whole update at once, and toggles an
+acknowledge back through a two-flop synchronizer. The hold register does not change while a transfer is in flight,
+and it keeps its value through either reset. The core then applies the loaded copy at a set boundary (top) or when a
+pair's first address is read (group). The request's synchronizer has one flop more than the synchronizer through which
+the core end sees a ring reset (see Resets), because a ring reset clears the request at once. The core end is then
+cleared no later than the cleared request arrives, and a ring reset never loads the core copy.
 
 The delay of a write follows from these registers. Edge N is the ``ring_clk`` edge at which the addressed node
 registers byte 2 of the write. For the top it is the first edge at which byte 2 is on ``ring_in``, and every node
@@ -322,13 +325,13 @@ Step                                             Edge
 byte 2 registered by the node                    ``ring_clk`` N
 register written, transfer flagged               ``ring_clk`` N + 1
 hold register loaded, request toggled            ``ring_clk`` N + 2
-request through the two-flop synchronizer        first and second ``clk`` edges after N + 2
-core copy loaded, acknowledge toggled            third ``clk`` edge after N + 2
+request through the three-flop synchronizer      first to third ``clk`` edges after N + 2
+core copy loaded, acknowledge toggled            fourth ``clk`` edge after N + 2
 ================================================ ==============================================
 
-Depending on the phase between the clocks, the third ``clk`` edge after N + 2 comes more than two and at most three
-``clk`` periods after it. The core copy therefore holds the write 2 ``ring_clk`` periods plus 2 to 3 ``clk``
-periods after edge N, 95 to 102.5 ns at 40 and 7.5 ns. In simulation a ``clk`` edge that coincides with N + 2 does
+Depending on the phase between the clocks, the fourth ``clk`` edge after N + 2 comes more than three and at most four
+``clk`` periods after it. The core copy therefore holds the write 2 ``ring_clk`` periods plus 3 to 4 ``clk``
+periods after edge N, 102.5 to 110 ns at 40 and 7.5 ns. In simulation a ``clk`` edge that coincides with N + 2 does
 not take the request. In silicon the setup time of the first synchronizer flop decides which edge takes it, which
 moves both ends of the range by less than a flop's setup and clock-to-output time. The acknowledge reaches the ring
 side at the second ``ring_clk`` edge after the load, so a write that meets a transfer in flight leaves with the
@@ -352,7 +355,7 @@ so no scanned register can reset a group during shift. Each reset must be assert
 Reset               Effect
 =================== =========================================================================================
 ``rst_n``           Every core-domain register of the top and the groups returns to its reset value. Sets and pairs in flight are lost, ``cw_ready`` and every ``chan_valid`` go low, the credit counters return to four and the core copies of the configuration return to their reset values and are marked not loaded. The ring domain's registers keep their values.
-``ring_rst_n``      Every ring-domain register returns to its reset value and ``ring_out`` and ``ring_out_frame`` are held low. A set or pair in progress continues with its tag, but the next set is not accepted and the next pair is not read until the reload has been loaded.
+``ring_rst_n``      Every ring-domain register but the configuration crossings' hold registers returns to its reset value and ``ring_out`` and ``ring_out_frame`` are held low. A set or pair in progress continues with its tag, but the next set is not accepted and the next pair is not read until the reload has been loaded.
 either              Both ends of every handshake between the domains return to idle. When both ends have left reset, the ring side sends a full reload of its registers to the core, and ``cw_ready`` stays low until the top's reload is loaded. A group reads no pair until its own reload is loaded.
 =================== =========================================================================================
 
@@ -360,8 +363,17 @@ The distribution registers are cleared asynchronously by the same reset, so asse
 domain at once, without a clock. Every ring node, the top's included, is reset through the distribution registers, so
 all nodes leave reset at the same ``ring_clk`` edge, the fourth rising edge after ``ring_rst_n`` rises. A packet whose
 first byte enters ``ring_in`` at or after that edge is handled. Packets that enter earlier are lost whole. A frame strobe on its way when ``rst_n`` is
-asserted is lost with it. The core side sees the ring domain's reset through a reset synchronizer of its own, and the
-ring side sees the core reset through another, so a reset of one domain alone never leaves the two copies different.
+asserted is lost with it. The ring side of every crossing sees the core reset through a reset synchronizer of its own,
+and the core side of every status crossing sees the ring reset likewise, so a reset of one domain alone never leaves
+the two copies different.
+
+The core end of each configuration crossing sees the ring reset through a two-flop synchronizer instead, as a clear at
+``clk`` edges, because core registers that only ``rst_n`` clears sample its outputs. Counting the first ``clk`` edge
+after ``ring_rst_n`` falls as edge 1, the core copy is marked not loaded at edge 3 and keeps its values until the
+reload is loaded. A pair whose address 0 is read at edge 1, 2 or 3 is therefore read whole with the configuration from
+before the reset, and so is a set whose first word is accepted at edge 1, 2, 3 or 4, since ``cw_ready`` is a register.
+No later pair or set starts before the reload is loaded. In silicon a fall within the setup time of the synchronizer's
+first flop can be taken one edge later, which moves these edges by one.
 
 A reset of the ring domain alone leaves the core's status as it is, and the ring side of every status crossing reads 0
 until the first transfer after the reset. That transfer is loaded at the ninth ``ring_clk`` edge after ``ring_rst_n``
@@ -372,9 +384,10 @@ before the fifth ``ring_clk`` edge. The next transfer is loaded at the twelfth e
 node registers at the tenth edge or later therefore returns the core's status as it stood after the release.
 
 While ``test_mode`` is high, the bypass multiplexers of the reset synchronizers and of the distribution take each
-reset port straight to every register of its domain, the top's ring node, every group and both ends of every crossing
-included. A reset then has the effects given in the table above, but every register of the domain leaves it as the
-port rises. The release edges given in this section (the fourth and the ninth ``ring_clk`` edge) therefore hold in
+reset port straight to every register of its domain, the top's ring node, every group, both ends of every status
+crossing and the ring end of every configuration crossing included. The core end of a configuration crossing takes
+the ring reset through its synchronizer in test mode too, at the third ``clk`` edge as above. A reset then has the
+effects given in the table above, but every register of the domain leaves it as the port rises. The release edges given in this section (the fourth and the ninth ``ring_clk`` edge) therefore hold in
 functional mode only. With the clocks running, the tester releases a reset in test mode between clock edges, because
 no synchronizer stands in front of the registers.
 
