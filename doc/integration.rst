@@ -1023,7 +1023,7 @@ group through two registers, so all groups leave reset in the same cycle. Each r
 clears both ends of every crossing.
 
 Every ring node leaves reset at the fourth rising edge of ``ring_clk`` after ``ring_rst_n`` rises, and a packet whose
-first byte enters ``ring_in`` at or after that edge is handled. After a reset the block reloads its configuration
+first byte the top's node registers at the fifth rising edge or later is handled. After a reset the block reloads its configuration
 from the ring side by itself, so no register write is needed before data. ``cw_ready`` rises once the top has loaded
 that reload. After both resets the registers hold their reset values (L = 256, wrap 0, data set start 0, every seed
 0xACE1). While ``test_mode`` is high both synchronizers are bypassed, and the reset pins act directly.

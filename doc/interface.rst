@@ -310,6 +310,12 @@ The encoder sends a set column by column, with no gap required between words or 
 * Byte k of word w (``cw_data[8k+7:8k]``) is byte j of pair 8w + k.
 * A set is 4L words. The stream carries no set marker, so the block counts words with the L of the set's tag.
 
+LENGTH is changed only while no set is in progress and ``cw_valid`` is low, because no register shows the active L
+and a write whose load lands near a boundary of back-to-back sets would reach a set that the encoder cannot predict.
+The first set of the new length is offered no earlier than 2 ``ring_clk`` periods plus 6 ``clk`` periods after edge
+N of the write (Track formatter specification, Configuration transfer), which covers the load and one idle edge at
+which it is applied.
+
 ``cw_ready`` is low in every cycle in which any of these holds:
 
 * ``rst_n`` is asserted.
@@ -317,7 +323,11 @@ The encoder sends a set column by column, with no gap required between words or 
 * The set buffer's 256-column ring has no room.
 * The set's first word is due and the tag FIFO already holds four sets.
 
-In steady state with every ``chan_ready`` high, ``cw_ready`` stays high at ``RLL_WIDTH`` = 2 or more.
+In steady state with every ``chan_ready`` high, ``cw_ready`` stays high at ``RLL_WIDTH`` = 2 or more for L of 19
+or more. A pair takes the beats of its format (Track formatter specification, Pair format on a track) plus six cycles
+of the frame handshake, from its last beat to the next pair's first sync beat. For L of 18 or less this is longer than
+the 4L cycles of its set's input, so the pair period then sets the input rate: at L = 8 a pair takes 46 beats plus
+six cycles, and the input takes a set of 32 words every 52 cycles.
 
 Write-channel ports
 -------------------
@@ -514,14 +524,15 @@ while a transfer is in flight and keeps its value through either reset. The core
 periods plus 3 to 4 ``clk`` periods after the edge at which the addressed node registers byte 2 (Track formatter
 specification, Configuration transfer).
 
-The core applies a loaded copy at the next set boundary in the top, which is the edge at which the last word of a
-set is accepted, or any edge at which no set is in progress and no word is accepted. A set keeps the tag {data set
-number, wrap, L} taken in the cycle in which its first word was accepted. In a group, each lane takes its seed when
-address 0 of a pair is read and keeps it for the whole pair.
+The core applies a loaded copy at the first set boundary after the ``clk`` edge that loads it in the top. A set
+boundary is the edge at which the last word of a set is accepted, or any edge at which no set is in progress and no
+word is accepted. A set keeps the tag {data set number, wrap, L} taken in the cycle in which its first word was
+accepted. In a group, each lane takes its seed when address 0 of a pair is read and keeps it for the whole pair.
 
 The data set number counts up by one, modulo 65536, for every set. It is loaded with the start value only when an
-update carrying the start flag is applied, or when the first update after a core reset is applied. A change of
-LENGTH or WRAP alone, and the reload after a ring reset, continue the count.
+update carrying the start flag is applied, or when the first update after a core reset is applied. The first set after
+the count is loaded carries the start value. A change of LENGTH or WRAP alone, and the reload after a ring reset,
+continue the count.
 
 Status crosses the other way. The core captures its status into a hold register, toggles a request and captures
 again after every acknowledge. A read of a status register returns the value of the last completed status transfer.
@@ -580,10 +591,7 @@ Resets
 
 Each reset is asserted asynchronously and must last at least 160 ns with both clocks running. The ring side sees
 the core reset through a synchronizer of its own and the core side sees the ring reset likewise. In each
-configuration crossing that synchronizer clears the core end at ``clk`` edges. Counting the first ``clk`` edge after
-``ring_rst_n`` falls as edge 1, a set whose first word is accepted at edges 1 to 4, or a pair whose address 0 is read
-at edges 1 to 3, keeps the configuration from before the reset. No later set or pair starts before the reload is
-loaded. In silicon a fall close to an edge can be taken one edge later.
+configuration crossing that synchronizer clears the core end at ``clk`` edges.
 
 .. list-table::
    :header-rows: 1
@@ -598,17 +606,21 @@ loaded. In silicon a fall close to an edge can be taken one edge later.
    * - ``ring_rst_n``
      - Every ring register returns to its reset value, and ``ring_out`` and ``ring_out_frame`` are held low.
        Packets that enter the ring meanwhile are lost. The data path continues and a set in progress keeps its tag.
+       A set's first word can still be accepted at the first four ``clk`` edges after ``ring_rst_n`` falls, and a
+       group can still read a pair's address 0 at the first three, each with the configuration from before the
+       reset. In silicon a fall close to an edge can be taken one edge later, which adds one edge to each.
    * - either
      - Both ends of every crossing return to idle. When both domains have left reset, every node sends a full
        reload of its registers to the core. ``cw_ready`` stays low until the top has loaded its reload, and a
        group reads no new pair from its pair buffer until it has loaded its own.
 
-After a ring reset the reload carries the registers' reset values, so the next set to start and the next pair of
-each group use L = 256, wrap 0 and seeds 0xACE1, and the data set count continues. After a core reset the reload
-carries the values written before it and loads the data set count with the start value. Every node, the top's
-included, is reset through the distribution registers and leaves ring reset at the same ``ring_clk`` edge, the fourth
-rising edge after ``ring_rst_n`` rises. A packet whose first byte enters ``ring_in`` at or after that edge is handled,
-and a packet that enters earlier is lost whole.
+After a ring reset the reload carries the registers' reset values, so the next set to start and the next pair of each
+group use L = 256, wrap 0 and seeds 0xACE1, and the data set count continues, unless a start flag loaded before the
+reset is still to be applied, whose value then loads the count. After a core reset the reload carries the values
+written before it and loads the data set count with the start value. Every node, the top's included, is reset through
+the distribution registers and leaves ring reset at the same ``ring_clk`` edge, the fourth rising edge after
+``ring_rst_n`` rises. A packet whose first byte the top's node registers at the fifth rising edge after ``ring_rst_n``
+rises, or later, is handled, and a packet whose first byte is registered earlier is lost whole.
 
 Where requests meet
 -------------------
@@ -632,11 +644,14 @@ Where requests meet
      - Written in the ring domain at once. One more transfer follows the acknowledge and carries every register
        as it is then, so several writes during one transfer lead to one more transfer.
    * - Configuration update loaded in the top while a set is in progress
-     - Applied at the set boundary. The set keeps its tag, and the next set takes the new values.
+     - Applied at the set boundary. The set keeps its tag, and the next set takes the new values. LENGTH is written
+       only between sets (see Codeword input).
    * - Several updates loaded in one node before they are applied
      - The values of the last one are applied, at the set boundary in the top or at the next pair's address 0 in
-       a group.
-   * - Configuration update loaded in the top in the cycle in which a set's first word is accepted
+       a group. The start value applied is the one that the flagged update carried, so a START_LOW write after
+       START_HIGH takes effect only with the next START_HIGH write.
+   * - Configuration update loaded in the top at the edge before the one that accepts a set's first word, or at
+       that edge
      - That set takes the old values, and the update is applied at its end.
    * - Seed update loaded in a group while a pair is being read
      - The pair keeps its seeds. The next pair takes the new ones when its address 0 is read.

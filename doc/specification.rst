@@ -4,7 +4,9 @@ Track formatter specification
 The track formatter takes codeword sets from the ECC encoder and writes them to the 32 tracks of a tape head. It is
 built in IHP SG13G2 as one top level, ``track_formatter``, which holds the distributor and four instances of one
 hardened partition, ``track_group``. Each group serves eight tracks. The core clock ``clk`` runs at 133 MHz (7.5 ns),
-and the block accepts one 64-bit codeword word per cycle, 8.53 Gb/s.
+and the block accepts one 64-bit codeword word per cycle, 8.53 Gb/s, for pairs of 19 bytes or more. A shorter pair
+takes its beats plus six cycles of the frame handshake (see Frame strobe), which is longer than its set's input, so
+the pair period then sets the input rate.
 
 A set is 32 codeword pairs of L bytes each, with L configured from 1 to 256. The top stages each set in four SRAMs,
 reads it back one column at a time, rotates the 32 bytes of a column across the tracks and sends every group a 64-bit
@@ -57,13 +59,14 @@ accepted.
 
 The data set number counts up by one (modulo 65536) each time a set's first word is accepted. It is loaded with the
 configured start value when a configuration update that carries the start flag is applied, and when the first update
-after a core reset is applied. No other update or reload changes the count, so a change of only the wrap, or the
+after a core reset is applied. The first set after the count is loaded carries the start value. No other update or reload changes the count, so a change of only the wrap, or the
 reload after a reset of the ring domain, continues the numbering. The core side keeps a loaded start flag, with its
 value, until it is applied, so a later update without the flag that arrives before the set boundary does not cancel
 it. The count wraps from 65535 to 0.
 
-An update loaded into the top's core copy becomes the active configuration at the next set boundary: at the edge at
-which the last word of a set is accepted, or at any edge at which no set is in progress and no word is accepted. A set
+An update loaded into the top's core copy becomes the active configuration at the first set boundary after the
+``clk`` edge that loads it. A set boundary is the edge at which the last word of a set is accepted, or any edge at
+which no set is in progress and no word is accepted. A set
 whose first word has been accepted keeps its tag whatever is written later.
 
 Set buffer
@@ -362,7 +365,8 @@ either              Both ends of every handshake between the domains return to i
 The distribution registers are cleared asynchronously by the same reset, so assertion reaches every register of the
 domain at once, without a clock. Every ring node, the top's included, is reset through the distribution registers, so
 all nodes leave reset at the same ``ring_clk`` edge, the fourth rising edge after ``ring_rst_n`` rises. A packet whose
-first byte enters ``ring_in`` at or after that edge is handled. Packets that enter earlier are lost whole. A frame strobe on its way when ``rst_n`` is
+first byte the top's node registers at the fifth rising edge after ``ring_rst_n`` rises, or later, is handled.
+Packets whose first byte is registered earlier are lost whole. A frame strobe on its way when ``rst_n`` is
 asserted is lost with it. The ring side of every crossing sees the core reset through a reset synchronizer of its own,
 and the core side of every status crossing sees the ring reset likewise, so a reset of one domain alone never leaves
 the two copies different.

@@ -83,20 +83,33 @@ modes = ["func"]
 reason = "each group pin takes a reset already synchronized to its own domain, and the group passes it to the other domain only through reset synchronizers, which the group's own crossings check holds"
 
 [[crossing]]
+scheme = "synchroniser"
+from = ["*u_ring_reset_bypass.distributed_reset_n"]
+to = ["u_top_registers.u_config_crossing.u_core_clear_sync*"]
+modes = ["func"]
+reason = "the synchronized ring reset into the two-flop synchronizer whose output clears the configuration crossing's core end at clk edges"
+
+[[crossing]]
 scheme = "reset"
 from = ["u_core_reset_sync.second", "*u_ring_reset_bypass.distributed_reset_n"]
 modes = ["func"]
-reason = "each synchronized reset clears the other domain's end of every handshake through a reset synchronizer of that domain"
+reason = "each synchronized reset clears the other domain's end of the handshakes through reset synchronizers of that domain, the status crossing's core end among them, which feeds only its own registers and the ring side"
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["*u_config_crossing*request", "*u_config_crossing*acknowledge", "*u_status_crossing*request", "*u_status_crossing*acknowledge"]
-reason = "request and acknowledge toggles of the configuration and status handshakes, each into a two-flop synchronizer"
+from = ["*u_config_crossing*request"]
+stages = 3
+reason = "request toggle of the configuration handshake into a three-flop synchronizer, one stage longer than the ring reset's clear"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["*u_config_crossing*acknowledge", "*u_status_crossing*request", "*u_status_crossing*acknowledge"]
+reason = "acknowledge toggle of the configuration handshake and both toggles of the status handshake, each into a two-flop synchronizer"
 
 [[crossing]]
 scheme = "qualified"
 from = ["*u_config_crossing*hold", "*u_status_crossing*hold"]
-reason = "the held word stays still while a transfer is in flight and is loaded only after its request toggle is synchronized"
+reason = "the held word stays still while a transfer is in flight, through either reset too, and is loaded only after its request toggle is synchronized"
 
 [[crossing]]
 scheme = "static"

@@ -76,14 +76,21 @@ from = ["rst_n", "ring_rst_n"]
 modes = ["shift", "capture"]
 reason = "in test mode the tester holds both resets and the bypass muxes take them past the synchronizers"
 
-# each reset pin is already synchronized to its own domain in the top, and crosses only into the other
-# domain's reset synchronizers, which clear both ends of every handshake
+# each reset pin is already synchronized to its own domain in the top; the ring reset reaches the core end of the
+# configuration crossing as data, and the core ends of the status crossings through reset synchronizers
+[[crossing]]
+scheme = "synchroniser"
+from = ["ring_rst_n"]
+to = ["*u_config_crossing.u_core_clear_sync*"]
+modes = ["func"]
+reason = "the ring reset into the two-flop synchronizer whose output clears the configuration crossing's core end at clk edges"
+
 [[crossing]]
 scheme = "reset"
 from = ["ring_rst_n"]
-to = ["*u_core_reset_sync*"]
+to = ["*u_status_crossing.u_core_reset_sync*"]
 modes = ["func"]
-reason = "the ring reset clears the core side of each handshake through a core reset synchronizer"
+reason = "the ring reset clears the status crossing's core end through a core reset synchronizer, and that end feeds only its own registers and the ring side"
 
 [[crossing]]
 scheme = "reset"
@@ -94,13 +101,19 @@ reason = "the core reset clears the ring side of each handshake through a ring r
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["*u_config_crossing*request", "*u_config_crossing*acknowledge", "*u_status_crossing*request", "*u_status_crossing*acknowledge"]
-reason = "request and acknowledge toggles of the configuration and status handshakes, each into a two-flop synchronizer"
+from = ["*u_config_crossing*request"]
+stages = 3
+reason = "request toggle of the configuration handshake into a three-flop synchronizer, one stage longer than the ring reset's clear"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["*u_config_crossing*acknowledge", "*u_status_crossing*request", "*u_status_crossing*acknowledge"]
+reason = "acknowledge toggle of the configuration handshake and both toggles of the status handshake, each into a two-flop synchronizer"
 
 [[crossing]]
 scheme = "qualified"
 from = ["*u_config_crossing*hold", "*u_status_crossing*hold"]
-reason = "the held word stays still while a transfer is in flight and is loaded only after its request toggle is synchronized"
+reason = "the held word stays still while a transfer is in flight, through either reset too, and is loaded only after its request toggle is synchronized"
 
 [[crossing]]
 scheme = "static"

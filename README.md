@@ -1,7 +1,8 @@
 # Track formatter
 
 The track formatter writes the ECC encoder's codeword sets to the 32 tracks of a tape drive's write head. It takes
-one 64-bit word per cycle at 133 MHz (8.53 Gb/s), stages each set of 32 codeword pairs in four SRAMs, rotates the
+one 64-bit word per cycle at 133 MHz (8.53 Gb/s) for pairs of 19 bytes or more (a shorter pair takes its beats
+plus six cycles, which then sets the input rate), stages each set of 32 codeword pairs in four SRAMs, rotates the
 pairs across the tracks, and sends every group of eight tracks a slice of each column. Each group holds a pair per
 track in two SRAMs, randomizes and encodes it with a rate 32/33 run-length-limited code, and frames it with sync,
 header and resync fields onto a 4-bit write-channel port per track. It is built in IHP SG13G2 as one top,
