@@ -589,3 +589,76 @@ clock stage byte-identical at four and six threads) showed no fault. Shift IR wa
      - minor
      - Fixed in the specification.
      - the specification, Group clock distribution and Power
+
+Review of the ring reset change to the configuration crossing
+-------------------------------------------------------------
+
+The change to the configuration crossing's core end (a clear at ``clk`` edges from a two-flop synchronizer of the ring
+reset, a three-flop request synchronizer, a hold register without reset and no launch while the ring end is in reset)
+and the Configuration transfer and Resets sections were read by one reviewer, who worked ring resets falling at every
+point of a ``clk`` cycle, before, during and after a transfer, with the synchronizers resolving on either edge, a core
+reset alone, both resets, test mode and the release and reload by hand against the RTL, with one simulation of the
+crossing alone. No case was found in which a ring reset alone starts, splits or corrupts a pair, or in which the top
+applies an update twice. R37 is the fault that led to the change.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 32 25
+
+   * - Finding
+     - Failing case
+     - Severity
+     - Disposition
+     - Covered by
+   * - R37
+     - A ring reset cleared the core end of each configuration crossing asynchronously. With ``ring_rst_n`` falling
+       1.18 to 1.27 ns before a group's address-0 read, the pair buffer's registers took ``config_loaded`` on
+       either side of the fall: ``read_first`` was set while address 0 was never read, addresses 1 to 7 were read
+       during the reset, and each lane got 7 bytes of an L = 8 pair, so the block hung or sent shifted data until
+       ``rst_n``. In the top the same clear could set ``update_load`` without clocking ``update_value``, so an old
+       update was applied again and data set numbers repeated.
+     - serious
+     - Fixed. The core end is cleared at ``clk`` edges from a synchronizer of the ring reset, and no register that a
+       ring reset clears asynchronously reaches a core register other than a synchronizer's first flop. The
+       request's synchronizer has one flop more than the clear's, so the cleared request is never taken as a
+       transfer, and the hold register keeps its value while a transfer is in flight.
+     - TESTNAME in the group's bench, the crossings check of the release build
+   * - R38
+     - The documents said that a reset drops a transfer in flight and that a ring reset never loads the core copy.
+       A write whose request reaches the core end at the first or second ``clk`` edge after ``ring_rst_n`` falls
+       is still loaded and applied, and a START_HIGH write loaded so sets the held start flag, which the reload
+       does not cancel, so the count is loaded with the written value.
+     - serious
+     - Fixed in the documents, which give the window and its effect on the count.
+     - TESTNAME2
+   * - R39
+     - The Staging delay section still bounded a seed write's use by 2 ``ring_clk`` periods plus 3 ``clk`` periods,
+       while the core copy now loads up to 4 ``clk`` periods after them.
+     - minor
+     - Fixed in the specification (4 ``clk`` periods).
+     - ``+test=seed_bound``, which plans each write to the edge
+   * - R40
+     - Mirror case: a core reset alone clears the ring end of each status crossing asynchronously, and the ring
+       node registers ``read_data`` into ``ring_out``, which only ``ring_rst_n`` clears. A status read whose byte
+       is registered as the clear arrives can return a mix of the old value and 0 (0x5A read as 0x42).
+     - minor
+     - Open and stated in the interface. The mend would mirror R37's in the status crossing's ring end and move
+       the status timing after a reset by one ``ring_clk`` period. In the configuration crossing a core reset alone
+       can keep or drop the ring side's start flag, which nothing observes, because the first update after a core
+       reset loads the count anyway.
+     - not tested: a bench without delays cannot show it
+   * - R41
+     - A launch due at the ``ring_clk`` edge at which a reset arrives can leave any value in the hold register,
+       which has no reset, while its request toggles and is cleared about 0.5 ns later.
+     - minor
+     - No wrong result follows, since the clear's synchronizer takes the reset pin itself no later than that
+       runt request, and the reload writes the hold register again before its request. Stated in the
+       specification.
+     - the crossings check (held word qualified by the request synchronizer)
+   * - R42
+     - The documents counted the edges of the ring reset window from the port and allowed one edge of slip only for
+       a fall within a flop's setup time, while the fall reaches a group's synchronizer through the top's reset
+       distribution and the group's pin, within 7.5 ns.
+     - minor
+     - Fixed in the documents: each edge can come one later, and the top and a group can count them one apart.
+     - the specification, Resets

@@ -608,7 +608,8 @@ configuration crossing that synchronizer clears the core end at ``clk`` edges.
        Packets that enter the ring meanwhile are lost. The data path continues and a set in progress keeps its tag.
        A set's first word can still be accepted at the first four ``clk`` edges after ``ring_rst_n`` falls, and a
        group can still read a pair's address 0 at the first three, each with the configuration from before the
-       reset. In silicon a fall close to an edge can be taken one edge later, which adds one edge to each.
+       reset. A configuration transfer in flight that the core loads at the first or second edge is applied.
+       In silicon the fall can reach a crossing up to one edge later than these counts give.
    * - either
      - Both ends of every crossing return to idle. When both domains have left reset, every node sends a full
        reload of its registers to the core. ``cw_ready`` stays low until the top has loaded its reload, and a
@@ -616,7 +617,7 @@ configuration crossing that synchronizer clears the core end at ``clk`` edges.
 
 After a ring reset the reload carries the registers' reset values, so the next set to start and the next pair of each
 group use L = 256, wrap 0 and seeds 0xACE1, and the data set count continues, unless a start flag loaded before the
-reset is still to be applied, whose value then loads the count. After a core reset the reload carries the values
+reset, or at the first two ``clk`` edges after it falls, is still to be applied, whose value then loads the count. After a core reset the reload carries the values
 written before it and loads the data set count with the start value. Every node, the top's included, is reset through
 the distribution registers and leaves ring reset at the same ``ring_clk`` edge, the fourth rising edge after
 ``ring_rst_n`` rises. A packet whose first byte the top's node registers at the fifth rising edge after ``ring_rst_n``
@@ -668,13 +669,17 @@ Where requests meet
    * - ``ring_in_frame`` high on byte 1 or byte 2 of a packet
      - A new packet starts with that byte, and the cut packet has no effect.
    * - ``ring_rst_n`` asserted while a packet is in the ring
-     - The packet is lost. A write that it has already made is undone, since every ring register is reset.
+     - The packet is lost. A write that it has already made is undone, since every ring register is reset. Its
+       transfer still reaches the core if the core loads it at the first or second ``clk`` edge after
+       ``ring_rst_n`` falls.
    * - Ring read of a status register while ``rst_n`` is asserted
      - Returns the register's reset value (0), because either reset clears the ring side of every status transfer.
-       Status transfers resume when both domains have left reset, and the register then returns the first value
+       The byte of a read that the node registers at the ``ring_clk`` edge at which this clear arrives can mix
+       bits of the old value with 0. Status transfers resume when both domains have left reset, and the register then returns the first value
        transferred after it.
    * - Either reset asserted during a configuration or status transfer
-     - The transfer is dropped. Both ends return to idle and a full reload follows when both domains have left
-       reset.
+     - The transfer is dropped, except a configuration transfer that the core loads at the first or second
+       ``clk`` edge after ``ring_rst_n`` falls, which is applied. Both ends return to idle and a full reload follows
+       when both domains have left reset.
    * - ``cw_valid`` in the first cycle after either reset ends
      - Not taken, because ``cw_ready`` stays low until the top's reload is loaded.

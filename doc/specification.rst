@@ -149,7 +149,7 @@ address 0 read, seeds taken from the core copy      A + 4L + 13
 A gap in the words, a read that waits for a write, a missing credit, a bank still full or a lane without room only
 adds to it, so a group never takes a set's seeds before edge A + 4L + 13 (17 cycles for L = 1). A seed write that
 meets an idle crossing is therefore used for every set whose edge A + 4L + 13 comes later than 2 ``ring_clk``
-periods plus 3 ``clk`` periods after the write's edge N (see Configuration transfer). Both figures are derived from
+periods plus 4 ``clk`` periods after the write's edge N (see Configuration transfer). Both figures are derived from
 the RTL's registers.
 
 Track lane
@@ -311,11 +311,13 @@ A node holds its writable registers in the ring domain. After every write, it co
 into a hold register and toggles a request, unless a transfer is already in flight, in which case it sends another
 transfer as soon as that one is acknowledged. The core side passes the request through a three-flop synchronizer,
 loads the hold register into its core copy in one cycle, so core logic sees a whole update at once, and toggles an
-acknowledge back through a two-flop synchronizer. The hold register does not change while a transfer is in flight,
-and it keeps its value through either reset. The core then applies the loaded copy at a set boundary (top) or when a
+acknowledge back through a two-flop synchronizer. The hold register does not change while a transfer is in flight.
+It has no reset and is loaded only by a launch, and nothing is launched while the ring end is in reset, so a transfer
+in flight finds it unchanged. A launch due at the edge at which a reset arrives can leave any value in it, but the
+reset clears that launch's request, and the core never loads it. The core then applies the loaded copy at a set boundary (top) or when a
 pair's first address is read (group). The request's synchronizer has one flop more than the synchronizer through which
 the core end sees a ring reset (see Resets), because a ring reset clears the request at once. The core end is then
-cleared no later than the cleared request arrives, and a ring reset never loads the core copy.
+cleared no later than the cleared request arrives, so the reset's clear of the request is never taken as a transfer.
 
 The delay of a write follows from these registers. Edge N is the ``ring_clk`` edge at which the addressed node
 registers byte 2 of the write. For the top it is the first edge at which byte 2 is on ``ring_in``, and every node
@@ -376,8 +378,11 @@ The core end of each configuration crossing sees the ring reset through a two-fl
 after ``ring_rst_n`` falls as edge 1, the core copy is marked not loaded at edge 3 and keeps its values until the
 reload is loaded. A pair whose address 0 is read at edge 1, 2 or 3 is therefore read whole with the configuration from
 before the reset, and so is a set whose first word is accepted at edge 1, 2, 3 or 4, since ``cw_ready`` is a register.
-No later pair or set starts before the reload is loaded. In silicon a fall within the setup time of the synchronizer's
-first flop can be taken one edge later, which moves these edges by one.
+No later pair or set starts before the reload is loaded. A transfer already in flight when the reset falls is loaded
+if its load comes at edge 1 or 2, and it is then applied like any loaded update, start flag included. A later one is
+dropped. In silicon the fall reaches each crossing's synchronizer through the top's reset distribution and, in a
+group, its reset pin, within the 7.5 ns that the constraints allow, so each of these edges can come one later, and
+the top and a group can count them one apart.
 
 A reset of the ring domain alone leaves the core's status as it is, and the ring side of every status crossing reads 0
 until the first transfer after the reset. That transfer is loaded at the ninth ``ring_clk`` edge after ``ring_rst_n``

@@ -6,10 +6,10 @@ package formatter_scoreboard_pkg;
   localparam real SETTLE_NS = 1500.0;
 
   // Bounds of the specification's configuration transfer and staging. With no transfer in flight, a write is in a
-  // group's core copy by the third clk edge after the second ring_clk edge after its byte 2 entered the node, and
+  // group's core copy by the fourth clk edge after the second ring_clk edge after its byte 2 entered the node, and
   // a group reads a set's first pair address no earlier than the (4L + 13)th clk edge after the set's first word.
   localparam int LOAD_RING_EDGES = 2;
-  localparam int LOAD_CLK_EDGES = 3;
+  localparam int LOAD_CLK_EDGES = 4;
   localparam int STAGING_CLK_EDGES = 13;
 
   // A crossing is taken as idle when the group's update before has been this many ring_clk periods away. A

@@ -16,6 +16,10 @@ module track_formatter_tb;
   localparam int TAIL_BITS = 24;
   localparam int QUIET_CYCLES = 300;
 
+  // cw_ready is a register behind the core copy's loaded flag, which a ring reset clears at the third clk edge
+  // after it falls, so a word can still be taken at the fourth
+  localparam int READY_EDGES_IN_RING_RESET = 4;
+
   // ring position of node 0 to 4: the top is first, then groups 1, 0, 2 and 3
   localparam int NODE_POSITION[5] = '{2, 1, 3, 4, 0};
 
@@ -260,8 +264,8 @@ module track_formatter_tb;
 
     if (in_ring_reset) begin
       ring_reset_samples++;
-      if (ring_reset_samples > 2 && cw_ready === 1'b1)
-        fail("cw_ready high during ring reset");
+      if (ring_reset_samples > READY_EDGES_IN_RING_RESET && cw_ready === 1'b1)
+        fail($sformatf("cw_ready high at clk edge %0d of a ring reset", ring_reset_samples));
     end
     if (cw_ready === 1'b1) begin
       if (ready_blocked)
@@ -482,8 +486,8 @@ module track_formatter_tb;
 
   // The reload cannot be loaded earlier than this. The top leaves core reset at the second clk edge after rst_n
   // rises, and the ring side of its crossing sees that through two more ring_clk edges. The nodes leave ring reset
-  // at the fourth ring_clk edge. The reload goes out at the ring_clk edge after both, and the core side passes
-  // its request through two clk edges.
+  // at the fourth ring_clk edge. The reload goes out at the ring_clk edge after both, and the core side loads it at
+  // the fourth clk edge after that, so no word may be taken at that edge or before it.
   task automatic block_ready(bit core, bit ring);
     int token;
     ready_token++;
@@ -499,7 +503,7 @@ module track_formatter_tb;
           if (ring)
             repeat (5) @(posedge ring_clk);
         join
-        repeat (2) @(posedge clk);
+        repeat (LOAD_CLK_EDGES) @(posedge clk);
         if (token == ready_token)
           ready_blocked = 1'b0;
       end
@@ -1433,6 +1437,7 @@ module track_formatter_tb;
 
   task automatic run_ring_reset();
     int id;
+    bit [15:0] start;
     longint base;
 
     // mid-set, after an odd number of writes at each node
@@ -1499,6 +1504,12 @@ module track_formatter_tb;
     wait_input_done();
     drain_and_check();
 
+    // first words around a fall between clk edges, with the start flag in the held word at the first fall
+    start = 16'($urandom);
+    for (int accept_edge = 1; accept_edge <= READY_EDGES_IN_RING_RESET + 1; accept_edge++)
+      first_word_in_ring_reset(accept_edge, accept_edge == 1, 16'(start + accept_edge - 1));
+    drain_and_check();
+
     // resets while the groups hold pairs, one longer than many pairs and one a little longer than a pair
     hold_pairs_in_ring_reset(LONG_RESET_NS, 1'b1);
     hold_pairs_in_ring_reset(SHORT_RESET_NS, 1'b0);
@@ -1546,10 +1557,10 @@ module track_formatter_tb;
       if (core)
         flush_input();
 
-      // cw_ready may still be high at the first edge of a ring reset, so the set is offered from the third
-      wait_cycles(3);
+      // cw_ready may still be high through the fourth edge of a ring reset, so the set is offered from the fifth
+      wait_cycles(READY_EDGES_IN_RING_RESET + 1);
       enqueue_set(ring ? MAX_LENGTH : 2);
-      wait_ns(RESET_NS - 3.0 * period_ns);
+      wait_ns(RESET_NS - real'(READY_EDGES_IN_RING_RESET + 1) * period_ns);
       release_resets(core, ring);
       if (core)
         expect_ready_rises(3000.0);
@@ -1679,6 +1690,61 @@ module track_formatter_tb;
       wait_ns(moment - $realtime);
   endtask
 
+  // A ring reset falls between clk edges, and the first word of a set is offered for the given clk edge after the
+  // fall. Up to the fourth edge the word is taken and the set keeps the tag from before the reset, and later it
+  // waits for the reload. The data set count runs on, so neither the reset nor the reload applies an update again.
+  task automatic first_word_in_ring_reset(int accept_edge, bit with_start, bit [15:0] data_set);
+    int length;
+    int wrap;
+    int first;
+    real edge_zero;
+    real fall;
+    real planned;
+
+    length = $urandom_range(3, 1);
+    wrap = $urandom_range(255, 1);
+    ring_write(TOP_NODE, LENGTH_ADDRESS, 8'(length - 1));
+    ring_write(TOP_NODE, WRAP_ADDRESS, 8'(wrap));
+    if (with_start)
+      write_start(data_set);
+    settle();
+    wait_input_done();
+    if (cw_ready !== 1'b1)
+      fail("cw_ready low while idle before a ring reset");
+
+    @(posedge clk);
+    wait_ns(0.1);
+    edge_zero = last_clk_rise;
+    fall = edge_zero + period_ns * (0.2 + 0.6 * real'($urandom_range(100)) / 100.0);
+    planned = edge_zero + period_ns * real'(accept_edge) - 0.05;
+    first = board.words.size();
+    if (accept_edge == 1)
+      enqueue_set(length, wrap, int'(data_set));
+    wait_until(fall);
+    assert_resets(1'b0, 1'b1);
+    if (accept_edge > 1) begin
+      wait_until(edge_zero + period_ns * real'(accept_edge - 1) + 0.1);
+      if (accept_edge <= READY_EDGES_IN_RING_RESET)
+        enqueue_set(length, wrap, int'(data_set));
+      else
+        enqueue_set(MAX_LENGTH, 0, int'(data_set));
+    end
+    wait_until(fall + RESET_NS);
+    release_resets(1'b0, 1'b1);
+    wait_input_done();
+
+    if (board.words.size() <= first)
+      fail($sformatf("no word taken after a ring reset that fell at %0.1f ns", fall));
+    else if (accept_edge <= READY_EDGES_IN_RING_RESET) begin
+      if (board.word_times[first] < planned - 0.01 || board.word_times[first] > planned + 0.01)
+        fail($sformatf("first word taken at %0.1f ns, planned for clk edge %0d after the ring reset at %0.1f ns",
+                       board.word_times[first], accept_edge, fall));
+    end
+    else if (board.word_times[first] < fall + RESET_NS)
+      fail($sformatf("first word offered for clk edge %0d taken at %0.1f ns, during the ring reset at %0.1f ns",
+                     accept_edge, board.word_times[first], fall));
+  endtask
+
   // Each step writes one seed byte to an idle crossing and sends a set whose first word is taken at the earliest
   // clk edge at which the write is still loaded before the set's first pair address is read, so the set must
   // take it. The ring clock slips by 0.9 ns before every step, which moves the write's phase against clk.
@@ -1773,6 +1839,7 @@ module track_formatter_tb;
     // about three times the simulated time that each test needs
     case (test_name)
       "reset_min": watchdog_ns = 900.0e3;
+      "ring_reset": watchdog_ns = 1000.0e3;
       "ring_traffic": watchdog_ns = 400.0e3;
       "pair_count": watchdog_ns = 4000.0e3;
       "seed_bound": watchdog_ns = 600.0e3;

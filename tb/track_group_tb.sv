@@ -131,6 +131,7 @@ module track_group_tb;
   int credits = CREDITS;
   int credits_returned = 0;
   bit slice_gaps = 1'b1;
+  real last_slice_edge = 0.0;
 
   always @(negedge clk) begin
     slice_valid = 1'b0;
@@ -142,8 +143,15 @@ module track_group_tb;
       slice_valid = 1'b1;
       credits--;
       slices_sent++;
+      if (slice_last)
+        last_slice_edge = $realtime + period_ns / 2.0;
     end
   end
+
+  real last_clk_rise = 0.0;
+
+  always @(posedge clk)
+    last_clk_rise = $realtime;
 
   // frame strobes, each after frame_ready has been low since the last and then high for a random number of cycles
 
@@ -324,10 +332,12 @@ module track_group_tb;
 
   // A seed written while no transfer is in flight reaches the core copy within a fixed time: the node copies its
   // registers and toggles the request at the second ring_clk edge after byte 2 enters, and the core side loads the
-  // copy at the third clk edge after that. A pair whose slice is sent later must take the new seed.
+  // copy at the fourth clk edge after that. The pair's one slice is taken at the second clk edge, so its address 0
+  // is read at the fifth, the first edge at which the new seed must be used.
   task automatic run_seed_load();
     int lane;
     bit [7:0] value;
+    real planned;
 
     slice_gaps = 1'b0;
     for (int i = 0; i < 12; i++) begin
@@ -339,12 +349,102 @@ module track_group_tb;
       ring_write(8'(2 * lane), value);
       seeds[lane][7:0] = value;
       repeat (2) @(posedge ring_clk);
-      repeat (3) @(posedge clk);
-      @(negedge clk);
+      @(posedge clk);
+      planned = $realtime + period_ns;
+      #(0.1);
       queue_pair(1, 16'($urandom), 8'($urandom));
+      wait_pairs_done();
+      if (last_slice_edge < planned - 0.01 || last_slice_edge > planned + 0.01)
+        fail($sformatf("seed write %0d: slice taken at %0.1f ns, planned for %0.1f ns", i, last_slice_edge, planned));
     end
-    wait_pairs_done();
-    $display("%0d pairs, each sent right after a seed write reached the core", tags.size());
+    $display("%0d pairs, each read at the first clk edge after a seed write reached the core", tags.size());
+  endtask
+
+  task automatic wait_until(real moment);
+    if (moment > $realtime)
+      #(moment - $realtime);
+  endtask
+
+  // A ring reset falls between clk edges around the read of a pair's address 0. Counting the first clk edge after
+  // the fall as edge 1, a pair read at edges 1 to 3 keeps the seeds from before the reset and is read whole, and a
+  // later one waits for the reload, which brings the reset seeds. The pairs sent during and after the reset wait
+  // for the reload as well.
+  task automatic run_ring_reset_read();
+    int read_edges[$] = '{3, 4, 0, 1, 5, 2, 6, 4, 3};
+    int lengths[$] = '{4, 1, 2, 3, 4, 1, 2, 3, 2};
+    bit [15:0] old_seeds[LANES];
+    bit [7:0] value;
+    int victim;
+    int step_errors;
+    real edge_zero;
+    real planned;
+    real fall;
+
+    slice_gaps = 1'b0;
+    foreach (read_edges[i]) begin
+      wait_pairs_done();
+      step_errors = errors;
+
+      // every lane away from its reset seed, and loaded long before the pair
+      for (int k = 0; k < LANES; k++) begin
+        seeds[k][7:0] = SEED_RESET[7:0] ^ 8'($urandom_range(255, 1));
+        seeds[k][15:8] = 8'($urandom);
+        ring_write(8'(2 * k), seeds[k][7:0]);
+        ring_write(8'(2 * k + 1), seeds[k][15:8]);
+      end
+      old_seeds = seeds;
+      repeat (12) @(negedge ring_clk);
+
+      // slices from the falling edge after edge 8, so the last is taken at edge 8 + L and address 0 read at 11 + L
+      @(posedge clk);
+      #(0.1);
+      edge_zero = last_clk_rise;
+      planned = edge_zero + period_ns * real'(8 + lengths[i]);
+      fall = planned + period_ns * (real'(3 - read_edges[i]) + 0.2 + 0.6 * real'($urandom_range(100)) / 100.0);
+      fork
+        begin
+          wait_until(edge_zero + 8.0 * period_ns + 0.1);
+          queue_pair(lengths[i], 16'($urandom), 8'($urandom));
+        end
+        begin
+          wait_until(fall);
+          ring_rst_n = 1'b0;
+        end
+      join
+      victim = tags.size() - 1;
+      for (int k = 0; k < LANES; k++) begin
+        if (read_edges[i] > 3)
+          pair_seeds[victim][k] = SEED_RESET;
+        seeds[k] = SEED_RESET;
+      end
+      while (slice_words.size() > 0)
+        @(negedge clk);
+      if (last_slice_edge < planned - 0.01 || last_slice_edge > planned + 0.01)
+        fail($sformatf("step %0d: last slice taken at %0.1f ns, planned for %0.1f ns", i, last_slice_edge, planned));
+
+      // one pair sent during the reset and one right after it, released just after a ring_clk edge as the top's
+      // distribution register would
+      repeat (2) @(negedge clk);
+      queue_pair(1 + $urandom_range(3), 16'($urandom), 8'($urandom));
+      wait_until(fall + RESET_NS);
+      @(posedge ring_clk);
+      #(1.0);
+      ring_rst_n = 1'b1;
+      queue_pair(1 + $urandom_range(3), 16'($urandom), 8'($urandom));
+      wait_pairs_done();
+      if (errors > step_errors)
+        $display("  step %0d: ring reset fell at %0.1f ns, address 0 of pair %0d (L=%0d) due at clk edge %0d after it",
+                 i, fall, victim, lengths[i], read_edges[i]);
+    end
+
+    repeat (20) @(negedge clk);
+    if (credits != CREDITS || credits_returned != slices_sent)
+      fail($sformatf("%0d slices sent and %0d credits returned", slices_sent, credits_returned));
+    #(1000.0);
+    ring_read(GROUP_PAIRS_LOW_ADDRESS, value);
+    if (value != 8'(tags.size()))
+      fail($sformatf("PAIRS_LOW reads %0d after %0d pairs", value, tags.size()));
+    $display("%0d ring resets around the read of a pair, %0d pairs", read_edges.size(), tags.size());
   endtask
 
   initial begin
@@ -372,6 +472,7 @@ module track_group_tb;
     case (test_name)
       "frame_strobe": run_frame_strobe();
       "seed_load": run_seed_load();
+      "ring_reset_read": run_ring_reset_read();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     finish_run();
