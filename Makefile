@@ -196,8 +196,8 @@ KIT_LEFS = $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef $(FLOW_HOME)/pl
 KIT_GDS = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/gds/sg13g2_stdcell.gds \
   $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/gds/RM_IHPSG13_1P_256x64_c2_bm_bist.gds
 
-# both levels pass the fix stage between the ECO and the final database, and the top a post-route pass after it
-$(eval $(call level_rules,track_group,,,,$(GROUP_VIEWS),fix))
+# both levels pass the fix stage and a post-route pass between the ECO and the final database
+$(eval $(call level_rules,track_group,,,,$(GROUP_VIEWS),post))
 $(eval $(call level_rules,track_formatter,$(GROUP_VIEWS),$(BUILD)/track_group/final.gds,$(BUILD)/track_group/abstract/track_group.lef,$(TOP_VIEWS),post))
 
 # group views for the top, one session a corner, from the routed group

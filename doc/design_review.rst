@@ -622,7 +622,8 @@ applies an update twice. R37 is the fault that led to the change.
        ring reset clears asynchronously reaches a core register other than a synchronizer's first flop. The
        request's synchronizer has one flop more than the clear's, so the cleared request is never taken as a
        transfer, and the hold register keeps its value while a transfer is in flight.
-     - TESTNAME in the group's bench, the crossings check of the release build
+     - ``+test=ring_reset_read`` in the group's bench and ``+test=ring_reset`` (first words at edges 1 to 5), both
+       failing on the RTL before the change, and the crossings check of the release build
    * - R38
      - The documents said that a reset drops a transfer in flight and that a ring reset never loads the core copy.
        A write whose request reaches the core end at the first or second ``clk`` edge after ``ring_rst_n`` falls
@@ -630,7 +631,7 @@ applies an update twice. R37 is the fault that led to the change.
        does not cancel, so the count is loaded with the written value.
      - serious
      - Fixed in the documents, which give the window and its effect on the count.
-     - TESTNAME2
+     - ``+test=ring_reset``, whose START_HIGH steps load at edges 1 to 4 after the fall
    * - R39
      - The Staging delay section still bounded a seed write's use by 2 ``ring_clk`` periods plus 3 ``clk`` periods,
        while the core copy now loads up to 4 ``clk`` periods after them.

@@ -59,10 +59,11 @@ accepted.
 
 The data set number counts up by one (modulo 65536) each time a set's first word is accepted. It is loaded with the
 configured start value when a configuration update that carries the start flag is applied, and when the first update
-after a core reset is applied. The first set after the count is loaded carries the start value. No other update or reload changes the count, so a change of only the wrap, or the
-reload after a reset of the ring domain, continues the numbering. The core side keeps a loaded start flag, with its
-value, until it is applied, so a later update without the flag that arrives before the set boundary does not cancel
-it. The count wraps from 65535 to 0.
+after a core reset is applied. The first set after the count is loaded carries the start value. No other update or
+reload changes the count, so a change of only the wrap, or the reload after a reset of the ring domain, continues the
+numbering, unless a start flag loaded before that reset, or in the window given under Resets, is still to be applied.
+The core side keeps a loaded start flag, with its value, until it is applied, so a later update without the flag that
+arrives before the set boundary does not cancel it. The count wraps from 65535 to 0.
 
 An update loaded into the top's core copy becomes the active configuration at the first set boundary after the
 ``clk`` edge that loads it. A set boundary is the edge at which the last word of a set is accepted, or any edge at

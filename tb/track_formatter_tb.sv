@@ -1438,6 +1438,7 @@ module track_formatter_tb;
   task automatic run_ring_reset();
     int id;
     bit [15:0] start;
+    bit [15:0] count;
     longint base;
 
     // mid-set, after an odd number of writes at each node
@@ -1508,6 +1509,12 @@ module track_formatter_tb;
     start = 16'($urandom);
     for (int accept_edge = 1; accept_edge <= READY_EDGES_IN_RING_RESET + 1; accept_edge++)
       first_word_in_ring_reset(accept_edge, accept_edge == 1, 16'(start + accept_edge - 1));
+    drain_and_check();
+
+    // a START_HIGH transfer in flight at a fall between clk edges
+    count = board.next_data_set;
+    for (int load_edge = 1; load_edge <= 4; load_edge++)
+      start_in_ring_reset(load_edge, count);
     drain_and_check();
 
     // resets while the groups hold pairs, one longer than many pairs and one a little longer than a pair
@@ -1743,6 +1750,80 @@ module track_formatter_tb;
     else if (board.word_times[first] < fall + RESET_NS)
       fail($sformatf("first word offered for clk edge %0d taken at %0.1f ns, during the ring reset at %0.1f ns",
                      accept_edge, board.word_times[first], fall));
+  endtask
+
+  // While idle, START_LOW and then START_HIGH are written with a new start value, and a ring reset falls between
+  // clk edges so that the START_HIGH transfer's load comes at the given clk edge after the fall. A load at the
+  // first or second edge is applied and the next set carries the start value. A later one is dropped and the count
+  // runs on from the set before. Either way the reload brings L = 256 and wrap 0. The step returns once the set
+  // has opened on the tracks, so its pairs go out during the next step.
+  task automatic start_in_ring_reset(int load_edge, inout bit [15:0] count);
+    bit [15:0] start;
+    bit [15:0] expected;
+    int id;
+    int first;
+    int n;
+    real request;
+    real load;
+    real edge_zero;
+    real fall;
+    real deadline;
+
+    // length and wrap away from their reset values, so the reload shows in the set
+    wait_input_done();
+    ring_write(TOP_NODE, LENGTH_ADDRESS, 8'($urandom_range(2)));
+    ring_write(TOP_NODE, WRAP_ADDRESS, 8'($urandom_range(255, 1)));
+    start = 16'($urandom);
+    if (start == count)
+      start = ~start;
+    ring_write(TOP_NODE, START_LOW_ADDRESS, start[7:0]);
+    ring_flush();
+
+    // edge N is the ring_clk edge after byte 2 is driven, and the load the fourth clk edge after N + 2
+    ring_send({1'b1, 4'b0000, 3'(TOP_NODE)}, START_HIGH_ADDRESS, start[15:8], 3, 1'b1, id);
+    while (!ring_driven.exists(id))
+      @(negedge ring_clk);
+    request = ring_driven[id] + RING_PERIOD_NS / 2.0 + real'(LOAD_RING_EDGES) * RING_PERIOD_NS;
+    load = last_clk_rise + period_ns * ($floor((request - last_clk_rise) / period_ns + 1.0e-6)
+                                        + real'(LOAD_CLK_EDGES));
+
+    // the fall comes midway between edge 1 and edge 0, or N + 2 where that is later, so the request has toggled
+    edge_zero = load - period_ns * real'(load_edge);
+    fall = edge_zero;
+    if (request > fall)
+      fall = request;
+    fall = (fall + edge_zero + period_ns) / 2.0;
+    if ($realtime > fall)
+      fail($sformatf("load edge %0d: the ring reset planned for %0.1f ns came too late", load_edge, fall));
+    wait_until(fall);
+    assert_resets(1'b0, 1'b1);
+    wait_ns(RESET_NS);
+    release_resets(1'b0, 1'b1);
+
+    deadline = $realtime + 3000.0;
+    while (cw_ready !== 1'b1 && $realtime < deadline)
+      @(negedge clk);
+    if (cw_ready !== 1'b1)
+      fail($sformatf("load edge %0d: cw_ready still low 3000 ns after the ring reset", load_edge));
+    expected = (load_edge <= 2) ? start : count;
+    first = board.words.size();
+    enqueue_words(4 * MAX_LENGTH);
+    wait_input_done();
+    wait_sets_opened();
+
+    // the next step counts on from this set's own number, so one fault is reported once
+    n = board.sets.size() - 1;
+    count = expected + 16'd1;
+    if (n < 0 || board.sets[n].first_word != first)
+      fail($sformatf("load edge %0d: no set began with the first word after the ring reset", load_edge));
+    else begin
+      if (board.sets[n].tag.data_set != expected || board.sets[n].tag.wrap != 8'h00
+          || int'(board.sets[n].tag.length) != MAX_LENGTH)
+        fail($sformatf("START_HIGH load due at clk edge %0d after the ring reset at %0.1f ns: set %0d has %s, %s %h",
+                       load_edge, fall, n, board.tag_text(board.sets[n].tag),
+                       "expected wrap 00 L=256 and data set", expected));
+      count = board.sets[n].tag.data_set + 16'd1;
+    end
   endtask
 
   // Each step writes one seed byte to an idle crossing and sends a set whose first word is taken at the earliest
