@@ -8,7 +8,8 @@ set dbu [$block getDbUnitsPerMicron]
 
 # the fix stage judged its nets before its own reroute, which lengthened some (read_data[50] ended 50 fF over its
 # capacitance limit in run t21), so this pass reads the routed result again, with the fix stage's corner spread
-foreach {name value} {fix_slow_scale 1.12 fix_clock_pin_slew 0.2 post_clock_slew 0.6 post_repeater_spacing 400.0} {
+foreach {name value} {fix_slow_scale 1.12 fix_clock_pin_slew 0.2 post_clock_slew 0.6 post_repeater_spacing 400.0
+  post_clock_pin_upsize 1} {
   if {![info exists $name]} {
     set $name $value
   }
@@ -141,12 +142,26 @@ foreach load $slow_loads {
 # the fix stage's reroute can lengthen a leaf net whose other registers it left alone (three slot registers of
 # the column assembler read 249 ps at the typical corner in run c10, against the sign-off's 150 ps), so every
 # register clock pin still over the fix stage's threshold at the slow corner gets a buffer of its own beside it
+# where the level keeps post_clock_pin_upsize at 0; otherwise its tree buffer first goes up in drive strength,
+# because each buffer beside a register loads a weak leaf further (run c18's group: a seed-gate leaf of
+# sg13g2_buf_2 with eight loads, two of them such buffers, left its other registers at 153 ps, and five more
+# buffers left the last one at 225 ps)
 set clock_pin_buffers 0
 foreach pin [all_registers -clock_pins] {
   if {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall]) <= $fix_clock_pin_slew} continue
   set iterm [sta::sta_to_db_pin $pin]
   if {[[[$iterm getInst] getMaster] isBlock]} continue
   set net [$iterm getNet]
+  set driver [lindex [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"] 0]
+  set cell [get_cells -of_objects $driver]
+  while {$post_clock_pin_upsize &&
+         [regexp {^sg13g2_buf_(\d+)$} [get_property $cell ref_name] -> size] && $size < 16 &&
+         max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall]) > $fix_clock_pin_slew} {
+    set larger sg13g2_buf_[expr {$size * 2}]
+    puts "post: [get_full_name $cell] sg13g2_buf_$size to $larger for [get_full_name $pin]"
+    replace_cell $cell $larger
+  }
+  if {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall]) <= $fix_clock_pin_slew} continue
   set name post_clock_pin_buffer$clock_pin_buffers
   set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_8] $name]
   set branch [odb::dbNet_create $block ${name}_net]

@@ -22,6 +22,10 @@ set fix_slow_scale 1.15
 set fix_clock_pin_slew 0.16
 set fix_hold_rounds 4
 
+# post stage: a register clock pin over the threshold keeps its own buffer beside it, as in release 1.4, since the
+# top's leaves run along long rows of registers and a stronger leaf would move every register on them
+set post_clock_pin_upsize 0
+
 # each reset bypass multiplexer drives its reset pins through a tree at the kit's fanout limit of 8, with buf_4
 # leaves, buf_8 branches and a buf_16 root beside a mux2_2
 set reset_tree {8 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16 sg13g2_mux2_2}
