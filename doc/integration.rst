@@ -1026,7 +1026,8 @@ Every ring node leaves reset at the fourth rising edge of ``ring_clk`` after ``r
 first byte the top's node registers at the fifth rising edge or later is handled. After a reset the block reloads its configuration
 from the ring side by itself, so no register write is needed before data. ``cw_ready`` rises once the top has loaded
 that reload. After both resets the registers hold their reset values (L = 256, wrap 0, data set start 0, every seed
-0xACE1). While ``test_mode`` is high both synchronizers are bypassed, and the reset pins act directly.
+0xACE1). While ``test_mode`` is high both synchronizers are bypassed, and the reset pins act directly, except that
+the core end of each configuration crossing still takes the ring reset through its own synchronizer.
 
 Timing exceptions
 -----------------
@@ -1037,8 +1038,9 @@ analysis sets each mode and holds the clocks and inputs that the mode does not u
 
 * Both resets are asserted asynchronously. In functional mode they meet only the synchronizers, and in test mode
   they pass the bypass straight from the tester.
-* ``clk`` and ``ring_clk`` meet only at the toggle synchronizers and their held words, and one core period keeps each
-  held word settled before the core loads it two synchronizer stages later.
+* ``clk`` and ``ring_clk`` meet only at the toggle synchronizers, their held words and the synchronizer through which
+  each configuration crossing's core end sees the ring reset. One core period keeps each held word settled before the
+  other side loads it, two or three synchronizer stages later.
 * The scan inputs reach only scan data pins, which ``scan_en`` low deselects, and a group's scan outputs are held low
   by its AND with ``scan_en`` outside shift. Both are read only in shift, so in functional and capture mode their
   bound is one shift-clock period (40 ns).

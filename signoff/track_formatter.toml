@@ -123,7 +123,7 @@ stage = "layout"
 reason = "scan flops and chains are inserted after synthesis, and the scan ports carry nothing until then"
 
 # each group draws this workload power, which its Liberty view lacks: the group's own sign-off figure rounded up to
-# 0.1 mW (25.063 mW in trial p7 of the group's designed clock distribution; 29.62 mW before it, in c14); make signoff
-# fails where the group's own sign-off of the same build measures more
+# 0.1 mW (25.127 mW in trial tp of the ring reset repair; 25.063 mW in release 1.4); make signoff fails where the
+# group's own sign-off of the same build measures more
 [power]
-macro_mw.track_group = 25.1
+macro_mw.track_group = 25.2
