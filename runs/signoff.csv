@@ -1,31 +1,31 @@
 name,figure,value
 track_formatter,bench_cycles,16673
 track_formatter,bench_input_gbps,8.53
-track_formatter,cell_area_um2,268607
+track_formatter,cell_area_um2,271148
 track_formatter,core_area_um2,6.352e+06
 track_formatter,die_area_um2,6.43759e+06
-track_formatter,excepted_endpoints,10694
+track_formatter,excepted_endpoints,10704
 track_formatter,exceptions,32
-track_formatter,hold_slack_ns,0.052779
+track_formatter,hold_slack_ns,0.034505
 track_formatter,max_delays_ns,47.5
 track_formatter,period_ns,7.5
-track_formatter,power_mw,124.969
-track_formatter,setup_slack_ns,0.058304
-track_formatter,synth_cells,7002
-track_formatter,timed_endpoints,25459
-track_formatter,wire_length_um,1.95951e+06
+track_formatter,power_mw,125.44
+track_formatter,setup_slack_ns,0.058093
+track_formatter,synth_cells,7044
+track_formatter,timed_endpoints,25391
+track_formatter,wire_length_um,1.90829e+06
 track_group,bench_cycles,16673
 track_group,bench_input_gbps,8.53
-track_group,cell_area_um2,401011
+track_group,cell_area_um2,404531
 track_group,core_area_um2,1.10883e+06
 track_group,die_area_um2,1.14307e+06
-track_group,excepted_endpoints,14156
+track_group,excepted_endpoints,14206
 track_group,exceptions,27
-track_group,hold_slack_ns,0.063573
+track_group,hold_slack_ns,0.109035
 track_group,max_delays_ns,7.5
 track_group,period_ns,7.5
-track_group,power_mw,25.0627
-track_group,setup_slack_ns,0.025227
-track_group,synth_cells,19674
-track_group,timed_endpoints,30505
-track_group,wire_length_um,1.17723e+06
+track_group,power_mw,25.1267
+track_group,setup_slack_ns,0.065022
+track_group,synth_cells,19857
+track_group,timed_endpoints,30160
+track_group,wire_length_um,1.17805e+06
