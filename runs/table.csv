@@ -83,3 +83,10 @@ p7t,track_formatter,final,0.041,0,0.053,,,5213618,top on p7's views; flat setup 
 c16,track_group,final,0.026,0,0.064,0,0,587372,clean make signoff of 146ab3b (release 1.4 build); every stage output identical to p7; sign-off 25.06 mW; clock network 5.17 mW; 742 hold cells (3.02%); SIGNOFF PASS; release
 c16,track_formatter,final,0.041,0,0.053,0,0,5213618,top on c16's group views; every stage output identical to p7t; block 124.97 mW; flat setup +0.106 ns hold +0.053 ns; phases 8.358 and 9.300 ns; 639 hold cells (3.96%); SIGNOFF PASS at both levels; every own check passed; release
 c17,both,final,,,,,,,second clean make signoff of 146ab3b side by side with c16; every stage output byte-identical to c16; SIGNOFF PASS at both levels; release
+c18,track_group,final,-0.014,-0.014,0.109,0,0,590883,clean build of 874f973 (configuration crossing cleared at clk edges); sign-off setup -0.0136 ns read_reserve into the seed gate; clock-pin slew 153.43 ps on six pair_seed registers; top stopped in routing; release
+c19,both,route,,,,,,,second build of 874f973 beside c18; group identical to c18; stopped with c18; release
+tp1,track_group,final,0.069,0,0.109,,,591005,c18's group through the post stage; setup repaired by one resize; five clock-pin buffers left pair_seed[37] at 225 ps typical (flow extraction); not signed off; release
+tp2,track_group,final,0.069,0,0.109,,0,590892,c18's group through the post stage with the leaf sg13g2_buf_2 taken to sg13g2_buf_4; sign-off setup +0.065 ns hold +0.109 ns; clock-pin slew 123.66 ps; 25.127 mW; every check but record passed; release
+c20,track_group,final,0.069,0,0.109,0,0,590892,clean build of fdf864c; every stage output identical to tp2; release
+c20,track_formatter,final,0.058,0,0.035,0,0,5216158,top on c20's group views; sign-off setup +0.058 ns hold +0.035 ns; block 125.44 mW; release
+c21,both,final,,,,,,,second clean build of fdf864c side by side with c20; every stage output byte-identical to c20; release

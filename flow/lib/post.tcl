@@ -82,6 +82,34 @@ foreach line [split $violators \n] {
   replace_cell $cell $larger
 }
 
+# in test mode a reset goes from its port through the bypass multiplexers straight to each hardened block's pin, and
+# the flow times that path against the block's view, whose check counts the block's own clock latency, so the
+# buffers on it stay weak; the block's sign-off takes the pin 2.5 ns after the port (rst_n reached u_group2 at
+# 3.44 ns through three sg13g2_buf_2 in run c20, and flat timing inside the group missed the ports' 7.5 ns bound by
+# 0.338 ns in shift and capture), so every buffer on the way from a reset port to a block is taken to sg13g2_buf_8
+set reset_buffers {}
+foreach port [get_ports -quiet {rst_n ring_rst_n}] {
+  set port_name [get_full_name $port]
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock] || [$inst findITerm $port_name] eq "NULL"} continue
+    foreach path [find_timing_paths -from $port -to [get_pins [$inst getName]/$port_name] -path_delay max] {
+      foreach point [get_property $path points] {
+        set pin [get_property $point pin]
+        if {[get_property $pin direction] ne "output"} continue
+        set cell [get_cells -of_objects $pin]
+        if {[regexp {^sg13g2_buf_(\d+)$} [get_property $cell ref_name] -> size] && $size < 8 &&
+            [get_full_name $cell] ni $reset_buffers} {
+          lappend reset_buffers [get_full_name $cell]
+        }
+      }
+    }
+  }
+}
+foreach name $reset_buffers {
+  puts "post: $name [get_property [get_cells $name] ref_name] to sg13g2_buf_8 on a reset port's path to a block"
+  replace_cell [get_cells $name] sg13g2_buf_8
+}
+
 # a clock load far from its driver gets a line of repeaters of its own, one every spacing along the way (a clock
 # gate 1.3 mm from its leaf buffer read 0.846 ns of slew at the slow corner in run t21, against 0.75)
 set slow_loads {}
