@@ -24,5 +24,10 @@ The limits are 90% line and branch coverage, and 85% and 70% of mutants. The sur
 within the 40 s budget reaches them are in the function record.
 
 From here on, an RTL change needs a reason from a report, a review or a failing test, written in its commit message.
+
+The RTL has changed once since the freeze, at commit 874f973 for release 1.5: the configuration crossing's core end
+takes a ring reset through a synchronizer as a clear at ``clk`` edges, its request passes three flops, and its hold
+register has no reset (design review R37, ``runs/release.rst``). Both ``+test=ring_reset_read`` and
+``+test=ring_reset`` fail on the RTL before it.
 The die areas at freeze are 1,143,072 um2 for the group (1512.00 x 756.00 um) and 6,437,592 um2 for the top
 (3180.00 x 2024.40 um), and they set the die-area goal of a later release.
