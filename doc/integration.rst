@@ -6,20 +6,23 @@ of the set buffer and four placed instances of the hardened partition ``track_gr
 only the top. Its function is given in the Track formatter specification, and what is seen at its ports and
 registers in the Track formatter interfaces.
 
-The figures in these notes come from the release build c16 of release 1.4, in which ``make signoff`` rebuilt both
-levels from a clean checkout of commit 146ab3b, and every table names its run. Its sign-off gave SIGNOFF PASS for
-``track_group`` with 30 checks passed and SIGNOFF PASS for ``track_formatter`` with 31 checks passed. Every own check
-of the project passed, flat timing of both levels in every mode at both corners included (worst setup slack 0.106 ns
-in func and capture at the slow corner, worst hold slack 0.053 ns at the fast corner). A second clean build of the
-same commit run beside it, c17, gave the same verdicts and the same own-check results, and
-``scripts/compare_builds.sh`` found every stage output of both levels identical to c16's.
+The figures in these notes come from build c20 of release 1.5, and every table names its run. c20 and a second
+build beside it, c21, were built from clean checkouts of commit fdf864c into empty build folders of their own. Both
+checkouts were then moved to commit 6e9db44, whose post-route pass also takes the buffers on the reset ports' paths
+into the groups to a stronger drive, and ``make signoff`` reran the group's post-route pass, with a byte-identical
+result, and the top from its post-route pass on, so every stage output of both builds is what 6e9db44 builds. The sign-off gave SIGNOFF PASS for ``track_group`` with 30 checks passed, and
+every own check of the project passed, flat timing of both levels in every mode at both corners included (worst
+setup slack 0.045 ns in func and capture at the slow corner, worst hold slack 0.035 ns at the fast corner). The top
+failed only its record check there, on six excepted endpoints that the post-route pass's buffers add. After the
+record was renewed at commit c69c87c, which changes no stage input, the top's sign-off gave SIGNOFF PASS for
+``track_formatter`` with 31 checks passed. c21 gave the same verdicts and the same own-check results, and
+``scripts/compare_builds.sh`` found every stage output of both levels identical to c20's.
 
-Release 1.4 replaces the tree builder's core clock tree in the group with a designed distribution built to its sinks
-(see Group clock distribution under Clocks), which lowers the group's workload power from 29.62 to 25.06 mW. The
-RTL and the floorplans are unchanged: ``scripts/compare_builds.sh`` run on the release 1.3 build c14 and on c16 found
-the synthesized netlists and floorplans of both levels and the group's placement identical. The group differs from
-its clock stage on. The top differs from its placement on, since its timing-driven placement reads the group's new
-timing views, and its distribution rebalances to the group's new latency.
+Release 1.5 changes the RTL of the configuration crossing, which adds three flip-flops to each level. The
+floorplans, pin placement and grids are unchanged, and the outlines, pins, supply taps and macro positions below were
+read again from c20's final databases. The group now passes the post-route stage too, and the top's post-route pass
+takes every buffer on the path from a reset port to a group's reset pin to sg13g2_buf_8, because in test mode the
+reset reaches the group straight from its port while the flow times that path against the group's view.
 
 .. list-table:: Runs behind the figures
    :header-rows: 1
@@ -28,30 +31,33 @@ timing views, and its distribution rebalances to the group's new latency.
    * - Run
      - Level
      - Build
-   * - c16
+   * - c20
      - ``track_group``
-     - ``make signoff THREADS=8`` of commit 146ab3b from a clean checkout into an empty build folder. The clock stage built
-       the designed distribution on c14's placement. The group's 742 hold cells take 12,109 um2, 3.02% of its cell area
-       (``make check-hold-area``). The sign-off gave SIGNOFF PASS with 30 checks passed.
-   * - c16
+     - ``make track_group-views track_formatter-views THREADS=8`` of commit fdf864c from a clean checkout into an
+       empty build folder, then ``make signoff THREADS=8`` at commit 6e9db44, which reran the post-route pass with a
+       byte-identical result. The post-route pass took the seed gate's leaf buffer to sg13g2_buf_4 and resized one
+       cell, which took the worst setup slack that the pass reads from -0.014 ns to +0.069 ns. The group's 804 hold
+       cells take 13,124 um2, 3.25% of its cell area (``make check-hold-area``). The sign-off gave SIGNOFF PASS with
+       30 checks passed.
+   * - c20
      - ``track_formatter``
-     - rebuilt from synthesis in the same run on the views of the c16 group. Synthesis and floorplan are
-       byte-identical to c14's, and the clock stage rebalanced the designed core distribution to the group's new
-       latency. The fix stage gave 24 register clock pins a buffer of their own. The post-route pass added two
-       repeaters on the 928 um net to the clock pin of the ring switch's functional gate and one each on two ring-clock
-       nets of 460 and 502 um to antenna cells, gave seven more register clock pins a buffer, and its hold repair on the
-       extracted wires raised the worst hold slack that the pass reads from -0.043 ns to +0.052 ns. The top's 639 hold
-       cells take 10,420 um2, 3.96% of its cell area (``make check-hold-area``). The sign-off gave SIGNOFF PASS with
+     - rebuilt from synthesis in the same run on the views of the c20 group. The clock stage balanced the designed
+       core distribution to the group's latency. The fix stage gave 35 register clock pins a buffer of their own. The
+       post-route pass, rerun at 6e9db44, took seven buffers on the reset ports' paths into the groups to
+       sg13g2_buf_8, sized two cells up for setup, added one repeater each on two ring-clock nets of 467 and 493 um
+       to antenna cells and gave one more register clock pin a buffer, and its hold repair on the extracted wires
+       raised the worst hold slack that the pass reads from +0.014 ns to +0.053 ns. The top's 764 hold cells take
+       12,458 um2, 4.68% of its cell area (``make check-hold-area``). The sign-off at c69c87c gave SIGNOFF PASS with
        31 checks passed, and every own check of the run passed.
-   * - c17
+   * - c21
      - both levels
-     - a second ``make signoff THREADS=8`` of the same commit into an empty build folder, run beside c16 from its own
-       clean checkout. ``scripts/compare_builds.sh`` compared it with c16 and printed
+     - a second build of the same commits into an empty build folder, run beside c20 from its own clean checkout and
+       moved between stages as c20 was. ``scripts/compare_builds.sh`` compared it with c20 and printed
        ``compare_builds: PASS every stage output identical``. The sign-off gave SIGNOFF PASS at both levels with 30
-       and 31 checks passed, and every own check passed with the same results as c16's.
-   * - c14
+       and 31 checks passed, and every own check passed with the same results as c20's.
+   * - c16
      - both levels
-     - the release 1.3 build, named here only for comparisons with c16.
+     - the release 1.4 build, named here only for comparisons with c20.
 
 Views
 -----
@@ -104,8 +110,8 @@ The top's mean register latency from ideal clock pins is written beside its mode
 OpenSTA's ``write_timing_model`` sets the constraints' derates aside while it times a level, so the view stage adds
 them back to the check arcs. For each input and clock it reads the worst slack with and without the derates (1.05
 late, 0.95 early) and adds the difference to that input's setup or hold arcs on that clock. The delay arcs and
-clock-tree paths are written without derates, and the chip's own derates apply to them. On c16 this added up to
-0.468 ns to the check arcs of the top's slow view and up to 0.218 ns to those of the group's.
+clock-tree paths are written without derates, and the chip's own derates apply to them. On c20 this added up to
+0.382 ns to the check arcs of the top's slow view and up to 0.264 ns to those of the group's.
 
 Outline and placement
 ---------------------
@@ -113,7 +119,7 @@ Outline and placement
 Both outlines are die-area goals of the locked limits. Coordinates are in micrometres from the lower-left
 corner of the level as drawn.
 
-.. list-table:: Outlines (final databases of c16)
+.. list-table:: Outlines (final databases of c20)
    :header-rows: 1
    :widths: 20 20 20 20 20
 
@@ -139,7 +145,7 @@ of 462 um between the two rows (y 781.20 to 1243.20). The band holds the top's l
 keep-out. The south row is mirrored, so every group's spine edge faces the band and every channel port faces the
 nearest die edge.
 
-.. list-table:: Placement in the top (run c16)
+.. list-table:: Placement in the top (run c20)
    :header-rows: 1
    :widths: 26 22 14 38
 
@@ -179,7 +185,7 @@ nearest die edge.
 In the group as drawn (R0), the south edge is the spine edge, the north edge the outer edge and the east edge carries
 the ring and scan ports. Its two SRAMs are stacked at the centre of the spine edge at x 363.78, the lower one MX at
 y 7.56 and the upper one R0 at y 189.00, with their pin rows facing a 62.66 um channel. The floorplan check
-(``scripts/check_floorplan.tcl``) passes on the final database of c16: the outline, the SRAM orientations, the sides
+(``scripts/check_floorplan.tcl``) passes on the final database of c20: the outline, the SRAM orientations, the sides
 of all 323 signal pins, the keep-out, both 36 um channels, the routing layers and the four chains.
 
 Pins
@@ -190,7 +196,7 @@ pins on the north and south edges are Metal2, 0.20 x 1.00 um in the top and 0.20
 row of the east and west edges and of the group's spine edge, the ports follow the order given, each bus from bit 0
 upwards, from south to north or from west to east.
 
-.. list-table:: ``track_formatter`` pins (run c16)
+.. list-table:: ``track_formatter`` pins (run c20)
    :header-rows: 1
    :widths: 10 12 50 8 20
 
@@ -231,7 +237,7 @@ Each track t has six channel pins, 0.96 um apart, in the order ``chan_data[4t+3]
 above or below the group pins that they feed, and the tracks of the south row have the same x positions as those of
 the north row.
 
-.. list-table:: x of ``chan_data[4t+3]``, the first pin of track t (run c16)
+.. list-table:: x of ``chan_data[4t+3]``, the first pin of track t (run c20)
    :header-rows: 1
    :widths: 16 21 21 21 21
 
@@ -281,7 +287,7 @@ the north row.
      - 23: 1470.24
      - 31: 3018.24
 
-.. list-table:: ``track_group`` pins, as drawn (run c16)
+.. list-table:: ``track_group`` pins, as drawn (run c20)
    :header-rows: 1
    :widths: 12 12 50 8 18
 
@@ -336,7 +342,7 @@ channel tap is a 4.8 um TopMetal2 stub from its outermost strap to the die edge,
 strap (x 1574.40 to 1589.60 in the south VDD strap and x 1590.40 to 1605.60 in the north VSS strap). The last column
 gives the sides from which a TopMetal2 wire of the chip reaches each tap without crossing the other rail.
 
-.. list-table:: Supply taps on TopMetal2 (run c16)
+.. list-table:: Supply taps on TopMetal2 (run c20)
    :header-rows: 1
    :widths: 8 8 22 22 40
 
@@ -410,8 +416,8 @@ The sign-off's IR analysis treats all six taps of a rail as ideal sources, and t
 on top of the figures below. Every tap can be reached from outside the outline.
 
 The supply current follows from the sign-off's power figure at the typical corner. The workload is sustained
-32-track writing at 8.53 Gb/s, and each group counts with the 25.1 mW that the top's sign-off configuration gives it
-(``signoff/track_formatter.toml``). The group's own sign-off measures 25.06 mW on c16, and ``make signoff`` holds the
+32-track writing at 8.53 Gb/s, and each group counts with the 25.2 mW that the top's sign-off configuration gives it
+(``signoff/track_formatter.toml``). The group's own sign-off measures 25.127 mW on c20, and ``make signoff`` holds the
 configured figure to at least that (``make check-group-power``). The share of each tap was not measured, so the last
 column is the mean of the six taps of a rail.
 
@@ -425,24 +431,24 @@ column is the mean of the six taps of a rail.
      - Mean a tap
      - Source
    * - functional workload
-     - 125.0 mW
-     - 104.1 mA
+     - 125.4 mW
+     - 104.5 mA
      - 17.4 mA
-     - sign-off power check, c16
+     - sign-off power check, c20
    * - functional workload, 1.25 times the power
-     - 156.2 mW
-     - 130.2 mA
-     - 21.7 mA
+     - 156.8 mW
+     - 130.7 mA
+     - 21.8 mA
      - scaled from the line above
    * - shift, every clock gate open
-     - 73.5 mW
-     - 61.3 mA
-     - 10.2 mA
-     - ``make check-ir-shift``, c16
+     - 72.3 mW
+     - 60.3 mA
+     - 10.0 mA
+     - ``make check-ir-shift``, c20
    * - shift, 1.25 times the power
-     - 91.9 mW
-     - 76.6 mA
-     - 12.8 mA
+     - 90.4 mW
+     - 75.3 mA
+     - 12.6 mA
      - scaled from the line above
 
 The power rests on activity from a run without cell delays, so glitch power is left out, and inside the top each
@@ -454,10 +460,9 @@ IR drop
 A group's supply pins are its TopMetal1 straps, which the top feeds, so the drop at a cell inside a group is the top's
 drop at that group's straps plus the group's own drop from its straps to the cell. The sign-off measures each level
 alone: the top with its six taps a rail as ideal sources and each group as a load with the power of its Liberty
-model, and the group with its 25 straps a rail as ideal sources. On c16 the top's worst point on both rails lies in
-the band, at a trunk buffer of the core clock, where no group's drop adds to it (on c14, with each group at 30.0 mW,
-it lay on ``u_group3``). The sum of the two worst figures is therefore an upper bound on the drop at any cell of the
-block.
+model, and the group with its 25 straps a rail as ideal sources. On c20 the top's worst point on both rails lies on
+``u_group3``, so the group's own drop adds to it there. The sum of the two worst figures is an upper bound on the drop
+at any cell of the block.
 
 The limit of 2% per rail applies at 1.25 times the workload's power. Static drop is current times the resistance of
 the grid, and the grid is unchanged, so the figures are scaled linearly. This assumes that every cell's current grows
@@ -473,29 +478,29 @@ by the same factor with the power, at the same supply voltage.
      - VSS
      - Worst point
    * - ``track_formatter``
-     - c16
-     - 0.806% (9.67 mV)
-     - 0.801% (9.61 mV)
-     - in the band, at ``clk_trunk_branch`` (2038.80, 1009.77) for VDD and ``core_trunk_east_1`` (2073.36, 1020.21) for VSS
+     - c20
+     - 0.783% (9.40 mV)
+     - 0.800% (9.60 mV)
+     - on ``u_group3``, at (2361.44, 403.20) for VDD and (2351.44, 403.09) for VSS
    * - ``track_group``
-     - c16
-     - 0.046% (0.55 mV)
-     - 0.051% (0.61 mV)
-     - (1497.80, 71.50) for VDD and (1498.32, 75.21) for VSS, as drawn
+     - c20
+     - 0.038% (0.45 mV)
+     - 0.058% (0.69 mV)
+     - (1497.80, 71.50) for VDD and (1497.84, 75.21) for VSS, as drawn
    * - both levels
      -
-     - 0.851% (10.22 mV)
-     - 0.852% (10.22 mV)
+     - 0.821% (9.85 mV)
+     - 0.858% (10.29 mV)
      - sum of the lines above
    * - both levels, 1.25 times the power
      -
-     - 1.064% (12.77 mV)
-     - 1.065% (12.78 mV)
+     - 1.026% (12.31 mV)
+     - 1.072% (12.87 mV)
      - sum times 1.25, limit 2% (``make check-ir-workload``)
 
 Each level also meets its share of the limit at the workload's power, 1.1% for the top and 0.45% for a group, which
 add up to 1.55% and to 1.94% at 1.25 times the power. In shift with every clock gate open, ``make check-ir-shift``
-gives 1.054% for VDD and 0.954% for VSS for both levels at 1.25 times the power on c16, by the same sum.
+gives 0.886% for VDD and 0.964% for VSS for both levels at 1.25 times the power on c20, by the same sum.
 
 Keep-out
 --------
@@ -508,7 +513,7 @@ Metal1 to TopMetal1, and its grid holds no shape there below TopMetal2.
 Only the top's TopMetal2 power straps cross the keep-out. Four pairs lie wholly within its height, one more VSS strap
 overlaps its south edge and one more VDD strap its north edge. The core clock trunk runs on the band's centre line
 through the keep-out's height, so its second repeater stands at the keep-out's west side and its wire passes around.
-No cell, signal wire or TopMetal1 shape of the block lies in the keep-out, which the floorplan check confirms on c16.
+No cell, signal wire or TopMetal1 shape of the block lies in the keep-out, which the floorplan check confirms on c20.
 The top's abstract leaves the keep-out open on Metal1 to TopMetal1, so the chip can place the monitor there. Around it
 the abstract obstructs those layers, and TopMetal2 over the whole outline, so the views give the monitor no route out
 of the keep-out (see Known limits).
@@ -547,8 +552,9 @@ Clocks
      - generated from ``test_clk``, phase k rising 10k ns after phase 0 and high for two ``test_clk`` periods
 
 Every clock carries an uncertainty of 0.2 ns for setup and 0.05 ns for hold and a 5% derate on every cell and net
-delay, and every clock path is limited to 0.75 ns of slew. With both levels flat, the worst clock pin of c16 reads
-0.508 ns at the slow corner, the clock pin of group 0's core switch gate behind ``clk_tap_0``
+delay, and every clock path is limited to 0.75 ns of slew. With both levels flat, the worst clock pin of c20 reads
+0.537 ns at the slow corner, the clock pin of the top's ring clock switch's functional gate, and the worst of
+``clk`` reads 0.518 ns at the clock pin of group 0's core switch gate behind ``clk_tap_0``
 (``make check-clock-slew``). ``test_clk`` has no effect while ``test_mode`` is low, because the divider is then held
 clear with every phase low. In shift, the chains run on the phases and ``clk`` and ``ring_clk`` are parked low. In
 capture, the tester pulses ``clk`` and ``ring_clk``.
@@ -564,9 +570,9 @@ groups, one north and one south of it, so both pairs stand behind equal trunks. 
 trunk at the middle of the die. From a root buffer beside it, the switch output runs west and east along the same line
 to the roots of the top's register and clock-gate clusters and to two SRAM taps, one between the facing clock pins of
 each SRAM column. The trunk nets keep the default wire, and from the entry to the taps the repeaters stand at most
-594 um apart.
+597 um apart.
 
-.. list-table:: Core clock distribution of the top (final database of c16)
+.. list-table:: Core clock distribution of the top (final database of c20)
    :header-rows: 1
    :widths: 18 40 42
 
@@ -578,58 +584,59 @@ each SRAM column. The trunk nets keep the default wire, and from the entry to th
      - 8.64, beside the ``clk`` pin (y 1050.84)
    * - trunk to the branch
      - ``clk_trunk_1`` to ``clk_trunk_3``, sg13g2_buf_16
-     - 518.88, 945.12 (moved west of the keep-out) and 1538.88
+     - 524.64, 945.12 (moved west of the keep-out) and 1542.24
    * - branch
      - ``clk_trunk_branch``, sg13g2_buf_16
      - 2032.80
    * - lines to the taps
      - ``clk_trunk_west_1`` and ``clk_trunk_east_1``, sg13g2_buf_16
-     - 1637.28 and 2458.08
+     - 1639.68 and 2458.08
    * - group taps
      - ``clk_tap_0`` for groups 0 and 2, ``clk_tap_1`` for groups 1 and 3, sg13g2_buf_8
-     - 1226.40, 34 um west of the west SRAM column, and 2864.64, under the clock pins of groups 1 and 3
+     - 1230.24, 30 um west of the west SRAM column, and 2867.52, under the clock pins of groups 1 and 3
    * - core switch
      - ``u_core_clock_switch`` and its driver ``core_trunk_root``, sg13g2_buf_16
      - 1590.24
    * - core trunk
      - ``core_trunk_east_1`` and ``core_trunk_east_2``, sg13g2_buf_16
-     - 2067.36 and 2544.96, east of the switch only
+     - 2065.44 and 2531.52, east of the switch only
    * - cluster roots
      - seven ``clk_cluster_*``, sg13g2_buf_8
-     - 951.84 to 3009.60
+     - 951.84 to 3017.28
    * - SRAM taps
      - ``sram_clock_0`` and ``sram_clock_1``, sg13g2_buf_8
-     - 1646.88 and 2451.84
+     - 1649.76 and 2449.92
    * - balance cells
-     - 21 ``clk_balance_*``, 9 at clock gates and 12 at cluster roots
+     - 25 ``clk_balance_*``, 9 at clock gates and 16 at cluster roots
      - beside the pin that each drives
 
 The clock stage splits the switch's loads into regions at the keep-out's west edge, the west SRAM column's west
 edge, the middle of the gap between the columns and the east column's east edge, and within each region keeps the
 clock gates apart from the registers. The keep-out region's few registers join the west column's register cluster,
-which leaves seven clusters, on c16: the register clusters of the west column (53 sinks), the east column (71) and
-the east region (102), and the gate clusters of the keep-out region (4), the west column (9), the east column (6) and
+which leaves seven clusters, on c20: the register clusters of the west column (45 sinks), the east column (80) and
+the east region (104), and the gate clusters of the keep-out region (4), the west column (9), the east column (6) and
 the east region (8). The regions are taken from the placement, and the clock stage then moves the clock gates and cluster
 roots to the middle of the loads that they drive, so in the final layout the west column's gate cluster reaches from
-the codeword input's gates at x 290.88 to a slot gate at x 2235.84.
+the codeword input's gates at x 288.48 to a slot gate at x 2240.16.
 
 The clock stage measures every branch at the slow corner on placement parasitics, a group pair as its tap's pin
-arrival plus the mean register latency behind the group's pin (1.625 ns on c16), and a cluster as the mean arrival of its
+arrival plus the mean register latency behind the group's pin (1.658 ns on c20), and a cluster as the mean arrival of its
 registers. It then delays each branch to the latest with balance cells at its root, at most three in series on any
-path. On c16 the latest branch was the tap of groups 0 and 2 at 3.125 ns (the group's latency behind its pin rose from
-1.599 to 1.625 ns), and after balance every branch lay between 3.037 and 3.151 ns.
+path. On c20 the latest branch was the tap of groups 0 and 2 at 3.161 ns, and after balance every branch lay between
+3.092 and 3.193 ns.
 
 The clock stage also left a clone of the east column's gate-cluster root (``clone_1_clk_cluster_east_column_gates``)
-for the codeword input's edge gate, which it had moved to x 232.80 next to the registers that the gate clocks at the
+for the codeword input's edge gate, which it had moved to x 196.32 next to the registers that the gate clocks at the
 west edge. The clone takes its clock from ``core_trunk_east_1`` through two sg13g2_buf_16 that the repair added
-(``max_length5558`` and ``wire5557``), about 1.8 mm along the band, and this branch carries no balance cell.
+(``max_length5613`` and ``wire5612``), about 1.9 mm along the band, and this branch carries no balance cell.
 
-``make clock-power`` gives the top's clock network 4.61 mW at the typical corner with the sign-off's workload on
-c16 (4.67 mW on c14). Of this, 3.06 mW goes to the tree builder's 605 buffers, 0.59 mW to the 42 tap and cluster
-drivers, 0.44 mW to the 9 trunk repeaters, 0.14 mW to the clone and the two repair buffers before it and to the four
-post-route repeaters of the ring clock, 0.12 mW to the 22 delay cells (21 of them on the core tree, at most three in
-series), 0.12 mW to the 31 register clock-pin buffers of the fix stage and the post-route pass, and 0.10 mW to the
-clock gates and switches. Of the top's clock cells, 683 are sg13g2_buf_8 and 12 sg13g2_buf_16.
+``make clock-power`` gives the top's clock network 4.70 mW at the typical corner with the sign-off's workload on
+c20 (4.61 mW on c16). Of this, 3.21 mW goes to the tree builder's 606 buffers, 0.51 mW to the 40 tap and cluster
+drivers, 0.45 mW to the 9 trunk repeaters, 0.03 mW to the entry buffer, 0.12 mW to the clone and the two repair
+buffers before it and to the two post-route repeaters of the ring clock, 0.14 mW to the 26 delay cells (25 of them on
+the core tree, at most three in series), 0.12 mW to the 36 register clock-pin buffers of the fix stage and the
+post-route pass, and 0.10 mW to the 31 clock gates and switches. Of the top's clock cells, 685 are sg13g2_buf_8,
+13 sg13g2_buf_4 and 12 sg13g2_buf_16.
 
 Group clock distribution
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -637,14 +644,15 @@ Group clock distribution
 Inside each group, ``clk`` runs from the group's pin through the core switch to a designed tree built to its sinks
 (specification, Group clock distribution): a root buffer beside the switch, two repeaters to a branch at the group's
 middle, a root for each of the eight columns of the die and two roots for the clock gates, and below them branches
-of sg13g2_buf_8 and leaves of sg13g2_buf_2, each leaf over at most eight clock pins within 100 um. On c16 the group's
-tree holds 11 sg13g2_buf_16, 81 sg13g2_buf_8, 15 sg13g2_buf_4 and 475 sg13g2_buf_2 (66 branches and 431 leaves), and
-``make clock-power`` gives its clock network 5.17 mW at the typical corner with the sign-off's workload (9.45 mW with
-release 1.3's tree on c14). The group's mean register latency behind its ``clk`` pin in its slow view is 1.625 ns
-(1.599 ns on c14), and the top balances its distribution to it (Latency and skew). The group's sign-off reads its
-worst register clock-pin slew as 149.86 ps at the typical corner, against its limit of 150 ps, at
-``u_slice_receiver/entry_value[1]``, and its registers' clock arrivals within 0.447 ns of their mean at the slow
-corner, against 0.5 ns; both margins are thin.
+of sg13g2_buf_8 and leaves of sg13g2_buf_2, each leaf over at most eight clock pins within 100 um. On c20 the group's
+clock cells are 11 sg13g2_buf_16, 80 sg13g2_buf_8, 18 sg13g2_buf_4 and 480 sg13g2_buf_2, among them 66 branches and
+438 leaves, and ``make clock-power`` gives its clock network 5.20 mW at the typical corner with the sign-off's
+workload (5.17 mW on c16). The post-route pass takes a leaf buffer up in drive strength before it puts a buffer beside
+a register, which on c20 took the seed gate's leaf (``clk_leaf_u_pair_buffer_u_seed_gate_0``) to sg13g2_buf_4. The
+group's mean register latency behind its ``clk`` pin in its slow view is 1.658 ns, and the top balances its
+distribution to it (Latency and skew). The group's sign-off reads its worst register clock-pin slew as 123.66 ps at
+the typical corner, against its limit of 150 ps, at ``u_slice_receiver/entry_value[96]``, and its registers' clock
+arrivals within 0.342 ns of their mean at the slow corner, against 0.5 ns.
 
 Latency and skew
 ~~~~~~~~~~~~~~~~
@@ -652,11 +660,11 @@ Latency and skew
 Every branch of the top's core distribution is balanced to the groups' registers, so the top's own registers sit as
 deep as the groups' registers seen from the top's ``clk`` pin. The chip balances its registers on the block's
 interfaces to the mean register latency below. The Liberty model carries the shortest and longest clock-tree path of
-each clock pin, 1.43 ns and 3.68 ns for ``clk`` at the slow corner on c16. The shortest ends at an SRAM's clock pin,
+each clock pin, 1.46 ns and 3.71 ns for ``clk`` at the slow corner on c20. The shortest ends at an SRAM's clock pin,
 which the SRAM taps take off the core trunk ahead of the clusters for the SRAM's input hold. A tree builder that takes
-the mean of the two as the insertion delay places the chip's registers about 0.52 ns before the block's.
+the mean of the two as the insertion delay places the chip's registers about 0.55 ns before the block's.
 
-.. list-table:: Mean register latency in ns (sign-off clock arrival of c16)
+.. list-table:: Mean register latency in ns (sign-off clock arrival of c20)
    :header-rows: 1
    :widths: 16 34 12 12 12 14
 
@@ -667,55 +675,54 @@ the mean of the two as the insertion delay places the chip's registers about 0.5
      - Fast
      - Slow, ideal pin
    * - ``clk``
-     - top's own, 2,405
-     - 3.158
-     - 2.007
-     - 1.347
-     - 3.072
+     - top's own, 2,408
+     - 3.218
+     - 2.046
+     - 1.373
+     - 3.133
    * - ``ring_clk``
      - top's own, 118
-     - 3.038
-     - 1.856
-     - 1.190
-     - 2.610
+     - 2.909
+     - 1.823
+     - 1.201
+     - 2.475
    * - ``shift_clk0``
-     - top's own, 2,523
-     - 3.864
-     - 2.412
-     - 1.585
-     - 3.792
+     - top's own, 2,526
+     - 4.001
+     - 2.497
+     - 1.635
+     - 3.944
    * - ``test_clk``
      - divider, 4
-     - 0.261
-     - 0.163
-     - 0.109
-     - 0.189
+     - 0.247
+     - 0.156
+     - 0.106
+     - 0.191
    * - ``clk``
      - group's, from its own pin
-     - 1.775
-     - 1.134
-     - 0.763
-     - 1.625
+     - 1.817
+     - 1.160
+     - 0.779
+     - 1.658
    * - ``ring_clk``
      - group's, from its own pin
-     - 2.051
-     - 1.257
-     - 0.813
-     - 2.005
+     - 2.038
+     - 1.249
+     - 0.809
+     - 1.988
    * - ``shift_clk``
      - group's, from its own pin
-     - 1.793
-     - 1.148
-     - 0.779
-     - 1.740
+     - 1.830
+     - 1.170
+     - 0.793
+     - 1.774
 
 The sign-off figures count each port as driven by an sg13g2_buf_2, as the constraints do. The last column is the
 same mean from an ideal pin, from the ``.latency`` files of the two levels. The group's ring tree is the tree
-builder's in sg13g2_buf_4 and sg13g2_buf_2 since release 1.4, and its ring registers stand 0.14 ns later behind the
-pin than on c14 (2.005 against 1.868 ns). ``make tree-latency`` gives the spread of each tree on c16 with both levels
+builder's in sg13g2_buf_4 and sg13g2_buf_2. ``make tree-latency`` gives the spread of each tree on c20 with both levels
 flat, from the top's clock ports to the mean of each register's early and late arrival. Its counts include the SRAMs.
 
-.. list-table:: Register latency at the slow corner in ns (``make tree-latency``, run c16)
+.. list-table:: Register latency at the slow corner in ns (``make tree-latency``, run c20)
    :header-rows: 1
    :widths: 28 14 14 14 14 16
 
@@ -726,103 +733,103 @@ flat, from the top's clock ports to the mean of each register's early and late a
      - Max
      - Skew
    * - ``clk``, top
-     - 2,409
-     - 1.512
-     - 3.156
-     - 3.770
-     - 2.258
+     - 2,412
+     - 1.546
+     - 3.216
+     - 3.793
+     - 2.247
    * - ``clk``, group 0
-     - 3,036
-     - 2.303
-     - 3.383
-     - 3.831
-     - 1.528
+     - 3,039
+     - 2.380
+     - 3.479
+     - 3.822
+     - 1.442
    * - ``clk``, group 1
-     - 3,036
-     - 2.024
-     - 3.104
-     - 3.552
-     - 1.528
+     - 3,039
+     - 2.063
+     - 3.163
+     - 3.506
+     - 1.442
    * - ``clk``, group 2
-     - 3,036
-     - 2.164
-     - 3.244
-     - 3.692
-     - 1.528
+     - 3,039
+     - 2.213
+     - 3.313
+     - 3.655
+     - 1.442
    * - ``clk``, group 3
-     - 3,036
-     - 2.017
-     - 3.098
-     - 3.545
-     - 1.528
+     - 3,039
+     - 2.060
+     - 3.159
+     - 3.502
+     - 1.442
    * - ``ring_clk``, top
      - 118
-     - 3.030
-     - 3.038
-     - 3.048
-     - 0.018
+     - 2.900
+     - 2.909
+     - 2.917
+     - 0.016
    * - ``ring_clk``, group 0
      - 302
-     - 2.935
-     - 3.138
-     - 3.168
-     - 0.233
+     - 2.943
+     - 3.150
+     - 3.191
+     - 0.248
    * - ``ring_clk``, group 1
      - 302
-     - 2.767
-     - 2.970
-     - 3.000
-     - 0.233
+     - 2.758
+     - 2.965
+     - 3.006
+     - 0.248
    * - ``ring_clk``, group 2
      - 302
-     - 2.940
-     - 3.143
-     - 3.173
-     - 0.233
+     - 2.945
+     - 3.152
+     - 3.192
+     - 0.248
    * - ``ring_clk``, group 3
      - 302
-     - 2.767
-     - 2.971
-     - 3.000
-     - 0.233
+     - 2.759
+     - 2.967
+     - 3.007
+     - 0.248
    * - ``shift_clk0``, top
-     - 2,527
-     - 2.252
-     - 3.861
-     - 4.510
-     - 2.258
+     - 2,530
+     - 2.370
+     - 3.998
+     - 4.617
+     - 2.247
    * - ``shift_clk0``, group 0
-     - 3,338
-     - 3.081
-     - 4.195
-     - 4.609
-     - 1.528
+     - 3,341
+     - 3.185
+     - 4.313
+     - 4.641
+     - 1.455
    * - ``shift_clk1``, group 1
-     - 3,338
-     - 2.826
-     - 3.940
-     - 4.354
-     - 1.528
+     - 3,341
+     - 2.830
+     - 3.958
+     - 4.286
+     - 1.455
    * - ``shift_clk2``, group 2
-     - 3,338
-     - 3.092
-     - 4.205
-     - 4.620
-     - 1.528
+     - 3,341
+     - 2.920
+     - 4.048
+     - 4.376
+     - 1.455
    * - ``shift_clk3``, group 3
-     - 3,338
-     - 2.892
-     - 4.006
-     - 4.420
-     - 1.528
+     - 3,341
+     - 2.884
+     - 4.012
+     - 4.339
+     - 1.455
 
 The minimum of each core tree is an SRAM's clock pin, which is taken early for the SRAM's input hold, and the skew
-figures of those trees include that early tap. The groups' means lie within 0.23 ns of the top's (3.098 to 3.383 ns
-against 3.156 ns). Groups 1 and 3, behind ``clk_tap_1``, stand within 0.006 ns of each other, and groups 0 and 2,
-behind ``clk_tap_0``, stand 0.139 ns apart and 0.15 to 0.28 ns later, although the clock stage had found the two taps
-within 0.013 ns of each other on placement parasitics. Inside a group the registers now spread over 1.53 ns against
-1.02 ns on c14: the latest are the slice receiver's, on a gated tree that stands late in its group (0.45 ns after the
-group's mean), and the earliest is the group's SRAM clock pin.
+figures of those trees include that early tap. The groups' means lie within 0.27 ns of the top's (3.159 to 3.479 ns
+against 3.216 ns). Groups 1 and 3, behind ``clk_tap_1``, stand within 0.004 ns of each other, and groups 0 and 2,
+behind ``clk_tap_0``, stand 0.166 ns apart and 0.15 to 0.32 ns later, although the clock stage had found the two taps
+within 0.014 ns of each other on placement parasitics. Inside a group the registers spread over 1.44 ns. The latest
+are the pair buffer's seed registers (``pair_seed``), behind the seed gate's tree (0.34 ns after the group's mean),
+and the earliest is the group's SRAM clock pin.
 
 Shift-clock phases
 ~~~~~~~~~~~~~~~~~~
@@ -830,14 +837,14 @@ Shift-clock phases
 Phase k rises at every fourth rising edge of ``test_clk``, 10k ns after phase 0, and each phase is high for two
 ``test_clk`` periods. Group g shifts on phase g, and the top's own chains on phase 0. Each phase reaches its loads
 (a group's ``shift_clk`` pin and, for phase 0, the top's two clock switches) through its own line of sg13g2_buf_8
-along the band, 17 buffers in all on c16. Phase 0 enters the core switch at the middle of the die, so the top's
+along the band, 17 buffers in all on c20. Phase 0 enters the core switch at the middle of the die, so the top's
 chains take it through the core trunk and the clusters at the core tree's latency. Delay cells at the heads of the
-lines space the phases, 15 on c16, which on placement parasitics set adjacent phases 8.43 to 8.54 ns apart at the
-slow corner and 9.28 to 9.46 ns at the fast one. ``make check-phases`` reads the
+lines space the phases, 15 on c20, which on placement parasitics set adjacent phases 8.48 to 8.62 ns apart at the
+slow corner and 9.33 to 9.49 ns at the fast one. ``make check-phases`` reads the
 arrival of each phase's rising edge at every scan flop of both levels flat, counted from the ``test_clk`` edge at
 which the phase rises. The latest arrival of each phase must stay at least 8 ns before the earliest of the next.
 
-.. list-table:: Phase arrival at the scan flops in ns (run c16)
+.. list-table:: Phase arrival at the scan flops in ns (run c20)
    :header-rows: 1
    :widths: 14 16 20 20 30
 
@@ -847,31 +854,30 @@ which the phase rises. The latest arrival of each phase must stay at least 8 ns 
      - Fast, earliest to latest
      - Apart from the next phase, slow and fast
    * - ``shift_clk0``
-     - 5,859
-     - 2.999 to 4.840
-     - 1.244 to 2.024
-     - 8.662, 9.495
+     - 5,865
+     - 2.989 to 4.873
+     - 1.243 to 2.044
+     - 8.673, 9.482
    * - ``shift_clk1``
-     - 3,336
-     - 3.502 to 4.572
-     - 1.519 to 1.919
-     - 9.182, 9.691
+     - 3,339
+     - 3.546 to 4.500
+     - 1.527 to 1.890
+     - 9.131, 9.659
    * - ``shift_clk2``
-     - 3,336
-     - 3.754 to 4.851
-     - 1.610 to 2.020
-     - 8.714, 9.522
+     - 3,339
+     - 3.631 to 4.595
+     - 1.549 to 1.915
+     - 9.002, 9.643
    * - ``shift_clk3``
-     - 3,336
-     - 3.565 to 4.641
-     - 1.542 to 1.944
-     - 8.358, 9.300 (to phase 0 of the next period)
+     - 3,339
+     - 3.597 to 4.557
+     - 1.558 to 1.925
+     - 8.432, 9.318 (to phase 0 of the next period)
 
-Phase 0 spans 1.84 ns at the slow corner, from the top's ring registers (``u_top_registers/ring_status[0]``) to
-group 0's slice receiver (``u_slice_receiver/entry_value[195]``), so the two pairs beside it are the closest,
-8.662 ns after it and 8.358 ns before it. The latest scan flop of every phase is now that register of its group, on
-a gated tree that stands late in the group, so the groups' phases span about 1.1 ns at the slow corner against
-0.84 ns on c14.
+Phase 0 spans 1.88 ns at the slow corner, from the top's registers (``u_top_registers/length_register[4]``) to
+group 0's registers (``u_group_registers/seed[39]``), so the two pairs beside it are the closest, 8.673 ns after it
+and 8.432 ns before it. The latest scan flop of every phase at the slow corner is that register of its group, and the
+groups' phases span about 0.96 ns there.
 
 Port budgets
 ------------
@@ -963,10 +969,10 @@ Rules 3 and 4 fix the divider's state at each change: all phases low when enteri
 leaving. During the stop no flip-flop, clock gate or clock switch latch sees a clock edge, so ``scan_en`` has only to
 reach each load after the last edge before the stop, plus the hold time, and before the first edge after it, less
 the setup time. ``make check-scan-en`` times every load of ``scan_en`` on the final layout at both corners, which on
-c16 are 15,867 scan enables, 67 clock gates, both latches of the ten clock switches, 12 SRAM enables, the four divider
+c20 are 15,882 scan enables, 67 clock gates, both latches of the ten clock switches, 12 SRAM enables, the four divider
 flip-flops and the 20 ``scan_out`` ports.
 
-.. list-table:: ``scan_en`` window at a 60 ns stop (``make check-scan-en``, run c16)
+.. list-table:: ``scan_en`` window at a 60 ns stop (``make check-scan-en``, run c20)
    :header-rows: 1
    :widths: 10 34 16 40
 
@@ -975,25 +981,22 @@ flip-flops and the 20 ``scan_out`` ports.
      - Window
      - ``scan_out`` at the strobe of rule 5
    * - slow
-     - T0 + 1.671 ns to T1 - 17.814 ns
-     - 40.514 ns
-     - settled 7.186 ns before T1 - 5 ns (``scan_out[12]``)
+     - T0 + 1.398 ns to T1 - 15.702 ns
+     - 42.900 ns
+     - settled 9.298 ns before T1 - 5 ns (``scan_out[15]``)
    * - fast
-     - T0 + 0.819 ns to T1 - 9.494 ns
-     - 49.687 ns
-     - settled 15.506 ns before T1 - 5 ns (``scan_out[12]``)
+     - T0 + 0.795 ns to T1 - 8.817 ns
+     - 50.388 ns
+     - settled 16.183 ns before T1 - 5 ns (``scan_out[15]``)
 
-The window of rule 2 lies inside both, with 13.33 ns to spare at its start and 7.19 ns at its end at the slow corner.
-The end is set at both corners by ``scan_en`` reaching the far ``scan_out`` gates. On c16 the latest of these paths
-ends at ``scan_out[12]``, whose AND gate stands in ``u_group2``. On c14 the latest, ``scan_out[13]`` of the same
-group, ran through 19 buffers of the distribution, 14 in the top and 5 in the group, and three more buffers carried
-the gate's output to the port (counted on that path as OpenSTA reported it from c14's final netlists and parasitics
-of both levels flat); the path was not recounted on c16.
+The window of rule 2 lies inside both, with 13.60 ns to spare at its start and 9.30 ns at its end at the slow corner.
+The end is set at both corners by ``scan_en`` reaching the far ``scan_out`` gates. On c20 the latest of these paths
+ends at ``scan_out[15]``, whose AND gate stands in ``u_group2``.
 ``make check-scan`` enters and leaves shift at both ends of the window, with and without a capture pulse, and from
-every other state that the divider can hold, and found no mismatch in 22 runs of leaving and entering shift on c16.
+every other state that the divider can hold, and found no mismatch in 22 runs of leaving and entering shift on c20.
 It runs without delays, so the timing rests on the static check.
 
-.. list-table:: Scan chains (chain descriptions of c16)
+.. list-table:: Scan chains (chain descriptions of c20)
    :header-rows: 1
    :widths: 30 24 22 24
 
@@ -1004,13 +1007,13 @@ It runs without delays, so the timing rests on the static check.
    * - 3 to 0
      - top
      - ``shift_clk0``
-     - 631, 631, 631, 630
+     - 631, 631, 632, 632
    * - 4g + 7 to 4g + 4
      - group g, chains 3 to 0
      - ``shift_clkg``
-     - 834 each
+     - 834, 835, 835, 835
 
-A chain shifts once a phase period, so a full load of the longest chains takes 834 x 40 ns = 33.36 us.
+A chain shifts once a phase period, so a full load of the longest chains takes 835 x 40 ns = 33.40 us.
 ``scan_out`` is low whenever ``scan_en`` is low.
 
 Resets
@@ -1047,8 +1050,8 @@ analysis sets each mode and holds the clocks and inputs that the mode does not u
 * ``group_id`` is a strap that the top ties.
 
 The tables below give the endpoints that each exception covers in each mode. ``make exceptions`` writes them from the
-final netlists and the constraints. On c16 the sign-off command counts 32 exceptions and 10,694 endpoints summed over
-them at the top, and 27 and 14,156 in the group, which the tables below match; both tables were written from c16's
+final netlists and the constraints. On c20 the sign-off command counts 32 exceptions and 10,710 endpoints summed over
+them at the top, and 27 and 14,206 in the group, which the tables below match. Both tables were written from c20's
 netlists.
 
 .. include:: exceptions_track_formatter.rst.inc
@@ -1067,39 +1070,41 @@ Known limits
      - Run
      - Cause and state
    * - Top core tree depth
-     - 3.16 ns mean register latency at the slow corner
-     - c16
+     - 3.22 ns mean register latency at the slow corner
+     - c20
      - The top's registers are balanced to the groups' registers, which stand behind the trunk and the groups' own
-       trees (1.63 ns from a group's pin).
+       trees (1.66 ns from a group's pin).
    * - Monitor connection
      - no route out of the keep-out
-     - c16
+     - c20
      - The top's abstract leaves the keep-out open on Metal1 to TopMetal1 but obstructs every layer around it and
        TopMetal2 over it, and the routes to the monitor are not defined.
    * - Power and IR drop
      - estimates
-     - c16
-     - Activity without cell delays, and the groups counted by their Liberty models inside the top at the 25.1 mW
+     - c20
+     - Activity without cell delays, and the groups counted by their Liberty models inside the top at the 25.2 mW
        that the top's configuration gives each.
    * - ``scan_en`` timing
      - static check only
-     - c16
+     - c20
      - The scan shift simulation runs without delays.
    * - Top clock slew at the typical corner
-     - 87.54 ps at the worst register clock pin, limit 150 ps
-     - c16
+     - 98.63 ps at the worst register clock pin, limit 150 ps
+     - c20
      - The post-route pass gives every register clock pin still over 0.16 ns of slew at the slow corner after the fix
-       stage a buffer of its own, seven on c16, and the sign-off's clocks check passes in every mode.
+       stage a buffer of its own, one on c20, and the sign-off's clocks check passes in every mode.
    * - Group clock slew and skew
-     - 149.86 ps at the worst register clock pin at the typical corner, limit 150 ps; register arrivals within
-       0.447 ns of their mean at the slow corner, bar 0.5 ns
-     - c16
+     - 123.66 ps at the worst register clock pin at the typical corner, limit 150 ps; register arrivals within
+       0.342 ns of their mean at the slow corner, bar 0.5 ns
+     - c20
      - The group's clock stage balances on placement estimates, which read the long clock nets slower than routing
-       makes them, and the slice receiver's gated tree ends late; the margins hold on a build that repeats byte for
-       byte, but a change to the group's clock stage must be judged against them.
+       makes them, and the seed gate's tree ends late. On c16 the margins were 0.14 ps and 0.053 ns. The post-route
+       pass now takes a leaf buffer up in drive strength before it buffers a register clock pin, but a change to the
+       group's clock stage must still be judged against these bars.
    * - Sign-off of the final commit
-     - built at commit 146ab3b
-     - c16
-     - Both release builds ran every stage once, from an empty folder, at that commit. The commit that names the
-       release follows it and changes no input of the flow: it renews the record from c16, these notes, the
-       pictures, the chain descriptions and the exception tables.
+     - built at commit fdf864c, post-route pass on at 6e9db44
+     - c20
+     - Both release builds ran every stage from an empty folder at fdf864c and ran again from the post-route pass
+       on at 6e9db44, and the top's sign-off was last run at commit c69c87c. The commits that follow it, up to the
+       one that names the release, change no input of the flow: they renew the pictures, the IR maps, the exception
+       tables and these notes from c20.

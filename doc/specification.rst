@@ -876,9 +876,9 @@ oversized repair cells              repair buffers draw 0.24 mW in all          
 =================================== ==================================================================== ==========
 
 A group is so expected at about 25 mW and its clock network at about 5 mW. The top's configured group power follows
-the group's measured figure, rounded up to 0.1 mW, which brings the block to about 125 to 127 mW. The release 1.4
-build c16 measured a group at 25.06 mW with its clock network at 5.17 mW, and the block at 124.97 mW with each group
-at its configured 25.1 mW (Group power and its clock distribution, in the run records).
+the group's measured figure, rounded up to 0.1 mW, which brings the block to about 125 to 127 mW. The release 1.5
+build c20 measured a group at 25.127 mW with its clock network at 5.20 mW, and the block at 125.44 mW with each group
+at its configured 25.2 mW (Releases, Release 1.5, in the run records).
 
 Constraints
 -----------
