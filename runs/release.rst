@@ -1,6 +1,158 @@
 Releases
 ========
 
+Release 1.5
+-----------
+
+Release 1.5 is the commit whose README names it. It mends the configuration crossing's response to a reset of the
+ring domain alone (design review R37 to R42), which is the first change of the RTL since its freeze, and closes the
+documents' open rules at the ports (input rate for short pairs, the first ring packet handled after a ring reset, the
+start value after START_HIGH then START_LOW, a start flag met by a ring reset, the edge at which an update applies,
+the first number after a load of the count, first words just after ``ring_rst_n`` falls, and when LENGTH may change).
+
+Cause and repair
+~~~~~~~~~~~~~~~~
+
+A ring reset cleared the core end of each configuration crossing (its acknowledge, ``core_load``, ``core_loaded``
+and, through ``take``, the load of the core copy) from a reset synchronizer, whose assertion is asynchronous. Core
+registers that only ``rst_n`` clears sample those signals through logic of different depths, so a fall in the last
+1.5 ns before a ``clk`` edge could split them: in each group the pair buffer could set ``read_first`` without reading
+address 0 and go on reading addresses 1 to 7 during the reset (7 bytes a lane for a pair of L = 8, then a hang or
+shifted data until ``rst_n``), and in the top ``update_load`` could be set without ``update_value`` being clocked, so
+an old update was applied again. A bench without delays cannot show the split itself.
+
+Commit 874f973 clears the core end at ``clk`` edges from a two-flop synchronizer of the ring reset
+(``u_core_clear_sync``), which also gates ``take``. The request passes a three-flop synchronizer, one flop more than the
+clear, because a ring reset clears the request at once: the core end is then cleared no later than the cleared
+request arrives, and the reset's fall of the request is never taken as a transfer. The hold register has no reset and
+is loaded only by a launch, and no launch is made while the ring end is in reset, so that a transfer in flight when a
+reset falls finds the word unchanged. The core copy now loads at the fourth ``clk`` edge after ``ring_clk`` edge N + 2,
+one edge later than before. The status crossings are unchanged: their core end feeds only its own registers and the
+ring side. The crossing configuration of both levels covers the ring reset's path into the new synchronizer as a
+synchronizer, names the status crossings' reset synchronizers alone under the reset entry, and holds the request's
+synchronizer to three stages.
+
+The bench follows the new timing (a load at the fourth edge, ``cw_ready`` high up to the fourth ``clk`` edge after the
+fall) and gains three tests. The group bench's ``ring_reset_read`` drops ``ring_rst_n`` between ``clk`` edges so that a
+pair's address 0 falls at edges 0 to 6 after it and checks every bit of every lane: the old seeds up to edge 3, the
+reset seeds after, and the pairs sent during and after the reset. The top bench's ``ring_reset`` offers a first word at
+edges 1 to 5 after a fall between edges, and sends START_HIGH writes whose load comes at edges 1 to 4 after the fall:
+the next set carries the written start value for edges 1 and 2, and the count continues for 3 and 4. Run on release
+1.4's RTL, ``ring_reset_read`` failed at the steps whose read came at edges 1, 2 and 3 (``lane 0 pair 0 (L=4) differs
+from the model``, on all eight lanes) and ``ring_reset`` failed at its first words for edges 2 to 4 (``first word taken
+at 80786.2 ns, planned for clk edge 2 after the ring reset at 80319.0 ns``). The START_HIGH steps were checked against a
+changed expectation for edge 2, which failed as it should, and against copies of the crossing with a one-flop and a
+three-flop clear, which failed; a copy whose ``take`` ignores the clear passed, since nothing at the ports shows a
+reload of the core copy while it is marked not loaded.
+
+Trials and release builds
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+c18 and c19 were ``make track_group-views track_formatter-views THREADS=8`` of commit 874f973 from clean checkouts
+into empty folders, side by side. The group's flow ended at -0.014 ns, and its sign-off on c18 failed in two checks
+while every other one passed:
+
+.. code-block:: text
+
+   fail setup/func/slow_1p08V_125C: -0.013619 ns (at least 0), read_reserve$_DFF_PN0_/Q to u_pair_buffer/u_seed_gate/u_cell/GATE
+   fail slew/func/typ_1p20V_25C: 153.43 ps (at most 150), pair_seed[37]$_DFF_PN0_/CLK; 6 of 3339 pins over
+
+The setup path runs through an sg13g2_a22oi_1 that drives 0.161 pF across 180 um (2.07 ns of slew), which the ECO
+stage's buffering could not take (RSZ-0075). The clock-pin slew is on the seed gate's leaf, an sg13g2_buf_2 with six
+``pair_seed`` registers and two sg13g2_buf_8 that the fix stage had put beside two others, whose inputs load the leaf
+further. Both tops were stopped in detailed routing. The group then passed the post-route pass that the top already
+had (trial tp1, on a copy of c18's group): its sizing on extracted parasitics took setup to +0.069 ns with one cell
+resized, but its five buffers beside registers left the last ``pair_seed`` register on that leaf at 225 ps (a timing
+query on the flow's typical extraction). In tp2 the pass takes a leaf buffer up in drive strength before it puts a
+buffer beside a register, which took the seed gate's leaf to sg13g2_buf_4, and the group's sign-off passed every check
+but the record (setup +0.065 ns, hold +0.109 ns, clock-pin slew 123.66 ps, 25.127 mW). The top keeps the buffers
+beside its registers.
+
+c20 and c21 are ``make track_group-views track_formatter-views THREADS=8`` of commit fdf864c from clean checkouts
+into empty folders of their own, side by side. Every stage output of the two is byte-identical, and c20's group is
+byte-identical to tp2's. The record was renewed from c20 at both levels (``--only routing,slack,exceptions,power,
+placement,size,constrained,bench --record``, commit a53eb16), with the top's configured group power raised to 25.2 mW
+(25.127 mW rounded up) first, and both checkouts were moved to a53eb16, which changes no stage input, for ``make
+signoff THREADS=8``. Both levels gave SIGNOFF PASS in both builds, and every own check passed but flat timing:
+
+.. code-block:: text
+
+   flat_timing: FAIL mode shift corner slow setup -0.338 ns hold 0.232 ns
+   flat_timing: FAIL mode capture corner slow setup -0.338 ns hold 0.231 ns
+
+In shift and capture ``rst_n`` goes from its port through the bypass multiplexers straight into each group, and it
+reached ``u_group2`` at 3.44 ns through three sg13g2_buf_2, against the 2.5 ns that the group's sign-off takes for the
+pin. The flow times this path against the group's view, whose check counts the group's clock latency, so no repair
+touched it. The post-route pass now takes every buffer on the path from a reset port to a block's reset pin to
+sg13g2_buf_8 (commit 6e9db44). On a copy of c20 (trial tp3) it took seven buffers up, left the group's post-route
+database byte-identical, and flat timing passed in every mode at both corners (shift slow +1.191 ns). Both checkouts
+were moved to 6e9db44 and ``make signoff THREADS=8`` was run again on their builds, which reran the group's post-route
+pass (byte-identical) and the top from its post-route pass on.
+
+Both makes ended with status 2: the group gave SIGNOFF PASS and every own check passed, and the top failed only its
+record check:
+
+.. code-block:: text
+
+   SIGNOFF PASS track_group: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   fail excepted_endpoints: 10710, recorded as 10704 (within 0.02)
+   SIGNOFF FAIL track_formatter (not signed off): 30 passed; failed: record; not applicable: frozen, rebuilt, faults
+
+The pass's buffers add six excepted endpoints, and the record check holds that count exactly. The top's rows were
+renewed from c20 (commit c69c87c, no stage input changed), both checkouts were moved to it, and the top's sign-off was
+run again on each build:
+
+.. code-block:: text
+
+   SIGNOFF PASS track_formatter: 31 passed; not applicable: frozen, rebuilt, faults
+
+``scripts/compare_builds.sh`` compared the two builds at the end:
+
+.. code-block:: text
+
+   compare_builds: PASS every stage output identical
+
+Every own check passed in both with the same figures: the scan flush of all 20 chains and the 22 changes of
+``scan_en``, the four-state checks, flat timing in every mode at both corners (setup +0.045 ns in func and capture
+and +1.191 ns in shift at the slow corner, hold +0.035 ns), clock-path slew (0.537 ns slow, 0.324 ns fast), the
+phases (8.432 ns slow, 9.318 ns fast), the ``scan_en`` window (T0 + 1.40 to T1 - 15.70 ns allowed at the slow corner),
+hold cells (3.25% and 4.68%), the shift IR drop of both levels (0.886% VDD, 0.964% VSS), TopMetal2 spacing, the group
+power (25.2 mW configured, 25.127 mW measured), the workload IR drop of both levels (1.026% VDD, 1.072% VSS), the
+floorplan checks, the tree latencies, the reset trees and ``make power-report``. ``make clock-power`` read 5,197.7 uW
+for the group's clock network and 4,696.2 uW for the top's.
+
+========================================== ================= =================
+Figure                                     c16 (release 1.4) c20 (release 1.5)
+========================================== ================= =================
+group setup, hold (sign-off)               +0.025, +0.064 ns +0.065, +0.109 ns
+group clock-pin slew, typical              149.86 ps         123.66 ps
+group port registers from their mean, slow 0.447 ns          0.342 ns
+group workload power                       25.06 mW          25.13 mW
+top setup, hold (sign-off)                 +0.058, +0.053 ns +0.057, +0.035 ns
+flat setup, hold                           +0.106, +0.053 ns +0.045, +0.035 ns
+block workload power                       124.97 mW         125.44 mW
+hold cells, group and top                  3.02%, 3.96%      3.25%, 4.68%
+top clock network                          4.61 mW           4.70 mW
+========================================== ================= =================
+
+Not analysed: why the top's hold cells rose by 125 and its clock network by 0.09 mW, over release 1.3's own bars of
+4.5% and 4.67 mW. The ring reset's slip of one edge in silicon is stated in the documents and not simulated.
+
+Release runs
+~~~~~~~~~~~~
+
+From c20's checkout at c69c87c on its build, ``signoff run --release`` gave:
+
+.. code-block:: text
+
+   SIGNOFF PASS track_group: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   SIGNOFF PASS track_formatter: 31 passed; not applicable: frozen, rebuilt, faults
+
+Coverage was 99.6% of lines and 99.5% of branches in the group and 99.2% and 99.4% at the top, and the mutant draws
+caught 93.3% (95% of the control mutants) and 96.7% (95%). The survivors are the group's 3, 18 and 107 and the top's
+8 and 110, the mutants that the function checks' record answers (the top's as 7 and 111 there). The continuous
+integration target ``make ci``, run by ``.ci/run`` from a clean clone of commit 0c78061 with an empty HOME, passed.
+
 Release 1.4
 -----------
 
