@@ -80,7 +80,7 @@ scheme = "other"
 from = ["*u_core_reset_bypass.distributed_reset_n", "*u_ring_reset_bypass.distributed_reset_n"]
 to = ["u_group*.rst_n", "u_group*.ring_rst_n"]
 modes = ["func"]
-reason = "each group pin takes a reset already synchronized to its own domain, and the group passes it to the other domain only through reset synchronizers, which the group's own crossings check holds"
+reason = "each group pin takes a reset already synchronized to its own domain, and the group passes it to the other domain only through synchronizers, which the group's own crossings check holds"
 
 [[crossing]]
 scheme = "synchroniser"
@@ -90,26 +90,34 @@ modes = ["func"]
 reason = "the synchronized ring reset into the two-flop synchronizer whose output clears the configuration crossing's core end at clk edges"
 
 [[crossing]]
-scheme = "reset"
-from = ["u_core_reset_sync.second", "*u_ring_reset_bypass.distributed_reset_n"]
+scheme = "synchroniser"
+from = ["u_core_reset_sync.second"]
+to = ["u_top_registers.u_config_crossing.u_ring_clear_sync*", "u_top_registers.u_status_crossing.u_ring_clear_sync*"]
 modes = ["func"]
-reason = "each synchronized reset clears the other domain's end of the handshakes through reset synchronizers of that domain, the status crossing's core end among them, which feeds only its own registers and the ring side"
+reason = "the synchronized core reset into the two-flop synchronizers whose outputs clear the ring end of each crossing at ring_clk edges"
+
+[[crossing]]
+scheme = "reset"
+from = ["*u_ring_reset_bypass.distributed_reset_n"]
+to = ["u_top_registers.u_status_crossing.u_core_reset_sync*"]
+modes = ["func"]
+reason = "the status handshake takes only the ring reset, whose synchronizer in the clk domain clears the core end; that end feeds only its own registers and the ring end, which the same reset clears"
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["*u_config_crossing*request"]
+from = ["*u_config_crossing*request", "*u_config_crossing*acknowledge", "*u_status_crossing*request"]
 stages = 3
-reason = "request toggle of the configuration handshake into a three-flop synchronizer, one stage longer than the ring reset's clear"
+reason = "toggles that a reset of the sending end clears at once, each into a three-flop synchronizer, one stage longer than that reset's clear at the receiving end"
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["*u_config_crossing*acknowledge", "*u_status_crossing*request", "*u_status_crossing*acknowledge"]
-reason = "acknowledge toggle of the configuration handshake and both toggles of the status handshake, each into a two-flop synchronizer"
+from = ["*u_status_crossing*acknowledge"]
+reason = "acknowledge toggle of the status handshake into a two-flop synchronizer"
 
 [[crossing]]
 scheme = "qualified"
 from = ["*u_config_crossing*hold", "*u_status_crossing*hold"]
-reason = "the held word stays still while a transfer is in flight, through either reset too, and is loaded only after its request toggle is synchronized"
+reason = "the held word changes only while no transfer is in flight or while the ring reset clears the end that loads it, and is loaded only after its request toggle is synchronized"
 
 [[crossing]]
 scheme = "static"

@@ -77,8 +77,9 @@ from = ["rst_n", "ring_rst_n"]
 modes = ["shift", "capture"]
 reason = "in test mode the tester holds both resets and the bypass muxes take them past the synchronizers"
 
-# each reset pin is already synchronized to its own domain in the top; the ring reset reaches the core end of the
-# configuration crossing as data, and the core ends of the status crossings through reset synchronizers
+# each reset pin is already synchronized to its own domain in the top; both ends of a configuration crossing and the
+# ring end of a status crossing take the other domain's reset as data through a synchronizer, and the status
+# handshake's core end takes the ring reset through a reset synchronizer
 [[crossing]]
 scheme = "synchroniser"
 from = ["ring_rst_n"]
@@ -87,34 +88,34 @@ modes = ["func"]
 reason = "the ring reset into the two-flop synchronizer whose output clears the configuration crossing's core end at clk edges"
 
 [[crossing]]
+scheme = "synchroniser"
+from = ["rst_n"]
+to = ["*u_config_crossing.u_ring_clear_sync*", "*u_status_crossing.u_ring_clear_sync*"]
+modes = ["func"]
+reason = "the core reset into the two-flop synchronizers whose outputs clear the ring end of each crossing at ring_clk edges"
+
+[[crossing]]
 scheme = "reset"
 from = ["ring_rst_n"]
 to = ["*u_status_crossing.u_core_reset_sync*"]
 modes = ["func"]
-reason = "the ring reset clears the status crossing's core end through a core reset synchronizer, and that end feeds only its own registers and the ring side"
-
-[[crossing]]
-scheme = "reset"
-from = ["rst_n"]
-to = ["*u_ring_reset_sync*"]
-modes = ["func"]
-reason = "the core reset clears the ring side of each handshake through a ring reset synchronizer"
+reason = "the status handshake takes only the ring reset, whose synchronizer in the clk domain clears the core end; that end feeds only its own registers and the ring end, which the same reset clears"
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["*u_config_crossing*request"]
+from = ["*u_config_crossing*request", "*u_config_crossing*acknowledge", "*u_status_crossing*request"]
 stages = 3
-reason = "request toggle of the configuration handshake into a three-flop synchronizer, one stage longer than the ring reset's clear"
+reason = "toggles that a reset of the sending end clears at once, each into a three-flop synchronizer, one stage longer than that reset's clear at the receiving end"
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["*u_config_crossing*acknowledge", "*u_status_crossing*request", "*u_status_crossing*acknowledge"]
-reason = "acknowledge toggle of the configuration handshake and both toggles of the status handshake, each into a two-flop synchronizer"
+from = ["*u_status_crossing*acknowledge"]
+reason = "acknowledge toggle of the status handshake into a two-flop synchronizer"
 
 [[crossing]]
 scheme = "qualified"
 from = ["*u_config_crossing*hold", "*u_status_crossing*hold"]
-reason = "the held word stays still while a transfer is in flight, through either reset too, and is loaded only after its request toggle is synchronized"
+reason = "the held word changes only while no transfer is in flight or while the ring reset clears the end that loads it, and is loaded only after its request toggle is synchronized"
 
 [[crossing]]
 scheme = "static"

@@ -6,7 +6,6 @@ module config_crossing #(
   input  logic             ring_reset_n,
   input  logic             clk,
   input  logic             core_reset_n,
-  input  logic             test_mode,
   input  logic [WIDTH-1:0] ring_value,
   input  logic             ring_changed,
   output logic             ring_launch,
@@ -15,8 +14,7 @@ module config_crossing #(
   output logic             core_loaded
 );
 
-  logic             either_reset_n;
-  logic             ring_side_reset_n;
+  logic             ring_clear_n;
   logic             core_clear_n;
   logic             pending;
   logic             request;
@@ -26,19 +24,17 @@ module config_crossing #(
   logic             acknowledge;
   logic             take;
 
-  // a reset of either domain clears both ends of the handshake
-  assign either_reset_n = ring_reset_n & core_reset_n;
-
-  reset_sync u_ring_reset_sync (
-    .clk         (ring_clk),
-    .reset_n     (either_reset_n),
-    .test_mode   (test_mode),
-    .sync_reset_n(ring_side_reset_n)
+  // Each end sees the other domain's reset through a synchronizer, as a clear at its own clock's edges, in every mode.
+  // Registers that only the ring reset clears (the hold register, start flags) follow ring_launch, and core registers
+  // that only rst_n clears sample core_load, core_loaded and the copy, so an asynchronous clear between edges would
+  // reach them through paths of different delays in one cycle.
+  sync_2ff u_ring_clear_sync (
+    .clk    (ring_clk),
+    .reset_n(ring_reset_n),
+    .d      (core_reset_n),
+    .q      (ring_clear_n)
   );
 
-  // The core end sees the ring reset through a synchronizer, as a clear at clk edges, in every mode: core registers
-  // that only rst_n clears sample core_load, core_loaded and the copy, and an asynchronous clear between edges would
-  // reach them through paths of different delays in one cycle. The core reset clears the core end directly.
   sync_2ff u_core_clear_sync (
     .clk    (clk),
     .reset_n(core_reset_n),
@@ -47,12 +43,15 @@ module config_crossing #(
   );
 
   // ring side
-  // pending comes out of reset set, so every reset is followed by a full reload; nothing is launched while the ring
-  // end is in reset, so the held word stays as it is through a reset
-  assign ring_launch = ring_side_reset_n && pending && (request == acknowledge_synced);
+  // pending comes out of either reset set, so every reset is followed by a full reload; nothing is launched while
+  // the ring end is cleared, so the held word stays as it is through a reset
+  assign ring_launch = ring_clear_n && pending && (request == acknowledge_synced);
 
-  always_ff @(posedge ring_clk or negedge ring_side_reset_n) begin
-    if (!ring_side_reset_n) begin
+  always_ff @(posedge ring_clk or negedge ring_reset_n) begin
+    if (!ring_reset_n) begin
+      pending <= 1'b1;
+      request <= 1'b0;
+    end else if (!ring_clear_n) begin
       pending <= 1'b1;
       request <= 1'b0;
     end else begin
@@ -75,9 +74,11 @@ module config_crossing #(
     end
   end
 
-  sync_2ff u_acknowledge_sync (
+  // A core reset clears the acknowledge at once, so its synchronizer has one stage more than the clear's and the
+  // cleared acknowledge never starts a launch before the clear holds the ring end.
+  sync_3ff u_acknowledge_sync (
     .clk    (ring_clk),
-    .reset_n(ring_side_reset_n),
+    .reset_n(ring_reset_n),
     .d      (acknowledge),
     .q      (acknowledge_synced)
   );

@@ -10,9 +10,8 @@ module status_crossing #(
   output logic [WIDTH-1:0] ring_value
 );
 
-  logic             either_reset_n;
-  logic             ring_side_reset_n;
   logic             core_side_reset_n;
+  logic             ring_clear_n;
   logic             request;
   logic             acknowledge_synced;
   logic             capture;
@@ -21,20 +20,23 @@ module status_crossing #(
   logic             acknowledge;
   logic             take;
 
-  assign either_reset_n = ring_reset_n & core_reset_n;
-
-  reset_sync u_ring_reset_sync (
-    .clk         (ring_clk),
-    .reset_n     (either_reset_n),
-    .test_mode   (test_mode),
-    .sync_reset_n(ring_side_reset_n)
-  );
-
+  // The handshake belongs to the ring reset alone. A core reset would change the held word or the capture enable
+  // between clk edges while a transfer may still be taken, so the core end keeps running through it.
   reset_sync u_core_reset_sync (
     .clk         (clk),
-    .reset_n     (either_reset_n),
+    .reset_n     (ring_reset_n),
     .test_mode   (test_mode),
     .sync_reset_n(core_side_reset_n)
+  );
+
+  // The ring end sees the core reset through a synchronizer, as a clear at ring_clk edges, because the ring node
+  // samples the value at those edges. A status captured while the core reset is clearing it passes three stages, one
+  // more than the clear, so it arrives while the clear holds the ring end, which acknowledges it without taking it.
+  sync_2ff u_ring_clear_sync (
+    .clk    (ring_clk),
+    .reset_n(ring_reset_n),
+    .d      (core_reset_n),
+    .q      (ring_clear_n)
   );
 
   // core side
@@ -58,22 +60,24 @@ module status_crossing #(
   );
 
   // ring side
-  sync_2ff u_request_sync (
+  sync_3ff u_request_sync (
     .clk    (ring_clk),
-    .reset_n(ring_side_reset_n),
+    .reset_n(ring_reset_n),
     .d      (request),
     .q      (request_synced)
   );
 
-  assign take = request_synced != acknowledge;
+  assign take = ring_clear_n && (request_synced != acknowledge);
 
-  always_ff @(posedge ring_clk or negedge ring_side_reset_n) begin
-    if (!ring_side_reset_n) begin
+  always_ff @(posedge ring_clk or negedge ring_reset_n) begin
+    if (!ring_reset_n) begin
       acknowledge <= 1'b0;
       ring_value <= '0;
     end else begin
       acknowledge <= request_synced;
-      if (take) begin
+      if (!ring_clear_n) begin
+        ring_value <= '0;
+      end else if (take) begin
         ring_value <= hold;
       end
     end

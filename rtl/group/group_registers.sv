@@ -89,7 +89,6 @@ module group_registers
     .ring_reset_n(ring_reset_n),
     .clk         (clk),
     .core_reset_n(core_reset_n),
-    .test_mode   (test_mode),
     .ring_value  (seed),
     .ring_changed(seed_write),
     .ring_launch (),

@@ -123,7 +123,6 @@ module top_registers (
     .ring_reset_n(ring_reset_n),
     .clk         (clk),
     .core_reset_n(core_reset_n),
-    .test_mode   (test_mode),
     .ring_value  ({start_flag, start_register, wrap_register, length_register}),
     .ring_changed(ring_changed),
     .ring_launch (ring_launch),
