@@ -92,9 +92,9 @@ reason = "the synchronized ring reset into the two-flop synchronizer whose outpu
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_core_reset_sync.second"]
-to = ["u_top_registers.u_config_crossing.u_ring_clear_sync*", "u_top_registers.u_status_crossing.u_ring_clear_sync*"]
+to = ["u_top_registers.*u_ring_clear_sync*"]
 modes = ["func"]
-reason = "the synchronized core reset into the two-flop synchronizers whose outputs clear the ring end of each crossing at ring_clk edges"
+reason = "the synchronized core reset into the two-flop synchronizer whose output clears the ring end of each crossing at ring_clk edges; synthesis merges the two crossings' identical synchronizers into one"
 
 [[crossing]]
 scheme = "reset"

@@ -90,9 +90,9 @@ reason = "the ring reset into the two-flop synchronizer whose output clears the 
 [[crossing]]
 scheme = "synchroniser"
 from = ["rst_n"]
-to = ["*u_config_crossing.u_ring_clear_sync*", "*u_status_crossing.u_ring_clear_sync*"]
+to = ["*u_ring_clear_sync*"]
 modes = ["func"]
-reason = "the core reset into the two-flop synchronizers whose outputs clear the ring end of each crossing at ring_clk edges"
+reason = "the core reset into the two-flop synchronizer whose output clears the ring end of each crossing at ring_clk edges; synthesis merges the two crossings' identical synchronizers into one"
 
 [[crossing]]
 scheme = "reset"
