@@ -44,8 +44,9 @@ module config_crossing #(
 
   // ring side
   // pending comes out of either reset set, so every reset is followed by a full reload; nothing is launched while
-  // the ring end is cleared, so the held word stays as it is through a reset
-  assign ring_launch = ring_clear_n && pending && (request == acknowledge_synced);
+  // the ring end is in reset or cleared, so the held word stays as it is through a reset. The reset pin gates the
+  // launch as well, because during a reset the compare can rise before the clear's flop falls.
+  assign ring_launch = ring_reset_n && ring_clear_n && pending && (request == acknowledge_synced);
 
   always_ff @(posedge ring_clk or negedge ring_reset_n) begin
     if (!ring_reset_n) begin
