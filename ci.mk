@@ -5,10 +5,10 @@ SIGNOFF = signoff run -j $(THREADS) -D build=$(BUILD)
 CHECK_FLOORPLAN = $(OPENROAD) scripts/check_floorplan.tcl
 FUNCTION_CHECKS = lock,design,bench,coverage,mutants
 
-.PHONY: ci ci-model ci-function ci-early ci-floorplan ci-floorplan-case
+.PHONY: ci ci-model ci-function ci-early ci-floorplan ci-floorplan-case ci-crossings
 
-ci: ci-model ci-function ci-place ci-early ci-floorplan ci-floorplan-case
-	@echo "ci: 6 passed, 0 failed"
+ci: ci-model ci-function ci-place ci-early ci-floorplan ci-floorplan-case ci-crossings
+	@echo "ci: 7 passed, 0 failed"
 
 ci-model:
 	sh model/run_tests.sh
@@ -31,3 +31,16 @@ ci-floorplan-case:
 	! DESIGN=track_group LAYOUT=tests/cases/track_group_wrong_pin_side.def CHECKS="orientation pins" \
 	  $(CHECK_FLOORPLAN) > $(CI_OUT)/wrong_pin_side.log 2>&1
 	grep -q 'FAIL pins: chan_data\[0\] is on the south edge' $(CI_OUT)/wrong_pin_side.log
+
+# the crossings must pass, and each release 1.5 crossing, whose ring end a core reset clears at once, must fail
+CROSSING_CASES = tests/cases/crossing_reset
+
+ci-crossings:
+	mkdir -p $(CI_OUT)
+	scripts/checks/crossing_reset.sh $(CI_OUT)/crossing_reset $(CROSSING_RTL)
+	! scripts/checks/crossing_reset.sh $(CI_OUT)/crossing_status_case $(CROSSING_CASES)/status_crossing_async_clear.sv \
+	  $(filter-out %/status_crossing.sv,$(CROSSING_RTL)) > $(CI_OUT)/crossing_status_case.log 2>&1
+	grep '^crossing_reset: FAIL status ring_value changed between ring_clk edges at ' $(CI_OUT)/crossing_status_case.log
+	! scripts/checks/crossing_reset.sh $(CI_OUT)/crossing_config_case $(CROSSING_CASES)/config_crossing_async_clear.sv \
+	  $(filter-out %/config_crossing.sv,$(CROSSING_RTL)) > $(CI_OUT)/crossing_config_case.log 2>&1
+	grep '^crossing_reset: FAIL config ring_launch changed between ring_clk edges at ' $(CI_OUT)/crossing_config_case.log

@@ -61,7 +61,7 @@ First review
      - A core reset alone cleared one end of a toggle synchronizer, so whether the written values were reloaded
        depended on the number of earlier writes.
      - serious
-     - Either reset returns both ends of every crossing to idle, and a full reload follows.
+     - Either reset returns both ends of every configuration crossing to idle, and a full reload follows.
      - ``+test=core_reset`` and ``+test=ring_reset``, after an odd and an even number of writes
    * - F8
      - The ring nodes saw a length write at different times, so one group split a pair across two sets.
@@ -639,15 +639,12 @@ applies an update twice. R37 is the fault that led to the change.
      - Fixed in the specification (4 ``clk`` periods).
      - ``+test=seed_bound``, which plans each write to the edge
    * - R40
-     - Mirror case: a core reset alone clears the ring end of each status crossing asynchronously, and the ring
+     - Mirror case: a core reset alone cleared the ring end of each status crossing asynchronously, and the ring
        node registers ``read_data`` into ``ring_out``, which only ``ring_rst_n`` clears. A status read whose byte
-       is registered as the clear arrives can return a mix of the old value and 0 (0x5A read as 0x42).
+       was registered as the clear arrived could return a mix of the old value and 0 (0x5A read as 0x42).
      - minor
-     - Open and stated in the interface. The mend would mirror R37's in the status crossing's ring end and move
-       the status timing after a reset by one ``ring_clk`` period. In the configuration crossing a core reset alone
-       can keep or drop the ring side's start flag, which nothing observes, because the first update after a core
-       reset loads the count anyway.
-     - not tested: a bench without delays cannot show it
+     - Fixed in release 1.6 (see Review of the core reset change to the crossings, R43).
+     - ``+test=core_reset_read`` in the group's bench, ``+test=core_reset`` and ``make check-crossing-resets``
    * - R41
      - A launch due at the ``ring_clk`` edge at which a reset arrives can leave any value in the hold register,
        which has no reset, while its request toggles and is cleared about 0.5 ns later.
@@ -663,3 +660,69 @@ applies an update twice. R37 is the fault that led to the change.
      - minor
      - Fixed in the documents: each edge can come one later, and the top and a group can count them one apart.
      - the specification, Resets
+
+Review of the core reset change to the crossings
+------------------------------------------------
+
+The change (the ring end of each crossing cleared at ``ring_clk`` edges from a two-flop synchronizer of the core
+reset, three flops for the status request and the configuration acknowledge, and the status handshake on the ring
+reset alone) was worked by hand against the RTL for a core reset, a ring reset and both, falling at each point of
+either clock's cycle before, during and after a transfer in either direction, with reset distribution skew up to
+7.5 ns, the release and test mode, and with simulations of the crossings alone that delay each flop's reset on its
+own. Metastability was modelled as a late arrival only, and no gate-level or SDF simulation was run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 32 25
+
+   * - Finding
+     - Failing case
+     - Severity
+     - Disposition
+     - Covered by
+   * - R43
+     - The status crossing's ring end was cleared asynchronously by a core reset (R40), and its hold register by
+       either reset, so a transfer taken at the first ``ring_clk`` edge after ``rst_n`` fell could also load a mix
+       of the held value and 0.
+     - minor
+     - Fixed. The ring end takes the core reset through a two-flop synchronizer as a clear at ``ring_clk`` edges and
+       is cleared at the third edge after the fall. The handshake and its hold register take only the ring reset,
+       so a transfer in flight finds its word unchanged. A status captured while the core reset clears the count
+       passes three request flops, one more than the clear, and is acknowledged without being taken, since the
+       core reset reaches the clear's first flop within the 7.5 ns crossing bound.
+     - ``+test=core_reset_read`` in the group's bench (reads at edges 1 to 6 after the fall), the top's
+       ``+test=core_reset`` (STATUS and PAIRS_LOW at edges 1 to 5) and ``make check-crossing-resets``, each failing
+       on the RTL before the change. None of them can tell the three request flops from two, since the third
+       matters only where a first flop resolves one edge late in silicon.
+   * - R44
+     - The configuration crossing's ring end was cleared asynchronously by a core reset through a reset
+       synchronizer of either reset, whose output gated ``ring_launch``. A fall in a launch cycle changed the
+       launch between ``ring_clk`` edges, and with it the load of the hold register, which has no reset, and the
+       clear of the top's start flag, which only ``ring_rst_n`` clears.
+     - minor
+     - Fixed. The ring end takes the core reset through a two-flop synchronizer as a clear, its acknowledge passes
+       three flops, one more than the clear, so the acknowledge that the core reset clears never starts a launch,
+       and ``ring_launch`` changes only at ``ring_clk`` edges under a core reset. No result at the ports differed,
+       because the core end is in reset while the launch is cut and the reload writes the hold register again.
+     - ``make check-crossing-resets``, failing on the RTL before the change
+   * - R45
+     - A first version of the change gated ``ring_launch`` with the clear's flop alone. A ring reset sets pending
+       and clears the request and the acknowledge synchronizer on their own delays, so the compare could rise
+       before the clear's flop fell, and a ``ring_clk`` edge in that gap reloaded the hold register from ring
+       registers under reset while the core could still load the transfer in flight (0xACE1 loaded instead of
+       0x71FF, with the clear's flops reset 4.18 ns late).
+     - minor
+     - Fixed. The reset pin gates the launch as well, as it did before the change. The gate still depends on the
+       reset reaching it no later than the reset-to-output and compare delays after it reaches those flops, which
+       lie on one net inside the crossing. A registered launch would remove that dependence at the cost of one
+       ``ring_clk`` edge a transfer, and is not made.
+     - by reasoning and the simulation of the crossing alone; open as stated
+   * - R46
+     - The documents gave no silicon slip for the status transfer after a ring reset or for the configuration ring
+       end's clear and reload, said that a ring reset leaves the core's status as it is while the top's loaded bit
+       falls, and said that a reset never changes a register of the other domain between its edges, while a ring
+       reset clears the status crossing's core end at once.
+     - minor
+     - Fixed in the specification, Resets.
+     - ``+test=ring_reset_read`` and ``+test=ring_reset`` (a read at the eighth edge after the rise returns 0, at
+       the ninth the status); the slip in silicon is not simulated

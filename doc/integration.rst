@@ -1022,15 +1022,16 @@ Resets
 ``rst_n`` resets the core domain and ``ring_rst_n`` the ring domain, and either can be asserted alone. Each is
 asserted asynchronously and released inside the block through a two-flop synchronizer, whose output reaches every
 group through two registers, so all groups leave reset in the same cycle. Each reset must be held for at least
-160 ns (four ``ring_clk`` periods) with both ``clk`` and ``ring_clk`` running, because a reset of either domain
-clears both ends of every crossing.
+160 ns (four ``ring_clk`` periods) with both ``clk`` and ``ring_clk`` running, because the other domain must see
+each reset through a synchronizer, and a ring reset clears both ends of every crossing.
 
 Every ring node leaves reset at the fourth rising edge of ``ring_clk`` after ``ring_rst_n`` rises, and a packet whose
 first byte the top's node registers at the fifth rising edge or later is handled. After a reset the block reloads its configuration
 from the ring side by itself, so no register write is needed before data. ``cw_ready`` rises once the top has loaded
 that reload. After both resets the registers hold their reset values (L = 256, wrap 0, data set start 0, every seed
 0xACE1). While ``test_mode`` is high both synchronizers are bypassed, and the reset pins act directly, except that
-the core end of each configuration crossing still takes the ring reset through its own synchronizer.
+both ends of each configuration crossing and the ring end of each status crossing still take the other domain's reset
+through their own synchronizers.
 
 Timing exceptions
 -----------------
@@ -1041,8 +1042,8 @@ analysis sets each mode and holds the clocks and inputs that the mode does not u
 
 * Both resets are asserted asynchronously. In functional mode they meet only the synchronizers, and in test mode
   they pass the bypass straight from the tester.
-* ``clk`` and ``ring_clk`` meet only at the toggle synchronizers, their held words and the synchronizer through which
-  each configuration crossing's core end sees the ring reset. One core period keeps each held word settled before the
+* ``clk`` and ``ring_clk`` meet only at the toggle synchronizers, their held words and the synchronizers through which
+  each end of a crossing sees the other domain's reset. One core period keeps each held word settled before the
   other side loads it, two or three synchronizer stages later.
 * The scan inputs reach only scan data pins, which ``scan_en`` low deselects, and a group's scan outputs are held low
   by its AND with ``scan_en`` outside shift. Both are read only in shift, so in functional and capture mode their

@@ -319,6 +319,8 @@ which it is applied.
 ``cw_ready`` is low in every cycle in which any of these holds:
 
 * ``rst_n`` is asserted.
+* From the cycle after the fourth ``clk`` edge after ``ring_rst_n`` falls until the top has loaded the reload that
+  follows.
 * Either reset has ended and the top has not yet loaded the reload of its configuration that follows it.
 * The set buffer's 256-column ring has no room.
 * The set's first word is due and the tag FIFO already holds four sets.
@@ -519,8 +521,9 @@ Configuration and status transfer
 Configuration registers are written only by the ring and status registers only by the core. A node keeps its
 writable registers in the ring domain. After every write it copies all of them, with the start flag, into a hold
 register and toggles a request. The core side synchronizes the request in three flops, loads the whole hold register
-into its core copy in one cycle and returns an acknowledge through two flops. The hold register does not change
-while a transfer is in flight and keeps its value through either reset. The core copy holds a write 2 ``ring_clk``
+into its core copy in one cycle and returns an acknowledge through three flops. The hold register does not change
+while a transfer is in flight and keeps its value through either reset, but for a launch due at the edge at which a
+ring reset arrives, which the core never loads. The core copy holds a write 2 ``ring_clk``
 periods plus 3 to 4 ``clk`` periods after the edge at which the addressed node registers byte 2 (Track formatter
 specification, Configuration transfer).
 
@@ -535,7 +538,8 @@ the count is loaded carries the start value. A change of LENGTH or WRAP alone, a
 continue the count.
 
 Status crosses the other way. The core captures its status into a hold register, toggles a request and captures
-again after every acknowledge. A read of a status register returns the value of the last completed status transfer.
+again after every acknowledge. The ring side synchronizes the request in three flops and the core side the
+acknowledge in two. A read of a status register returns the value of the last completed status transfer.
 PAIRS_LOW and PAIRS_HIGH are read in separate packets, which can return bytes of different transfers.
 
 Scan and test
@@ -589,9 +593,9 @@ enable is off. ``scan_out`` is low whenever ``scan_en`` is low. The protocol for
 Resets
 ------
 
-Each reset is asserted asynchronously and must last at least 160 ns with both clocks running. The ring side sees
-the core reset through a synchronizer of its own and the core side sees the ring reset likewise. In each
-configuration crossing that synchronizer clears the core end at ``clk`` edges.
+Each reset is asserted asynchronously and must last at least 160 ns with both clocks running. Both ends of each
+configuration crossing, and the ring end of each status crossing, see the other domain's reset through a synchronizer,
+as a clear at their own clock's edges. The status handshake takes only the ring reset.
 
 .. list-table::
    :header-rows: 1
@@ -602,7 +606,8 @@ configuration crossing that synchronizer clears the core end at ``clk`` edges.
    * - ``rst_n``
      - Every core register of the top and the groups returns to its reset value. Sets and pairs in flight are lost,
        ``cw_ready`` and every ``chan_valid`` go low, the credit counters return to four and the core copies of the
-       configuration return to their reset values and are marked not loaded. The ring registers keep their values.
+       configuration return to their reset values and are marked not loaded. The ring registers keep their values,
+       but the status registers are cleared at ``ring_clk`` edges (see Where requests meet).
    * - ``ring_rst_n``
      - Every ring register returns to its reset value, and ``ring_out`` and ``ring_out_frame`` are held low.
        Packets that enter the ring meanwhile are lost. The data path continues and a set in progress keeps its tag.
@@ -611,12 +616,14 @@ configuration crossing that synchronizer clears the core end at ``clk`` edges.
        reset. A configuration transfer in flight that the core loads at the first or second edge is applied.
        In silicon the fall can reach a crossing up to one edge later than these counts give.
    * - either
-     - Both ends of every crossing return to idle. When both domains have left reset, every node sends a full
-       reload of its registers to the core. ``cw_ready`` stays low until the top has loaded its reload, and a
-       group reads no new pair from its pair buffer until it has loaded its own.
+     - Both ends of every configuration crossing return to idle, and a ring reset idles every status crossing as
+       well. When both domains have left reset, every node sends a full reload of its registers to the core.
+       ``cw_ready`` stays low until the top has loaded its reload, and a group reads no new pair from its pair
+       buffer until it has loaded its own, but for the first three ``clk`` edges after ``ring_rst_n`` falls (see
+       the ``ring_rst_n`` row).
 
-After a ring reset the reload carries the registers' reset values, so the next set to start and the next pair of each
-group use L = 256, wrap 0 and seeds 0xACE1, and the data set count continues, unless a start flag loaded before the
+After a ring reset the reload carries the registers' reset values, so the first set to start and the first pair of each
+group after the reload is loaded use L = 256, wrap 0 and seeds 0xACE1, and the data set count continues, unless a start flag loaded before the
 reset, or at the first two ``clk`` edges after it falls, is still to be applied, whose value then loads the count. After a core reset the reload carries the values
 written before it and loads the data set count with the start value. Every node, the top's included, is reset through
 the distribution registers and leaves ring reset at the same ``ring_clk`` edge, the fourth rising edge after
@@ -673,13 +680,14 @@ Where requests meet
        transfer still reaches the core if the core loads it at the first or second ``clk`` edge after
        ``ring_rst_n`` falls.
    * - Ring read of a status register while ``rst_n`` is asserted
-     - Returns the register's reset value (0), because either reset clears the ring side of every status transfer.
-       The byte of a read that the node registers at the ``ring_clk`` edge at which this clear arrives can mix
-       bits of the old value with 0. Status transfers resume when both domains have left reset, and the register then returns the first value
-       transferred after it.
+     - Returns the value of the last completed status transfer or the register's reset value (0), never a mix
+       within a byte, because the core reset clears the ring end of every status crossing at ``ring_clk`` edges.
+       Which of the two a read returns, and when the register returns the core's status again, follows from the
+       edges given in Track formatter specification, Resets.
    * - Either reset asserted during a configuration or status transfer
-     - The transfer is dropped, except a configuration transfer that the core loads at the first or second
-       ``clk`` edge after ``ring_rst_n`` falls, which is applied. Both ends return to idle and a full reload follows
-       when both domains have left reset.
+     - A configuration transfer is dropped, unless the core loads it at the first or second ``clk`` edge after
+       ``ring_rst_n`` falls, and a full reload follows when both domains have left reset. A status transfer is
+       dropped at a ring reset. At a core reset alone it still completes if the ring end loads it before its clear
+       (Track formatter specification, Resets).
    * - ``cw_valid`` in the first cycle after either reset ends
      - Not taken, because ``cw_ready`` stays low until the top's reload is loaded.

@@ -312,9 +312,9 @@ A node holds its writable registers in the ring domain. After every write, it co
 into a hold register and toggles a request, unless a transfer is already in flight, in which case it sends another
 transfer as soon as that one is acknowledged. The core side passes the request through a three-flop synchronizer,
 loads the hold register into its core copy in one cycle, so core logic sees a whole update at once, and toggles an
-acknowledge back through a two-flop synchronizer. The hold register does not change while a transfer is in flight.
-It has no reset and is loaded only by a launch, and nothing is launched while the ring end is in reset, so a transfer
-in flight finds it unchanged. A launch due at the edge at which a reset arrives can leave any value in it, but the
+acknowledge back through a three-flop synchronizer. The hold register does not change while a transfer is in flight.
+It has no reset and is loaded only by a launch, and nothing is launched while the ring end is in reset or cleared, so
+a transfer in flight finds it unchanged. A launch due at the edge at which a ring reset arrives can leave any value in it, but the
 reset clears that launch's request, and the core never loads it. The core then applies the loaded copy at a set boundary (top) or when a
 pair's first address is read (group). The request's synchronizer has one flop more than the synchronizer through which
 the core end sees a ring reset (see Resets), because a ring reset clears the request at once. The core end is then
@@ -340,11 +340,12 @@ Depending on the phase between the clocks, the fourth ``clk`` edge after N + 2 c
 periods after edge N, 102.5 to 110 ns at 40 and 7.5 ns. In simulation a ``clk`` edge that coincides with N + 2 does
 not take the request. In silicon the setup time of the first synchronizer flop decides which edge takes it, which
 moves both ends of the range by less than a flop's setup and clock-to-output time. The acknowledge reaches the ring
-side at the second ``ring_clk`` edge after the load, so a write that meets a transfer in flight leaves with the
-next transfer, three ``ring_clk`` edges after the one before it at the earliest.
+side at the third ``ring_clk`` edge after the load, so a write that meets a transfer in flight leaves with the
+next transfer, four ``ring_clk`` edges after the one before it at the earliest.
 
 Status crosses the other way in the same manner: the core side captures its status registers into a hold register,
-toggles a request, and captures again after each acknowledge. A read of a configuration register returns the ring
+toggles a request, and captures again after each acknowledge. The ring side passes the request through a three-flop
+synchronizer and the core side the acknowledge through a two-flop one. A read of a configuration register returns the ring
 domain's value, and a read of a status register returns the last status transferred.
 
 Resets
@@ -360,9 +361,9 @@ so no scanned register can reset a group during shift. Each reset must be assert
 =================== =========================================================================================
 Reset               Effect
 =================== =========================================================================================
-``rst_n``           Every core-domain register of the top and the groups returns to its reset value. Sets and pairs in flight are lost, ``cw_ready`` and every ``chan_valid`` go low, the credit counters return to four and the core copies of the configuration return to their reset values and are marked not loaded. The ring domain's registers keep their values.
-``ring_rst_n``      Every ring-domain register but the configuration crossings' hold registers returns to its reset value and ``ring_out`` and ``ring_out_frame`` are held low. A set or pair in progress continues with its tag, but the next set is not accepted and the next pair is not read until the reload has been loaded.
-either              Both ends of every handshake between the domains return to idle. When both ends have left reset, the ring side sends a full reload of its registers to the core, and ``cw_ready`` stays low until the top's reload is loaded. A group reads no pair until its own reload is loaded.
+``rst_n``           Every core-domain register of the top and the groups returns to its reset value, but the core ends of the status crossings, which take only the ring reset. Sets and pairs in flight are lost, ``cw_ready`` and every ``chan_valid`` go low, the credit counters return to four and the core copies of the configuration return to their reset values and are marked not loaded. The ring domain's registers keep their values, but the status registers are cleared at ``ring_clk`` edges (see below).
+``ring_rst_n``      Every ring-domain register but the configuration crossings' hold registers returns to its reset value and ``ring_out`` and ``ring_out_frame`` are held low. A set or pair in progress continues with its tag, but no new set starts after the fourth ``clk`` edge after the fall, and no new pair after the third, until the reload has been loaded.
+either              Both ends of every configuration handshake return to idle, and a ring reset idles every status handshake as well. When both ends have left reset, the ring side sends a full reload of its registers to the core, and ``cw_ready`` stays low until the top's reload is loaded. A group reads no pair until its own reload is loaded, but for the first three ``clk`` edges after ``ring_rst_n`` falls (see below).
 =================== =========================================================================================
 
 The distribution registers are cleared asynchronously by the same reset, so assertion reaches every register of the
@@ -370,13 +371,17 @@ domain at once, without a clock. Every ring node, the top's included, is reset t
 all nodes leave reset at the same ``ring_clk`` edge, the fourth rising edge after ``ring_rst_n`` rises. A packet whose
 first byte the top's node registers at the fifth rising edge after ``ring_rst_n`` rises, or later, is handled.
 Packets whose first byte is registered earlier are lost whole. A frame strobe on its way when ``rst_n`` is
-asserted is lost with it. The ring side of every crossing sees the core reset through a reset synchronizer of its own,
-and the core side of every status crossing sees the ring reset likewise, so a reset of one domain alone never leaves
-the two copies different.
+asserted is lost with it.
 
-The core end of each configuration crossing sees the ring reset through a two-flop synchronizer instead, as a clear at
-``clk`` edges, because core registers that only ``rst_n`` clears sample its outputs. Counting the first ``clk`` edge
-after ``ring_rst_n`` falls as edge 1, the core copy is marked not loaded at edge 3 and keeps its values until the
+Both ends of each configuration crossing, and the ring end of each status crossing, see the other domain's reset
+through a two-flop synchronizer, as a clear at their own clock's edges, because registers that only their own domain's
+reset clears sample their outputs. The status handshake, its hold register included, takes only the ring reset, which
+reaches its core end through a reset synchronizer in the ``clk`` domain. That end feeds only the ring end, which the
+same reset clears. A reset of one domain alone therefore reaches the other domain's logic only at that domain's clock
+edges, and the full reload that follows it makes the two copies equal again.
+
+At a ring reset, counting the first ``clk`` edge after ``ring_rst_n`` falls as edge 1, the core end of each
+configuration crossing is cleared and its copy marked not loaded at edge 3, and the copy keeps its values until the
 reload is loaded. A pair whose address 0 is read at edge 1, 2 or 3 is therefore read whole with the configuration from
 before the reset, and so is a set whose first word is accepted at edge 1, 2, 3 or 4, since ``cw_ready`` is a register.
 No later pair or set starts before the reload is loaded. A transfer already in flight when the reset falls is loaded
@@ -385,21 +390,43 @@ dropped. In silicon the fall reaches each crossing's synchronizer through the to
 group, its reset pin, within the 7.5 ns that the constraints allow, so each of these edges can come one later, and
 the top and a group can count them one apart.
 
-A reset of the ring domain alone leaves the core's status as it is, and the ring side of every status crossing reads 0
-until the first transfer after the reset. That transfer is loaded at the ninth ``ring_clk`` edge after ``ring_rst_n``
-rises. The crossing's reset ends with the nodes' reset at the fourth edge, its ring end leaves reset through its own
-reset synchronizer at the sixth, and the request passes its synchronizer at the seventh and eighth edges. The core end
-leaves reset at the second ``clk`` edge after the fourth ``ring_clk`` edge and captures its status at the third,
-before the fifth ``ring_clk`` edge. The next transfer is loaded at the twelfth edge. A status read whose byte 2 the
-node registers at the tenth edge or later therefore returns the core's status as it stood after the release.
+The ring end of a configuration crossing is cleared from the third ``ring_clk`` edge after ``rst_n`` falls, launches
+nothing while it is cleared, and sends the full reload at the third ``ring_clk`` edge after the core reset rises at
+the crossing. In silicon either edge can come one later. Its acknowledge passes three flops, one more than the clear, because a core reset clears the acknowledge at once, so the
+cleared acknowledge never starts a launch.
+
+A reset of the ring domain alone leaves the pair counts and the top's in-progress bit as they are, but the top's
+loaded bit (STATUS bit 0) falls with the core copy's mark at the third ``clk`` edge after the fall. The ring side of
+every status crossing reads 0 until the first transfer after the reset. That transfer is loaded at the eighth ``ring_clk`` edge after ``ring_rst_n``
+rises. The crossing's ring end leaves reset with the nodes at the fourth edge, and the request passes its three-flop
+synchronizer at the fifth, sixth and seventh edges. The core end leaves reset at the second ``clk`` edge after the
+fourth ``ring_clk`` edge and captures its status at the third, before the fifth ``ring_clk`` edge. The next transfer
+is loaded at the twelfth edge. A status read whose byte 2 the node registers at the ninth edge or later therefore
+returns the core's status as it stood after the release. The top's loaded bit is still 0 in the first transfer,
+captured before the reload launched at the seventh edge is loaded, and set in the one loaded at the twelfth. In silicon each of
+these edges can come one later, because the release reaches a group's core end through its pin within 7.5 ns and the
+first flop of its synchronizer can resolve one ``clk`` edge late.
+
+A reset of the core domain alone clears the ring end of every status crossing at ``ring_clk`` edges. Counting the
+first ``ring_clk`` edge after ``rst_n`` falls as edge 1, the ring end is cleared at edge 3, so a status read whose
+byte 2 the node registers at edge 1, 2 or 3 returns the value of the last completed transfer, which can be one that
+was in flight when the reset fell, and a read at edge 4 or later returns 0. The status handshake runs on through the
+reset, but the ring end takes no transfer until its clear ends, at the second ``ring_clk`` edge after the core reset
+rises at the crossing. The top's synchronizer raises the core reset at the second ``clk`` edge after ``rst_n`` rises,
+and a group's pin follows two ``clk`` edges later. A status captured while the reset clears it passes the request's
+three flops, one more than the clear, so it reaches the ring end only while the clear holds it there and is
+acknowledged without being taken. After the clear, a read returns a status captured after the fall, which is the core's
+reset status until that status changes. In silicon the fall reaches each ring end through the core reset's distribution within the
+7.5 ns that the constraints allow, so edges 1 to 3 can come one later.
 
 While ``test_mode`` is high, the bypass multiplexers of the reset synchronizers and of the distribution take each
-reset port straight to every register of its domain, the top's ring node, every group, both ends of every status
-crossing and the ring end of every configuration crossing included. The core end of a configuration crossing takes
-the ring reset through its synchronizer in test mode too, at the third ``clk`` edge as above. A reset then has the
-effects given in the table above, but every register of the domain leaves it as the port rises. The release edges given in this section (the fourth and the ninth ``ring_clk`` edge) therefore hold in
-functional mode only. With the clocks running, the tester releases a reset in test mode between clock edges, because
-no synchronizer stands in front of the registers.
+reset port straight to every register of its domain, the top's ring node, every group and the core end of every
+status crossing included. Both ends of a configuration crossing and the ring end of a status crossing take the other
+domain's reset through their synchronizers in test mode too, at the edges given above. A reset then has the
+effects given in the table above, but every register of the domain leaves it as the port rises. The release edges given in this section (the fourth and the eighth ``ring_clk`` edge after ``ring_rst_n`` rises) therefore hold in
+functional mode only. With the clocks running, the tester releases a reset in test mode clear of the edges of both
+clocks, because no synchronizer stands in front of the registers and the ring reset reaches the status crossings' core
+ends, which ``clk`` clocks.
 
 Clocks, modes and test
 ----------------------

@@ -104,7 +104,6 @@ package formatter_scoreboard_pkg;
     real ring_reset_asserted;
     real last_reset_release;
     real core_release;
-    bit count_renewed[int];
 
     function new(real period, real ring_period);
       period_ns = period;
@@ -267,10 +266,9 @@ package formatter_scoreboard_pkg;
         fail($sformatf("%s read %0d, expected a count from %0d to %0d", name, value, oldest, newest));
     endfunction
 
-    // Soon after a core reset a count may still show its value from before the reset, but only until it has
-    // shown a count since the reset. One more than the pairs seen covers a strobe issued and not yet seen.
-    function void check_recent_count(string name, real times[$], bit high, int key, bit [7:0] value,
-                                     real pass_time);
+    // From the release of a core reset a count shows only values counted since the reset. One more than the pairs
+    // seen covers a strobe issued and not yet seen.
+    function void check_recent_count(string name, real times[$], bit high, bit [7:0] value, real pass_time);
       int newest;
       bit found;
       newest = count_before(times, pass_time) + 1;
@@ -278,11 +276,9 @@ package formatter_scoreboard_pkg;
       for (int c = 0; c <= newest; c++)
         if ((high ? 8'(c >> 8) : 8'(c)) == value)
           found = 1'b1;
-      if (found)
-        count_renewed[key] = 1'b1;
-      else if (count_renewed.exists(key))
-        fail($sformatf("%s read %0d after it had shown a count since the core reset of %0.1f ns (0 to %0d)", name,
-                       value, core_release, newest));
+      if (!found)
+        fail($sformatf("%s read %0d after the core reset of %0.1f ns, expected a count from 0 to %0d", name, value,
+                       core_release, newest));
     endfunction
 
     function void check_status(int node, bit [7:0] address, bit [7:0] value, real pass_time);
@@ -293,10 +289,9 @@ package formatter_scoreboard_pkg;
           return;
         if (node != TOP_NODE)
           check_recent_count($sformatf("group %0d PAIRS", node), group_done_times[node],
-                             address == GROUP_PAIRS_HIGH_ADDRESS, 256 * node + int'(address), value, pass_time);
+                             address == GROUP_PAIRS_HIGH_ADDRESS, value, pass_time);
         else if (address != STATUS_ADDRESS)
-          check_recent_count("top PAIRS", strobe_times, address == TOP_PAIRS_HIGH_ADDRESS,
-                             256 * node + int'(address), value, pass_time);
+          check_recent_count("top PAIRS", strobe_times, address == TOP_PAIRS_HIGH_ADDRESS, value, pass_time);
         return;
       end
       if (node == TOP_NODE) begin
@@ -351,7 +346,6 @@ package formatter_scoreboard_pkg;
       end
       last_reset_release = $realtime;
       core_release = $realtime;
-      count_renewed.delete();
     endfunction
 
     function void ring_reset_begin();

@@ -1105,6 +1105,7 @@ module track_formatter_tb;
   endtask
 
   task automatic run_core_reset();
+    int status_edges[$] = '{3, 1, 5, 2, 4};
     longint base;
 
     // mid-set at the input, after an odd number of writes at each node
@@ -1156,6 +1157,13 @@ module track_formatter_tb;
     wait_input_done();
     drain_and_check();
     read_counts_after_resets(10);
+
+    // status reads around a core reset's fall, PAIRS_LOW and STATUS at each edge
+    foreach (status_edges[i]) begin
+      read_status_around_core_reset(STATUS_ADDRESS, status_edges[i]);
+      read_status_around_core_reset(TOP_PAIRS_LOW_ADDRESS, status_edges[i]);
+    end
+    drain_and_check();
   endtask
 
   // Each node's pair count is read in back-to-back packets from the first ring cycle after core resets that fall
@@ -1182,6 +1190,108 @@ module track_formatter_tb;
       ring_flush();
     end
     drain_and_check();
+  endtask
+
+  // A core reset falls between ring_clk edges while idle, around a read of PAIRS_LOW or STATUS whose byte 2 the
+  // top's node registers at the given ring_clk edge after the fall. The top's synchronizer takes the fall to the
+  // status crossing at once, so a read at edges 1 to 3 returns the value from before the reset and a later one 0.
+  // From the release on, PAIRS_LOW reads 0 until the first strobe and STATUS reads 0 until the reload has been
+  // loaded, and each then reads its new value.
+  task automatic read_status_around_core_reset(bit [7:0] address, int read_edge);
+    bit [7:0] first;
+    bit [7:0] old_value;
+    bit [7:0] new_value;
+    bit [7:0] expected;
+    bit [7:0] value;
+    int ids[$];
+    int fall_id;
+    int id;
+    bit known;
+    real origin;
+    real registered;
+    real fall;
+    real released;
+    real ready_edge;
+    real change;
+    real earliest;
+    real latest;
+    string what;
+
+    // a changed status is captured at the latest one transfer, four ring_clk periods, after the change, and the
+    // transfer is loaded at the fourth edge after its capture
+    earliest = 4.0 * RING_PERIOD_NS - period_ns;
+    latest = 9.0 * RING_PERIOD_NS + 2.0 * period_ns;
+    first = {1'b0, 4'b0000, 3'(TOP_NODE)};
+    what = (address == STATUS_ADDRESS) ? "STATUS" : "PAIRS_LOW";
+
+    // a count that differs from step to step, settled on the ring side
+    for (int s = 0; s <= read_edge % 3; s++)
+      enqueue_set(1);
+    wait_input_done();
+    wait_quiet();
+    ring_flush();
+    old_value = (address == STATUS_ADDRESS) ? 8'h01 : 8'(board.sets.size());
+    new_value = 8'h01;
+    ring_expect(TOP_NODE, address, old_value, {what, " before a core reset"});
+
+    // byte 0 at the eighth falling edge from here, so byte 2 is registered at the rising edge 10.5 periods on
+    @(negedge ring_clk);
+    wait_ns(5.0);
+    origin = last_ring_fall;
+    registered = origin + 10.5 * RING_PERIOD_NS;
+    fall = registered - RING_PERIOD_NS * (real'(read_edge - 1) + 0.3 + 0.3 * real'($urandom_range(100)) / 100.0);
+    ready_edge = 0.0;
+    fork
+      begin
+        core_safe_moment(fall);
+        fall = $realtime;
+        assert_resets(1'b1, 1'b0);
+        flush_input();
+        wait_ns(RESET_NS);
+        released = $realtime;
+        release_resets(1'b1, 1'b0);
+        while (cw_ready !== 1'b1)
+          @(negedge clk);
+        ready_edge = last_clk_rise;
+        if (address != STATUS_ADDRESS)
+          enqueue_set(1);
+      end
+    join_none
+    wait_until(origin + 8.0 * RING_PERIOD_NS - 10.0);
+    ring_send(first, address, 8'($urandom), 3, 1'b1, fall_id);
+
+    // then reads back to back through the reset and after it, with one set offered once cw_ready is up
+    do begin
+      ring_send(first, address, 8'($urandom), 3, 1'b1, id);
+      ids.push_back(id);
+      while (!ring_driven.exists(id))
+        @(negedge ring_clk);
+      known = (address == STATUS_ADDRESS) ? (ready_edge > 0.0) : (board.strobe_times.size() > 0);
+      if (known)
+        change = (address == STATUS_ADDRESS) ? ready_edge - period_ns : board.strobe_times[0];
+    end while (!known || ring_driven[id] + RING_PERIOD_NS / 2.0 < change + latest);
+    while (!ring_results.exists(id))
+      @(negedge ring_clk);
+
+    if (registered - fall <= RING_PERIOD_NS * real'(read_edge - 1) || registered - fall >= RING_PERIOD_NS * read_edge)
+      fail($sformatf("core reset at %0.1f ns missed its place before ring_clk edge %0d", fall, read_edge));
+    expected = (read_edge <= 3) ? old_value : 8'h00;
+    if (ring_results[fall_id] != expected)
+      fail($sformatf("%s read at ring_clk edge %0d after a core reset at %0.1f ns returned %h, expected %h", what,
+                     read_edge, fall, ring_results[fall_id], expected));
+    foreach (ids[i]) begin
+      registered = ring_driven[ids[i]] + RING_PERIOD_NS / 2.0;
+      value = ring_results[ids[i]];
+      if (value == 8'h00 && registered >= change + latest)
+        fail($sformatf("%s still 00 when read %0.1f ns after its change from the core reset's value", what,
+                       registered - change));
+      else if (value == new_value && registered < change + earliest)
+        fail($sformatf("%s reads %h at %0.1f ns, %0.1f ns after a core reset's fall, before its change can cross",
+                       what, value, registered, registered - fall));
+      else if (value != 8'h00 && value != new_value)
+        fail($sformatf("%s reads %h after a core reset, expected 00 or %h", what, value, new_value));
+    end
+    wait_input_done();
   endtask
 
   // Every track has at most three bytes of set n left to send, so the pair buffer has read the whole pair and
@@ -1243,11 +1353,12 @@ module track_formatter_tb;
 
   // A ring reset while idle, released 5 ns after a falling ring_clk edge, and a read of the top's PAIRS_LOW whose
   // byte 2 the top node takes at the given ring_clk edge after the release. The first status transfer after the
-  // reset is loaded at the ninth edge and the next one at the twelfth, and the first already carries the core's
-  // count, which a ring reset leaves as it was.
+  // reset is loaded at the eighth edge, so a read at that edge or before returns 0, and that transfer already
+  // carries the core's count, which a ring reset leaves as it was.
   task automatic read_count_after_ring_reset(int read_edge);
     int id;
     bit [7:0] count;
+    bit [7:0] expected;
     real released;
 
     wait_quiet();
@@ -1267,9 +1378,10 @@ module track_formatter_tb;
     ring_send({1'b0, 4'b0000, 3'(TOP_NODE)}, TOP_PAIRS_LOW_ADDRESS, 8'($urandom), 3, 1'b1, id);
     while (!ring_results.exists(id))
       @(negedge ring_clk);
-    if (ring_results[id] != count)
+    expected = (read_edge >= 9) ? count : 8'h00;
+    if (ring_results[id] != expected)
       fail($sformatf("top PAIRS_LOW read at ring_clk edge %0d after a ring reset returned %h, expected %h", read_edge,
-                     ring_results[id], count));
+                     ring_results[id], expected));
     ring_flush();
   endtask
 
@@ -1478,7 +1590,8 @@ module track_formatter_tb;
     ring_expect(TOP_NODE, WRAP_ADDRESS, 8'h00, "WRAP after ring reset");
     ring_expect(TOP_NODE, LENGTH_ADDRESS, 8'hFF, "LENGTH after ring reset");
     ring_expect(1, 8'h04, 8'hE1, "seed after ring reset");
-    read_count_after_ring_reset(11);
+    read_count_after_ring_reset(8);
+    read_count_after_ring_reset(9);
 
     // output mid-pair with the input idle, after an even number of writes
     ring_write(TOP_NODE, LENGTH_ADDRESS, 8'd31);
@@ -1919,6 +2032,7 @@ module track_formatter_tb;
 
     // about three times the simulated time that each test needs
     case (test_name)
+      "core_reset": watchdog_ns = 500.0e3;
       "reset_min": watchdog_ns = 900.0e3;
       "ring_reset": watchdog_ns = 1000.0e3;
       "ring_traffic": watchdog_ns = 400.0e3;

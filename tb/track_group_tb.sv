@@ -149,9 +149,13 @@ module track_group_tb;
   end
 
   real last_clk_rise = 0.0;
+  real last_ring_rise = 0.0;
 
   always @(posedge clk)
     last_clk_rise = $realtime;
+
+  always @(posedge ring_clk)
+    last_ring_rise = $realtime;
 
   // frame strobes, each after frame_ready has been low since the last and then high for a random number of cycles
 
@@ -197,6 +201,7 @@ module track_group_tb;
 
   int strobe_cycle = 0;
   int pairs_done[LANES] = '{default: 0};
+  real last_beat_edge = 0.0;
   bit_stream_t received[LANES];
 
   always begin
@@ -259,6 +264,7 @@ module track_group_tb;
         fail($sformatf("lane %0d pair %0d (L=%0d) differs from the model", k, n, tags[n].length));
       received[k].delete();
       pairs_done[k]++;
+      last_beat_edge = $realtime + 0.05;
     end
   endtask
 
@@ -304,6 +310,13 @@ module track_group_tb;
           done = pairs_done[k];
     end while (done < tags.size());
   endtask
+
+  function automatic bit all_pairs_done();
+    foreach (pairs_done[k])
+      if (pairs_done[k] < tags.size())
+        return 1'b0;
+    return 1'b1;
+  endfunction
 
   task automatic run_frame_strobe();
     int lengths[$] = '{1, 1, 2, 1, 3, 7, 1, 2, 16, 1};
@@ -372,8 +385,11 @@ module track_group_tb;
   task automatic run_ring_reset_read();
     int read_edges[$] = '{3, 4, 0, 1, 5, 2, 6, 4, 3};
     int lengths[$] = '{4, 1, 2, 3, 4, 1, 2, 3, 2};
+    int status_edges[$] = '{4, 5, 3, 6};
     bit [15:0] old_seeds[LANES];
     bit [7:0] value;
+    bit [7:0] expected;
+    real rise_edge;
     int victim;
     int step_errors;
     real edge_zero;
@@ -444,7 +460,126 @@ module track_group_tb;
     ring_read(GROUP_PAIRS_LOW_ADDRESS, value);
     if (value != 8'(tags.size()))
       fail($sformatf("PAIRS_LOW reads %0d after %0d pairs", value, tags.size()));
-    $display("%0d ring resets around the read of a pair, %0d pairs", read_edges.size(), tags.size());
+
+    // The first status transfer after a ring reset is loaded at the eighth ring_clk edge after the top's port
+    // rises. The group's pin rises just after the fourth, so that is the fourth edge after the pin, and a read
+    // registered at the fifth or later returns the count.
+    foreach (status_edges[i]) begin
+      @(posedge ring_clk);
+      #(RING_PERIOD_NS * (0.2 + 0.6 * real'($urandom_range(100)) / 100.0));
+      ring_rst_n = 1'b0;
+      #(RESET_NS);
+      @(posedge ring_clk);
+      #(1.0);
+      ring_rst_n = 1'b1;
+      rise_edge = last_ring_rise;
+      seeds = '{LANES{SEED_RESET}};
+      wait_until(rise_edge + RING_PERIOD_NS * real'(status_edges[i] - 3) + 2.0);
+      ring_read(GROUP_PAIRS_LOW_ADDRESS, value);
+      expected = (status_edges[i] >= 5) ? 8'(tags.size()) : 8'h00;
+      if (value != expected)
+        fail($sformatf("PAIRS_LOW read at ring_clk edge %0d after the ring reset pin rose returned %h, expected %h",
+                       status_edges[i], value, expected));
+    end
+    $display("%0d ring resets around the read of a pair, %0d pairs, %0d status reads after a ring reset",
+             read_edges.size(), tags.size(), status_edges.size());
+  endtask
+
+  // A core reset falls between ring_clk edges around a read of PAIRS_LOW, with every lane idle. Counting the first
+  // ring_clk edge after the fall as edge 1, a read whose byte 2 the node registers at edges 1 to 3 returns the
+  // count from before the reset and a later one returns 0. Through the reset and after it the count reads 0 until
+  // the next pair has been counted, and then its new value.
+  task automatic run_core_reset_read();
+    int read_edges[$] = '{3, 4, 1, 6, 2, 5};
+    int counted;
+    int step_errors;
+    bit [7:0] old_count;
+    bit [7:0] expected;
+    bit [7:0] value;
+    real origin;
+    real registered;
+    real fall;
+    real released;
+    real earliest;
+    real latest;
+    bit uncounted;
+
+    // A changed count is captured at the latest one transfer, four ring_clk periods, after it is counted, and the
+    // transfer is loaded at the fourth edge after its capture. The count follows the last beat at the next clk edge.
+    latest = 9.0 * RING_PERIOD_NS + 2.0 * period_ns;
+    earliest = 4.0 * RING_PERIOD_NS;
+
+    slice_gaps = 1'b0;
+    counted = 0;
+    foreach (read_edges[i]) begin
+      step_errors = errors;
+
+      // a count that differs from step to step, settled on the ring side
+      for (int p = 0; p < 1 + i % 3; p++) begin
+        queue_pair(1 + $urandom_range(2), 16'($urandom), 8'($urandom));
+        counted++;
+      end
+      wait_pairs_done();
+      #(latest);
+      ring_read(GROUP_PAIRS_LOW_ADDRESS, value);
+      if (value != 8'(counted))
+        fail($sformatf("step %0d: PAIRS_LOW reads %0d before the core reset, expected %0d", i, value, counted));
+
+      // byte 0 at the eighth falling edge from here, so byte 2 is registered at the rising edge 10.5 periods on
+      old_count = 8'(counted);
+      @(negedge ring_clk);
+      origin = $realtime;
+      registered = origin + 10.5 * RING_PERIOD_NS;
+      fall = registered - RING_PERIOD_NS * (real'(read_edges[i] - 1) + 0.2 + 0.6 * real'($urandom_range(100)) / 100.0);
+      released = 0.0;
+      fork
+        begin
+          wait_until(fall);
+          rst_n = 1'b0;
+          wait_until(fall + RESET_NS);
+          @(posedge clk);
+          #(1.0);
+          rst_n = 1'b1;
+          counted = 1;
+          queue_pair(1 + $urandom_range(2), 16'($urandom), 8'($urandom));
+          released = $realtime;
+        end
+      join_none
+      wait_until(origin + 7.5 * RING_PERIOD_NS);
+      ring_read(GROUP_PAIRS_LOW_ADDRESS, value);
+      expected = (read_edges[i] <= 3) ? old_count : 8'h00;
+      if (value != expected)
+        fail($sformatf("step %0d: PAIRS_LOW read at ring_clk edge %0d after the core reset returned %h, expected %h",
+                       i, read_edges[i], value, expected));
+
+      // reads back to back through the reset and after it, until the pair sent at the release has had time to cross
+      do begin
+        ring_read(GROUP_PAIRS_LOW_ADDRESS, value);
+        registered = $realtime - RING_PERIOD_NS / 2.0;
+        uncounted = released == 0.0 || registered < released || !all_pairs_done();
+        if (value == 8'h00) begin
+          if (!uncounted && registered >= last_beat_edge + latest)
+            fail($sformatf("step %0d: PAIRS_LOW still 0 when read %0.1f ns after the first pair's last beat", i,
+                           registered - last_beat_edge));
+        end
+        else if (value == 8'h01) begin
+          if (uncounted || registered < last_beat_edge + earliest)
+            fail($sformatf("step %0d: PAIRS_LOW reads 1 at %0.1f ns, before the first pair can have crossed", i,
+                           registered));
+        end
+        else
+          fail($sformatf("step %0d: PAIRS_LOW reads %h at %0.1f ns, after the core reset, expected 0 or 1", i, value,
+                         registered));
+      end while (released == 0.0 || !all_pairs_done() || registered < last_beat_edge + latest);
+      if (errors > step_errors)
+        $display("  step %0d: core reset fell at %0.1f ns and rose at %0.1f ns, read due at ring_clk edge %0d after it",
+                 i, fall, released, read_edges[i]);
+    end
+
+    repeat (20) @(negedge clk);
+    if (credits != CREDITS || credits_returned != slices_sent)
+      fail($sformatf("%0d slices sent and %0d credits returned", slices_sent, credits_returned));
+    $display("%0d core resets around a read of the pair count, %0d pairs", read_edges.size(), tags.size());
   endtask
 
   initial begin
@@ -473,6 +608,7 @@ module track_group_tb;
       "frame_strobe": run_frame_strobe();
       "seed_load": run_seed_load();
       "ring_reset_read": run_ring_reset_read();
+      "core_reset_read": run_core_reset_read();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     finish_run();

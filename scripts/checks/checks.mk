@@ -33,12 +33,12 @@ IR_SHARE_track_formatter ?= 1.1
 IR_TOTAL ?= 2.0
 HOLD_AREA_PCT ?= 8
 
-.PHONY: exceptions check-own check-scan check-xprop check-flat-timing check-clock-slew check-phases check-scan-en check-hold-area \
-  check-ir-shift check-tm2 check-group-power check-ir-workload check-own-faults tree-latency clock-power power-report \
-  clock-picture
+.PHONY: exceptions check-own check-scan check-xprop check-crossing-resets check-flat-timing check-clock-slew check-phases \
+  check-scan-en check-hold-area check-ir-shift check-tm2 check-group-power check-ir-workload check-own-faults tree-latency \
+  clock-power power-report clock-picture
 
-check-own: check-scan check-xprop check-flat-timing check-clock-slew check-phases check-scan-en check-hold-area check-ir-shift \
-  check-tm2 check-group-power check-ir-workload
+check-own: check-scan check-xprop check-crossing-resets check-flat-timing check-clock-slew check-phases check-scan-en \
+  check-hold-area check-ir-shift check-tm2 check-group-power check-ir-workload
 
 check-scan:
 	THREADS=$(CHECK_THREADS) scripts/checks/scan_shift.sh $(CHECKS_DIR)/scan $(CHECK_GROUP_NETLIST) $(CHECK_TOP_NETLIST) \
@@ -47,6 +47,12 @@ check-scan:
 check-xprop:
 	scripts/checks/xprop.sh $(CHECKS_DIR)/xprop_rtl $(CHECK_RTL)
 	scripts/checks/xprop.sh $(CHECKS_DIR)/xprop_netlist $(CHECK_SYNTH)
+
+# both crossings alone, under resets of either domain placed against every cycle of their transfers
+CROSSING_RTL = $(addprefix rtl/common/,status_crossing.sv config_crossing.sv reset_sync.sv sync_2ff.sv sync_3ff.sv)
+
+check-crossing-resets:
+	scripts/checks/crossing_reset.sh $(CHECKS_DIR)/crossing_reset $(CROSSING_RTL)
 
 # one session for each mode and corner, so that no corner's latency leaks into another's
 check-flat-timing:
