@@ -7,9 +7,14 @@ set core_target [expr {($synth_macro_area + $cell_growth * $synth_cell_area) / $
 set a [expr {1.0 / $aspect_ratio}]
 set b [expr {-2.0 * ($margin_y + $margin_x / $aspect_ratio)}]
 set c [expr {4.0 * $margin_x * $margin_y - $core_target}]
-set die_height [snap_up [expr {(-$b + sqrt($b * $b - 4.0 * $a * $c)) / (2.0 * $a)}] 15.12]
+set derived_height [snap_up [expr {(-$b + sqrt($b * $b - 4.0 * $a * $c)) / (2.0 * $a)}] 15.12]
+
+# The outline stays at its size at RTL freeze, on which the top's floorplan and the die-area goal rest. The later
+# crossing changes added 0.1% to the target, which took the derivation over a step to 771.12 um.
+set die_height 756.0
 set die_width [expr {$die_height / $aspect_ratio}]
-puts [format "outline: core target %.0f um2, die %.2f x %.2f um" $core_target $die_width $die_height]
+puts [format "outline: core target %.0f um2, derived height %.2f um, die %.2f x %.2f um" $core_target $derived_height \
+  $die_width $die_height]
 initialize_floorplan -site CoreSite -die_area [list 0 0 $die_width $die_height] \
   -core_area [list $margin_x $margin_y [expr {$die_width - $margin_x}] [expr {$die_height - $margin_y}]]
 kit_tracks
