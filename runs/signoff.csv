@@ -16,16 +16,16 @@ track_formatter,timed_endpoints,25394
 track_formatter,wire_length_um,1.90835e+06
 track_group,bench_cycles,16673
 track_group,bench_input_gbps,8.53
-track_group,cell_area_um2,404531
+track_group,cell_area_um2,401470
 track_group,core_area_um2,1.10883e+06
 track_group,die_area_um2,1.14307e+06
-track_group,excepted_endpoints,14206
+track_group,excepted_endpoints,14192
 track_group,exceptions,27
-track_group,hold_slack_ns,0.109035
+track_group,hold_slack_ns,0.057798
 track_group,max_delays_ns,7.5
 track_group,period_ns,7.5
-track_group,power_mw,25.1267
-track_group,setup_slack_ns,0.065022
-track_group,synth_cells,19857
-track_group,timed_endpoints,30160
-track_group,wire_length_um,1.17805e+06
+track_group,power_mw,25.0731
+track_group,setup_slack_ns,0.077131
+track_group,synth_cells,19776
+track_group,timed_endpoints,30169
+track_group,wire_length_um,1.15482e+06
