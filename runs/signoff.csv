@@ -1,19 +1,19 @@
 name,figure,value
 track_formatter,bench_cycles,16673
 track_formatter,bench_input_gbps,8.53
-track_formatter,cell_area_um2,271255
+track_formatter,cell_area_um2,269861
 track_formatter,core_area_um2,6.352e+06
 track_formatter,die_area_um2,6.43759e+06
 track_formatter,excepted_endpoints,10710
 track_formatter,exceptions,32
-track_formatter,hold_slack_ns,0.03459
+track_formatter,hold_slack_ns,0.050436
 track_formatter,max_delays_ns,47.5
 track_formatter,period_ns,7.5
-track_formatter,power_mw,125.44
-track_formatter,setup_slack_ns,0.057359
-track_formatter,synth_cells,7044
-track_formatter,timed_endpoints,25394
-track_formatter,wire_length_um,1.90835e+06
+track_formatter,power_mw,125.567
+track_formatter,setup_slack_ns,0.010451
+track_formatter,synth_cells,7051
+track_formatter,timed_endpoints,25410
+track_formatter,wire_length_um,1.95512e+06
 track_group,bench_cycles,16673
 track_group,bench_input_gbps,8.53
 track_group,cell_area_um2,401470
