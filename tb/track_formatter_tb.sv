@@ -1385,6 +1385,66 @@ module track_formatter_tb;
     ring_flush();
   endtask
 
+  // A ring reset falls while the tracks hold a pair of every group, and the pair ends late in the reset, since
+  // the data path runs on. The reset is released 5 ns after a falling ring_clk edge, and the group's PAIRS_LOW is
+  // read at the first edge from the ninth on at which the group's node registers byte 2 of a packet that the top's
+  // node handles. The core end of the status crossing captures after the release, so the read returns the count
+  // with that pair.
+  task automatic count_change_in_ring_reset(int group);
+    int id;
+    int sets_before;
+    int done_before;
+    int read_edge;
+    int top_edge;
+    bit [7:0] count;
+    real fall;
+    real ended;
+    real released;
+
+    wait_quiet();
+    ring_write(TOP_NODE, LENGTH_ADDRESS, 8'd15);
+    settle();
+    ready_mode = 0;
+    sets_before = board.sets.size();
+    done_before = board.group_done_times[group].size();
+    enqueue_set(16);
+    while (board.sets.size() == sets_before)
+      @(negedge clk);
+    ready_mode = 3;
+    core_safe_phase();
+    fall = $realtime;
+    assert_resets(1'b0, 1'b1);
+    wait_ns(100.0);
+    ready_mode = 0;
+    while (board.group_done_times[group].size() == done_before)
+      @(negedge clk);
+    ended = board.group_done_times[group][done_before];
+    if (ended < fall + 100.0)
+      fail($sformatf("group %0d's pair ended at %0.1f ns, too soon after the ring reset at %0.1f ns", group, ended,
+                     fall));
+    wait_cycles(8);
+    wait_until(fall + RESET_NS);
+    @(negedge ring_clk);
+    wait_ns(5.0);
+    count = 8'(board.group_done_times[group].size());
+    released = $realtime;
+    release_resets(1'b0, 1'b1);
+
+    read_edge = (NODE_POSITION[group] <= 2) ? 9 : 7 + NODE_POSITION[group];
+    top_edge = read_edge - NODE_POSITION[group];
+    wait_until(released + 15.0 + RING_PERIOD_NS * real'(top_edge - 3) - 30.0);
+    ring_send({1'b0, 4'b0000, 3'(group)}, GROUP_PAIRS_LOW_ADDRESS, 8'($urandom), 3, 1'b1, id);
+    while (!ring_results.exists(id))
+      @(negedge ring_clk);
+    if (board.group_done_times[group].size() != int'(count))
+      fail($sformatf("group %0d completed another pair after the ring reset", group));
+    if (ring_results[id] != count)
+      fail($sformatf("group %0d PAIRS_LOW read at ring_clk edge %0d after a ring reset returned %h, expected %h, %s",
+                     group, read_edge, ring_results[id], count,
+                     $sformatf("counting the pair that ended %0.1f ns after the fall", ended - fall)));
+    drain_and_check();
+  endtask
+
   // A reset in test mode reaches the registers without a synchronizer, so its edges, and those of test_mode, fall
   // midway between ring_clk edges and early in a clk period.
   task automatic test_safe_phase();
@@ -1633,6 +1693,10 @@ module track_formatter_tb;
     // resets while the groups hold pairs, one longer than many pairs and one a little longer than a pair
     hold_pairs_in_ring_reset(LONG_RESET_NS, 1'b1);
     hold_pairs_in_ring_reset(SHORT_RESET_NS, 1'b0);
+
+    // a pair count that moves late in a ring reset, read soon after the release
+    for (int g = 0; g < GROUPS; g++)
+      count_change_in_ring_reset(g);
 
     run_test_mode_resets();
   endtask
@@ -2016,6 +2080,97 @@ module track_formatter_tb;
     drain_and_check();
   endtask
 
+  // time of the given clk edge after a moment, where an edge at the moment itself does not count
+  function automatic real clk_edge_after(real moment, int edge_count);
+    return last_clk_rise + period_ns * ($floor((moment - last_clk_rise) / period_ns + 1.0e-6) + real'(edge_count));
+  endfunction
+
+  // Four writes to one seed byte of an idle crossing go out back to back, three ring_clk edges apart at the node.
+  // The first leaves at once, the second and third with the transfers four and eight edges after it, and the
+  // fourth, which comes one edge too late for the third transfer, only with the one twelve edges after it. A
+  // one-column set is sent so that its first pair address can be read no earlier than the clk edge after the one
+  // at which the fourth write would have been loaded had it left without waiting. The pair is strobed before the
+  // fourth write's earliest load, so it must take the third. The ring clock slips a little more before every
+  // step, which moves the writes' phase against clk.
+  task automatic queued_seed_writes(int steps);
+    int group;
+    int lane;
+    int first;
+    int n;
+    int update;
+    int ids[4];
+    bit [7:0] values[4];
+    bit [7:0] step_value;
+    real launch;
+    real passed;
+    real read_edge;
+    real first_edge;
+    real queue_moment;
+    real third_load;
+    real fourth_load;
+    real issue_edge;
+
+    ring_write(TOP_NODE, LENGTH_ADDRESS, 8'd0);
+    settle();
+    for (int k = 0; k < steps; k++) begin
+      wait_sets_written();
+      ring_flush();
+      ring_idle(IDLE_RING_PERIODS);
+      ring_slip_ns = 0.9 + 0.7 * real'(k);
+      ring_idle(2);
+      wait_ns(1.0);
+
+      group = k % GROUPS;
+      lane = $urandom_range(LANES - 1);
+      step_value = 8'($urandom) | 8'h01;
+      for (int i = 0; i < 4; i++)
+        values[i] = board.seed_mirror[group][lane][7:0] ^ 8'(step_value * (i + 1));
+
+      // edge N of the first write, and of the fourth nine edges later
+      launch = last_ring_fall + RING_PERIOD_NS;
+      passed = launch + 2.5 * RING_PERIOD_NS + RING_PERIOD_NS * real'(NODE_POSITION[group]);
+      read_edge = clk_edge_after(passed + real'(9 + LOAD_RING_EDGES) * RING_PERIOD_NS, LOAD_CLK_EDGES + 1);
+      third_load = clk_edge_after(passed + 10.0 * RING_PERIOD_NS, LOAD_CLK_EDGES);
+      fourth_load = clk_edge_after(passed + 14.0 * RING_PERIOD_NS, LOAD_CLK_EDGES);
+      first_edge = read_edge - real'(4 + STAGING_CLK_EDGES) * period_ns;
+      queue_moment = first_edge - period_ns + 0.5;
+
+      first = board.words.size();
+      wait_until(launch - RING_PERIOD_NS / 4.0);
+      for (int i = 0; i < 4; i++)
+        ring_send({1'b1, 4'b0000, 3'(group)}, 8'(2 * lane), values[i], 3, 1'b1, ids[i]);
+      wait_until(queue_moment);
+      enqueue_set(1);
+      while (!ring_driven.exists(ids[3]) || board.words.size() <= first)
+        @(negedge clk);
+      update = board.group_updates[group].size() - 1;
+      if (ring_driven[ids[3]] < launch + 11.0 * RING_PERIOD_NS - 0.01
+          || ring_driven[ids[3]] > launch + 11.0 * RING_PERIOD_NS + 0.01)
+        fail($sformatf("queued step %0d: the fourth write's byte 2 left at %0.1f ns, planned %0.1f ns", k,
+                       ring_driven[ids[3]], launch + 11.0 * RING_PERIOD_NS));
+      if (board.word_times[first] < first_edge - 0.5 || board.word_times[first] > first_edge)
+        fail($sformatf("queued step %0d: first word taken at %0.1f ns, planned for the edge at %0.1f ns", k,
+                       board.word_times[first], first_edge));
+
+      wait_sets_written();
+      n = board.sets.size() - 1;
+      if (board.sets[n].first_word != first)
+        fail($sformatf("queued step %0d: the last set began at word %0d, not %0d", k, board.sets[n].first_word, first));
+      issue_edge = board.sets[n].start_time + 0.05 - real'(STROBE_TO_SYNC) * period_ns;
+      if (issue_edge > fourth_load + 0.01)
+        fail($sformatf("queued step %0d: strobe issued at %0.1f ns, after the fourth write's earliest load at %s",
+                       k, issue_edge, $sformatf("%0.1f ns", fourth_load)));
+      else if (board.group_applied[group] == update)
+        fail($sformatf("queued step %0d: group %0d's pair strobed at %0.1f ns took the fourth write to seed %s, %s", k,
+                       group, issue_edge, $sformatf("byte %0d", 2 * lane),
+                       $sformatf("whose transfer cannot be loaded before %0.1f ns", fourth_load)));
+      else if (board.group_applied[group] != update - 1)
+        fail($sformatf("queued step %0d: group %0d's pair took update %0d, not the third write (%0d), %s", k, group,
+                       board.group_applied[group], update - 1, $sformatf("loaded by %0.1f ns", third_load)));
+    end
+    drain_and_check();
+  endtask
+
   initial begin
     string text;
     if ($value$plusargs("test=%s", text))
@@ -2056,7 +2211,10 @@ module track_formatter_tb;
       "reset_min": run_reset_min();
       "data_set_wrap": run_data_set_wrap();
       "pair_count": run_pair_count();
-      "seed_bound": run_seed_bound(32);
+      "seed_bound": begin
+        run_seed_bound(32);
+        queued_seed_writes(8);
+      end
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     $display("%0d sets written since the last core reset", board.sets.size());
