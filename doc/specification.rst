@@ -902,10 +902,11 @@ SRAM enables on access only         already so: the enable is high only on a rea
 oversized repair cells              repair buffers draw 0.24 mW in all                                   under 0.1 mW
 =================================== ==================================================================== ==========
 
-A group is so expected at about 25 mW and its clock network at about 5 mW. The top's configured group power follows
-the group's measured figure, rounded up to 0.1 mW, which brings the block to about 125 to 127 mW. The release 1.5
-build c20 measured a group at 25.127 mW with its clock network at 5.20 mW, and the block at 125.44 mW with each group
-at its configured 25.2 mW (Releases, Release 1.5, in the run records).
+A group is so expected at about 25 mW and its clock network at about 5 mW. The top's configured group power is the
+group's measured figure rounded up to 0.1 mW when it was last set (25.2 mW, from 25.127 mW in release 1.5), and
+``make signoff`` fails where the group's own sign-off measures more. This brings the block to about 125 to 127 mW. The release 1.6
+build c22 measured a group at 25.073 mW with its clock network at 5.19 mW, and the block at 125.57 mW with each group
+at its configured 25.2 mW (Releases, Release 1.6, in the run records).
 
 Constraints
 -----------
