@@ -1,6 +1,156 @@
 Releases
 ========
 
+Release 1.6
+-----------
+
+Release 1.6 is the commit whose README names it. It mends the crossings' response to a reset of the core domain
+alone (design review R40 and R43 to R46), the mirror of release 1.5's ring reset repair, and closes five sentences of
+the documents that still denied the first ``clk`` edges after a ring reset's fall.
+
+Cause and repair
+~~~~~~~~~~~~~~~~
+
+A core reset alone cleared the ring end of each status crossing (its acknowledge, request synchronizer and value)
+from a reset synchronizer of either reset, whose assertion is asynchronous. The value feeds ``read_data`` of the
+top's PAIRS_LOW, PAIRS_HIGH and STATUS and of each group's PAIRS, and the ring node registers ``read_data`` into
+``ring_out``, which only ``ring_rst_n`` clears, so a fall inside the node's setup window could split a read's byte
+between the old value and 0 (0x5A read as 0x42). The status hold register was cleared by either reset too, so a
+transfer taken at the first ``ring_clk`` edge after the fall could load a mix of the held value and 0. The
+configuration crossing's ring end was cleared the same way: a fall in a launch cycle cut ``ring_launch`` between
+``ring_clk`` edges, and with it the load of the hold register, which has no reset, and the clear of the top's start
+flag, which only ``ring_rst_n`` clears. A bench without delays cannot show the split.
+
+Commit 653c93c clears the ring end of both crossings at ``ring_clk`` edges from a two-flop synchronizer of the core
+reset (synthesis merges the two crossings' identical synchronizers into one). The status request and the
+configuration acknowledge, which a core reset clears at once, pass three flops, one more than the clear. The status
+handshake and its hold register take only the ring reset, so a transfer in flight finds its word unchanged, and a
+status captured while the core reset clears the count reaches the ring end only under the clear and is
+acknowledged without being taken. A review of the change found that gating ``ring_launch`` with the clear's flop
+alone let a ring reset raise the launch between edges, since the reset sets pending and clears the request and the
+acknowledge synchronizer on their own delays (R45). Commit c297a29 gates it with the reset pin as well, as before.
+Status reads at the first three ``ring_clk`` edges after ``rst_n`` falls now return the old value and 0 from the
+fourth, the first status transfer after a ring reset is loaded one edge earlier (the eighth), and configuration
+transfers that meet one in flight leave four ``ring_clk`` edges apart rather than three. The crossing
+configuration of both levels takes the core reset into the new synchronizer as a synchronizer, names the status
+core end's reset synchronizer of the ring reset alone under the reset entry, and holds the three toggles to three
+stages.
+
+The group bench gains ``core_reset_read`` (PAIRS read with byte 2 at ring edges 1 to 6 after an ``rst_n`` fall
+between edges, and reads after the release), ``ring_reset_read`` reads at the eighth and ninth edges after the ring
+reset rises, and the top bench's ``core_reset`` reads STATUS and PAIRS_LOW at edges 1 to 5 after the fall. On
+release 1.5's crossings these fail:
+
+.. code-block:: text
+
+   step 2: PAIRS_LOW read at ring_clk edge 1 after the core reset returned 00, expected 04
+   STATUS read at ring_clk edge 3 after a core reset at 116652.5 ns returned 00, expected 01
+   top PAIRS_LOW read at ring_clk edge 9 after a ring reset returned 00, expected 03
+
+The own check ``make check-crossing-resets`` simulates both crossings alone under 5,436 placed and random resets and
+asserts that the ring end's outputs change only at ``ring_clk`` edges, the core end's only at ``clk`` edges, but for
+their own reset's fall, that every value is one that the other side held, and that transfers resume. It passes on
+the RTL and fails on each release 1.5 crossing (``make ci-crossings``):
+
+.. code-block:: text
+
+   crossing_reset: PASS 5436 trials, 25337 status values and 15892 configuration loads checked, 6007.4 us
+   crossing_reset: FAIL status ring_value changed between ring_clk edges at 866.9505 ns
+   crossing_reset: FAIL config ring_launch changed between ring_clk edges at 866.9505 ns
+
+It cannot tell a three-flop synchronizer from a two-flop one, since the third flop matters only where a first flop
+resolves one edge late in silicon.
+
+Trials and release builds
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The first pair of builds of commit 653c93c was stopped in the group's flow when the review found R45, and a second
+pair of c297a29, run under the names c22 and c23 as well, was stopped after its first sign-off checks. Its group had
+come out at 1542.24 x 771.12 um and its top at 3240.48 x 2054.64 um, over both locked die-area goals: the group's
+floorplan derives its height from the synthesized cell area at 53% utilization, rounded up to a 15.12 um step, and
+the crossing changes added 0.1% to the target (1,107,783 to 1,108,858 um2), which took it over the step from
+756 um. Commit c4146dc holds the outline at its size at RTL freeze, on which the top's floorplan and both goals rest.
+That pair's top also missed hold in shift by 0.031 ns at the fast corner (``scan_in[19]`` to ``u_group3/scan_in[3]``)
+on its larger die; the pair from c4146dc met it.
+
+c22 and c23 are ``make track_group-views track_formatter-views THREADS=8`` of commit c4146dc from clean checkouts into
+empty folders of their own, side by side. The record was renewed from c22 at both levels (commits f29fece and 00bd8d4,
+which change no stage input), both checkouts were moved to 00bd8d4, the chain descriptions were traced again from the
+final databases, and ``make signoff THREADS=8`` was run on each build.
+
+Both makes ended with status 0. Both levels gave SIGNOFF PASS in both builds:
+
+.. code-block:: text
+
+   SIGNOFF PASS track_group: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   SIGNOFF PASS track_formatter: 31 passed; not applicable: frozen, rebuilt, faults
+
+``scripts/compare_builds.sh`` compared the two builds at the end:
+
+.. code-block:: text
+
+   compare_builds: PASS every stage output identical
+
+Every own check passed in both with the same figures: the scan flush of all 20 chains and the 22 changes of
+``scan_en``, the four-state checks, the crossings' reset check, flat timing in every mode at both corners (setup
++0.076 ns in func and capture and +1.775 ns in shift at the slow corner, hold +0.050 ns), clock-path slew (0.567 ns
+slow, 0.362 ns fast), the phases (8.340 ns slow, 9.243 ns fast), the ``scan_en`` window (T0 + 0.81 to T1 - 15.95 ns
+allowed at the slow corner), hold cells (2.85% and 4.20%), the shift IR drop of both levels (0.981% VDD, 1.061% VSS),
+TopMetal2 spacing, the group power (25.2 mW configured, 25.073 mW measured), the workload IR drop of both levels
+(1.038% VDD, 1.077% VSS), the floorplan checks, the tree latencies, the reset trees and ``make power-report``.
+``make clock-power`` read 5,187.7 uW for the group's clock network and 4,762.2 uW for the top's.
+
+The mutant draw of c22's group sign-off caught 26 of 30 (100% of the control mutants) and left four survivors in the
+crossings and the pair buffer: 3 (``byte_valid`` never reset, answered in the function record), 6 (the group's
+``ring_launch`` stuck at 1), 13 (the status core end never reset by the ring reset) and 17 (the configuration
+acknowledge synchronizer's first flop never reset). Run without the group's own bench, as a release counts it, the
+draw caught the same 26 and 19 of the 20 control mutants (108, ``frame_ready``'s ``!frame_start`` stuck at 1,
+survived there). Commit 96dca9f adds two steps to the top bench, which counts at a release: ``seed_bound``
+sends four back-to-back writes to one seed byte and times a pair's address 0 between the fourth write's waiting load
+and the load that an unwaited launch would give, and ``ring_reset`` lets a pair end about 350 ns into a ring reset and
+reads each group's count at the ninth edge or later after the release. On copies of the RTL with mutants 6 and 13
+they fail:
+
+.. code-block:: text
+
+   queued step 0: group 0's pair strobed at 151683.8 ns took the fourth write to seed byte 0, whose transfer cannot be loaded before 151736.2 ns
+   group 0 PAIRS_LOW read at ring_clk edge 9 after a ring reset returned 1a, expected 1b, counting the pair that ended 351.1 ns after the fall
+
+Mutant 17 matters only for a reset shorter than the specified 160 ns and stays a survivor.
+
+========================================== ================= =================
+Figure                                     c20 (release 1.5) c22 (release 1.6)
+========================================== ================= =================
+group setup, hold (sign-off)               +0.065, +0.109 ns +0.077, +0.058 ns
+group clock-pin slew, typical              123.66 ps         121.59 ps
+group port registers from their mean, slow 0.342 ns          0.394 ns
+group workload power                       25.13 mW          25.07 mW
+top setup, hold (sign-off)                 +0.057, +0.035 ns +0.010, +0.050 ns
+flat setup, hold                           +0.045, +0.035 ns +0.076, +0.050 ns
+block workload power                       125.44 mW         125.57 mW
+hold cells, group and top                  3.25%, 4.68%      2.85%, 4.20%
+top clock network                          4.70 mW           4.76 mW
+========================================== ================= =================
+
+The top's worst setup path is now ``chan_ready[16]`` into ``u_group2`` (+0.010 ns), through the input's hold cell
+(R28). Not analysed: why the top's clock network rose by 0.06 mW. The slips of one edge in silicon are stated in the
+documents and not simulated.
+
+Release runs
+~~~~~~~~~~~~
+
+From c22's checkout at 96dca9f on its build, ``signoff run --release`` gave:
+
+.. code-block:: text
+
+   SIGNOFF PASS track_group: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   SIGNOFF PASS track_formatter: 31 passed; not applicable: frozen, rebuilt, faults
+
+Coverage was 99.6% of lines and 99.5% of branches in the group and 99.2% and 99.4% at the top, and the mutant draws
+caught 93.3% (95% of the control mutants) and 96.7% (95%). The survivors are the group's 3, 17 and 108 and the top's
+8 and 112. The continuous integration target ``make ci``, run by ``.ci/run`` from a clean clone of commit CI_COMMIT
+with an empty HOME, passed.
+
 Release 1.5
 -----------
 

@@ -90,3 +90,8 @@ tp2,track_group,final,0.069,0,0.109,,0,590892,c18's group through the post stage
 c20,track_group,final,0.069,0,0.109,0,0,590892,clean build of fdf864c; every stage output identical to tp2; release
 c20,track_formatter,final,0.058,0,0.035,0,0,5216158,top on c20's group views; sign-off setup +0.058 ns hold +0.035 ns; block 125.44 mW; release
 c21,both,final,,,,,,,second clean build of fdf864c side by side with c20; every stage output byte-identical to c20; release
+c22 (c297a29),track_group,final,0.013,0,0.081,,,590172,build of c297a29 with the group's derived outline at 1542.24 x 771.12 um; sign-off setup +0.020 ns hold +0.068 ns; stopped; release
+c22 (c297a29),track_formatter,final,0.045,0,0.040,,,5402998,top on that group at 3240.48 x 2054.64 um, over both die-area goals; record run setup +0.043 ns and hold -0.031 ns (shift fast; scan_in[19] to u_group3/scan_in[3]); stopped; release
+c22,track_group,final,0.080,0,0.058,0,0,587832,clean build of c4146dc with the outline held at 1512 x 756 um; sign-off setup +0.077 ns hold +0.058 ns; clock-pin slew 121.59 ps; 25.073 mW; release
+c22,track_formatter,final,0.018,0,0.050,0,0,5214872,top on c22's group views; sign-off setup +0.010 ns hold +0.050 ns; block 125.57 mW; release
+c23,both,final,,,,,,,second clean build of c4146dc side by side with c22; every stage output byte-identical to c22; release

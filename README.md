@@ -8,75 +8,72 @@ track in two SRAMs, randomizes and encodes it with a rate 32/33 run-length-limit
 header and resync fields onto a 4-bit write-channel port per track. It is built in IHP SG13G2 as one top,
 `track_formatter`, with four instances of one hardened partition, `track_group`.
 
-![track_formatter routed, run c20: the four groups (blue), the twelve SRAMs (orange), the band between the groups and the keep-out (red); cells shown faintly, supply grid left out](runs/track_formatter.png)
+![track_formatter routed, run c22: the four groups (blue), the twelve SRAMs (orange), the band between the groups and the keep-out (red); cells shown faintly, supply grid left out](runs/track_formatter.png)
 
 ## Results
 
-This is release 1.5 (`runs/release.rst`, Release 1.5). Its subject is a reset of the ring domain alone in
-mid-traffic: the configuration crossing's core end now takes a ring reset at `clk` edges only, so that no pair start
-splits and no update is applied twice (design review R37 to R42). The RTL changed at commit `874f973`, the first
-change since its freeze, and the ports' cycles are unchanged but for a write's load, one `clk` edge later. The
-documents also state the rules that they left open at the ports (input rate for pairs under 19 bytes, the first ring
-packet handled after `ring_rst_n` rises, a start value after START_HIGH then START_LOW, first words at the `clk` edges
-just after `ring_rst_n` falls, and when LENGTH may change).
+This is release 1.6 (`runs/release.rst`, Release 1.6). Its subject is a reset of the core domain alone: the ring end
+of each status and configuration crossing now takes the core reset at `ring_clk` edges only, so that a status read
+around an `rst_n` fall returns the old value or 0 and never a mix of the two, and no ring register is changed between
+its clock edges by the core reset (design review R40 and R43 to R46). The RTL changed at commits `653c93c` and
+`c297a29`, its second change since the freeze. At the ports, a status read at the first three `ring_clk` edges after
+`rst_n` falls returns the value from before it, the first status transfer after a ring reset is loaded one edge
+earlier, and configuration transfers that queue behind one in flight leave four `ring_clk` edges apart rather than
+three. The documents also close five sentences that still denied the first `clk` edges after a ring reset's fall.
 
-The builds are c20 and c21, two runs of the flow from clean checkouts into empty build folders of their own, side by
-side, started at commit `fdf864c`. Both checkouts were moved between stages to `6e9db44`, whose post-route pass also
-takes the buffers on the reset ports' paths into the groups to a stronger drive (the group's post-route database
-stayed byte-identical and the top reran from that pass), and the sign-off ran on the builds from there. Every stage
-output of both builds is therefore what `6e9db44` builds, and the two are byte-identical (`scripts/compare_builds.sh`).
-`make signoff` of `6e9db44` gave SIGNOFF PASS at `track_group` (30 checks) and every own check passing in both builds,
-and failed only the top's record check, on 10,710 excepted endpoints against the 10,704 recorded before that pass.
-Commit `c69c87c` renews those rows and changes no stage input, and the top's sign-off from it gave SIGNOFF PASS
-(31 checks) in both builds. `signoff/pending` is empty. From c20's checkout at `c69c87c`, `signoff run --release` gave SIGNOFF PASS at both
-levels. The design is signed off. Unless a row says otherwise, the figures below
-are those of c20, and those of c21 are the same.
+The builds are c22 and c23, two runs of `make track_group-views track_formatter-views THREADS=8` from clean
+checkouts of commit `c4146dc` into empty build folders of their own, side by side. The record was then renewed from
+c22 (commits `f29fece` and `00bd8d4`, which change no stage input), and `make signoff THREADS=8` at `00bd8d4` gave
+SIGNOFF PASS at `track_group` (30 checks) and at `track_formatter` (31 checks) with every own check passing in both
+builds, which are byte-identical (`scripts/compare_builds.sh`). `signoff/pending` is empty. From c22's checkout at
+`96dca9f`, whose top bench adds two tests, `signoff run --release` gave SIGNOFF PASS at both levels. The design is signed off.
+Unless a row says otherwise, the figures below are those of c22, and those of c23 are the same.
 
-Release 1.5 against release 1.4's build c16:
+Release 1.6 against release 1.5's build c20:
 
-| Figure | c16 (release 1.4) | c20 (release 1.5) | Bar | Source |
+| Figure | c20 (release 1.5) | c22 (release 1.6) | Bar | Source |
 |---|---|---|---|---|
-| Group setup and hold, every mode, both corners | +0.025, +0.064 ns | +0.065, +0.109 ns | at least 0 | group sign-off |
-| Group clock slew at register clock pins, typical | 149.86 ps | 123.66 ps | at most 150 ps | group sign-off clocks |
-| Group port registers from their mean, slow | 0.447 ns | 0.342 ns | at most 0.5 ns | group sign-off clocks |
-| Group workload power, typical | 25.06 mW | 25.13 mW | at most 26.6 mW | group sign-off power |
-| Group clock network power | 5.17 mW | 5.20 mW | at most 6.6 mW | `make clock-power` |
-| Block workload power at the top, each group at its configured figure | 124.97 mW (25.1 mW a group) | 125.44 mW (25.2 mW a group) | at most 133 mW | top sign-off power |
-| Top setup and hold, every mode, both corners | +0.058, +0.053 ns | +0.057, +0.035 ns | at least 0 | top sign-off |
-| Flat setup and hold, every mode, both corners | +0.106, +0.053 ns | +0.045, +0.035 ns (worst setup `chan_ready` into a group's data FIFO count, func and capture, slow) | at least 0 | `make check-flat-timing` |
-| Adjacent shift phases at every scan flop | 8.358 ns slow, 9.300 ns fast | 8.432 ns slow, 9.318 ns fast | at least 8 ns | `make check-phases` |
-| Hold cells, group and top | 3.02%, 3.96% | 3.25%, 4.68% | at most 8% (release 1.3's bar for the top 4.5%) | `make check-hold-area` |
-| Clock network power of the top's own logic | 4.61 mW | 4.70 mW | release 1.3's, 4.67 mW | `make clock-power` |
-| Mean latency of the top's own `clk` registers | 3.156 ns | 3.216 ns | at most 3.5 ns | `make tree-latency` |
-| Cells that the top's core tree carries only for delay | 21, up to 3 in series | 25, up to 3 in series | at most 27, no more than three in series | `make clock-power` |
+| Group setup and hold, every mode, both corners | +0.065, +0.109 ns | +0.077, +0.058 ns | at least 0 | group sign-off |
+| Group clock slew at register clock pins, typical | 123.66 ps | 121.59 ps | at most 150 ps | group sign-off clocks |
+| Group port registers from their mean, slow | 0.342 ns | 0.394 ns | at most 0.5 ns | group sign-off clocks |
+| Group workload power, typical | 25.13 mW | 25.07 mW | at most 26.6 mW | group sign-off power |
+| Group clock network power | 5.20 mW | 5.19 mW | at most 6.6 mW | `make clock-power` |
+| Block workload power at the top, each group at its configured 25.2 mW | 125.44 mW | 125.57 mW | at most 133 mW | top sign-off power |
+| Top setup and hold, every mode, both corners | +0.057, +0.035 ns | +0.010, +0.050 ns | at least 0 | top sign-off |
+| Flat setup and hold, every mode, both corners | +0.045, +0.035 ns | +0.076, +0.050 ns | at least 0 | `make check-flat-timing` |
+| Adjacent shift phases at every scan flop | 8.432 ns slow, 9.318 ns fast | 8.340 ns slow, 9.243 ns fast | at least 8 ns | `make check-phases` |
+| Hold cells, group and top | 3.25%, 4.68% | 2.85%, 4.20% | at most 8% (release 1.3's bar for the top 4.5%) | `make check-hold-area` |
+| Clock network power of the top's own logic | 4.70 mW | 4.76 mW | release 1.3's, 4.67 mW | `make clock-power` |
+| Mean latency of the top's own `clk` registers | 3.216 ns | 3.315 ns | at most 3.5 ns | `make tree-latency` |
+| Cells that the top's core tree carries only for delay | 25, up to 3 in series | 24 of 25, up to 3 in series | at most 27, no more than three in series | `make clock-power` |
 
 | Target | Limit | track_group | track_formatter | Source |
 |---|---|---|---|---|
 | Input rate, sustained 32-track writing | at least 8.5 Gb/s | 8.53 Gb/s | (same run) | bench `+test=workload` |
-| Setup slack at 7.5 ns, slow corner, every mode | at least 0 | +0.065 ns | +0.057 ns | sign-off, c20 |
-| Hold slack, slow and fast, every mode | at least 0 | +0.109 ns | +0.035 ns | sign-off, c20 |
-| Setup and hold of both levels flat (own check) | at least 0 | | setup +0.045 ns (func and capture, slow), +1.191 ns in shift; hold +0.035 ns (fast) | `make check-flat-timing`, c20 |
-| Clock-path slew at every clock-tree pin (own check) | 0.75 ns | | 0.537 ns (slow), 0.324 ns (fast) | `make check-clock-slew`, c20 |
-| Clock slew at register clock pins, typical | 150 ps | 123.66 ps | 98.63 ps | sign-off clocks, c20 |
-| Static IR drop, functional workload | group 0.45%, top 1.1% | 0.038% VDD, 0.058% VSS (TopMetal1 pins as ideal sources) | 0.783% VDD, 0.800% VSS with each group at 25.2 mW | sign-off, c20 |
-| Static IR drop, workload, 1.25 x power, both levels (own check) | 2% | | 1.026% VDD, 1.072% VSS | `make check-ir-workload`, c20 |
-| Static IR drop, shift, 1.25 x power | 2% for both levels (shares 0.45% and 1.1%) | 0.219% VDD, 0.164% VSS | 0.667% VDD, 0.800% VSS; both levels 0.886%, 0.964% | `make check-ir-shift`, c20 |
-| Group power configured at the top (own check) | at least the group's measured power | 25.127 mW measured | 25.2 mW configured | `make check-group-power`, c20 |
-| Hold buffers | under 8% of cell area | 3.25% (804 cells) | 4.68% (764 cells) | `make check-hold-area`, c20 |
-| Utilization of the group core | 53% | 53.3% | | floorplan check, c20 |
-| Channels between groups | under 40 um | | 36 um | floorplan check, c20 |
-| Keep-out 200 x 200 um clear | no cells, signals, TopMetal1 | | clear | floorplan check, c20 |
-| Supply taps on TopMetal2 | three a rail on each of north and south | | 6 a rail, each reachable across the die edge | floorplan, c20 |
-| Adjacent shift phases at every scan flop | at least 8 ns apart | | 8.432 ns (slow), 9.318 ns (fast) | `make check-phases`, c20 |
-| scan_en window at a 60 ns stop of every clock | at least 10 ns, T0 + 15 to T1 - 25 ns used | | T0 + 1.40 to T1 - 15.70 ns allowed (slow) | `make check-scan-en`, c20 |
-| Scan shift of all 20 chains, entering and leaving shift at both ends of the window | no mismatch | | 22 changes, 0 mismatches | `make check-scan`, c20 |
-| TopMetal2 spacing (TM2.bR) | 5 um beside lines over 5 um | | no line over 5 um | `make check-tm2`, c20 |
-| Scan chains within 10% per level, each ending on a `clk` flop | 10% | 835, 835, 835, 834 | 632, 632, 631, 631 | chain descriptions, c20 |
-| Logic cells (planned, ceiling twice that) | 15,000 / 10,000 | 19,851 | 7,030 | sign-off size |
-| DRC and LVS | no marker | 0, LVS clean | 0, LVS clean | sign-off, c20 |
-| Line and branch coverage | 90% | 99.6%, 99.5% | 99.2%, 99.4% | sign-off coverage, release runs on c20 |
-| Mutants caught (all, control) | 85% and 70% | 93.3%, 95% (100% in `make signoff`'s draw) | 96.7%, 95% | sign-off mutants, release runs on c20 |
-| Sign-off verdict, release bars | SIGNOFF PASS | SIGNOFF PASS (30 checks) | SIGNOFF PASS (31 checks) | `signoff run --release` at `c69c87c`, c20 |
+| Setup slack at 7.5 ns, slow corner, every mode | at least 0 | +0.077 ns | +0.010 ns | sign-off, c22 |
+| Hold slack, slow and fast, every mode | at least 0 | +0.058 ns | +0.050 ns | sign-off, c22 |
+| Setup and hold of both levels flat (own check) | at least 0 | | setup +0.076 ns (func and capture, slow), +1.775 ns in shift; hold +0.050 ns (fast) | `make check-flat-timing`, c22 |
+| Clock-path slew at every clock-tree pin (own check) | 0.75 ns | | 0.567 ns (slow), 0.362 ns (fast) | `make check-clock-slew`, c22 |
+| Clock slew at register clock pins, typical | 150 ps | 121.59 ps | 106.96 ps | sign-off clocks, c22 |
+| Static IR drop, functional workload | group 0.45%, top 1.1% | 0.037% VDD, 0.057% VSS (TopMetal1 pins as ideal sources) | 0.793% VDD, 0.805% VSS with each group at 25.2 mW | sign-off, c22 |
+| Static IR drop, workload, 1.25 x power, both levels (own check) | 2% | | 1.038% VDD, 1.077% VSS | `make check-ir-workload`, c22 |
+| Static IR drop, shift, 1.25 x power | 2% for both levels (shares 0.45% and 1.1%) | 0.293% VDD, 0.392% VSS | 0.688% VDD, 0.668% VSS; both levels 0.981%, 1.061% | `make check-ir-shift`, c22 |
+| Group power configured at the top (own check) | at least the group's measured power | 25.073 mW measured | 25.2 mW configured | `make check-group-power`, c22 |
+| Hold buffers | under 8% of cell area | 2.85% (701 cells) | 4.20% (683 cells) | `make check-hold-area`, c22 |
+| Utilization of the group core | 53% | 53.0% | | floorplan check, c22 |
+| Channels between groups | under 40 um | | 36 um | floorplan check, c22 |
+| Keep-out 200 x 200 um clear | no cells, signals, TopMetal1 | | clear | floorplan check, c22 |
+| Supply taps on TopMetal2 | three a rail on each of north and south | | 6 a rail, each reachable across the die edge | floorplan, c22 |
+| Adjacent shift phases at every scan flop | at least 8 ns apart | | 8.340 ns (slow), 9.243 ns (fast) | `make check-phases`, c22 |
+| scan_en window at a 60 ns stop of every clock | at least 10 ns, T0 + 15 to T1 - 25 ns used | | T0 + 0.81 to T1 - 15.95 ns allowed (slow) | `make check-scan-en`, c22 |
+| Scan shift of all 20 chains, entering and leaving shift at both ends of the window | no mismatch | | 22 changes, 0 mismatches | `make check-scan`, c22 |
+| TopMetal2 spacing (TM2.bR) | 5 um beside lines over 5 um | | no line over 5 um | `make check-tm2`, c22 |
+| Scan chains within 10% per level, each ending on a `clk` flop | 10% | 836, 835, 835, 835 | 632, 632, 632, 632 | chain descriptions, c22 |
+| Logic cells (planned, ceiling twice that) | 15,000 / 10,000 | 19,770 | 7,037 | sign-off size, c22 |
+| DRC and LVS | no marker | 0, LVS clean | 0, LVS clean | sign-off, c22 |
+| Line and branch coverage | 90% | 99.6%, 99.5% | 99.2%, 99.4% | sign-off coverage, release runs on c22 |
+| Mutants caught (all, control) | 85% and 70% | 93.3%, 95% (86.7%, 100% in `make signoff`'s draw) | 96.7%, 95% | sign-off mutants, release runs on c22 |
+| Sign-off verdict, release bars | SIGNOFF PASS | SIGNOFF PASS (30 checks) | SIGNOFF PASS (31 checks) | `signoff run --release` at `96dca9f`, c22 |
 
 | Outline | Die | Core |
 |---|---|---|
@@ -87,36 +84,43 @@ Both outlines meet the die-area goals of the locked limits.
 
 ## Closed and open
 
-The RTL was frozen at commit `2aedaa9` (`runs/rtl_freeze.rst`) and has changed once since, at `874f973`, for the
-ring reset's clear of the configuration crossing.
+The RTL was frozen at commit `2aedaa9` (`runs/rtl_freeze.rst`) and has changed twice since, at `874f973` for the ring
+reset's clear of the configuration crossing and at `653c93c` and `c297a29` for the core reset's clear of both
+crossings' ring ends.
 
-Closed in release 1.5 (`runs/release.rst`, `doc/design_review.rst`, Review of the ring reset change to the
-configuration crossing):
+Closed in release 1.6 (`runs/release.rst`, `doc/design_review.rst`, Review of the core reset change to the crossings):
 
-* A ring reset alone no longer clears the configuration crossing's core end between `clk` edges: a synchronizer of the
-  ring reset clears it at the third `clk` edge after the fall, the request passes three flops, and the hold register
-  keeps its value through a reset. The group bench's `ring_reset_read` and the top bench's `ring_reset` fail on the RTL
-  before the change and pass after it, and the crossing configuration of both levels covers the new synchronizer as
-  one, with the status crossings' reset synchronizers named alone.
-* The documents give the load of a write (2 `ring_clk` periods plus 3 to 4 `clk` periods), the edges at which a set
-  or pair after a ring reset's fall keeps its configuration, a transfer in flight that the core still loads, and the
-  rules at the ports that they left open.
-* The group passes the post-route pass too, whose sizing closed its setup and whose stronger leaf buffer closed its
-  clock-pin slew (123.66 ps, 149.86 ps in c16), and the pass takes the buffers on a reset port's path into a group to
-  a stronger drive, which closed flat timing in shift and capture.
+* A core reset alone no longer clears the ring end of any crossing between `ring_clk` edges (R40, R43, R44): a
+  synchronizer of the core reset clears it at the third `ring_clk` edge after the fall, the status request and the
+  configuration acknowledge pass three flops, and the status handshake and its hold register take only the ring
+  reset. The group bench's `core_reset_read` and the top bench's `core_reset` fail on the RTL before the change and
+  pass after it, and the own check `make check-crossing-resets` (both crossings alone under 5,436 placed and random
+  resets) fails on each release 1.5 crossing. The crossing configuration of both levels takes the core reset into the
+  new synchronizer as one, and the entry that took it into the ring ends' reset synchronizers is gone.
+* The documents state the status timings after each reset once, in the specification's Resets section, without the
+  sentence on mixed bits, and the five sentences on the first `clk` edges after a ring reset's fall agree with the
+  rest.
+* The group's outline is held at its size at RTL freeze (1512 x 756 um). The crossing changes took its derived height
+  a step up, to 771.12 um, and the top over both locked die-area goals, in a build that was stopped for it.
+* The top's hold cells (4.20%) are under release 1.3's bar of 4.5% again.
+* Two mutants of the group's crossings that survived c22's draw (a launch at every edge, and the status core end
+  never reset by the ring reset) are caught by the top bench's `seed_bound` and `ring_reset`.
 
 Open:
 
-* Mirror of R37 (R40): a core reset alone clears each status crossing's ring end asynchronously, so a status read whose
-  byte the ring node registers as the clear arrives can return a mix of the old value and 0. The interface states it;
-  the mend would move the status timing after a reset by one `ring_clk` period. Not tested, since a bench without
-  delays cannot show it.
-* The core copy's load is gated by the clear as well, which nothing at the ports shows: a copy of the crossing without
-  that gate passed every bench run.
-* The ring reset's slip of one edge in silicon (a fall near an edge, or the delay to a group's synchronizer) is
-  stated but not simulated.
-* The top's hold cells rose to 4.68% (764 cells) and its clock network to 4.70 mW, over release 1.3's own bars of
-  4.5% and 4.67 mW, though within the locked 8%; neither was this release's subject, and the cause was not analysed.
+* The ring reset pin gates `ring_launch` besides the clear's flop, which relies on the reset reaching that gate no
+  later than the reset-to-output and compare delays after it reaches the ring end's flops (R45). A registered launch
+  would remove the reliance at one `ring_clk` edge a transfer and was not made.
+* No simulation can tell the three-flop request and acknowledge synchronizers from two-flop ones, since the third flop
+  matters only where a first flop resolves one edge late in silicon; the slips of one edge that the documents give
+  for silicon are stated but not simulated.
+* Gates that nothing at the ports shows: the clear's gate on the core copy's load, and the reset pin's term in
+  `ring_launch`, which equals the clear's in a simulation without delays. The group's mutant 17 (the configuration
+  acknowledge synchronizer's first flop never reset) matters only for a reset shorter than the specified 160 ns.
+* The top's setup slack at sign-off is +0.010 ns, from `chan_ready[16]` into `u_group2`, and the adjacent shift
+  phases stand 8.340 ns apart against 8 ns.
+* The top's clock network (4.76 mW) is over release 1.3's own bar of 4.67 mW, though within the locked limits; the
+  cause was not analysed.
 * Clock gates on the rarely loaded free-running flip-flops (about 10.4 mW in c16) would need an RTL change.
 * The group's clock stage balances on placement estimates (R31), a branch of its tree may group loads on both sides
   of an SRAM (R32), and the top spaces the shift phases on views that count the SRAM's early clock (R34).
@@ -124,27 +128,30 @@ Open:
   routes that miss its new pins (R35).
 * The top's tree items left open in release 1.3 were not this release's subject: timing repair clones the east
   column's gate-cluster root, the keep-out region's gate root stands far from the core trunk's root with no repeater,
-  the west group pair lags the east pair once routed, and the top's `clk` registers spread over 1.55 to 3.79 ns.
+  the west group pair lags the east pair once routed, and the top's `clk` registers spread over 1.61 to 3.94 ns.
 * The clock and global-route stages read the port budgets' reference register before estimating parasitics
   (design review R25), and the top's clock stage balances on placement parasitics before legalization (R23) and
   spaces the phases on mid-point arrivals (R26).
 * The keep-out clearance of a moved repeater is taken from the cell's corner, so ``clk_trunk_2`` ends 2.88 um from
   the keep-out rather than 15 um; the keep-out itself is clear.
-* `chan_ready` keeps a 0.58 ns hold cell on each input, which costs it setup (R28), and it is now the worst flat setup
-  path (+0.045 ns).
+* `chan_ready` keeps a 0.58 ns hold cell on each input, which costs it the setup that sets the top's worst slack
+  (R28).
 * The top's trunk keeps the default wire: a double-width rule left the trunk open in the fix stage's incremental route.
-* Repeatability rests on five pairs of builds and on reading one step of the placer; the other steps of the tools
+* Repeatability rests on six pairs of builds and on reading one step of the placer; the other steps of the tools
   were not read for order dependence.
-* The mutant draws leave the group's 3, 18 and 107 and the top's 8 and 110 as survivors, the same mutants that the
-  function record answers (the top's as 7 and 111 there: the status acknowledge's second flop and a lane's
-  `staged_last`, both never reset); two more at the top and one in the group were set aside by the sign-off command
-  under its own rules, all three on scan or shift-clock logic.
+* The mutant draws leave survivors that the function record answers or that this release lists: at a release the group's 3 (`byte_valid`, never reset), 108 (`frame_ready`, which only the group's own bench reaches) and 17 (a reset shorter than specified) and the top's 8 and 112 (the status acknowledge's second flop and a lane's `staged_last`, both never reset); two more at the top and one in the group were set aside by the sign-off command under its own rules.
+* A chain description committed in `views/` is rebuilt by make only when it is older than the final database, so a
+  checkout that rewrites it after a build leaves a stale copy; it was traced again for c22 before its sign-off.
 * The scan shift simulation runs without delays; the timing of the mode change rests on the static settling check.
-* The group has about 19,900 logic cells against the planned 15,000, so its outline is 1512 x 756 um rather than
+* The group has about 19,800 logic cells against the planned 15,000, so its outline is 1512 x 756 um rather than
   1440 x 720 um, and the top's die grew to 3180 x 2024 um for its band. Nothing was added or removed to reach a size.
 * CI places only the group; the top's floorplan check runs in `make signoff`.
 * The two release builds ran side by side on 15 cores with up to 16 pinned threads.
 * Older run records and parts of this README name documents by file path.
+
+Closed before (release 1.5, `runs/release.rst`): a ring reset alone no longer clears the configuration crossing's core
+end between `clk` edges, the documents give the load of a write and the edges around a ring reset's fall, and the
+group passes the post-route pass, whose stronger leaf buffer closed its clock-pin slew.
 
 Closed before (release 1.4, `runs/group_power.rst`): the group's clock built to its sinks (group 29.62 to 25.06 mW,
 its clock network 9.45 to 5.17 mW, block 144.56 to 124.97 mW) and `make power-report`.
@@ -189,7 +196,8 @@ The test command is
 
 which runs the model's own tests, the sign-off command's lock, design, bench and mutant checks at both levels, the
 group's flow through global placement with every constraint check as an error, `signoff run --early` at both levels,
-and the floorplan and scan target check with its failing case. `make place` builds both levels through placement,
+the floorplan and scan target check with its failing case, and the crossings' reset check
+(`make check-crossing-resets`) with its two failing cases. `make place` builds both levels through placement,
 `make signoff` rebuilds every level and runs the whole sign-off and the project's own checks, `make views` builds
 the hand-off views of both levels, `make pictures` draws the layout pictures, `make reset-report` reports the
 top's reset trees, `make clock-power` reports each level's clock network power and cells, `make power-report` splits each
