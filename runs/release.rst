@@ -76,7 +76,8 @@ on its larger die; the pair from c4146dc met it.
 c22 and c23 are ``make track_group-views track_formatter-views THREADS=8`` of commit c4146dc from clean checkouts into
 empty folders of their own, side by side. The record was renewed from c22 at both levels (commits f29fece and 00bd8d4,
 which change no stage input), both checkouts were moved to 00bd8d4, the chain descriptions were traced again from the
-final databases, and ``make signoff THREADS=8`` was run on each build.
+final databases, and ``make signoff THREADS=8`` was run on each build. No ECO script or metal-change patch was made
+for an earlier layout, so none stays in the tree.
 
 Both makes ended with status 0. Both levels gave SIGNOFF PASS in both builds:
 
@@ -123,7 +124,7 @@ Figure                                     c20 (release 1.5) c22 (release 1.6)
 ========================================== ================= =================
 group setup, hold (sign-off)               +0.065, +0.109 ns +0.077, +0.058 ns
 group clock-pin slew, typical              123.66 ps         121.59 ps
-group port registers from their mean, slow 0.342 ns          0.394 ns
+group port registers from their mean, slow 0.342 ns          0.393 ns
 group workload power                       25.13 mW          25.07 mW
 top setup, hold (sign-off)                 +0.057, +0.035 ns +0.010, +0.050 ns
 flat setup, hold                           +0.045, +0.035 ns +0.076, +0.050 ns
@@ -148,7 +149,7 @@ From c22's checkout at 96dca9f on its build, ``signoff run --release`` gave:
 
 Coverage was 99.6% of lines and 99.5% of branches in the group and 99.2% and 99.4% at the top, and the mutant draws
 caught 93.3% (95% of the control mutants) and 96.7% (95%). The survivors are the group's 3, 17 and 108 and the top's
-8 and 112. The continuous integration target ``make ci``, run by ``.ci/run`` from a clean clone of commit CI_COMMIT
+8 and 112. The continuous integration target ``make ci``, run by ``.ci/run`` from a clean clone of commit e5f061c
 with an empty HOME, passed.
 
 Release 1.5

@@ -35,7 +35,7 @@ Release 1.6 against release 1.5's build c20:
 |---|---|---|---|---|
 | Group setup and hold, every mode, both corners | +0.065, +0.109 ns | +0.077, +0.058 ns | at least 0 | group sign-off |
 | Group clock slew at register clock pins, typical | 123.66 ps | 121.59 ps | at most 150 ps | group sign-off clocks |
-| Group port registers from their mean, slow | 0.342 ns | 0.394 ns | at most 0.5 ns | group sign-off clocks |
+| Group port registers from their mean, slow | 0.342 ns | 0.393 ns | at most 0.5 ns | group sign-off clocks |
 | Group workload power, typical | 25.13 mW | 25.07 mW | at most 26.6 mW | group sign-off power |
 | Group clock network power | 5.20 mW | 5.19 mW | at most 6.6 mW | `make clock-power` |
 | Block workload power at the top, each group at its configured 25.2 mW | 125.44 mW | 125.57 mW | at most 133 mW | top sign-off power |
