@@ -105,14 +105,14 @@ reason = "the status handshake takes only the ring reset, whose synchronizer in 
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["*u_config_crossing*request", "*u_config_crossing*acknowledge", "*u_status_crossing*request"]
+from = ["*u_config_crossing*request", "*u_status_crossing*request"]
 stages = 3
-reason = "toggles that a reset of the sending end clears at once, each into a three-flop synchronizer, one stage longer than that reset's clear at the receiving end"
+reason = "request toggles, each into a three-flop synchronizer, one stage longer than the other reset's clear at the receiving end: the configuration request, which a ring reset clears at once, arrives with the core end's clear or after it, and a status captured while a core reset clears the count arrives while the ring end's clear holds it"
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["*u_status_crossing*acknowledge"]
-reason = "acknowledge toggle of the status handshake into a two-flop synchronizer"
+from = ["*u_config_crossing*acknowledge", "*u_status_crossing*acknowledge"]
+reason = "acknowledge toggles into two-flop synchronizers; the configuration acknowledge has two flops so that one node's transfers leave three ring_clk edges apart, and the launch that a core reset's cleared acknowledge can start one edge before the clear comes while the core end is in reset"
 
 [[crossing]]
 scheme = "qualified"

@@ -75,9 +75,10 @@ module config_crossing #(
     end
   end
 
-  // A core reset clears the acknowledge at once, so its synchronizer has one stage more than the clear's and the
-  // cleared acknowledge never starts a launch before the clear holds the ring end.
-  sync_3ff u_acknowledge_sync (
+  // Two flops keep one node's transfers three ring_clk edges apart. In silicon the acknowledge that a core reset
+  // clears can arrive one edge before the clear and start a launch while the core end is in reset, which loads
+  // nothing, and the reload after the clear carries every register again.
+  sync_2ff u_acknowledge_sync (
     .clk    (ring_clk),
     .reset_n(ring_reset_n),
     .d      (acknowledge),
