@@ -86,7 +86,8 @@
       "+test=reset_min",
       "+test=data_set_wrap",
       "+test=pair_count",
-      "+test=seed_bound"
+      "+test=seed_bound",
+      "+test=config_pace"
     ]
   },
   "spec": "doc/specification.rst",

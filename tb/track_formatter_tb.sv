@@ -2085,13 +2085,11 @@ module track_formatter_tb;
     return last_clk_rise + period_ns * ($floor((moment - last_clk_rise) / period_ns + 1.0e-6) + real'(edge_count));
   endfunction
 
-  // Four writes to one seed byte of an idle crossing go out back to back, three ring_clk edges apart at the node.
-  // The first leaves at once, the second and third with the transfers four and eight edges after it, and the
-  // fourth, which comes one edge too late for the third transfer, only with the one twelve edges after it. A
-  // one-column set is sent so that its first pair address can be read no earlier than the clk edge after the one
-  // at which the fourth write would have been loaded had it left without waiting. The pair is strobed before the
-  // fourth write's earliest load, so it must take the third. The ring clock slips a little more before every
-  // step, which moves the writes' phase against clk.
+  // Four writes to one seed byte of an idle crossing go out back to back, three ring_clk edges apart at the node,
+  // and each must leave with its own transfer at its own N + 2, since the acknowledge of the transfer before it is
+  // back by then. A one-column set is sent so that its first pair address is read at the clk edge after the one at
+  // which the fourth write is loaded, so the pair must take the fourth. The ring clock slips a little more before
+  // every step, which moves the writes' phase against clk.
   task automatic queued_seed_writes(int steps);
     int group;
     int lane;
@@ -2106,7 +2104,6 @@ module track_formatter_tb;
     real read_edge;
     real first_edge;
     real queue_moment;
-    real third_load;
     real fourth_load;
     real issue_edge;
 
@@ -2129,9 +2126,8 @@ module track_formatter_tb;
       // edge N of the first write, and of the fourth nine edges later
       launch = last_ring_fall + RING_PERIOD_NS;
       passed = launch + 2.5 * RING_PERIOD_NS + RING_PERIOD_NS * real'(NODE_POSITION[group]);
-      read_edge = clk_edge_after(passed + real'(9 + LOAD_RING_EDGES) * RING_PERIOD_NS, LOAD_CLK_EDGES + 1);
-      third_load = clk_edge_after(passed + 10.0 * RING_PERIOD_NS, LOAD_CLK_EDGES);
-      fourth_load = clk_edge_after(passed + 14.0 * RING_PERIOD_NS, LOAD_CLK_EDGES);
+      fourth_load = clk_edge_after(passed + real'(9 + LOAD_RING_EDGES) * RING_PERIOD_NS, LOAD_CLK_EDGES);
+      read_edge = clk_edge_after(fourth_load, 1);
       first_edge = read_edge - real'(4 + STAGING_CLK_EDGES) * period_ns;
       queue_moment = first_edge - period_ns + 0.5;
 
@@ -2157,16 +2153,85 @@ module track_formatter_tb;
       if (board.sets[n].first_word != first)
         fail($sformatf("queued step %0d: the last set began at word %0d, not %0d", k, board.sets[n].first_word, first));
       issue_edge = board.sets[n].start_time + 0.05 - real'(STROBE_TO_SYNC) * period_ns;
-      if (issue_edge > fourth_load + 0.01)
-        fail($sformatf("queued step %0d: strobe issued at %0.1f ns, after the fourth write's earliest load at %s",
-                       k, issue_edge, $sformatf("%0.1f ns", fourth_load)));
-      else if (board.group_applied[group] == update)
-        fail($sformatf("queued step %0d: group %0d's pair strobed at %0.1f ns took the fourth write to seed %s, %s", k,
-                       group, issue_edge, $sformatf("byte %0d", 2 * lane),
-                       $sformatf("whose transfer cannot be loaded before %0.1f ns", fourth_load)));
-      else if (board.group_applied[group] != update - 1)
-        fail($sformatf("queued step %0d: group %0d's pair took update %0d, not the third write (%0d), %s", k, group,
-                       board.group_applied[group], update - 1, $sformatf("loaded by %0.1f ns", third_load)));
+      if (issue_edge < read_edge - 0.01)
+        fail($sformatf("queued step %0d: strobe issued at %0.1f ns, before the planned read at %0.1f ns", k,
+                       issue_edge, read_edge));
+      else if (board.group_applied[group] != update)
+        fail($sformatf("queued step %0d: group %0d's pair strobed at %0.1f ns took update %0d, not the fourth write %s",
+                       k, group, issue_edge, board.group_applied[group],
+                       $sformatf("(%0d), loaded at %0.1f ns if it left at its own N + 2", update, fourth_load)));
+    end
+    drain_and_check();
+  endtask
+
+  // Up to three writes and then LENGTH go to the idle top in back-to-back packets, three ring_clk edges apart, and
+  // the first word of a set of the new length is taken at the first clk edge at or after 2 ring_clk plus 6 clk
+  // periods after LENGTH's edge N, the earliest that the interface allows. The set and the two behind it must carry
+  // the new L and WRAP. The ring clock slips a little more before every step.
+  task automatic config_pace(int steps);
+    int ahead;
+    int length;
+    int previous;
+    int first;
+    int id;
+    int wrap;
+    int data_set;
+    bit [15:0] start;
+    real launch;
+    real length_sent;
+    real edge_n;
+    real first_edge;
+    real queue_moment;
+
+    ready_mode = 0;
+    input_gap_percent = 0;
+    previous = 1;
+    ring_write(TOP_NODE, LENGTH_ADDRESS, 8'd0);
+    settle();
+    for (int k = 0; k < steps; k++) begin
+      wait_sets_written();
+      ring_flush();
+      ring_idle(IDLE_RING_PERIODS);
+      ring_slip_ns = 0.9 + 0.6 * real'(k);
+      ring_idle(2);
+      wait_ns(1.0);
+
+      ahead = 1 + k % 3;
+      do
+        length = $urandom_range(8, 1);
+      while (length == previous);
+      wrap = $urandom_range(255);
+      start = 16'($urandom);
+      data_set = (ahead == 3) ? int'(start) : -1;
+
+      // byte 0 of the first packet leaves at a falling ring_clk edge, LENGTH's byte 2 3 * ahead + 2 periods later
+      launch = last_ring_fall + RING_PERIOD_NS;
+      length_sent = launch + real'(3 * ahead + 2) * RING_PERIOD_NS;
+      edge_n = length_sent + RING_PERIOD_NS / 2.0 + RING_PERIOD_NS * real'(NODE_POSITION[TOP_NODE]);
+      first_edge = clk_edge_after(edge_n + 2.0 * RING_PERIOD_NS + 6.0 * period_ns - 0.001, 1);
+      queue_moment = first_edge - period_ns + 0.5;
+
+      first = board.words.size();
+      wait_until(launch - RING_PERIOD_NS / 4.0);
+      ring_send({1'b1, 4'b0000, 3'(TOP_NODE)}, WRAP_ADDRESS, 8'(wrap), 3, 1'b1, id);
+      if (ahead >= 2)
+        ring_send({1'b1, 4'b0000, 3'(TOP_NODE)}, START_LOW_ADDRESS, start[7:0], 3, 1'b1, id);
+      if (ahead >= 3)
+        ring_send({1'b1, 4'b0000, 3'(TOP_NODE)}, START_HIGH_ADDRESS, start[15:8], 3, 1'b1, id);
+      ring_send({1'b1, 4'b0000, 3'(TOP_NODE)}, LENGTH_ADDRESS, 8'(length - 1), 3, 1'b1, id);
+      wait_until(queue_moment);
+      enqueue_set(length, wrap, data_set);
+      enqueue_set(length, wrap);
+      enqueue_set(length, wrap);
+      while (!ring_driven.exists(id) || board.words.size() <= first)
+        @(negedge clk);
+      if (ring_driven[id] < length_sent - 0.01 || ring_driven[id] > length_sent + 0.01)
+        fail($sformatf("pace step %0d: LENGTH's byte 2 left at %0.1f ns, planned %0.1f ns", k, ring_driven[id],
+                       length_sent));
+      if (board.word_times[first] < first_edge - 0.5 || board.word_times[first] > first_edge)
+        fail($sformatf("pace step %0d: first word taken at %0.1f ns, planned for the edge at %0.1f ns", k,
+                       board.word_times[first], first_edge));
+      previous = length;
     end
     drain_and_check();
   endtask
@@ -2193,6 +2258,7 @@ module track_formatter_tb;
       "ring_traffic": watchdog_ns = 400.0e3;
       "pair_count": watchdog_ns = 4000.0e3;
       "seed_bound": watchdog_ns = 600.0e3;
+      "config_pace": watchdog_ns = 400.0e3;
       default: watchdog_ns = 300.0e3;
     endcase
     fork
@@ -2215,6 +2281,7 @@ module track_formatter_tb;
         run_seed_bound(32);
         queued_seed_writes(8);
       end
+      "config_pace": config_pace(24);
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     $display("%0d sets written since the last core reset", board.sets.size());
