@@ -32,7 +32,8 @@ ci-floorplan-case:
 	  $(CHECK_FLOORPLAN) > $(CI_OUT)/wrong_pin_side.log 2>&1
 	grep -q 'FAIL pins: chan_data\[0\] is on the south edge' $(CI_OUT)/wrong_pin_side.log
 
-# the crossings must pass, and each release 1.5 crossing, whose ring end a core reset clears at once, must fail
+# the crossings must pass, each release 1.5 crossing, whose ring end a core reset clears at once, must fail, and so
+# must release 1.6's configuration crossing, whose transfers fall behind the ring's writes
 CROSSING_CASES = tests/cases/crossing_reset
 
 ci-crossings:
@@ -44,3 +45,7 @@ ci-crossings:
 	! scripts/checks/crossing_reset.sh $(CI_OUT)/crossing_config_case $(CROSSING_CASES)/config_crossing_async_clear.sv \
 	  $(filter-out %/config_crossing.sv,$(CROSSING_RTL)) > $(CI_OUT)/crossing_config_case.log 2>&1
 	grep '^crossing_reset: FAIL config ring_launch changed between ring_clk edges at ' $(CI_OUT)/crossing_config_case.log
+	! scripts/checks/crossing_reset.sh $(CI_OUT)/crossing_acknowledge_case $(CROSSING_CASES)/config_crossing_ack_3ff.sv \
+	  $(filter-out %/config_crossing.sv,$(CROSSING_RTL)) > $(CI_OUT)/crossing_acknowledge_case.log 2>&1
+	grep '^crossing_reset: FAIL config transfer left later than three ring_clk edges after the one before it at ' \
+	  $(CI_OUT)/crossing_acknowledge_case.log

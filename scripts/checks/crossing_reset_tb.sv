@@ -13,12 +13,12 @@ module crossing_reset_tb;
   // clk edge after its launch. After a reset the count has changed by the second clk edge, the capture before that
   // can be a whole handshake (four ring_clk and three clk periods) old, and the next one is taken four ring_clk edges
   // later. The reload leaves at the third ring_clk edge after the reset ends, and a write that meets a transfer in
-  // flight leaves four ring_clk edges after it.
+  // flight leaves with the next one, three ring_clk edges after it.
   localparam realtime STATUS_LATENCY = 4 * RING_PERIOD;
   localparam realtime CONFIG_LATENCY = 4 * CLK_PERIOD;
   localparam realtime STATUS_RESUME = 8 * RING_PERIOD + 4 * CLK_PERIOD;
   localparam realtime RELOAD_BOUND = 3 * RING_PERIOD + 4 * CLK_PERIOD;
-  localparam realtime WRITE_BOUND = 4 * RING_PERIOD + 4 * CLK_PERIOD;
+  localparam realtime WRITE_BOUND = 3 * RING_PERIOD + 4 * CLK_PERIOD;
 
   localparam int CORE = 0;
   localparam int RING = 1;
@@ -294,6 +294,38 @@ module crossing_reset_tb;
     end
   end
 
+  // configuration crossing, pace
+  int   steady_edges = 0;
+  int   launch_edges = 0;
+  logic transfer_due = 1'b0;
+  int   paced_transfers = 0;
+
+  // from the 16th edge with both resets high, well past the reload at the third and its acknowledge at the fifth
+  localparam int STEADY_EDGES = 16;
+
+  always @(posedge ring_clk) begin
+    if (rst_n !== 1'b1 || ring_rst_n !== 1'b1) begin
+      steady_edges = 0;
+    end else if (steady_edges < STEADY_EDGES) begin
+      steady_edges++;
+    end
+    launch_edges++;
+    if (steady_edges >= STEADY_EDGES && transfer_due && launch_edges >= 3) begin
+      if (launch_edges == 3) begin
+        paced_transfers++;
+      end
+      if (ring_launch !== 1'b1) begin
+        fail("config transfer left later than three ring_clk edges after the one before it");
+      end
+    end
+    if (ring_launch === 1'b1) begin
+      launch_edges = 0;
+      transfer_due = write_valid === 1'b1;
+    end else if (write_valid === 1'b1) begin
+      transfer_due = 1'b1;
+    end
+  end
+
   // configuration crossing, core end
   always @(core_load or core_loaded) begin
     if ($realtime != clk_edge && $realtime != core_fall) begin
@@ -543,11 +575,15 @@ module crossing_reset_tb;
       fail($sformatf("only %0d status values and %0d configuration loads in %0d trials", status_values, config_loads,
                      trials));
     end
+    if (paced_transfers == 0) begin
+      fail("no configuration transfer was due at the third ring_clk edge after the one before it");
+    end
     if (failures > 0) begin
       $display("crossing_reset: FAIL %0d failures in %0d trials", failures, trials);
     end else begin
-      $display("crossing_reset: PASS %0d trials, %0d status values and %0d configuration loads checked, %0.1f us",
-               trials, status_values, config_loads, $realtime / 1000.0);
+      $display("crossing_reset: PASS %0d trials, %0d status values, %0d configuration loads and ", trials,
+               status_values, config_loads, "%0d back-to-back transfers checked, %0.1f us", paced_transfers,
+               $realtime / 1000.0);
     end
     $finish;
   end
