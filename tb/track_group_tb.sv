@@ -203,6 +203,8 @@ module track_group_tb;
   int pairs_done[LANES] = '{default: 0};
   real last_beat_edge = 0.0;
   bit_stream_t received[LANES];
+  int watched_lane = -1;
+  bit_stream_t watched_pairs[int];
 
   always begin
     @(negedge clk);
@@ -262,6 +264,8 @@ module track_group_tb;
       expected = track_model::pair_stream(tags[n], LANES * GROUP + k, pair_seeds[n][k], pair_bytes[n][k]);
       if (received[k] != expected)
         fail($sformatf("lane %0d pair %0d (L=%0d) differs from the model", k, n, tags[n].length));
+      if (k == watched_lane)
+        watched_pairs[n] = received[k];
       received[k].delete();
       pairs_done[k]++;
       last_beat_edge = $realtime + 0.05;
@@ -582,6 +586,188 @@ module track_group_tb;
     $display("%0d core resets around a read of the pair count, %0d pairs", read_edges.size(), tags.size());
   endtask
 
+  function automatic real clk_edge_after(real moment);
+    return last_clk_rise + period_ns * ($floor((moment - last_clk_rise) / period_ns) + 1.0);
+  endfunction
+
+  function automatic int clk_third(real moment);
+    real offset;
+    offset = moment - (clk_edge_after(moment) - period_ns);
+    return int'($floor(3.0 * offset / period_ns));
+  endfunction
+
+  // A core reset alone is followed by a reload that the ring end launches at R3, the third ring_clk edge after rst_n
+  // rises. A seed write registered at R2 or R3 is flagged while that reload is in flight and leaves with the next
+  // launch, at R6. A pair read after the write's own load time but before the fourth clk edge after R6 therefore
+  // still takes the reloaded seed, and the pair behind it, read after that edge, takes the written one.
+  task automatic run_reload_queue();
+    int write_edges[$] = '{2, 3, 2, 3, 2, 3};
+    int thirds[$] = '{0, 1, 1, 2, 2, 0};
+    int read_places[$] = '{1, -1, -1, 1, 0, 0};
+    bit late_rises[$] = '{0, 1, 0, 1, 1, 0};
+    real ring_edges[7];
+    real origin;
+    real rise;
+    real fall;
+    real reload_load;
+    real own_load;
+    real queued_load;
+    real read_edge;
+    real first_slice;
+    real second_slice;
+    real measured;
+    int window;
+    int place;
+    int lane;
+    int first;
+    int step_errors;
+    bit [15:0] old_seed;
+    bit [15:0] new_seed;
+    bit [15:0] expected_seed;
+    bit_stream_t with_old;
+    bit_stream_t with_new;
+    string moment;
+    string taken;
+    bit [7:0] value;
+
+    slice_gaps = 1'b0;
+
+    // every seed away from its reset value, loaded long before the first step
+    for (int k = 0; k < LANES; k++) begin
+      seeds[k][7:0] = SEED_RESET[7:0] ^ 8'($urandom_range(255, 1));
+      seeds[k][15:8] = 8'($urandom);
+      ring_write(8'(2 * k), seeds[k][7:0]);
+      ring_write(8'(2 * k + 1), seeds[k][15:8]);
+    end
+    repeat (12) @(negedge ring_clk);
+
+    foreach (write_edges[i]) begin
+      wait_pairs_done();
+      step_errors = errors;
+      lane = (3 * i + 1) % LANES;
+      watched_lane = lane;
+      watched_pairs.delete();
+      old_seed = seeds[lane];
+      new_seed = {old_seed[15:8], old_seed[7:0] ^ 8'($urandom_range(255, 1))};
+
+      // R0 is the last ring_clk edge before rst_n rises, chosen so that R3 lies in the step's third of a clk period
+      @(posedge ring_clk);
+      origin = $realtime + 5.0 * RING_PERIOD_NS;
+      for (int tries = 0; tries < 3 && clk_third(origin + 3.0 * RING_PERIOD_NS) != thirds[i]; tries++)
+        origin += RING_PERIOD_NS;
+      foreach (ring_edges[n])
+        ring_edges[n] = origin + RING_PERIOD_NS * real'(n);
+
+      // rise just after a clk edge, either the first after R0 or the last that keeps the rise ahead of R1
+      if (late_rises[i])
+        rise = clk_edge_after(ring_edges[1] - 1.0) - period_ns + 1.0;
+      else
+        rise = clk_edge_after(ring_edges[0]) + 1.0;
+      fall = rise - RESET_NS - period_ns * (0.2 + 0.6 * real'($urandom_range(100)) / 100.0);
+
+      // load edges, and the read edge of the first pair between the write's own load and its queued one
+      reload_load = clk_edge_after(ring_edges[3]) + 3.0 * period_ns;
+      own_load = clk_edge_after(ring_edges[write_edges[i] + 2]) + 3.0 * period_ns;
+      queued_load = clk_edge_after(ring_edges[6]) + 3.0 * period_ns;
+      window = int'((queued_load - own_load) / period_ns) - 1;
+      place = (read_places[i] > 0) ? 1 : (read_places[i] < 0) ? window : (window + 1) / 2;
+      read_edge = own_load + period_ns * real'(place);
+      first_slice = read_edge - 3.0 * period_ns;
+      second_slice = queued_load - 2.0 * period_ns;
+
+      first = tags.size();
+      fork
+        begin
+          wait_until(fall);
+          rst_n = 1'b0;
+          wait_until(rise);
+          rst_n = 1'b1;
+          repeat (3) @(posedge ring_clk);
+          measured = $realtime;
+          if (measured < ring_edges[3] - 0.01 || measured > ring_edges[3] + 0.01)
+            fail($sformatf("step %0d: ring_clk edge R3 after rst_n rose at %0.1f ns came at %0.1f ns, not %0.1f ns", i,
+                           rise, measured, ring_edges[3]));
+        end
+        begin
+          // byte 0 enters at R(N - 2), so byte 2 is registered at edge N
+          wait_until(origin + RING_PERIOD_NS * real'(write_edges[i] - 3) + 1.0);
+          ring_write(8'(2 * lane), new_seed[7:0]);
+        end
+        begin
+          wait_until(first_slice - period_ns + 0.1);
+          queue_pair(1, 16'($urandom), 8'($urandom));
+          wait_until(first_slice - 0.1);
+          if (last_slice_edge < first_slice - 0.01 || last_slice_edge > first_slice + 0.01)
+            fail($sformatf("step %0d: slice of pair %0d taken at %0.1f ns, planned for %0.1f ns", i, first,
+                           last_slice_edge, first_slice));
+          wait_until(second_slice - period_ns + 0.1);
+          seeds[lane] = new_seed;
+          queue_pair(1, 16'($urandom), 8'($urandom));
+          wait_until(second_slice - 0.1);
+          if (last_slice_edge < second_slice - 0.01 || last_slice_edge > second_slice + 0.01)
+            fail($sformatf("step %0d: slice of pair %0d taken at %0.1f ns, planned for %0.1f ns", i, first + 1,
+                           last_slice_edge, second_slice));
+        end
+      join
+      wait_pairs_done();
+      moment = $sformatf("step %0d: rst_n low %0.1f to %0.1f ns, R3 %0.1f ns (%0.2f ns after a clk edge)", i, fall,
+                         rise, ring_edges[3], ring_edges[3] - (clk_edge_after(ring_edges[3]) - period_ns));
+      moment = {moment, $sformatf(", reload load %0.1f ns, write at R%0d, own load %0.1f ns, queued load %0.1f ns",
+                                  reload_load, write_edges[i], own_load, queued_load)};
+      $display("%s, pair %0d read at %0.1f ns (edge %0d of %0d), pair %0d from %0.1f ns", moment, first, read_edge,
+               place, window, first + 1, second_slice + 3.0 * period_ns);
+
+      // the lane's output of both pairs against the model with either seed
+      for (int n = first; n <= first + 1; n++) begin
+        with_old = track_model::pair_stream(tags[n], LANES * GROUP + lane, old_seed, pair_bytes[n][lane]);
+        with_new = track_model::pair_stream(tags[n], LANES * GROUP + lane, new_seed, pair_bytes[n][lane]);
+        if (n == first) begin
+          moment = $sformatf("read at clk edge %0.1f ns, edge %0d of %0d after the write's own load at %0.1f ns",
+                             read_edge, place, window, own_load);
+          moment = {moment, $sformatf(" and before the fourth clk edge after R6 (%0.1f ns)", queued_load)};
+          expected_seed = old_seed;
+          if (!watched_pairs.exists(n))
+            taken = "never completed";
+          else if (watched_pairs[n] == with_old)
+            taken = "";
+          else if (watched_pairs[n] == with_new)
+            taken = $sformatf("took the written seed %h", new_seed);
+          else
+            taken = "matches neither seed";
+        end
+        else begin
+          moment = $sformatf("read at clk edge %0.1f ns or later, after the fourth clk edge after R6 (%0.1f ns)",
+                             second_slice + 3.0 * period_ns, queued_load);
+          expected_seed = new_seed;
+          if (!watched_pairs.exists(n))
+            taken = "never completed";
+          else if (watched_pairs[n] == with_new)
+            taken = "";
+          else if (watched_pairs[n] == with_old)
+            taken = $sformatf("took the reloaded seed %h", old_seed);
+          else
+            taken = "matches neither seed";
+        end
+        if (taken != "")
+          fail($sformatf("step %0d: pair %0d on lane %0d, %s, %s; expected seed %h", i, n, lane, moment, taken,
+                         expected_seed));
+      end
+      watched_lane = -1;
+      if (errors > step_errors)
+        $display("  step %0d: seed write to lane %0d registered at R%0d (%0.1f ns), R3 %0.1f ns after rst_n rose", i,
+                 lane, write_edges[i], ring_edges[write_edges[i]], ring_edges[3] - rise);
+    end
+
+    repeat (20) @(negedge clk);
+    if (credits != CREDITS || credits_returned != slices_sent)
+      fail($sformatf("%0d slices sent and %0d credits returned", slices_sent, credits_returned));
+    ring_read(8'(2 * lane), value);
+    if (value != seeds[lane][7:0])
+      fail($sformatf("seed byte %0d reads %h, last written %h", 2 * lane, value, seeds[lane][7:0]));
+    $display("%0d core resets, each with a seed write queued behind the reload, %0d pairs", write_edges.size(),
+             tags.size());
+  endtask
+
   initial begin
     string text;
     if ($value$plusargs("test=%s", text))
@@ -609,6 +795,7 @@ module track_group_tb;
       "seed_load": run_seed_load();
       "ring_reset_read": run_ring_reset_read();
       "core_reset_read": run_core_reset_read();
+      "reload_queue": run_reload_queue();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     finish_run();
