@@ -700,10 +700,14 @@ own. Metastability was modelled as a late arrival only, and no gate-level or SDF
        launch between ``ring_clk`` edges, and with it the load of the hold register, which has no reset, and the
        clear of the top's start flag, which only ``ring_rst_n`` clears.
      - minor
-     - Fixed. The ring end takes the core reset through a two-flop synchronizer as a clear, its acknowledge passes
-       three flops, one more than the clear, so the acknowledge that the core reset clears never starts a launch,
-       and ``ring_launch`` changes only at ``ring_clk`` edges under a core reset. No result at the ports differed,
-       because the core end is in reset while the launch is cut and the reload writes the hold register again.
+     - Fixed. The ring end takes the core reset through a two-flop synchronizer as a clear, and ``ring_launch``
+       changes only at ``ring_clk`` edges under a core reset. No result at the ports differed, because the core end
+       is in reset while the launch is cut and the reload writes the hold register again. The acknowledge first got
+       a third flop as well, so that the acknowledge which the core reset clears could never start a launch before
+       the clear. That cost one node's transfers an edge each (R47), and the acknowledge has two flops again. The
+       cleared acknowledge then reaches the ring end at the same edge as the clear, and in silicon it can come one
+       edge earlier and start one launch while the core end is in reset, which loads nothing and is followed by the
+       reload.
      - ``make check-crossing-resets``, failing on the RTL before the change
    * - R45
      - A first version of the change gated ``ring_launch`` with the clear's flop alone. A ring reset sets pending
@@ -726,3 +730,46 @@ own. Metastability was modelled as a late arrival only, and no gate-level or SDF
      - Fixed in the specification, Resets.
      - ``+test=ring_reset_read`` and ``+test=ring_reset`` (a read at the eighth edge after the rise returns 0, at
        the ninth the status); the slip in silicon is not simulated
+
+Review of the configuration acknowledge's spacing
+-------------------------------------------------
+
+The acknowledge's third flop was checked against the delay that the interface gives for every write, with writes to
+one node in back-to-back packets, and the two-flop acknowledge was worked by hand for a core reset falling in each
+cycle of a transfer. The reload after each kind of reset was then checked against the same delay.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 32 25
+
+   * - Finding
+     - Failing case
+     - Severity
+     - Disposition
+     - Covered by
+   * - R47
+     - With three acknowledge flops, one node's transfers left four ``ring_clk`` edges apart, while the ring brings a
+       node a write every third edge. A write in the packet right behind another left one edge after its own
+       N + 2, so LENGTH written right behind WRAP was loaded after the first set that the interface allows to be
+       offered, and that set and every later one were cut with the old L. A seed byte written right behind another
+       write to its group was loaded one ``ring_clk`` period late in the same way.
+     - serious
+     - Fixed. The acknowledge passes two flops, so a transfer can follow the one before it three edges later and
+       every write in back-to-back packets leaves at its own N + 2.
+     - the top bench's ``+test=config_pace`` (WRAP, START_LOW and START_HIGH ahead of LENGTH, the first word at the
+       bound) and its queued seed step in ``+test=seed_bound``, and ``make check-crossing-resets``, each failing on
+       release 1.6's crossing
+   * - R48
+     - The reload after a reset is a transfer like any other, so a write that meets it waits for its acknowledge.
+       After a core reset alone, a write whose edge N is the second or third ``ring_clk`` edge after the core reset
+       rises at the crossing is loaded one or two periods later than the interface's delay. After a ring reset,
+       the top's first handled packet has its edge N at the seventh edge, where the reload leaves, so a LENGTH
+       written there is loaded one period late and the set offered at the interface's bound takes the old L. The
+       groups' nodes register that packet later and are in time.
+     - minor
+     - Open. The interface and the specification's Resets section now state the extra periods. Launching the
+       reload after a ring reset two edges earlier would need the ring end's clear to leave the ring reset
+       released. That moves the documented edges of the reload and of the top's loaded bit after a ring reset, and
+       was not made.
+     - by reasoning; the group's hold-back after a core reset is simulated by the group bench's
+       ``+test=reload_queue``, the top's after a ring reset is not simulated

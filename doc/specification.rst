@@ -312,7 +312,7 @@ A node holds its writable registers in the ring domain. After every write, it co
 into a hold register and toggles a request, unless a transfer is already in flight, in which case it sends another
 transfer as soon as that one is acknowledged. The core side passes the request through a three-flop synchronizer,
 loads the hold register into its core copy in one cycle, so core logic sees a whole update at once, and toggles an
-acknowledge back through a three-flop synchronizer. The hold register does not change while a transfer is in flight.
+acknowledge back through a two-flop synchronizer. The hold register does not change while a transfer is in flight.
 It has no reset and is loaded only by a launch, and nothing is launched while the ring end is in reset or cleared, so
 a transfer in flight finds it unchanged. A launch due at the edge at which a ring reset arrives can leave any value in it, but the
 reset clears that launch's request, and the core never loads it. The core then applies the loaded copy at a set boundary (top) or when a
@@ -340,8 +340,11 @@ Depending on the phase between the clocks, the fourth ``clk`` edge after N + 2 c
 periods after edge N, 102.5 to 110 ns at 40 and 7.5 ns. In simulation a ``clk`` edge that coincides with N + 2 does
 not take the request. In silicon the setup time of the first synchronizer flop decides which edge takes it, which
 moves both ends of the range by less than a flop's setup and clock-to-output time. The acknowledge reaches the ring
-side at the third ``ring_clk`` edge after the load, so a write that meets a transfer in flight leaves with the
-next transfer, four ``ring_clk`` edges after the one before it at the earliest.
+side at the second ``ring_clk`` edge after the load, so a write that meets a transfer in flight leaves with the
+next transfer, three ``ring_clk`` edges after the one before it at the earliest. A packet takes three ``ring_clk``
+edges, so the transfer of one write is back by edge N + 2 of the next write to the same node, and every write meets
+an idle crossing and keeps the delay above, also in back-to-back packets. Only the reload after a reset can hold a
+write back (see Resets).
 
 Status crosses the other way in the same manner: the core side captures its status registers into a hold register,
 toggles a request, and captures again after each acknowledge. The ring side passes the request through a three-flop
@@ -392,8 +395,17 @@ the top and a group can count them one apart.
 
 The ring end of a configuration crossing is cleared from the third ``ring_clk`` edge after ``rst_n`` falls, launches
 nothing while it is cleared, and sends the full reload at the third ``ring_clk`` edge after the core reset rises at
-the crossing. In silicon either edge can come one later. Its acknowledge passes three flops, one more than the clear, because a core reset clears the acknowledge at once, so the
-cleared acknowledge never starts a launch.
+the crossing. In silicon either edge can come one later. A write whose edge N is the second or third ``ring_clk``
+edge after that rise meets the reload in flight and leaves with the next transfer, at the sixth edge, so it is
+loaded one or two ``ring_clk`` periods later than the delay of Configuration transfer gives. A core reset clears the
+acknowledge at once, and it reaches the ring end at the same edge as the clear. In silicon it can come one edge
+earlier and start one launch at that edge while the core end is in reset. That launch loads nothing, and the
+reload after the clear carries every register again.
+
+After a ring reset the reload leaves at the seventh ``ring_clk`` edge after ``ring_rst_n`` rises. The top's node
+registers byte 2 of the first packet that it handles at that edge, so that write leaves at the tenth edge and is
+loaded one ``ring_clk`` period later than the delay of Configuration transfer gives. The groups' nodes register it
+one to four edges later, in time for the transfer after the reload.
 
 A reset of the ring domain alone leaves the pair counts and the top's in-progress bit as they are, but the top's
 loaded bit (STATUS bit 0) falls with the core copy's mark at the third ``clk`` edge after the fall. The ring side of
