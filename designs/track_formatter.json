@@ -86,8 +86,7 @@
       "+test=reset_min",
       "+test=data_set_wrap",
       "+test=pair_count",
-      "+test=seed_bound",
-      "+test=config_pace"
+      "+test=seed_bound"
     ]
   },
   "spec": "doc/specification.rst",

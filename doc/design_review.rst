@@ -756,9 +756,9 @@ cycle of a transfer. The reload after each kind of reset was then checked agains
      - serious
      - Fixed. The acknowledge passes two flops, so a transfer can follow the one before it three edges later and
        every write in back-to-back packets leaves at its own N + 2.
-     - the top bench's ``+test=config_pace`` (WRAP, START_LOW and START_HIGH ahead of LENGTH, the first word at the
-       bound) and its queued seed step in ``+test=seed_bound``, and ``make check-crossing-resets``, each failing on
-       release 1.6's crossing
+     - the pace step of the top bench's ``+test=lengths`` (WRAP, START_LOW and START_HIGH ahead of LENGTH, the
+       first word at the bound), the queued seed step of ``+test=seed_bound`` and ``make check-crossing-resets``,
+       each failing on release 1.6's crossing
    * - R48
      - The reload after a reset is a transfer like any other, so a write that meets it waits for its acknowledge.
        After a core reset alone, a write whose edge N is the second or third ``ring_clk`` edge after the core reset

@@ -33,7 +33,7 @@ synchronizer as a clear at ``ring_clk`` edges, the status request and the config
 the status handshake takes only the ring reset, and the ring reset pin still gates ``ring_launch`` (design review
 R40 and R43 to R45). ``+test=core_reset_read``, ``+test=core_reset`` and ``make check-crossing-resets`` fail on the RTL
 before it. At commit 5a32083, for release 1.7, the configuration acknowledge passes two flops again, so one node's
-transfers keep pace with its packets (design review R47). ``+test=config_pace``, the queued seed step of
+transfers keep pace with its packets (design review R47). The pace step of ``+test=lengths``, the queued seed step of
 ``+test=seed_bound`` and ``make check-crossing-resets`` fail on the RTL before it. The run record of each change is in
 the releases record.
 The die areas at freeze are 1,143,072 um2 for the group (1512.00 x 756.00 um) and 6,437,592 um2 for the top

@@ -2258,7 +2258,7 @@ module track_formatter_tb;
       "ring_traffic": watchdog_ns = 400.0e3;
       "pair_count": watchdog_ns = 4000.0e3;
       "seed_bound": watchdog_ns = 600.0e3;
-      "config_pace": watchdog_ns = 400.0e3;
+      "lengths": watchdog_ns = 500.0e3;
       default: watchdog_ns = 300.0e3;
     endcase
     fork
@@ -2270,7 +2270,10 @@ module track_formatter_tb;
     case (test_name)
       "workload": run_workload();
       "backpressure": run_backpressure();
-      "lengths": run_lengths();
+      "lengths": begin
+        run_lengths();
+        config_pace(24);
+      end
       "ring_traffic": run_ring_traffic();
       "core_reset": run_core_reset();
       "ring_reset": run_ring_reset();
@@ -2281,7 +2284,6 @@ module track_formatter_tb;
         run_seed_bound(32);
         queued_seed_writes(8);
       end
-      "config_pace": config_pace(24);
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     $display("%0d sets written since the last core reset", board.sets.size());
