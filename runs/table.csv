@@ -95,3 +95,6 @@ c22 (c297a29),track_formatter,final,0.045,0,0.040,,,5402998,top on that group at
 c22,track_group,final,0.080,0,0.058,0,0,587832,clean build of c4146dc with the outline held at 1512 x 756 um; sign-off setup +0.077 ns hold +0.058 ns; clock-pin slew 121.59 ps; 25.073 mW; release
 c22,track_formatter,final,0.018,0,0.050,0,0,5214872,top on c22's group views; sign-off setup +0.010 ns hold +0.050 ns; block 125.57 mW; release
 c23,both,final,,,,,,,second clean build of c4146dc side by side with c22; every stage output byte-identical to c22; release
+c24,track_group,final,0.035,0,0.084,0,0,589944,clean build of 5a32083 (two-flop configuration acknowledge); sign-off setup +0.034 ns (chan_ready[1]) hold +0.084 ns; clock-pin slew 123.13 ps; 25.114 mW; release
+c24,track_formatter,final,0.062,0,0.039,0,0,5209160,top on c24's group views; sign-off setup +0.073 ns (cw_valid to cw_ready) hold +0.044 ns; block 124.99 mW; release
+c25,both,final,,,,,,,second clean build of 5a32083 side by side with c24; every stage output byte-identical to c24; release
