@@ -6,24 +6,24 @@ of the set buffer and four placed instances of the hardened partition ``track_gr
 only the top. Its function is given in the Track formatter specification, and what is seen at its ports and
 registers in the Track formatter interfaces.
 
-The figures in these notes come from build c22 of release 1.6, and every table names its run. c22 and a second
-build beside it, c23, were built by ``make track_group-views track_formatter-views THREADS=8`` from clean checkouts
-of commit c4146dc into empty build folders of their own. The record was then renewed from c22 at commit 00bd8d4,
+The figures in these notes come from build c24 of release 1.7, and every table names its run. c24 and a second
+build beside it, c25, were built by ``make track_group-views track_formatter-views THREADS=8`` from clean checkouts
+of commit 5a32083 into empty build folders of their own. The record was then renewed from c24 at commit 9e1d446,
 which changes no stage input, and ``make signoff THREADS=8`` ran at that commit on both builds. The sign-off
 gave SIGNOFF PASS for ``track_group`` with 30 checks passed and for ``track_formatter`` with 31 checks passed, and
 every own check of the project passed, flat timing of both levels in every mode at both corners included (worst setup
-slack 0.076 ns in func and capture at the slow corner, worst hold slack 0.050 ns at the fast corner). c23 gave the
-same verdicts and the same own-check results, and ``scripts/compare_builds.sh`` found every stage output of both
-levels identical to c22's.
+slack 0.127 ns in func at the slow corner, worst hold slack 0.044 ns at the fast corner). c25 gave the same verdicts
+and the same own-check results, and ``scripts/compare_builds.sh`` found every stage output of both levels identical
+to c24's.
 
-Release 1.6 changes the RTL of the status and configuration crossings. The ring end of every crossing takes the core
-reset through a two-flop synchronizer as a clear at ``ring_clk`` edges, and the status request and the configuration
-acknowledge pass three flops, which adds two flip-flops to each level. The group's outline is held at its size at
-RTL freeze, because the slightly larger synthesized area would otherwise have stepped the derived height to
-771.12 um. The floorplans, pin placement and grids are therefore unchanged, and the outlines, pins, supply taps and
-macro positions below were read again from c22's final databases. The top's post-route pass takes every buffer on the
-path from a reset port to a group's reset pin to sg13g2_buf_8, because in test mode the reset reaches the group
-straight from its port while the flow times that path against the group's view.
+Release 1.7 changes only the RTL of the configuration crossing. Its acknowledge passes a two-flop synchronizer again,
+where release 1.6 had three flops, which removes one flip-flop from each level against release 1.6. The group's
+outline is still held at its size at RTL freeze (1512 x 756 um), because the synthesized area would otherwise step
+the derived height to 771.12 um, as the floorplan stage of c24 reports. The floorplans, pin placement and grids are
+therefore unchanged, and the outlines, pins, supply taps and macro positions below were read again from c24's final
+databases and found the same as release 1.6's. The top's post-route pass takes every buffer on the path from a reset
+port to a group's reset pin to sg13g2_buf_8, because in test mode the reset reaches the group straight from its port
+while the flow times that path against the group's view.
 
 .. list-table:: Runs behind the figures
    :header-rows: 1
@@ -32,33 +32,35 @@ straight from its port while the flow times that path against the group's view.
    * - Run
      - Level
      - Build
-   * - c22
+   * - c24
      - ``track_group``
-     - ``make track_group-views track_formatter-views THREADS=8`` of commit c4146dc from a clean checkout into an
-       empty build folder, then ``make signoff THREADS=8`` at commit 00bd8d4. The fix stage gave five register clock pins a buffer of their
-       own. The post-route pass took four leaf buffers to sg13g2_buf_4 and had no path to repair, with the worst setup
-       slack that the pass reads at +0.080 ns. The group's 701 hold cells take 11,445 um2, 2.85% of its cell area
-       (``make check-hold-area``). The sign-off gave SIGNOFF PASS with 30 checks passed.
-   * - c22
+     - ``make track_group-views track_formatter-views THREADS=8`` of commit 5a32083 from a clean checkout into an
+       empty build folder, then ``make signoff THREADS=8`` at commit 9e1d446. The fix stage gave six register clock
+       pins a buffer of their own. The post-route pass took three leaf buffers to sg13g2_buf_4 and had no path to
+       repair, with the worst setup slack that the pass reads at +0.035 ns. The group's 793 hold cells take
+       12,946 um2, 3.21% of its cell area (``make check-hold-area``). The sign-off gave SIGNOFF PASS with 30 checks
+       passed.
+   * - c24
      - ``track_formatter``
-     - rebuilt from synthesis in the same run on the views of the c22 group. The clock stage balanced the designed
-       core distribution to the group's latency. The fix stage gave 21 register clock pins a buffer of their own. The
-       post-route pass took three buffers on the reset ports' paths into the groups to sg13g2_buf_8, added two
-       repeaters on the 1175 um net to the clock pin of the ring switch's functional gate and one repeater each on
-       two ring-clock nets of 467 and 591 um to antenna cells, and gave nine more register clock pins a buffer. It
-       sized three cells up for setup, which took the worst setup slack that the pass reads from -0.061 ns to
-       +0.011 ns, and found no hold violation (+0.056 ns). The top's 683 hold cells take 11,130 um2, 4.20% of its cell
-       area (``make check-hold-area``). The sign-off gave SIGNOFF PASS with 31 checks passed, and every own check of
-       the run passed.
-   * - c23
+     - rebuilt from synthesis in the same run on the views of the c24 group. The clock stage balanced the designed
+       core distribution to the group's latency. The fix stage gave six register clock pins a buffer of their own.
+       The post-route pass took four buffers on the reset ports' paths into the groups to sg13g2_buf_8, added two
+       repeaters on the 1163 um net to the clock pin of the ring switch's functional gate and one repeater each on
+       two ring-clock nets of 462 and 594 um to antenna cells, and gave two more register clock pins a buffer. It
+       sized one cell up for setup, which took the worst setup slack that the pass reads from -0.076 ns to
+       +0.011 ns, and its hold repair, which works to a margin of 0.05 ns, added one hold buffer and left the worst
+       hold slack that the pass reads at +0.037 ns. The top's 472 hold cells take 7,671 um2, 2.96% of its cell area
+       (``make check-hold-area``). The sign-off gave SIGNOFF PASS with 31 checks passed, and every own check of the
+       run passed.
+   * - c25
      - both levels
-     - a second build of the same commit into an empty build folder, run beside c22 from its own clean checkout.
-       ``scripts/compare_builds.sh`` compared it with c22 and printed ``compare_builds: PASS every stage output
+     - a second build of the same commit into an empty build folder, run beside c24 from its own clean checkout.
+       ``scripts/compare_builds.sh`` compared it with c24 and printed ``compare_builds: PASS every stage output
        identical``. The sign-off gave SIGNOFF PASS at both levels with 30 and 31 checks passed, and every own check
-       passed with the same results as c22's.
-   * - c20
+       passed with the same results as c24's.
+   * - c22
      - both levels
-     - the release 1.5 build, named here only for comparisons with c22.
+     - the release 1.6 build, named here only for comparisons with c24.
 
 Views
 -----
@@ -111,8 +113,8 @@ The top's mean register latency from ideal clock pins is written beside its mode
 OpenSTA's ``write_timing_model`` sets the constraints' derates aside while it times a level, so the view stage adds
 them back to the check arcs. For each input and clock it reads the worst slack with and without the derates (1.05
 late, 0.95 early) and adds the difference to that input's setup or hold arcs on that clock. The delay arcs and
-clock-tree paths are written without derates, and the chip's own derates apply to them. On c22 this added up to
-0.369 ns to the check arcs of the top's slow view and up to 0.279 ns to those of the group's.
+clock-tree paths are written without derates, and the chip's own derates apply to them. On c24 this added up to
+0.341 ns to the check arcs of the top's slow view and up to 0.263 ns to those of the group's.
 
 Outline and placement
 ---------------------
@@ -120,7 +122,7 @@ Outline and placement
 Both outlines are die-area goals of the locked limits. Coordinates are in micrometres from the lower-left
 corner of the level as drawn.
 
-.. list-table:: Outlines (final databases of c22)
+.. list-table:: Outlines (final databases of c24)
    :header-rows: 1
    :widths: 20 20 20 20 20
 
@@ -146,7 +148,7 @@ of 462 um between the two rows (y 781.20 to 1243.20). The band holds the top's l
 keep-out. The south row is mirrored, so every group's spine edge faces the band and every channel port faces the
 nearest die edge.
 
-.. list-table:: Placement in the top (run c22)
+.. list-table:: Placement in the top (run c24)
    :header-rows: 1
    :widths: 26 22 14 38
 
@@ -186,7 +188,7 @@ nearest die edge.
 In the group as drawn (R0), the south edge is the spine edge, the north edge the outer edge and the east edge carries
 the ring and scan ports. Its two SRAMs are stacked at the centre of the spine edge at x 363.78, the lower one MX at
 y 7.56 and the upper one R0 at y 189.00, with their pin rows facing a 62.66 um channel. The floorplan check
-(``scripts/check_floorplan.tcl``) passes on the final database of c22: the outline, the SRAM orientations, the sides
+(``scripts/check_floorplan.tcl``) passes on the final database of c24: the outline, the SRAM orientations, the sides
 of all 323 signal pins, the keep-out, both 36 um channels, the routing layers and the four chains.
 
 Pins
@@ -197,7 +199,7 @@ pins on the north and south edges are Metal2, 0.20 x 1.00 um in the top and 0.20
 row of the east and west edges and of the group's spine edge, the ports follow the order given, each bus from bit 0
 upwards, from south to north or from west to east.
 
-.. list-table:: ``track_formatter`` pins (run c22)
+.. list-table:: ``track_formatter`` pins (run c24)
    :header-rows: 1
    :widths: 10 12 50 8 20
 
@@ -238,7 +240,7 @@ Each track t has six channel pins, 0.96 um apart, in the order ``chan_data[4t+3]
 above or below the group pins that they feed, and the tracks of the south row have the same x positions as those of
 the north row.
 
-.. list-table:: x of ``chan_data[4t+3]``, the first pin of track t (run c22)
+.. list-table:: x of ``chan_data[4t+3]``, the first pin of track t (run c24)
    :header-rows: 1
    :widths: 16 21 21 21 21
 
@@ -288,7 +290,7 @@ the north row.
      - 23: 1470.24
      - 31: 3018.24
 
-.. list-table:: ``track_group`` pins, as drawn (run c22)
+.. list-table:: ``track_group`` pins, as drawn (run c24)
    :header-rows: 1
    :widths: 12 12 50 8 18
 
@@ -343,7 +345,7 @@ channel tap is a 4.8 um TopMetal2 stub from its outermost strap to the die edge,
 strap (x 1574.40 to 1589.60 in the south VDD strap and x 1590.40 to 1605.60 in the north VSS strap). The last column
 gives the sides from which a TopMetal2 wire of the chip reaches each tap without crossing the other rail.
 
-.. list-table:: Supply taps on TopMetal2 (run c22)
+.. list-table:: Supply taps on TopMetal2 (run c24)
    :header-rows: 1
    :widths: 8 8 22 22 40
 
@@ -418,7 +420,7 @@ on top of the figures below. Every tap can be reached from outside the outline.
 
 The supply current follows from the sign-off's power figure at the typical corner. The workload is sustained
 32-track writing at 8.53 Gb/s, and each group counts with the 25.2 mW that the top's sign-off configuration gives it
-(``signoff/track_formatter.toml``). The group's own sign-off measures 25.073 mW on c22, and ``make signoff`` holds the
+(``signoff/track_formatter.toml``). The group's own sign-off measures 25.114 mW on c24, and ``make signoff`` holds the
 configured figure to at least that (``make check-group-power``). The share of each tap was not measured, so the last
 column is the mean of the six taps of a rail.
 
@@ -432,24 +434,24 @@ column is the mean of the six taps of a rail.
      - Mean a tap
      - Source
    * - functional workload
-     - 125.6 mW
-     - 104.6 mA
+     - 125.0 mW
+     - 104.2 mA
      - 17.4 mA
-     - sign-off power check, c22
+     - sign-off power check, c24
    * - functional workload, 1.25 times the power
-     - 157.0 mW
-     - 130.8 mA
-     - 21.8 mA
+     - 156.2 mW
+     - 130.2 mA
+     - 21.7 mA
      - scaled from the line above
    * - shift, every clock gate open
-     - 72.9 mW
-     - 60.8 mA
+     - 72.7 mW
+     - 60.6 mA
      - 10.1 mA
-     - ``make check-ir-shift``, c22
+     - ``make check-ir-shift``, c24
    * - shift, 1.25 times the power
-     - 91.1 mW
-     - 75.9 mA
-     - 12.7 mA
+     - 90.9 mW
+     - 75.7 mA
+     - 12.6 mA
      - scaled from the line above
 
 The power rests on activity from a run without cell delays, so glitch power is left out, and inside the top each
@@ -461,9 +463,10 @@ IR drop
 A group's supply pins are its TopMetal1 straps, which the top feeds, so the drop at a cell inside a group is the top's
 drop at that group's straps plus the group's own drop from its straps to the cell. The sign-off measures each level
 alone: the top with its six taps a rail as ideal sources and each group as a load with the power of its Liberty
-model, and the group with its 25 straps a rail as ideal sources. On c22 the top's worst point on both rails lies in
-the band, at clock buffers on its centre line, where no group's drop adds to it. The sum of the two worst figures is
-therefore an upper bound on the drop at any cell of the block.
+model, and the group with its 25 straps a rail as ideal sources. On c24 the top's worst VDD point lies in the band,
+at a repeater of the core trunk on its centre line, where no group's drop adds to it. Its worst VSS point is the
+middle of ``u_group3``, where the analysis draws that group's current, so the group's own drop adds to it there. The
+sum of the two worst figures is an upper bound on the drop at any cell of the block wherever the two worst points lie.
 
 The limit of 2% per rail applies at 1.25 times the workload's power. Static drop is current times the resistance of
 the grid, and the grid is unchanged, so the figures are scaled linearly. This assumes that every cell's current grows
@@ -479,30 +482,30 @@ by the same factor with the power, at the same supply voltage.
      - VSS
      - Worst point
    * - ``track_formatter``
-     - c22
-     - 0.793% (9.52 mV)
-     - 0.805% (9.66 mV)
-     - in the band, at ``max_length5603`` (2073.84, 1008.75) for VDD and a buffer of the west column's register
-       cluster (1649.24, 1012.74) for VSS
+     - c24
+     - 0.797% (9.57 mV)
+     - 0.797% (9.56 mV)
+     - in the band, at ``core_trunk_east_1`` (2071.44, 1017.33) for VDD, and at the middle of ``u_group3``
+       (2351.44, 403.09) for VSS
    * - ``track_group``
-     - c22
-     - 0.037% (0.45 mV)
-     - 0.057% (0.68 mV)
-     - (1497.80, 71.50) for VDD and (1497.36, 75.60) for VSS, as drawn
+     - c24
+     - 0.038% (0.46 mV)
+     - 0.059% (0.70 mV)
+     - (1497.80, 71.50) for VDD and (1497.84, 75.21) for VSS, as drawn
    * - both levels
      -
-     - 0.830% (9.97 mV)
-     - 0.861% (10.34 mV)
+     - 0.835% (10.03 mV)
+     - 0.855% (10.26 mV)
      - sum of the lines above
    * - both levels, 1.25 times the power
      -
-     - 1.038% (12.46 mV)
-     - 1.077% (12.92 mV)
+     - 1.044% (12.53 mV)
+     - 1.069% (12.83 mV)
      - sum times 1.25, limit 2% (``make check-ir-workload``)
 
 Each level also meets its share of the limit at the workload's power, 1.1% for the top and 0.45% for a group, which
 add up to 1.55% and to 1.94% at 1.25 times the power. In shift with every clock gate open, ``make check-ir-shift``
-gives 0.981% for VDD and 1.061% for VSS for both levels at 1.25 times the power on c22, by the same sum.
+gives 0.757% for VDD and 0.899% for VSS for both levels at 1.25 times the power on c24, by the same sum.
 
 Keep-out
 --------
@@ -515,7 +518,7 @@ Metal1 to TopMetal1, and its grid holds no shape there below TopMetal2.
 Only the top's TopMetal2 power straps cross the keep-out. Four pairs lie wholly within its height, one more VSS strap
 overlaps its south edge and one more VDD strap its north edge. The core clock trunk runs on the band's centre line
 through the keep-out's height, so its second repeater stands at the keep-out's west side and its wire passes around.
-No cell, signal wire or TopMetal1 shape of the block lies in the keep-out, which the floorplan check confirms on c22.
+No cell, signal wire or TopMetal1 shape of the block lies in the keep-out, which the floorplan check confirms on c24.
 The top's abstract leaves the keep-out open on Metal1 to TopMetal1, so the chip can place the monitor there. Around it
 the abstract obstructs those layers, and TopMetal2 over the whole outline, so the views give the monitor no route out
 of the keep-out (see Known limits).
@@ -554,9 +557,9 @@ Clocks
      - generated from ``test_clk``, phase k rising 10k ns after phase 0 and high for two ``test_clk`` periods
 
 Every clock carries an uncertainty of 0.2 ns for setup and 0.05 ns for hold and a 5% derate on every cell and net
-delay, and every clock path is limited to 0.75 ns of slew. With both levels flat, the worst clock pin of c22 reads
-0.567 ns at the slow corner, the clock pin of group 0's core switch gate behind ``clk_tap_0``, and the worst of
-``ring_clk`` reads 0.424 ns at the input of the top's ring tree root, ``clkbuf_0_ring_clk``
+delay, and every clock path is limited to 0.75 ns of slew. With both levels flat, the worst clock pin of c24 reads
+0.501 ns at the slow corner, the clock pin of group 0's core switch gate behind ``clk_tap_0``, and the worst of
+``ring_clk`` reads 0.447 ns at the input of the top's ring tree root, ``clkbuf_0_ring_clk``
 (``make check-clock-slew``). ``test_clk`` has no effect while ``test_mode`` is low, because the divider is then held
 clear with every phase low. In shift, the chains run on the phases and ``clk`` and ``ring_clk`` are parked low. In
 capture, the tester pulses ``clk`` and ``ring_clk``.
@@ -574,7 +577,7 @@ to the roots of the top's register and clock-gate clusters and to two SRAM taps,
 each SRAM column. The trunk nets keep the default wire, and from the entry to the taps the repeaters stand at most
 594 um apart.
 
-.. list-table:: Core clock distribution of the top (final database of c22)
+.. list-table:: Core clock distribution of the top (final database of c24)
    :header-rows: 1
    :widths: 18 40 42
 
@@ -595,51 +598,49 @@ each SRAM column. The trunk nets keep the default wire, and from the entry to th
      - 1639.68 and 2458.08
    * - group taps
      - ``clk_tap_0`` for groups 0 and 2, ``clk_tap_1`` for groups 1 and 3, sg13g2_buf_8
-     - 1231.20, 29 um west of the west SRAM column, and 2867.52, under the clock pins of groups 1 and 3
+     - 1230.24, 30 um west of the west SRAM column, and 2867.52, under the clock pins of groups 1 and 3
    * - core switch
      - ``u_core_clock_switch`` and its driver ``core_trunk_root``, sg13g2_buf_16
      - 1590.24
    * - core trunk
      - ``core_trunk_east_1`` and ``core_trunk_east_2``, sg13g2_buf_16
-     - 2065.44 and 2536.32, east of the switch only
+     - 2065.44 and 2532.96, east of the switch only
    * - cluster roots
      - seven ``clk_cluster_*``, sg13g2_buf_8
      - 951.84 to 3012.48
    * - SRAM taps
      - ``sram_clock_0`` and ``sram_clock_1``, sg13g2_buf_8
-     - 1652.16 and 2451.84
+     - 1646.88 and 2451.84
    * - balance cells
-     - 24 ``clk_balance_*``, 9 at clock gates and 15 at cluster roots
+     - 29 ``clk_balance_*``, 13 at clock gates and 16 at cluster roots
      - beside the pin that each drives
 
 The clock stage splits the switch's loads into regions at the keep-out's west edge, the west SRAM column's west
 edge, the middle of the gap between the columns and the east column's east edge, and within each region keeps the
 clock gates apart from the registers. A register cluster of fewer sinks than a leaf joins the nearest region's
-register cluster. On c22 the keep-out region holds clock gates only, which leaves seven clusters: the register
-clusters of the west column (62 sinks), the east column (58) and the east region (109), and the gate clusters of the
-keep-out region (4), the west column (9), the east column (5) and the east region (9). The regions are taken from the
-placement, and the clock stage then moves the clock gates and cluster roots to the middle of the loads that they
-drive, so in the final layout the west column's gate cluster reaches from the codeword input's gates at x 269.76 to a
-slot gate at x 2247.84.
+register cluster. On c24 the keep-out region's few registers join the west column's register cluster, which leaves
+seven clusters: the register clusters of the west column (51 sinks), the east column (72) and the east region (106),
+and the gate clusters of the keep-out region (4), the west column (10), the east column (4) and the east region (9).
+The regions are taken from the placement, and the clock stage then moves the clock gates and cluster roots to the
+middle of the loads that they drive, so in the final layout the west column's gate cluster reaches from the codeword
+input's gates at x 177.12 to a slot gate at x 2241.60.
 
 The clock stage measures every branch at the slow corner on placement parasitics, a group pair as its tap's pin
-arrival plus the mean register latency behind the group's pin (1.635 ns on c22), and a cluster as the mean arrival of its
-registers. It then delays each branch to the latest with balance cells at its root, at most three in series on any
-path. On c22 the latest branch was the tap of groups 0 and 2 at 3.132 ns, and after balance every branch lay between
-3.063 and 3.170 ns.
+arrival plus the mean register latency behind the group's pin (1.651 ns on c24), and a cluster as the mean arrival of
+its registers. It then delays each branch to the latest with balance cells at its root, at most three in series on any
+path. On c24 the latest branch was the tap of groups 0 and 2 at 3.143 ns, and after balance every branch lay between
+3.058 and 3.171 ns.
 
-The clock stage also left a clone of the east column's gate-cluster root (``clone_1_clk_cluster_east_column_gates``)
-for the codeword input's edge gate, which it had moved to x 228.00 next to the registers that the gate clocks at the
-west edge. The clone takes its clock from ``core_trunk_east_1`` through two sg13g2_buf_16 that the repair added
-(``max_length5603`` and ``wire5602``), about 1.8 mm along the band, and this branch carries no balance cell.
+The codeword input's edge gate stands at x 177.12, next to the registers that it clocks at the west edge, and on c24
+it is a load of the west column's gate cluster. The clock stage left no clone of a cluster root, and ``make
+clock-power`` finds no repair buffer on the core clock.
 
-``make clock-power`` gives the top's clock network 4.76 mW at the typical corner with the sign-off's workload on
-c22 (4.70 mW on c20). Of this, 3.26 mW goes to the tree builder's 622 buffers, 0.57 mW to the 42 tap and cluster
-drivers, 0.45 mW to the 9 trunk repeaters, 0.04 mW to the entry buffer, 0.15 mW to the clone and the two repair
-buffers before it and to the four post-route repeaters of the ring clock, 0.13 mW to the 25 delay cells (24 of them on
-the core tree, at most three in series), 0.06 mW to the 30 register clock-pin buffers of the fix stage and the
-post-route pass, and 0.10 mW to the 31 clock gates and switches. Of the top's clock cells, 699 are sg13g2_buf_8,
-10 sg13g2_buf_4 and 12 sg13g2_buf_16.
+``make clock-power`` gives the top's clock network 4.40 mW at the typical corner with the sign-off's workload on
+c24 (4.76 mW on c22). Of this, 3.12 mW goes to the tree builder's 613 buffers, 0.51 mW to the 40 tap and cluster
+drivers, 0.44 mW to the 9 trunk repeaters, 0.03 mW to the entry buffer, 0.02 mW to the four post-route repeaters of
+the ring clock, 0.16 mW to the 30 delay cells (29 of them on the core tree, at most three in series), 0.02 mW to the
+8 register clock-pin buffers of the fix stage and the post-route pass, and 0.10 mW to the 31 clock gates and
+switches. Of the top's clock cells, 665 are sg13g2_buf_8, 14 sg13g2_buf_4 and 10 sg13g2_buf_16.
 
 Group clock distribution
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -647,15 +648,15 @@ Group clock distribution
 Inside each group, ``clk`` runs from the group's pin through the core switch to a designed tree built to its sinks
 (specification, Group clock distribution): a root buffer beside the switch, two repeaters to a branch at the group's
 middle, a root for each of the eight columns of the die and two roots for the clock gates, and below them branches
-of sg13g2_buf_8 and leaves of sg13g2_buf_2, each leaf over at most eight clock pins within 100 um. On c22 the group's
-clock cells are 11 sg13g2_buf_16, 80 sg13g2_buf_8, 23 sg13g2_buf_4 and 454 sg13g2_buf_2, among them 63 branches and
-416 leaves, and ``make clock-power`` gives its clock network 5.19 mW at the typical corner with the sign-off's
-workload (5.20 mW on c20). The post-route pass takes a leaf buffer up in drive strength before it puts a buffer beside
-a register, which on c22 took four leaves to sg13g2_buf_4, two of column 1 and two under the slice receiver's entry
-gates. The group's mean register latency behind its ``clk`` pin in its slow view is 1.635 ns, and the top balances
-its distribution to it (Latency and skew). The group's sign-off reads its worst register clock-pin slew as 121.59 ps
-at the typical corner, against its limit of 150 ps, at ``u_slice_receiver/entry_value[215]``, and its registers'
-clock arrivals within 0.393 ns of their mean at the slow corner, against 0.5 ns.
+of sg13g2_buf_8 and leaves of sg13g2_buf_2, each leaf over at most eight clock pins within 100 um. On c24 the group's
+clock cells are 11 sg13g2_buf_16, 83 sg13g2_buf_8, 18 sg13g2_buf_4 and 462 sg13g2_buf_2, among them 65 branches and
+423 leaves, and ``make clock-power`` gives its clock network 5.18 mW at the typical corner with the sign-off's
+workload (5.19 mW on c22). The post-route pass takes a leaf buffer up in drive strength before it puts a buffer beside
+a register, which on c24 took three leaves to sg13g2_buf_4, one of column 1 and two under the slice receiver's entry
+gates. The group's mean register latency behind its ``clk`` pin in its slow view is 1.651 ns, and the top balances
+its distribution to it (Latency and skew). The group's sign-off reads its worst register clock-pin slew as 123.13 ps
+at the typical corner, against its limit of 150 ps, at ``g_lane[2].u_lane/u_data_fifo/write_pointer[5]``, and its
+registers' clock arrivals within 0.342 ns of their mean at the slow corner, against 0.5 ns.
 
 Latency and skew
 ~~~~~~~~~~~~~~~~
@@ -663,11 +664,11 @@ Latency and skew
 Every branch of the top's core distribution is balanced to the groups' registers, so the top's own registers sit as
 deep as the groups' registers seen from the top's ``clk`` pin. The chip balances its registers on the block's
 interfaces to the mean register latency below. The Liberty model carries the shortest and longest clock-tree path of
-each clock pin, 1.53 ns and 3.85 ns for ``clk`` at the slow corner on c22. The shortest ends at an SRAM's clock pin,
+each clock pin, 1.44 ns and 3.52 ns for ``clk`` at the slow corner on c24. The shortest ends at an SRAM's clock pin,
 which the SRAM taps take off the core trunk ahead of the clusters for the SRAM's input hold. A tree builder that takes
-the mean of the two as the insertion delay places the chip's registers about 0.54 ns before the block's.
+the mean of the two as the insertion delay places the chip's registers about 0.70 ns before the block's.
 
-.. list-table:: Mean register latency in ns (sign-off clock arrival of c22)
+.. list-table:: Mean register latency in ns (sign-off clock arrival of c24)
    :header-rows: 1
    :widths: 16 34 12 12 12 14
 
@@ -679,53 +680,53 @@ the mean of the two as the insertion delay places the chip's registers about 0.5
      - Slow, ideal pin
    * - ``clk``
      - top's own, 2,408
-     - 3.318
-     - 2.120
-     - 1.429
-     - 3.233
+     - 3.268
+     - 2.074
+     - 1.392
+     - 3.183
    * - ``ring_clk``
-     - top's own, 120
-     - 3.043
-     - 1.863
-     - 1.196
-     - 2.606
+     - top's own, 119
+     - 3.017
+     - 1.841
+     - 1.178
+     - 2.564
    * - ``shift_clk0``
-     - top's own, 2,528
-     - 4.002
-     - 2.505
-     - 1.645
-     - 3.934
+     - top's own, 2,527
+     - 4.091
+     - 2.555
+     - 1.675
+     - 4.026
    * - ``test_clk``
      - divider, 4
-     - 0.256
-     - 0.160
+     - 0.253
+     - 0.158
      - 0.107
      - 0.188
    * - ``clk``
      - group's, from its own pin
-     - 1.778
-     - 1.135
-     - 0.764
-     - 1.635
+     - 1.782
+     - 1.140
+     - 0.769
+     - 1.651
    * - ``ring_clk``
      - group's, from its own pin
-     - 2.100
-     - 1.284
-     - 0.828
-     - 2.046
+     - 2.073
+     - 1.268
+     - 0.820
+     - 2.024
    * - ``shift_clk``
      - group's, from its own pin
-     - 1.807
-     - 1.155
-     - 0.783
-     - 1.754
+     - 1.816
+     - 1.163
+     - 0.789
+     - 1.765
 
 The sign-off figures count each port as driven by an sg13g2_buf_2, as the constraints do. The last column is the
 same mean from an ideal pin, from the ``.latency`` files of the two levels. The group's ring tree is the tree
-builder's in sg13g2_buf_4 and sg13g2_buf_2. ``make tree-latency`` gives the spread of each tree on c22 with both levels
+builder's in sg13g2_buf_4 and sg13g2_buf_2. ``make tree-latency`` gives the spread of each tree on c24 with both levels
 flat, from the top's clock ports to the mean of each register's early and late arrival. Its counts include the SRAMs.
 
-.. list-table:: Register latency at the slow corner in ns (``make tree-latency``, run c22)
+.. list-table:: Register latency at the slow corner in ns (``make tree-latency``, run c24)
    :header-rows: 1
    :widths: 28 14 14 14 14 16
 
@@ -737,102 +738,102 @@ flat, from the top's clock ports to the mean of each register's early and late a
      - Skew
    * - ``clk``, top
      - 2,412
-     - 1.613
-     - 3.315
-     - 3.937
-     - 2.324
+     - 1.521
+     - 3.265
+     - 3.607
+     - 2.086
    * - ``clk``, group 0
      - 3,039
-     - 2.459
-     - 3.540
-     - 3.934
-     - 1.475
+     - 2.327
+     - 3.407
+     - 3.750
+     - 1.423
    * - ``clk``, group 1
      - 3,039
-     - 2.078
-     - 3.159
-     - 3.553
-     - 1.475
+     - 1.985
+     - 3.066
+     - 3.409
+     - 1.423
    * - ``clk``, group 2
      - 3,039
-     - 2.218
-     - 3.299
-     - 3.693
-     - 1.475
+     - 2.148
+     - 3.229
+     - 3.572
+     - 1.423
    * - ``clk``, group 3
      - 3,039
-     - 2.078
-     - 3.160
-     - 3.554
-     - 1.475
+     - 1.986
+     - 3.067
+     - 3.410
+     - 1.423
    * - ``ring_clk``, top
-     - 120
+     - 119
+     - 3.005
+     - 3.017
      - 3.030
-     - 3.043
-     - 3.054
-     - 0.024
+     - 0.025
    * - ``ring_clk``, group 0
-     - 304
-     - 2.967
-     - 3.168
-     - 3.200
-     - 0.233
+     - 303
+     - 3.153
+     - 3.196
+     - 3.235
+     - 0.082
    * - ``ring_clk``, group 1
-     - 304
-     - 2.838
-     - 3.040
-     - 3.071
-     - 0.233
+     - 303
+     - 2.970
+     - 3.013
+     - 3.052
+     - 0.082
    * - ``ring_clk``, group 2
-     - 304
-     - 2.968
-     - 3.170
-     - 3.201
-     - 0.233
+     - 303
+     - 3.160
+     - 3.203
+     - 3.242
+     - 0.082
    * - ``ring_clk``, group 3
-     - 304
-     - 2.835
-     - 3.037
-     - 3.068
-     - 0.233
+     - 303
+     - 2.970
+     - 3.013
+     - 3.053
+     - 0.082
    * - ``shift_clk0``, top
-     - 2,532
-     - 2.341
-     - 4.000
-     - 4.665
-     - 2.324
+     - 2,531
+     - 2.391
+     - 4.088
+     - 4.477
+     - 2.086
    * - ``shift_clk0``, group 0
-     - 3,343
-     - 3.119
-     - 4.237
-     - 4.632
-     - 1.513
+     - 3,342
+     - 3.087
+     - 4.201
+     - 4.570
+     - 1.483
    * - ``shift_clk1``, group 1
-     - 3,343
-     - 2.811
-     - 3.928
-     - 4.324
-     - 1.513
+     - 3,342
+     - 2.834
+     - 3.947
+     - 4.317
+     - 1.483
    * - ``shift_clk2``, group 2
-     - 3,343
-     - 2.794
-     - 3.912
-     - 4.308
-     - 1.513
+     - 3,342
+     - 2.857
+     - 3.970
+     - 4.340
+     - 1.483
    * - ``shift_clk3``, group 3
-     - 3,343
-     - 2.871
-     - 3.989
-     - 4.385
-     - 1.513
+     - 3,342
+     - 2.824
+     - 3.938
+     - 4.307
+     - 1.483
 
 The minimum of each core tree is an SRAM's clock pin, which is taken early for the SRAM's input hold, and the skew
-figures of those trees include that early tap. The groups' means lie within 0.23 ns of the top's (3.159 to 3.540 ns
-against 3.315 ns). Groups 1 and 3, behind ``clk_tap_1``, stand within 0.001 ns of each other, and groups 0 and 2,
-behind ``clk_tap_0``, stand 0.241 ns apart and 0.14 to 0.38 ns later, although the clock stage had found the two taps
-within 0.013 ns of each other on placement parasitics. The top's own registers end 0.10 ns later than on c20, within
-0.02 ns of group 2's. Inside a group the registers spread over 1.48 ns. The latest are the byte FIFO entries of
-lane 4 (``g_lane[4].u_lane/u_byte_fifo/entry``) on a leaf of column 4's tree, 0.39 ns after the group's mean, and the
+figures of those trees include that early tap. The groups' means lie within 0.20 ns of the top's (3.066 to 3.407 ns
+against 3.265 ns). Groups 1 and 3, behind ``clk_tap_1``, stand within 0.001 ns of each other, and groups 0 and 2,
+behind ``clk_tap_0``, stand 0.178 ns apart and 0.16 to 0.34 ns later, although the clock stage had found the two taps
+within 0.013 ns of each other on placement parasitics. The top's own registers end 0.05 ns earlier than on c22,
+0.04 ns after group 2's. Inside a group the registers spread over 1.42 ns. The latest are slice receiver entries
+(``u_slice_receiver/entry_value``) behind the fix stage's clock-pin buffers, 0.34 ns after the group's mean, and the
 earliest is the group's SRAM clock pin.
 
 Shift-clock phases
@@ -841,14 +842,14 @@ Shift-clock phases
 Phase k rises at every fourth rising edge of ``test_clk``, 10k ns after phase 0, and each phase is high for two
 ``test_clk`` periods. Group g shifts on phase g, and the top's own chains on phase 0. Each phase reaches its loads
 (a group's ``shift_clk`` pin and, for phase 0, the top's two clock switches) through its own line of sg13g2_buf_8
-along the band, 17 buffers in all on c22. Phase 0 enters the core switch at the middle of the die, so the top's
+along the band, 17 buffers in all on c24. Phase 0 enters the core switch at the middle of the die, so the top's
 chains take it through the core trunk and the clusters at the core tree's latency. Delay cells at the heads of the
-lines space the phases, 17 on c22, which on placement parasitics set adjacent phases 8.44 to 8.56 ns apart at the
-slow corner and 9.26 to 9.39 ns at the fast one. ``make check-phases`` reads the
+lines space the phases, 17 on c24, which on placement parasitics set adjacent phases 8.47 to 8.59 ns apart at the
+slow corner and 9.28 to 9.44 ns at the fast one. ``make check-phases`` reads the
 arrival of each phase's rising edge at every scan flop of both levels flat, counted from the ``test_clk`` edge at
 which the phase rises. The latest arrival of each phase must stay at least 8 ns before the earliest of the next.
 
-.. list-table:: Phase arrival at the scan flops in ns (run c22)
+.. list-table:: Phase arrival at the scan flops in ns (run c24)
    :header-rows: 1
    :widths: 14 16 20 20 30
 
@@ -858,32 +859,31 @@ which the phase rises. The latest arrival of each phase must stay at least 8 ns 
      - Fast, earliest to latest
      - Apart from the next phase, slow and fast
    * - ``shift_clk0``
-     - 5,869
-     - 2.944 to 4.899
-     - 1.227 to 2.095
-     - 8.623, 9.434
+     - 5,867
+     - 2.976 to 4.799
+     - 1.235 to 2.035
+     - 8.736, 9.497
    * - ``shift_clk1``
-     - 3,341
-     - 3.521 to 4.540
-     - 1.529 to 1.977
-     - 8.965, 9.513
+     - 3,340
+     - 3.535 to 4.533
+     - 1.533 to 1.944
+     - 9.023, 9.566
    * - ``shift_clk2``
-     - 3,341
-     - 3.506 to 4.523
-     - 1.490 to 1.934
-     - 9.056, 9.602
+     - 3,340
+     - 3.556 to 4.557
+     - 1.509 to 1.918
+     - 8.969, 9.601
    * - ``shift_clk3``
-     - 3,341
-     - 3.579 to 4.604
-     - 1.536 to 1.984
-     - 8.340, 9.243 (to phase 0 of the next period)
+     - 3,340
+     - 3.526 to 4.523
+     - 1.519 to 1.929
+     - 8.453, 9.306 (to phase 0 of the next period)
 
-Phase 0 spans 1.96 ns at the slow corner, and both of its ends are the top's own registers, from the configuration
-crossing (``u_top_registers/u_config_crossing/hold[15]``) to a slot of the column assembler
-(``u_column_assembler/g_partial[2].slot[39]``) behind one of the fix stage's clock-pin buffers. The two pairs beside it
-are therefore the closest, 8.623 ns after it and 8.340 ns before it. The latest scan flop of phases 1 to 3 at the slow
-corner is the same register of each group (``u_group_registers/seed[58]``), and the groups' phases span about
-1.02 ns there.
+Phase 0 spans 1.82 ns at the slow corner, from the top's configuration crossing
+(``u_top_registers/u_config_crossing/hold[15]``) to a register of group 0 (``u_group0/u_group_registers/seed[58]``).
+The two pairs beside it are therefore the closest, 8.736 ns after it and 8.453 ns before it. The latest scan flop of
+every phase at the slow corner is that same register of its group (``u_group_registers/seed[58]``), and the groups'
+phases span about 1.00 ns there.
 
 Port budgets
 ------------
@@ -975,10 +975,10 @@ Rules 3 and 4 fix the divider's state at each change: all phases low when enteri
 leaving. During the stop no flip-flop, clock gate or clock switch latch sees a clock edge, so ``scan_en`` has only to
 reach each load after the last edge before the stop, plus the hold time, and before the first edge after it, less
 the setup time. ``make check-scan-en`` times every load of ``scan_en`` on the final layout at both corners, which on
-c22 are 15,892 scan enables, 67 clock gates, both latches of the ten clock switches, 12 SRAM enables, the four divider
+c24 are 15,887 scan enables, 67 clock gates, both latches of the ten clock switches, 12 SRAM enables, the four divider
 flip-flops and the 20 ``scan_out`` ports.
 
-.. list-table:: ``scan_en`` window at a 60 ns stop (``make check-scan-en``, run c22)
+.. list-table:: ``scan_en`` window at a 60 ns stop (``make check-scan-en``, run c24)
    :header-rows: 1
    :widths: 10 34 16 40
 
@@ -987,22 +987,23 @@ flip-flops and the 20 ``scan_out`` ports.
      - Window
      - ``scan_out`` at the strobe of rule 5
    * - slow
-     - T0 + 0.814 ns to T1 - 15.951 ns
-     - 43.235 ns
-     - settled 9.049 ns before T1 - 5 ns (``scan_out[4]``)
+     - T0 + 1.507 ns to T1 - 14.714 ns
+     - 43.778 ns
+     - settled 10.286 ns before T1 - 5 ns (``scan_out[5]``)
    * - fast
-     - T0 + 0.712 ns to T1 - 8.943 ns
-     - 50.345 ns
-     - settled 16.057 ns before T1 - 5 ns (``scan_out[4]``)
+     - T0 + 0.824 ns to T1 - 8.563 ns
+     - 50.613 ns
+     - settled 16.437 ns before T1 - 5 ns (``scan_out[7]``)
 
-The window of rule 2 lies inside both, with 14.19 ns to spare at its start and 9.05 ns at its end at the slow corner.
-The end is set at both corners by ``scan_en`` reaching the far ``scan_out`` gates. On c22 the latest of these paths
-ends at ``scan_out[4]``, whose AND gate stands in ``u_group0``.
+The window of rule 2 lies inside both, with 13.49 ns to spare at its start and 10.29 ns at its end at the slow
+corner. The end is set at both corners by ``scan_en`` reaching the far ``scan_out`` gates. On c24 the latest of these
+paths ends at ``scan_out[5]`` at the slow corner and at ``scan_out[7]`` at the fast one, whose AND gates stand in
+``u_group0``.
 ``make check-scan`` enters and leaves shift at both ends of the window, with and without a capture pulse, and from
-every other state that the divider can hold, and found no mismatch in 22 runs of leaving and entering shift on c22.
+every other state that the divider can hold, and found no mismatch in 22 runs of leaving and entering shift on c24.
 It runs without delays, so the timing rests on the static check.
 
-.. list-table:: Scan chains (chain descriptions of c22)
+.. list-table:: Scan chains (chain descriptions of c24)
    :header-rows: 1
    :widths: 30 24 22 24
 
@@ -1013,13 +1014,13 @@ It runs without delays, so the timing rests on the static check.
    * - 3 to 0
      - top
      - ``shift_clk0``
-     - 632 each
+     - 631, 632, 632, 632
    * - 4g + 7 to 4g + 4
      - group g, chains 3 to 0
      - ``shift_clkg``
-     - 835, 835, 835, 836
+     - 835 each
 
-A chain shifts once a phase period, so a full load of the longest chains takes 836 x 40 ns = 33.44 us.
+A chain shifts once a phase period, so a full load of the longest chains takes 835 x 40 ns = 33.40 us.
 ``scan_out`` is low whenever ``scan_en`` is low.
 
 Resets
@@ -1057,8 +1058,8 @@ analysis sets each mode and holds the clocks and inputs that the mode does not u
 * ``group_id`` is a strap that the top ties.
 
 The tables below give the endpoints that each exception covers in each mode. ``make exceptions`` writes them from the
-final netlists and the constraints. On c22 the sign-off command counts 32 exceptions and 10,710 endpoints summed over
-them at the top, and 27 and 14,192 in the group, which the tables below match. Both tables were written from c22's
+final netlists and the constraints. On c24 the sign-off command counts 32 exceptions and 10,698 endpoints summed over
+them at the top, and 27 and 14,204 in the group, which the tables below match. Both tables were written from c24's
 netlists.
 
 .. include:: exceptions_track_formatter.rst.inc
@@ -1077,39 +1078,41 @@ Known limits
      - Run
      - Cause and state
    * - Top core tree depth
-     - 3.32 ns mean register latency at the slow corner
-     - c22
+     - 3.27 ns mean register latency at the slow corner
+     - c24
      - The top's registers are balanced to the groups' registers, which stand behind the trunk and the groups' own
-       trees (1.64 ns from a group's pin).
+       trees (1.65 ns from a group's pin).
    * - Monitor connection
      - no route out of the keep-out
-     - c22
+     - c24
      - The top's abstract leaves the keep-out open on Metal1 to TopMetal1 but obstructs every layer around it and
        TopMetal2 over it, and the routes to the monitor are not defined.
    * - Power and IR drop
      - estimates
-     - c22
+     - c24
      - Activity without cell delays, and the groups counted by their Liberty models inside the top at the 25.2 mW
        that the top's configuration gives each.
    * - ``scan_en`` timing
      - static check only
-     - c22
+     - c24
      - The scan shift simulation runs without delays.
    * - Top clock slew at the typical corner
-     - 106.96 ps at the worst register clock pin, limit 150 ps
-     - c22
+     - 94.74 ps at the worst register clock pin, limit 150 ps
+     - c24
      - The post-route pass gives every register clock pin still over 0.16 ns of slew at the slow corner after the fix
-       stage a buffer of its own, nine on c22, and the sign-off's clocks check passes in every mode.
+       stage a buffer of its own, two on c24, and the sign-off's clocks check passes in every mode.
    * - Group clock slew and skew
-     - 121.59 ps at the worst register clock pin at the typical corner, limit 150 ps; register arrivals within
-       0.393 ns of their mean at the slow corner, bar 0.5 ns
-     - c22
+     - 123.13 ps at the worst register clock pin at the typical corner, limit 150 ps; register arrivals within
+       0.342 ns of their mean at the slow corner, bar 0.5 ns
+     - c24
      - The group's clock stage balances on placement estimates, which read the long clock nets slower than routing
-       makes them, and on c22 a leaf of column 4's tree ends late, at lane 4's byte FIFO. The skew rose from
-       0.342 ns on c20. The post-route pass takes a leaf buffer up in drive strength before it buffers a register
-       clock pin, but a change to the group's clock stage must still be judged against these bars.
+       makes them, and on c24 the latest register clock pins are slice receiver entries behind the fix stage's
+       clock-pin buffers. The skew fell from 0.393 ns on c22. The post-route pass takes a leaf buffer up in drive
+       strength before it buffers a register clock pin, but a change to the group's clock stage must still be judged
+       against these bars.
    * - Sign-off of the final commit
-     - built at commit c4146dc
-     - c22
-     - Both release builds ran every stage and the sign-off once, from an empty folder, at that commit. A later
-       commit that changes no input of the flow, such as the one that renews these notes, leaves them valid.
+     - built at commit 5a32083
+     - c24
+     - Both release builds ran every stage once, from an empty folder, at that commit, and the sign-off once at
+       commit 9e1d446, which changes no input of the flow. A later commit that changes no input of the flow, such as
+       the one that renews these notes, leaves them valid.

@@ -916,9 +916,9 @@ oversized repair cells              repair buffers draw 0.24 mW in all          
 
 A group is so expected at about 25 mW and its clock network at about 5 mW. The top's configured group power is the
 group's measured figure rounded up to 0.1 mW when it was last set (25.2 mW, from 25.127 mW in release 1.5), and
-``make signoff`` fails where the group's own sign-off measures more. This brings the block to about 125 to 127 mW. The release 1.6
-build c22 measured a group at 25.073 mW with its clock network at 5.19 mW, and the block at 125.57 mW with each group
-at its configured 25.2 mW (Releases, Release 1.6, in the run records).
+``make signoff`` fails where the group's own sign-off measures more. This brings the block to about 125 to 127 mW.
+The release 1.7 build c24 measured a group at 25.114 mW with its clock network at 5.18 mW, and the block at
+124.99 mW with each group at its configured 25.2 mW (Releases, Release 1.7, in the run records).
 
 Constraints
 -----------
