@@ -8,72 +8,74 @@ track in two SRAMs, randomizes and encodes it with a rate 32/33 run-length-limit
 header and resync fields onto a 4-bit write-channel port per track. It is built in IHP SG13G2 as one top,
 `track_formatter`, with four instances of one hardened partition, `track_group`.
 
-![track_formatter routed, run c22: the four groups (blue), the twelve SRAMs (orange), the band between the groups and the keep-out (red); cells shown faintly, supply grid left out](runs/track_formatter.png)
+![track_formatter routed, run c24: the four groups (blue), the twelve SRAMs (orange), the band between the groups and the keep-out (red); cells shown faintly, supply grid left out](runs/track_formatter.png)
 
 ## Results
 
-This is release 1.6 (`runs/release.rst`, Release 1.6). Its subject is a reset of the core domain alone: the ring end
-of each status and configuration crossing now takes the core reset at `ring_clk` edges only, so that a status read
-around an `rst_n` fall returns the old value or 0 and never a mix of the two, and no ring register is changed between
-its clock edges by the core reset (design review R40 and R43 to R46). The RTL changed at commits `653c93c` and
-`c297a29`, its second change since the freeze. At the ports, a status read at the first three `ring_clk` edges after
-`rst_n` falls returns the value from before it, the first status transfer after a ring reset is loaded one edge
-earlier, and configuration transfers that queue behind one in flight leave four `ring_clk` edges apart rather than
-three. The documents also close five sentences that still denied the first `clk` edges after a ring reset's fall.
+This is release 1.7 (`runs/release.rst`, Release 1.7). Its subject is the pace of configuration transfers: release
+1.6 had given the configuration crossing's acknowledge a third flop, so one node's transfers left only every fourth
+`ring_clk` edge while the ring brings a node a write every third. A write in the packet right behind another was
+loaded one `ring_clk` period late, and LENGTH written right behind WRAP reached the core after the first set that the
+interface allows to be offered, which was cut with the old L (design review R47). The acknowledge passes two flops
+again (commit `5a32083`, the RTL's third change since the freeze), so a write that meets a transfer in flight leaves
+three `ring_clk` edges after it, and every write in back-to-back packets is loaded 2 `ring_clk` periods plus 3 to 4
+`clk` periods after its edge N, as the interface states. The ring end still takes a core reset only at `ring_clk`
+edges. The reload after a reset can still hold a write back by one or two periods, which the documents now state
+(R48, open).
 
-The builds are c22 and c23, two runs of `make track_group-views track_formatter-views THREADS=8` from clean
-checkouts of commit `c4146dc` into empty build folders of their own, side by side. The record was then renewed from
-c22 (commits `f29fece` and `00bd8d4`, which change no stage input), and `make signoff THREADS=8` at `00bd8d4` gave
-SIGNOFF PASS at `track_group` (30 checks) and at `track_formatter` (31 checks) with every own check passing in both
-builds, which are byte-identical (`scripts/compare_builds.sh`). `signoff/pending` is empty. From c22's checkout at
-`96dca9f`, whose top bench adds two tests, `signoff run --release` gave SIGNOFF PASS at both levels. The design is signed off.
-Unless a row says otherwise, the figures below are those of c22, and those of c23 are the same.
+The builds are c24 and c25, two runs of `make track_group-views track_formatter-views THREADS=8` from clean
+checkouts of commit `5a32083` into empty build folders of their own, side by side. The record was then renewed from
+c24 (commit `9e1d446`, which changes no stage input), and `make signoff THREADS=8` at `9e1d446` gave SIGNOFF PASS at
+`track_group` (30 checks) and at `track_formatter` (31 checks) with every own check passing in both builds, which are
+byte-identical (`scripts/compare_builds.sh`). `signoff/pending` is empty. From c24's checkout at `9e1d446`,
+`signoff run --release` gave SIGNOFF PASS at both levels. The design is signed off. Unless a row says otherwise, the figures below
+are those of c24, and those of c25 are the same.
 
-Release 1.6 against release 1.5's build c20:
+Release 1.7 against release 1.6's build c22:
 
-| Figure | c20 (release 1.5) | c22 (release 1.6) | Bar | Source |
+| Figure | c22 (release 1.6) | c24 (release 1.7) | Bar | Source |
 |---|---|---|---|---|
-| Group setup and hold, every mode, both corners | +0.065, +0.109 ns | +0.077, +0.058 ns | at least 0 | group sign-off |
-| Group clock slew at register clock pins, typical | 123.66 ps | 121.59 ps | at most 150 ps | group sign-off clocks |
-| Group port registers from their mean, slow | 0.342 ns | 0.393 ns | at most 0.5 ns | group sign-off clocks |
-| Group workload power, typical | 25.13 mW | 25.07 mW | at most 26.6 mW | group sign-off power |
-| Group clock network power | 5.20 mW | 5.19 mW | at most 6.6 mW | `make clock-power` |
-| Block workload power at the top, each group at its configured 25.2 mW | 125.44 mW | 125.57 mW | at most 133 mW | top sign-off power |
-| Top setup and hold, every mode, both corners | +0.057, +0.035 ns | +0.010, +0.050 ns | at least 0 | top sign-off |
-| Flat setup and hold, every mode, both corners | +0.045, +0.035 ns | +0.076, +0.050 ns | at least 0 | `make check-flat-timing` |
-| Adjacent shift phases at every scan flop | 8.432 ns slow, 9.318 ns fast | 8.340 ns slow, 9.243 ns fast | at least 8 ns | `make check-phases` |
-| Hold cells, group and top | 3.25%, 4.68% | 2.85%, 4.20% | at most 8% (release 1.3's bar for the top 4.5%) | `make check-hold-area` |
-| Clock network power of the top's own logic | 4.70 mW | 4.76 mW | release 1.3's, 4.67 mW | `make clock-power` |
-| Mean latency of the top's own `clk` registers | 3.216 ns | 3.315 ns | at most 3.5 ns | `make tree-latency` |
-| Cells that the top's core tree carries only for delay | 25, up to 3 in series | 24 of 25, up to 3 in series | at most 27, no more than three in series | `make clock-power` |
+| Group setup and hold, every mode, both corners | +0.077, +0.058 ns | +0.034, +0.084 ns | at least 0 | group sign-off |
+| Group clock slew at register clock pins, typical | 121.59 ps | 123.13 ps | at most 150 ps | group sign-off clocks |
+| Group port registers from their mean, slow | 0.393 ns | 0.342 ns | at most 0.5 ns | group sign-off clocks |
+| Group workload power, typical | 25.07 mW | 25.11 mW | at most 26.6 mW | group sign-off power |
+| Group clock network power | 5.19 mW | 5.18 mW | at most 6.6 mW | `make clock-power` |
+| Block workload power at the top, each group at its configured 25.2 mW | 125.57 mW | 124.99 mW | at most 133 mW | top sign-off power |
+| Top setup and hold, every mode, both corners | +0.010, +0.050 ns | +0.073, +0.044 ns | at least 0 | top sign-off |
+| Flat setup and hold, every mode, both corners | +0.076, +0.050 ns | +0.127, +0.044 ns | at least 0 | `make check-flat-timing` |
+| Adjacent shift phases at every scan flop | 8.340 ns slow, 9.243 ns fast | 8.453 ns slow, 9.306 ns fast | at least 8 ns | `make check-phases` |
+| Hold cells, group and top | 2.85%, 4.20% | 3.21%, 2.96% | at most 8% (release 1.3's bar for the top 4.5%) | `make check-hold-area` |
+| Clock network power of the top's own logic | 4.76 mW | 4.40 mW | release 1.3's, 4.67 mW | `make clock-power` |
+| Mean latency of the top's own `clk` registers | 3.315 ns | 3.265 ns | at most 3.5 ns | `make tree-latency` |
+| Cells that the top's core tree carries only for delay | 24 of 25, up to 3 in series | 29 of 30, up to 3 in series | at most 27, no more than three in series | `make clock-power` |
 
 | Target | Limit | track_group | track_formatter | Source |
 |---|---|---|---|---|
 | Input rate, sustained 32-track writing | at least 8.5 Gb/s | 8.53 Gb/s | (same run) | bench `+test=workload` |
-| Setup slack at 7.5 ns, slow corner, every mode | at least 0 | +0.077 ns | +0.010 ns | sign-off, c22 |
-| Hold slack, slow and fast, every mode | at least 0 | +0.058 ns | +0.050 ns | sign-off, c22 |
-| Setup and hold of both levels flat (own check) | at least 0 | | setup +0.076 ns (func and capture, slow), +1.775 ns in shift; hold +0.050 ns (fast) | `make check-flat-timing`, c22 |
-| Clock-path slew at every clock-tree pin (own check) | 0.75 ns | | 0.567 ns (slow), 0.362 ns (fast) | `make check-clock-slew`, c22 |
-| Clock slew at register clock pins, typical | 150 ps | 121.59 ps | 106.96 ps | sign-off clocks, c22 |
-| Static IR drop, functional workload | group 0.45%, top 1.1% | 0.037% VDD, 0.057% VSS (TopMetal1 pins as ideal sources) | 0.793% VDD, 0.805% VSS with each group at 25.2 mW | sign-off, c22 |
-| Static IR drop, workload, 1.25 x power, both levels (own check) | 2% | | 1.038% VDD, 1.077% VSS | `make check-ir-workload`, c22 |
-| Static IR drop, shift, 1.25 x power | 2% for both levels (shares 0.45% and 1.1%) | 0.293% VDD, 0.392% VSS | 0.688% VDD, 0.668% VSS; both levels 0.981%, 1.061% | `make check-ir-shift`, c22 |
-| Group power configured at the top (own check) | at least the group's measured power | 25.073 mW measured | 25.2 mW configured | `make check-group-power`, c22 |
-| Hold buffers | under 8% of cell area | 2.85% (701 cells) | 4.20% (683 cells) | `make check-hold-area`, c22 |
-| Utilization of the group core | 53% | 53.0% | | floorplan check, c22 |
-| Channels between groups | under 40 um | | 36 um | floorplan check, c22 |
-| Keep-out 200 x 200 um clear | no cells, signals, TopMetal1 | | clear | floorplan check, c22 |
-| Supply taps on TopMetal2 | three a rail on each of north and south | | 6 a rail, each reachable across the die edge | floorplan, c22 |
-| Adjacent shift phases at every scan flop | at least 8 ns apart | | 8.340 ns (slow), 9.243 ns (fast) | `make check-phases`, c22 |
-| scan_en window at a 60 ns stop of every clock | at least 10 ns, T0 + 15 to T1 - 25 ns used | | T0 + 0.81 to T1 - 15.95 ns allowed (slow) | `make check-scan-en`, c22 |
-| Scan shift of all 20 chains, entering and leaving shift at both ends of the window | no mismatch | | 22 changes, 0 mismatches | `make check-scan`, c22 |
-| TopMetal2 spacing (TM2.bR) | 5 um beside lines over 5 um | | no line over 5 um | `make check-tm2`, c22 |
-| Scan chains within 10% per level, each ending on a `clk` flop | 10% | 836, 835, 835, 835 | 632, 632, 632, 632 | chain descriptions, c22 |
-| Logic cells (planned, ceiling twice that) | 15,000 / 10,000 | 19,770 | 7,037 | sign-off size, c22 |
-| DRC and LVS | no marker | 0, LVS clean | 0, LVS clean | sign-off, c22 |
-| Line and branch coverage | 90% | 99.6%, 99.5% | 99.2%, 99.4% | sign-off coverage, release runs on c22 |
-| Mutants caught (all, control) | 85% and 70% | 93.3%, 95% (86.7%, 100% in `make signoff`'s draw) | 96.7%, 95% | sign-off mutants, release runs on c22 |
-| Sign-off verdict, release bars | SIGNOFF PASS | SIGNOFF PASS (30 checks) | SIGNOFF PASS (31 checks) | `signoff run --release` at `96dca9f`, c22 |
+| Setup slack at 7.5 ns, slow corner, every mode | at least 0 | +0.034 ns | +0.073 ns | sign-off, c24 |
+| Hold slack, slow and fast, every mode | at least 0 | +0.084 ns | +0.044 ns | sign-off, c24 |
+| Setup and hold of both levels flat (own check) | at least 0 | | setup +0.127 ns (func, slow; capture +0.129 ns), +1.206 ns in shift; hold +0.044 ns (fast) | `make check-flat-timing`, c24 |
+| Clock-path slew at every clock-tree pin (own check) | 0.75 ns | | 0.501 ns (slow), 0.305 ns (fast) | `make check-clock-slew`, c24 |
+| Clock slew at register clock pins, typical | 150 ps | 123.13 ps | 94.74 ps | sign-off clocks, c24 |
+| Static IR drop, functional workload | group 0.45%, top 1.1% | 0.038% VDD, 0.059% VSS (TopMetal1 pins as ideal sources) | 0.797% VDD, 0.797% VSS with each group at 25.2 mW | sign-off, c24 |
+| Static IR drop, workload, 1.25 x power, both levels (own check) | 2% | | 1.044% VDD, 1.069% VSS | `make check-ir-workload`, c24 |
+| Static IR drop, shift, 1.25 x power | 2% for both levels (shares 0.45% and 1.1%) | 0.183% VDD, 0.274% VSS | 0.574% VDD, 0.625% VSS; both levels 0.757%, 0.899% | `make check-ir-shift`, c24 |
+| Group power configured at the top (own check) | at least the group's measured power | 25.114 mW measured | 25.2 mW configured | `make check-group-power`, c24 |
+| Hold buffers | under 8% of cell area | 3.21% (793 cells) | 2.96% (472 cells) | `make check-hold-area`, c24 |
+| Utilization of the group core | 53% | 53.2% | | floorplan check, c24 |
+| Channels between groups | under 40 um | | 36 um | floorplan check, c24 |
+| Keep-out 200 x 200 um clear | no cells, signals, TopMetal1 | | clear | floorplan check, c24 |
+| Supply taps on TopMetal2 | three a rail on each of north and south | | 6 a rail, each reachable across the die edge | floorplan, c24 |
+| Adjacent shift phases at every scan flop | at least 8 ns apart | | 8.453 ns (slow), 9.306 ns (fast) | `make check-phases`, c24 |
+| scan_en window at a 60 ns stop of every clock | at least 10 ns, T0 + 15 to T1 - 25 ns used | | T0 + 1.51 to T1 - 14.71 ns allowed (slow) | `make check-scan-en`, c24 |
+| Scan shift of all 20 chains, entering and leaving shift at both ends of the window | no mismatch | | 22 changes, 0 mismatches | `make check-scan`, c24 |
+| TopMetal2 spacing (TM2.bR) | 5 um beside lines over 5 um | | no line over 5 um | `make check-tm2`, c24 |
+| Scan chains within 10% per level, each ending on a `clk` flop | 10% | 835, 835, 835, 835 | 632, 632, 632, 631 | chain descriptions, c24 |
+| Logic cells (planned, ceiling twice that) | 15,000 / 10,000 | 19,769 | 7,036 | sign-off size, c24 |
+| DRC and LVS | no marker | 0, LVS clean | 0, LVS clean | sign-off, c24 |
+| Line and branch coverage | 90% | 99.6%, 99.5% | 99.2%, 99.4% | sign-off coverage, release runs on c24 |
+| Mutants caught (all, control) | 85% and 70% | 93.3%, 95% (96.7%, 100% in `make signoff`'s draw) | 96.7%, 95% | sign-off mutants, release runs on c24 |
+| Sign-off verdict, release bars | SIGNOFF PASS | SIGNOFF PASS (30 checks) | SIGNOFF PASS (31 checks) | `signoff run --release` at `9e1d446`, c24 |
 
 | Outline | Die | Core |
 |---|---|---|
@@ -84,43 +86,54 @@ Both outlines meet the die-area goals of the locked limits.
 
 ## Closed and open
 
-The RTL was frozen at commit `2aedaa9` (`runs/rtl_freeze.rst`) and has changed twice since, at `874f973` for the ring
-reset's clear of the configuration crossing and at `653c93c` and `c297a29` for the core reset's clear of both
-crossings' ring ends.
+The RTL was frozen at commit `2aedaa9` (`runs/rtl_freeze.rst`) and has changed three times since, at `874f973` for
+the ring reset's clear of the configuration crossing, at `653c93c` and `c297a29` for the core reset's clear of both
+crossings' ring ends, and at `5a32083` for the configuration acknowledge's two flops.
 
-Closed in release 1.6 (`runs/release.rst`, `doc/design_review.rst`, Review of the core reset change to the crossings):
+Closed in release 1.7 (`runs/release.rst`, `doc/design_review.rst`, Review of the configuration acknowledge's
+spacing):
 
-* A core reset alone no longer clears the ring end of any crossing between `ring_clk` edges (R40, R43, R44): a
-  synchronizer of the core reset clears it at the third `ring_clk` edge after the fall, the status request and the
-  configuration acknowledge pass three flops, and the status handshake and its hold register take only the ring
-  reset. The group bench's `core_reset_read` and the top bench's `core_reset` fail on the RTL before the change and
-  pass after it, and the own check `make check-crossing-resets` (both crossings alone under 5,436 placed and random
-  resets) fails on each release 1.5 crossing. The crossing configuration of both levels takes the core reset into the
-  new synchronizer as one, and the entry that took it into the ring ends' reset synchronizers is gone.
-* The documents state the status timings after each reset once, in the specification's Resets section, without the
-  sentence on mixed bits, and the five sentences on the first `clk` edges after a ring reset's fall agree with the
-  rest.
-* The group's outline is held at its size at RTL freeze (1512 x 756 um). The crossing changes took its derived height
-  a step up, to 771.12 um, and the top over both locked die-area goals, in a build that was stopped for it.
-* The top's hold cells (4.20%) are under release 1.3's bar of 4.5% again.
-* Two mutants of the group's crossings that survived c22's draw (a launch at every edge, and the status core end
-  never reset by the ring reset) are caught by the top bench's `seed_bound` and `ring_reset`.
+* One node's configuration transfers keep pace with its ring packets again (R47): the acknowledge passes two flops,
+  a transfer can follow the one before it three `ring_clk` edges later, and every write in back-to-back packets is
+  loaded at the delay that the interface gives, in the top and in every group. The pace step of the top bench's
+  `+test=lengths` (WRAP, START_LOW and START_HIGH ahead of LENGTH, the first word at the interface's bound), the
+  queued seed step of `+test=seed_bound` and `make check-crossing-resets` with its new pace monitor fail on release
+  1.6's crossing and pass on the current one. The ring end still takes the core reset only at `ring_clk` edges, and
+  the reset pin still gates the launch.
+* The specification's Configuration transfer and Resets sections, the interface's Configuration and status transfer
+  and Codeword input sections, the design review's R44 and the crossing configuration state the two-flop
+  acknowledge once, and the sentence that gave four-edge spacing is gone.
+* The group's mutant 6 (`ring_launch` stuck at 1), which no longer differs from the design in back-to-back writes,
+  is caught by the group bench's new `+test=reload_queue` (a seed write held back by the reload after a core reset),
+  and the acknowledge synchronizer's never-reset first flop (mutant 17 of release 1.6) is now proved equivalent.
+* The top's setup slack is +0.073 ns (from +0.010 ns) and its clock network 4.40 mW, under release 1.3's bar of
+  4.67 mW again. The adjacent shift phases stand 8.453 ns apart.
 
 Open:
 
 * The ring reset pin gates `ring_launch` besides the clear's flop, which relies on the reset reaching that gate no
   later than the reset-to-output and compare delays after it reaches the ring end's flops (R45). A registered launch
   would remove the reliance at one `ring_clk` edge a transfer and was not made.
-* No simulation can tell the three-flop request and acknowledge synchronizers from two-flop ones, since the third flop
-  matters only where a first flop resolves one edge late in silicon; the slips of one edge that the documents give
-  for silicon are stated but not simulated.
+* The reload after a reset is a transfer like any other, so a write that meets it waits for its acknowledge (R48).
+  After a core reset, a write whose edge N is the second or third `ring_clk` edge after the release is loaded one or
+  two periods late, and after a ring reset the top's first handled packet is loaded one period late, so a LENGTH
+  written there and a set offered at the interface's bound would take the old L. The documents state the extra
+  periods. The group's case is simulated (`+test=reload_queue`), the top's after a ring reset is not. Launching the
+  reload two edges earlier would move the documented edges after a ring reset and was not done.
+* No simulation can tell the three-flop request synchronizers from two-flop ones, since the third flop matters only
+  where a first flop resolves one edge late in silicon. The slips of one edge that the documents give for silicon,
+  the launch that a cleared acknowledge can start one edge before the clear among them, are stated but not
+  simulated.
 * Gates that nothing at the ports shows: the clear's gate on the core copy's load, and the reset pin's term in
-  `ring_launch`, which equals the clear's in a simulation without delays. The group's mutant 17 (the configuration
-  acknowledge synchronizer's first flop never reset) matters only for a reset shorter than the specified 160 ns.
-* The top's setup slack at sign-off is +0.010 ns, from `chan_ready[16]` into `u_group2`, and the adjacent shift
-  phases stand 8.340 ns apart against 8 ns.
-* The top's clock network (4.76 mW) is over release 1.3's own bar of 4.67 mW, though within the locked limits; the
-  cause was not analysed.
+  `ring_launch`, which equals the clear's in a simulation without delays.
+* The group's setup slack at sign-off is +0.034 ns, from `chan_ready[1]` into lane 1's data FIFO count through the
+  input's 4 ns budget, against +0.077 ns in c22. The cause of the change was not read beyond the path.
+* The top's core tree carries 29 cells only for delay (30 in all, up to 3 in series), over the target of 27 that the
+  group power record set; the cause was not analysed.
+* The top's slow timing view for the chip gives a falling `clk` clock-tree path of 1.515 ns against 3.523 ns rising
+  (c22's fall read 3.79 ns); the integration notes use the rising figures, and the cause was not read.
+* `make check-hold-area` counts every delay cell as a hold cell, the top's clock balance cells among them, so its
+  figure is an upper bound.
 * Clock gates on the rarely loaded free-running flip-flops (about 10.4 mW in c16) would need an RTL change.
 * The group's clock stage balances on placement estimates (R31), a branch of its tree may group loads on both sides
   of an SRAM (R32), and the top spaces the shift phases on views that count the SRAM's early clock (R34).
@@ -139,15 +152,20 @@ Open:
 * The top's trunk keeps the default wire: a double-width rule left the trunk open in the fix stage's incremental route.
 * Repeatability rests on six pairs of builds and on reading one step of the placer; the other steps of the tools
   were not read for order dependence.
-* The mutant draws leave survivors that the function record answers or that this release lists: at a release the group's 3 (`byte_valid`, never reset), 108 (`frame_ready`, which only the group's own bench reaches) and 17 (a reset shorter than specified) and the top's 8 and 112 (the status acknowledge's second flop and a lane's `staged_last`, both never reset); two more at the top and one in the group were set aside by the sign-off command under its own rules.
+* The mutant draws leave survivors that the function record answers or that this release lists: at a release the group's 3 (`byte_valid`, never reset), 6 (`ring_launch` stuck at 1) and 108 (`frame_ready`), the last two caught only by the group's own bench, and the top's 8 and 112 (the status acknowledge's second flop and a lane's `staged_last`, both never reset); two more at the top and one in the group were set aside by the sign-off command under its own rules.
 * A chain description committed in `views/` is rebuilt by make only when it is older than the final database, so a
-  checkout that rewrites it after a build leaves a stale copy; it was traced again for c22 before its sign-off.
+  checkout that rewrites it after a build leaves a stale copy; c24's make traced it from the final databases, and
+  that copy was committed before the sign-off.
 * The scan shift simulation runs without delays; the timing of the mode change rests on the static settling check.
 * The group has about 19,800 logic cells against the planned 15,000, so its outline is 1512 x 756 um rather than
   1440 x 720 um, and the top's die grew to 3180 x 2024 um for its band. Nothing was added or removed to reach a size.
 * CI places only the group; the top's floorplan check runs in `make signoff`.
 * The two release builds ran side by side on 15 cores with up to 16 pinned threads.
 * Older run records and parts of this README name documents by file path.
+
+Closed before (release 1.6, `runs/release.rst`): a core reset alone no longer clears the ring end of any crossing
+between `ring_clk` edges (R40, R43 to R46), the status timings after each reset are stated once, and the group's
+outline is held at its size at RTL freeze.
 
 Closed before (release 1.5, `runs/release.rst`): a ring reset alone no longer clears the configuration crossing's core
 end between `clk` edges, the documents give the load of a write and the edges around a ring reset's fall, and the
@@ -197,7 +215,7 @@ The test command is
 which runs the model's own tests, the sign-off command's lock, design, bench and mutant checks at both levels, the
 group's flow through global placement with every constraint check as an error, `signoff run --early` at both levels,
 the floorplan and scan target check with its failing case, and the crossings' reset check
-(`make check-crossing-resets`) with its two failing cases. `make place` builds both levels through placement,
+(`make check-crossing-resets`) with its three failing cases. `make place` builds both levels through placement,
 `make signoff` rebuilds every level and runs the whole sign-off and the project's own checks, `make views` builds
 the hand-off views of both levels, `make pictures` draws the layout pictures, `make reset-report` reports the
 top's reset trees, `make clock-power` reports each level's clock network power and cells, `make power-report` splits each
