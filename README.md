@@ -139,16 +139,17 @@ Open:
   of an SRAM (R32), and the top spaces the shift phases on views that count the SRAM's early clock (R34).
 * The group's global-route repair runs outside the incremental router, whose usage count underflowed (GRT-0228), on
   routes that miss its new pins (R35).
-* The top's tree items left open in release 1.3 were not this release's subject: timing repair clones the east
-  column's gate-cluster root, the keep-out region's gate root stands far from the core trunk's root with no repeater,
-  the west group pair lags the east pair once routed, and the top's `clk` registers spread over 1.61 to 3.94 ns.
+* The top's tree items left open in release 1.3 were not this release's subject: timing repair cloned the east
+  column's gate-cluster root (c24 has no clone), the keep-out region's gate root stands far from the core trunk's root
+  with no repeater, the west group pair lags the east pair once routed, and the top's `clk` registers spread over
+  1.52 to 3.61 ns in c24.
 * The clock and global-route stages read the port budgets' reference register before estimating parasitics
   (design review R25), and the top's clock stage balances on placement parasitics before legalization (R23) and
   spaces the phases on mid-point arrivals (R26).
 * The keep-out clearance of a moved repeater is taken from the cell's corner, so ``clk_trunk_2`` ends 2.88 um from
   the keep-out rather than 15 um; the keep-out itself is clear.
-* `chan_ready` keeps a 0.58 ns hold cell on each input, which costs it the setup that sets the top's worst slack
-  (R28).
+* `chan_ready` keeps a 0.58 ns hold cell on each input of the top (R28), which set the top's worst slack in c22.
+  In c24 the top's worst setup path is `cw_valid` to `cw_ready` (+0.073 ns).
 * The top's trunk keeps the default wire: a double-width rule left the trunk open in the fix stage's incremental route.
 * Repeatability rests on six pairs of builds and on reading one step of the placer; the other steps of the tools
   were not read for order dependence.
