@@ -1017,6 +1017,16 @@ module track_formatter_tb;
     ring_expect(TOP_NODE, LENGTH_ADDRESS, 8'h20, "LENGTH read back");
     ring_write(3, 8'h0E, 8'h5C);
     ring_expect(3, 8'h0E, 8'h5C, "seed read back");
+
+    // a write of one byte of the start value leaves every bit of the other byte as it was, in either order
+    ring_write(TOP_NODE, START_LOW_ADDRESS, 8'hFF);
+    ring_write(TOP_NODE, START_HIGH_ADDRESS, 8'hFF);
+    ring_expect(TOP_NODE, START_LOW_ADDRESS, 8'hFF, "START_LOW after a START_HIGH write");
+    ring_write(TOP_NODE, START_LOW_ADDRESS, 8'h00);
+    ring_expect(TOP_NODE, START_HIGH_ADDRESS, 8'hFF, "START_HIGH after a START_LOW write");
+    ring_write(TOP_NODE, START_HIGH_ADDRESS, 8'h00);
+    ring_expect(TOP_NODE, START_LOW_ADDRESS, 8'h00, "START_LOW after a START_HIGH write");
+    ring_expect(TOP_NODE, START_HIGH_ADDRESS, 8'h00, "START_HIGH read back");
     ring_read(TOP_NODE, STATUS_ADDRESS, value);
     if (value[1:0] != 2'b01)
       fail($sformatf("STATUS %h while idle and loaded", value));
