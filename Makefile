@@ -116,7 +116,7 @@ $(BUILD)/$(1)/cts.odb: $(BUILD)/$(1)/cts.stamp
 	  $(call level_openroad,$(1)) flow/lib/cts.tcl -log $(BUILD)/$(1)/cts.log
 
 $(BUILD)/$(1)/grt.stamp: $(BUILD)/$(1)/cts.odb FORCE
-	@scripts/stamp $$@ $(BUILD)/$(1)/cts.odb flow/lib/global_route.tcl $(STAGE_COMMON) flow/$(1)/setup.tcl flow/$(1)/clock.tcl flow/lib/clock_distribution.tcl
+	@scripts/stamp $$@ $(BUILD)/$(1)/cts.odb flow/lib/global_route.tcl flow/lib/boundary_diodes.tcl $(STAGE_COMMON) flow/$(1)/setup.tcl flow/$(1)/clock.tcl flow/lib/clock_distribution.tcl
 
 $(BUILD)/$(1)/grt.odb: $(BUILD)/$(1)/grt.stamp
 	DESIGN=$(1) BUILD_DIR=$(BUILD)/$(1) SDC_FILE=$$(SDC_$(1)) \
@@ -130,7 +130,7 @@ $(BUILD)/$(1)/route.odb: $(BUILD)/$(1)/route.stamp
 	  $(call level_openroad,$(1)) flow/lib/detail_route.tcl -log $(BUILD)/$(1)/route.log
 
 $(BUILD)/$(1)/eco.stamp: $(BUILD)/$(1)/route.odb FORCE
-	@scripts/stamp $$@ $(BUILD)/$(1)/route.odb flow/lib/eco.tcl $(STAGE_COMMON) flow/$(1)/setup.tcl flow/$(1)/clock.tcl flow/lib/clock_distribution.tcl
+	@scripts/stamp $$@ $(BUILD)/$(1)/route.odb flow/lib/eco.tcl flow/lib/boundary_diodes.tcl $(STAGE_COMMON) flow/$(1)/setup.tcl flow/$(1)/clock.tcl flow/lib/clock_distribution.tcl
 
 $(BUILD)/$(1)/eco.odb: $(BUILD)/$(1)/eco.stamp
 	DESIGN=$(1) BUILD_DIR=$(BUILD)/$(1) SDC_FILE=$$(SDC_$(1)) \
@@ -139,7 +139,7 @@ $(BUILD)/$(1)/eco.odb: $(BUILD)/$(1)/eco.stamp
 # shift-mode hold and the antenna violations that the ECO's own repair leaves, fixed by a scripted ECO on the
 # routed database
 $(BUILD)/$(1)/fix.stamp: $(BUILD)/$(1)/eco.odb FORCE
-	@scripts/stamp $$@ $(BUILD)/$(1)/eco.odb flow/lib/extract.tcl flow/lib/fix.tcl $(STAGE_COMMON) flow/$(1)/setup.tcl \
+	@scripts/stamp $$@ $(BUILD)/$(1)/eco.odb flow/lib/extract.tcl flow/lib/fix.tcl flow/lib/boundary_diodes.tcl $(STAGE_COMMON) flow/$(1)/setup.tcl \
 	  flow/$(1)/clock.tcl flow/lib/clock_distribution.tcl constraints/$(1)/shift.sdc
 
 $(BUILD)/$(1)/fix.odb: $(BUILD)/$(1)/fix.stamp
@@ -151,7 +151,7 @@ $(BUILD)/$(1)/fix.odb: $(BUILD)/$(1)/fix.stamp
 # a second pass on the routed and extracted result of the fix stage, for the nets that its own reroute changed and
 # the clock loads that the tree left far from their drivers
 $(BUILD)/$(1)/post.stamp: $(BUILD)/$(1)/fix.odb FORCE
-	@scripts/stamp $$@ $(BUILD)/$(1)/fix.odb flow/lib/extract.tcl flow/lib/post.tcl $(STAGE_COMMON) flow/$(1)/setup.tcl \
+	@scripts/stamp $$@ $(BUILD)/$(1)/fix.odb flow/lib/extract.tcl flow/lib/post.tcl flow/lib/boundary_diodes.tcl $(STAGE_COMMON) flow/$(1)/setup.tcl \
 	  flow/$(1)/clock.tcl flow/lib/clock_distribution.tcl
 
 $(BUILD)/$(1)/post.odb: $(BUILD)/$(1)/post.stamp

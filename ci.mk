@@ -5,10 +5,10 @@ SIGNOFF = signoff run -j $(THREADS) -D build=$(BUILD)
 CHECK_FLOORPLAN = $(OPENROAD) scripts/check_floorplan.tcl
 FUNCTION_CHECKS = lock,design,bench,coverage,mutants
 
-.PHONY: ci ci-model ci-function ci-early ci-floorplan ci-floorplan-case ci-crossings
+.PHONY: ci ci-model ci-function ci-early ci-floorplan ci-floorplan-case ci-crossings ci-antenna
 
-ci: ci-model ci-function ci-place ci-early ci-floorplan ci-floorplan-case ci-crossings
-	@echo "ci: 7 passed, 0 failed"
+ci: ci-model ci-function ci-place ci-early ci-floorplan ci-floorplan-case ci-crossings ci-antenna
+	@echo "ci: 8 passed, 0 failed"
 
 ci-model:
 	sh model/run_tests.sh
@@ -49,3 +49,15 @@ ci-crossings:
 	  $(filter-out %/config_crossing.sv,$(CROSSING_RTL)) > $(CI_OUT)/crossing_acknowledge_case.log 2>&1
 	grep '^crossing_reset: FAIL config transfer left later than three ring_clk edges after the one before it at ' \
 	  $(CI_OUT)/crossing_acknowledge_case.log
+
+# the antenna check on small layouts: it must reject a gate whose Metal2 wire reaches a diode only through Metal3
+# (which the kit's own deck passes) and a gate with no diode, and pass a gate whose diode Metal1 joins
+ci-antenna:
+	mkdir -p $(CI_OUT)/antenna
+	$(PYTHON_EXE) tests/cases/generators/antenna_case.py bad $(CI_OUT)/antenna/bad.gds
+	$(PYTHON_EXE) tests/cases/generators/antenna_case.py good $(CI_OUT)/antenna/good.gds
+	! THREADS=2 scripts/checks/antenna.sh $(CI_OUT)/antenna/bad antenna_case $(CI_OUT)/antenna/bad.gds \
+	  > $(CI_OUT)/antenna/bad.log 2>&1
+	grep '^antenna: FAIL antenna_case 12 items on 2 gates' $(CI_OUT)/antenna/bad.log
+	grep -q '^antenna: antenna_case Ant.b_Metal2 ratio 401.4 in high_diode ' $(CI_OUT)/antenna/bad.log
+	THREADS=2 scripts/checks/antenna.sh $(CI_OUT)/antenna/good antenna_case $(CI_OUT)/antenna/good.gds

@@ -1,5 +1,6 @@
 source flow/lib/openroad.tcl
 source flow/lib/report.tcl
+source flow/lib/boundary_diodes.tcl
 
 read_db $build/route.odb
 read_repair_views
@@ -34,6 +35,7 @@ global_route -start_incremental
 repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 repair_timing -setup -skip_pin_swap -repair_tns 100
 repair_timing -hold -hold_margin $eco_hold_margin -max_buffer_percent $hold_buffer_percent
+refresh_boundary_diodes eco
 detailed_placement
 check_placement -verbose
 

@@ -1,5 +1,6 @@
 source flow/lib/openroad.tcl
 source flow/lib/report.tcl
+source flow/lib/boundary_diodes.tcl
 
 read_db $build/eco.odb
 read_repair_views
@@ -164,6 +165,8 @@ foreach pin [all_registers -clock_pins] {
   puts "fix: $name for [get_full_name $pin]"
   incr clock_pin_buffers
 }
+
+refresh_boundary_diodes fix
 
 # only new and resized cells move, so that the paths that this stage does not touch keep their timing
 set locked {}

@@ -1,5 +1,6 @@
 source flow/lib/openroad.tcl
 source flow/lib/report.tcl
+source flow/lib/boundary_diodes.tcl
 
 read_db $build/cts.odb
 read_repair_views
@@ -11,49 +12,10 @@ define_shift_clocks
 set_parasitic_estimates
 set_dont_use $repair_dont_use
 
-# a hardened block's abstract carries no antenna values, so every net across its edge gets a diode beside
-# the block's input pin or beside each gate that the block's output drives (placed at the pin or gate and
-# then legalized into the nearest free site)
-set diode_master [[ord::get_db] findMaster sg13g2_antennanp]
-set diode_count 0
-set block [ord::get_db_block]
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] ni $block_libs} continue
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net eq "NULL" || [$net getSigType] ni {SIGNAL CLOCK}} continue
-    if {[$iterm isInputSignal]} {
-      # a net from a top port straight to the block's pin is a short stub at the die edge
-      set places {}
-      foreach other [$net getITerms] {
-        if {![[[$other getInst] getMaster] isBlock]} {
-          set places [list [$iterm getBBox]]
-          break
-        }
-      }
-    } else {
-      set places {}
-      foreach load [$net getITerms] {
-        if {[$load isInputSignal] && ![[[$load getInst] getMaster] isBlock]} {
-          lappend places [[$load getInst] getBBox]
-        }
-      }
-    }
-    foreach box $places {
-      set diode [odb::dbInst_create $block $diode_master "block_antenna_$diode_count"]
-      $diode setLocation [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
-      $diode setPlacementStatus PLACED
-      [$diode findITerm A] connect $net
-      incr diode_count
-    }
-  }
-}
-if {$diode_count > 0} {
-  puts "block antennas: $diode_count diodes"
-  global_connect
-  detailed_placement
-  check_placement -verbose
-}
+# diodes beside the pins that a wire from outside the cells' own view can reach (see refresh_boundary_diodes)
+refresh_boundary_diodes grt
+detailed_placement
+check_placement -verbose
 
 # crowding Metal2 slows the detailed router most, so it keeps the most room free
 set_routing_layers -signal Metal2-$top_signal_layer
@@ -70,6 +32,7 @@ if {![info exists grt_incremental_repair] || $grt_incremental_repair} {
   global_route -start_incremental
   repair_timing -setup -skip_pin_swap -repair_tns 100
   repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
+  refresh_boundary_diodes grt_repair
   detailed_placement
   # the incremental router gives up sooner than a full run, so where it leaves congestion every net is routed again
   if {[catch {global_route -end_incremental -congestion_report_file $build/grt_incremental.congestion.rpt} message]} {
@@ -79,6 +42,7 @@ if {![info exists grt_incremental_repair] || $grt_incremental_repair} {
 } else {
   repair_timing -setup -skip_pin_swap -repair_tns 100
   repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
+  refresh_boundary_diodes grt_repair
   detailed_placement
   global_route -congestion_iterations 100 -congestion_report_file $build/grt.congestion.rpt -verbose
 }

@@ -1,5 +1,6 @@
 source flow/lib/openroad.tcl
 source flow/lib/report.tcl
+source flow/lib/boundary_diodes.tcl
 
 read_db $build/fix.odb
 read_repair_views
@@ -215,6 +216,8 @@ if {$repeaters > 0} {
 }
 repair_timing -hold -hold_margin $eco_hold_margin -max_buffer_percent $hold_buffer_percent
 report_stage post_after_repair
+
+refresh_boundary_diodes post
 
 # only new and resized cells move
 set locked {}

@@ -18,6 +18,7 @@ CHECK_TOP_SPEF ?= $(TOP_VIEWS_DIR)/track_formatter.$(1).spef
 CHECK_GROUP_ODB ?= $(BUILD)/track_group/final.odb
 CHECK_TOP_ODB ?= $(BUILD)/track_formatter/final.odb
 CHECK_TOP_GDS ?= $(BUILD)/track_formatter/final.gds
+CHECK_GROUP_GDS ?= $(BUILD)/track_group/final.gds
 CHECK_GROUP_LIB ?= $(BUILD)/track_group/abstract/track_group.typ.lib
 CHECK_GROUP_SIGNOFF ?= $(BUILD)/signoff/track_group
 CHECK_TOP_SIGNOFF ?= $(BUILD)/signoff/track_formatter
@@ -34,11 +35,11 @@ IR_TOTAL ?= 2.0
 HOLD_AREA_PCT ?= 8
 
 .PHONY: exceptions check-own check-scan check-xprop check-crossing-resets check-flat-timing check-clock-slew check-phases \
-  check-scan-en check-hold-area check-ir-shift check-tm2 check-group-power check-ir-workload check-own-faults tree-latency \
+  check-scan-en check-hold-area check-ir-shift check-tm2 check-group-power check-ir-workload check-antenna check-own-faults tree-latency \
   clock-power power-report clock-picture
 
 check-own: check-scan check-xprop check-crossing-resets check-flat-timing check-clock-slew check-phases check-scan-en \
-  check-hold-area check-ir-shift check-tm2 check-group-power check-ir-workload
+  check-hold-area check-ir-shift check-tm2 check-group-power check-ir-workload check-antenna
 
 check-scan:
 	THREADS=$(CHECK_THREADS) scripts/checks/scan_shift.sh $(CHECKS_DIR)/scan $(CHECK_GROUP_NETLIST) $(CHECK_TOP_NETLIST) \
@@ -159,6 +160,15 @@ check-ir-workload:
 	done; exit $$failed
 
 # measured on both the database and the stream, since either can carry a TopMetal2 shape that the other lacks
+# the kit's antenna rules on each level's GDS, with the metal and gates inside its blocks and memories, a diode or a
+# drain counting only from the metal that joins it; about half an hour for the top
+check-antenna:
+	@status=0; \
+	THREADS=$(THREADS) scripts/checks/antenna.sh $(CHECKS_DIR)/antenna/track_group track_group $(CHECK_GROUP_GDS) || status=1; \
+	THREADS=$(THREADS) scripts/checks/antenna.sh $(CHECKS_DIR)/antenna/track_formatter track_formatter $(CHECK_TOP_GDS) \
+	  || status=1; \
+	exit $$status
+
 check-tm2:
 	@mkdir -p $(CHECKS_DIR)/tm2
 	LAYOUT=$(CHECK_TOP_ODB) SHAPES=$(CHECKS_DIR)/tm2/shapes.txt $(CHECK_OPENROAD) scripts/checks/tm2_shapes.tcl \
@@ -257,6 +267,9 @@ check-own-faults:
 # clock picture: the group before its clock stage
 	@$(call expect_failure,LAYOUT=$(BUILD)/track_group/place.odb OUT=$(FAULTS_DIR)/clock_picture_place.txt \
 	  $(CHECK_OPENROAD) scripts/clock_tree_picture.tcl,clock_picture_place,^clock_picture: FAIL no designed clock distribution in .*core_trunk_root missing)
+# antenna: a gate whose Metal2 wire reaches a diode only through Metal3, and one with no diode
+	@$(PYTHON_EXE) tests/cases/generators/antenna_case.py bad $(FAULTS_DIR)/antenna_case.gds > /dev/null
+	@$(call expect_failure,THREADS=2 scripts/checks/antenna.sh $(FAULTS_DIR)/antenna antenna_case $(FAULTS_DIR)/antenna_case.gds,antenna,^antenna: FAIL antenna_case 12 items on 2 gates)
 	@echo "check-own-faults: every check failed on its bad input"
 
 # endpoints under each timing exception by mode, the tables of the specification's constraints section
