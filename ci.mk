@@ -59,5 +59,5 @@ ci-antenna:
 	! THREADS=2 scripts/checks/antenna.sh $(CI_OUT)/antenna/bad antenna_case $(CI_OUT)/antenna/bad.gds \
 	  > $(CI_OUT)/antenna/bad.log 2>&1
 	grep '^antenna: FAIL antenna_case 12 items on 2 gates' $(CI_OUT)/antenna/bad.log
-	grep -q '^antenna: antenna_case Ant.b_Metal2 ratio 401.4 in high_diode ' $(CI_OUT)/antenna/bad.log
+	grep -q '^antenna: antenna_case gate in high_diode at .*: ratio 401.4 (Ant.b_Metal2), 6 items' $(CI_OUT)/antenna/bad.log
 	THREADS=2 scripts/checks/antenna.sh $(CI_OUT)/antenna/good antenna_case $(CI_OUT)/antenna/good.gds

@@ -82,12 +82,17 @@ for item in items:
         if step and v.startswith(f"[#{ratio_of.get(step)}] float: "):
             ratio = float(v.split(": ", 1)[1])
     found.append((category, ratio, where, shape))
-for category, ratio, where, shape in found[:200]:
-    text = "no ratio" if ratio is None else f"ratio {ratio:.1f}"
-    print(f"antenna: {cell} {category} {text} in {where} at {shape}")
+gates = {}
+for category, ratio, where, shape in found:
+    worst = gates.setdefault((where, shape), [0, None, None])
+    worst[0] += 1
+    if ratio is not None and (worst[1] is None or ratio > worst[1]):
+        worst[1], worst[2] = ratio, category
+for (where, shape), (count, ratio, category) in sorted(gates.items(), key=lambda g: -(g[1][1] or 0))[:100]:
+    text = "no ratio" if ratio is None else f"ratio {ratio:.1f} ({category})"
+    print(f"antenna: {cell} gate in {where} at {shape}: {text}, {count} items")
 if found:
-    gates = len({(where, shape) for _, _, where, shape in found})
-    print(f"antenna: FAIL {cell} {len(found)} items on {gates} gates over the kit's antenna rules, "
+    print(f"antenna: FAIL {cell} {len(found)} items on {len(gates)} gates over the kit's antenna rules, "
           f"measured with only the joined metal protected")
     sys.exit(1)
 print(f"antenna: PASS {cell} no item in {len(categories)} categories of the kit's antenna rules, measured with only "
