@@ -26,7 +26,10 @@ fail() {
 
 [ -s "$deck_dir/antenna.drc" ] || fail "missing the kit's deck $deck_dir/antenna.drc"
 [ -s "$gds" ] || fail "missing layout $gds"
+# klayout takes a relative report path from the layout's folder
 mkdir -p "$work"
+work=$(cd "$work" && pwd)
+gds=$(cd "$(dirname "$gds")" && pwd)/$(basename "$gds")
 rm -f "$work/strict.drc" "$work/$cell.lyrdb" "$work/$cell.log"
 
 sed -e 's/area(d) > 0.16 ? 1 : 0/0/; s/{ var =>/{ "d" => diode, var =>/; s/area(#{var})/area(d) > 0.16 ? 0 : &/' \
