@@ -773,3 +773,42 @@ cycle of a transfer. The reload after each kind of reset was then checked agains
        was not made.
      - by reasoning; the group's hold-back after a core reset is simulated by the group bench's
        ``+test=reload_queue``, the top's after a ring reset is not simulated
+
+Review of the antenna measure and of the start register's test
+---------------------------------------------------------------
+
+The GDS of both levels was measured with the kit's antenna deck changed so that a diode or a drain protects a gate
+only from the metal that joins it, with the metal and gates inside the groups and SRAMs counted. The top bench was
+then read for writes to one byte of a two-byte register followed by a read of the other.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 32 25
+
+   * - Finding
+     - Failing case
+     - Severity
+     - Disposition
+     - Covered by
+   * - R49
+     - In a rebuild of release 1.7, 82 gate polygons over the kit's ratio of 200, all but two of them on the first
+       gate behind a group input: ``frame_length[1]`` of ``u_group0`` at 3044 on Metal4, ``frame_wrap[1]`` at 2955
+       on Metal3, the scan inputs, the ring links between groups and the slice inputs, and one gate inside a set
+       buffer SRAM at 213 on Metal2. The group's own check sees neither the top's wire nor the SRAM's, and the
+       diode that the top placed at a group pin was joined through a higher metal than the wire that it was to
+       protect, or was missing where a group or a port drove the pin.
+     - serious
+     - Open in part. Each level places a diode beside every input pin of a group or SRAM, every gate that a
+       group's output drives and every gate behind an input port, and renews them after every stage that changes
+       the netlist. In build c26 six gate polygons remain, the gates behind ``frame_wrap[2]`` of ``u_group3``
+       (2995.6 on Metal4), ``frame_wrap[1]`` of ``u_group0`` (2868.4 on Metal3) and ``scan_in[1]`` of ``u_group0``
+       (240.2 on Metal4), whose diodes the legalizer placed tens of micrometres away. The check stands in the
+       pending list.
+     - ``make check-antenna`` on both levels' GDS, with its failing cases in ``make ci``
+   * - R50
+     - A START_LOW write that also cleared bit 8 of the start value passed every bench run, because the bench wrote
+       START_LOW before START_HIGH and never read START_HIGH back after a START_LOW write.
+     - minor
+     - Fixed in the top bench. ``+test=ring_traffic`` writes each byte as 0xFF and then 0x00 and reads the other
+       byte back after each write.
+     - ``+test=ring_traffic`` and its second seed, both failing on that register

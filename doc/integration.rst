@@ -16,6 +16,12 @@ slack 0.127 ns in func at the slow corner, worst hold slack 0.044 ns at the fast
 and the same own-check results, and ``scripts/compare_builds.sh`` found every stage output of both levels identical
 to c24's.
 
+These notes describe release 1.7, the last build signed off. Its layout breaks the kit's antenna ratio on gates
+behind 40 group inputs and one SRAM input when the metal inside the groups and SRAMs is counted and a diode protects
+only from the metal that joins it (see Known limits). Builds c26 and c27 of a later flow add diodes at every block
+input and behind every input port and leave three of those gates, but they are not signed off, and no figure below
+comes from them.
+
 Release 1.7 changes only the RTL of the configuration crossing. Its acknowledge passes a two-flop synchronizer again,
 where release 1.6 had three flops, which removes one flip-flop from each level against release 1.6. The group's
 outline is still held at its size at RTL freeze (1512 x 756 um), because the synthesized area would otherwise step
@@ -1110,6 +1116,14 @@ Known limits
        clock-pin buffers. The skew fell from 0.393 ns on c22. The post-route pass takes a leaf buffer up in drive
        strength before it buffers a register clock pin, but a change to the group's clock stage must still be judged
        against these bars.
+   * - Antenna ratio with the metal inside the groups and SRAMs counted and a diode protecting only from the
+       metal that joins it
+     - 82 gate polygons over the kit's 200, up to 3043.9 on Metal4 (``frame_length[1]`` of ``u_group0``)
+     - x2
+     - x2 rebuilt release 1.7, and its flow figures are c24's. The top's diode beside a group pin was joined above
+       the top's long wire or was missing, and the groups had none behind their pins. ``make check-antenna`` fails
+       on it. Release 1.7 places no diode behind the top's own input ports either, so the chip's wire to them is
+       not covered.
    * - Sign-off of the final commit
      - built at commit 5a32083
      - c24

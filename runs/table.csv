@@ -98,3 +98,7 @@ c23,both,final,,,,,,,second clean build of c4146dc side by side with c22; every 
 c24,track_group,final,0.035,0,0.084,0,0,589944,clean build of 5a32083 (two-flop configuration acknowledge); sign-off setup +0.034 ns (chan_ready[1]) hold +0.084 ns; clock-pin slew 123.13 ps; 25.114 mW; release
 c24,track_formatter,final,0.062,0,0.039,0,0,5209160,top on c24's group views; sign-off setup +0.073 ns (cw_valid to cw_ready) hold +0.044 ns; block 124.99 mW; release
 c25,both,final,,,,,,,second clean build of 5a32083 side by side with c24; every stage output byte-identical to c24; release
+x2,both,final,,,,,,,rebuild of 30eccea (release 1.7) for the antenna measure; group and top final figures as c24's; top GDS 82 gate polygons over the kit's antenna ratio with only the joined metal protected; first top attempt stopped in the ECO stage (GRT-0232) on flow files edited under it; antenna
+c26,track_group,final,0.023,0,0.066,0,0,590268,clean build of 3d357de (diodes on every boundary pin); 284 diodes; sign-off setup +0.022 ns hold +0.066 ns; 25.09 mW; GDS passes make check-antenna; antenna
+c26,track_formatter,final,0.039,0,0.068,0,0,5214483,top on c26's group views; 1155 diodes; sign-off setup +0.046 ns hold +0.029 ns; block 125.33 mW; GDS 6 gate polygons over the antenna ratio (frame_wrap[2] of u_group3 2995.6); antenna
+c27,both,final,,,,,,,second clean build of 3d357de side by side with c26; every stage output byte-identical to c26; antenna

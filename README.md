@@ -12,70 +12,81 @@ header and resync fields onto a 4-bit write-channel port per track. It is built 
 
 ## Results
 
-This is release 1.7 (`runs/release.rst`, Release 1.7). Its subject is the pace of configuration transfers: release
-1.6 had given the configuration crossing's acknowledge a third flop, so one node's transfers left only every fourth
-`ring_clk` edge while the ring brings a node a write every third. A write in the packet right behind another was
-loaded one `ring_clk` period late, and LENGTH written right behind WRAP reached the core after the first set that the
-interface allows to be offered, which was cut with the old L (design review R47). The acknowledge passes two flops
-again (commit `5a32083`, the RTL's third change since the freeze), so a write that meets a transfer in flight leaves
-three `ring_clk` edges after it, and every write in back-to-back packets is loaded 2 `ring_clk` periods plus 3 to 4
-`clk` periods after its edge N, as the interface states. The ring end still takes a core reset only at `ring_clk`
-edges. The reload after a reset can still hold a write back by one or two periods, which the documents now state
-(R48, open).
+The last release is 1.7 (`runs/release.rst`, Release 1.7). Its layout was measured since with the kit's antenna rules
+counting the metal and gates inside the groups and SRAMs and letting a diode or a drain protect a gate only from the
+metal that joins it (`make check-antenna`, which makes that deck from the kit's antenna deck at run time). A rebuild of
+release 1.7 (run x2, final figures as c24's) has 82 gate polygons over the kit's ratio of 200 at the top, up to 3043.9
+on Metal4 behind `frame_length[1]` of `u_group0`, on the first gate behind 40 group inputs and one set buffer SRAM
+input (design review R49, `runs/antenna.rst`). The sign-off command's antenna check (`check_antennas` on the routed wires) passes it; the kit's own deck was not
+run on it.
 
-The builds are c24 and c25, two runs of `make track_group-views track_formatter-views THREADS=8` from clean
-checkouts of commit `5a32083` into empty build folders of their own, side by side. The record was then renewed from
-c24 (commit `9e1d446`, which changes no stage input), and `make signoff THREADS=8` at `9e1d446` gave SIGNOFF PASS at
-`track_group` (30 checks) and at `track_formatter` (31 checks) with every own check passing in both builds, which are
-byte-identical (`scripts/compare_builds.sh`). `signoff/pending` is empty. From c24's checkout at `9e1d446`,
-`signoff run --release` gave SIGNOFF PASS at both levels. The design is signed off. Unless a row says otherwise, the figures below
-are those of c24, and those of c25 are the same.
+Commit `3d357de` places a diode beside every input pin of a group or SRAM, every gate behind a group's output and every
+gate behind an input port of each level, and renews them after every stage that changes the netlist. Builds c26 and
+c27 are `make track_group-views track_formatter-views THREADS=8` of that commit from clean checkouts into empty
+folders, side by side, and are byte-identical (`scripts/compare_builds.sh`). The record was renewed from c26 (commit
+`4c6bf85`), and `make signoff THREADS=8` at `4c6bf85` on c27 gave SIGNOFF PASS at `track_group` (30 checks) and at
+`track_formatter` (31 checks). In that run `make check-antenna` could not write its report, since klayout takes a
+relative report path from the layout's folder; commit `1c1053b` passes it absolute paths, and the check was then run
+alone on c27's GDS. Two own checks fail:
 
-Release 1.7 against release 1.6's build c22:
+* `make check-antenna`: the group passes, and the top keeps six gate polygons on three gates behind group inputs,
+  `frame_wrap[2]` of `u_group3` (2995.6 on Metal4), `frame_wrap[1]` of `u_group0` (2868.4 on Metal3) and
+  `scan_in[1]` of `u_group0` (240.2 on Metal4), whose diodes the legalizer placed 25 to 47 um from the gates in the
+  group and 60 to 256 um from the pins at the top.
+* `make check-flat-timing`: setup misses by 0.125 ns in func at the slow corner, on the recovery path from group 0's
+  core reset bypass flop through a sg13g2_buf_2 and group 1's bypass multiplexer into group 1 (c24 met +0.127 ns).
 
-| Figure | c22 (release 1.6) | c24 (release 1.7) | Bar | Source |
+Both stand in `signoff/pending`, so the design is not signed off, and no release was made. The top bench now also
+reads back each byte of the start value after a write of the other, in both orders (R50), which a START_LOW write
+that also cleared bit 8 of the start value had passed. Unless a row says otherwise, the figures below are those of
+c27, and those of c26 are the same.
+
+Build c27 against release 1.7's c24:
+
+| Figure | c24 (release 1.7) | c27 | Bar | Source |
 |---|---|---|---|---|
-| Group setup and hold, every mode, both corners | +0.077, +0.058 ns | +0.034, +0.084 ns | at least 0 | group sign-off |
-| Group clock slew at register clock pins, typical | 121.59 ps | 123.13 ps | at most 150 ps | group sign-off clocks |
-| Group port registers from their mean, slow | 0.393 ns | 0.342 ns | at most 0.5 ns | group sign-off clocks |
-| Group workload power, typical | 25.07 mW | 25.11 mW | at most 26.6 mW | group sign-off power |
-| Group clock network power | 5.19 mW | 5.18 mW | at most 6.6 mW | `make clock-power` |
-| Block workload power at the top, each group at its configured 25.2 mW | 125.57 mW | 124.99 mW | at most 133 mW | top sign-off power |
-| Top setup and hold, every mode, both corners | +0.010, +0.050 ns | +0.073, +0.044 ns | at least 0 | top sign-off |
-| Flat setup and hold, every mode, both corners | +0.076, +0.050 ns | +0.127, +0.044 ns | at least 0 | `make check-flat-timing` |
-| Adjacent shift phases at every scan flop | 8.340 ns slow, 9.243 ns fast | 8.453 ns slow, 9.306 ns fast | at least 8 ns | `make check-phases` |
-| Hold cells, group and top | 2.85%, 4.20% | 3.21%, 2.96% | at most 8% (release 1.3's bar for the top 4.5%) | `make check-hold-area` |
-| Clock network power of the top's own logic | 4.76 mW | 4.40 mW | release 1.3's, 4.67 mW | `make clock-power` |
-| Mean latency of the top's own `clk` registers | 3.315 ns | 3.265 ns | at most 3.5 ns | `make tree-latency` |
-| Cells that the top's core tree carries only for delay | 24 of 25, up to 3 in series | 29 of 30, up to 3 in series | at most 27, no more than three in series | `make clock-power` |
+| Top gate polygons over the antenna ratio, joined metal only | 82 (x2) | 6 | none over the kit's 200 | `make check-antenna` |
+| Group setup and hold, every mode, both corners | +0.034, +0.084 ns | +0.022, +0.066 ns | at least 0 | group sign-off |
+| Group clock slew at register clock pins, typical | 123.13 ps | 123.82 ps | at most 150 ps | group sign-off clocks |
+| Group port registers from their mean, slow | 0.342 ns | 0.346 ns | at most 0.5 ns | group sign-off clocks |
+| Group workload power, typical | 25.11 mW | 25.09 mW | at most 26.6 mW | group sign-off power |
+| Block workload power at the top, each group at its configured 25.2 mW | 124.99 mW | 125.33 mW | at most 133 mW | top sign-off power |
+| Top setup and hold, every mode, both corners | +0.073, +0.044 ns | +0.046, +0.029 ns | at least 0 | top sign-off |
+| Flat setup and hold, every mode, both corners | +0.127, +0.044 ns | -0.125, +0.066 ns | at least 0 | `make check-flat-timing` |
+| Adjacent shift phases at every scan flop | 8.453 ns slow, 9.306 ns fast | 8.326 ns slow, 9.230 ns fast | at least 8 ns | `make check-phases` |
+| Hold cells, group and top | 3.21%, 2.96% | 2.94%, 3.88% | at most 8% | `make check-hold-area` |
+| Top clock slew at register clock pins, typical | 94.74 ps | 101.28 ps | at most 150 ps | top sign-off clocks |
+| Clock network power of the top's own logic | 4.40 mW | 4.56 mW | release 1.3's, 4.67 mW | `make clock-power` |
+| Mean latency of the top's own `clk` registers | 3.265 ns | 3.364 ns | at most 3.5 ns | `make tree-latency` |
 
 | Target | Limit | track_group | track_formatter | Source |
 |---|---|---|---|---|
 | Input rate, sustained 32-track writing | at least 8.5 Gb/s | 8.53 Gb/s | (same run) | bench `+test=workload` |
-| Setup slack at 7.5 ns, slow corner, every mode | at least 0 | +0.034 ns | +0.073 ns | sign-off, c24 |
-| Hold slack, slow and fast, every mode | at least 0 | +0.084 ns | +0.044 ns | sign-off, c24 |
-| Setup and hold of both levels flat (own check) | at least 0 | | setup +0.127 ns (func, slow; capture +0.129 ns), +1.206 ns in shift; hold +0.044 ns (fast) | `make check-flat-timing`, c24 |
-| Clock-path slew at every clock-tree pin (own check) | 0.75 ns | | 0.501 ns (slow), 0.305 ns (fast) | `make check-clock-slew`, c24 |
-| Clock slew at register clock pins, typical | 150 ps | 123.13 ps | 94.74 ps | sign-off clocks, c24 |
-| Static IR drop, functional workload | group 0.45%, top 1.1% | 0.038% VDD, 0.059% VSS (TopMetal1 pins as ideal sources) | 0.797% VDD, 0.797% VSS with each group at 25.2 mW | sign-off, c24 |
-| Static IR drop, workload, 1.25 x power, both levels (own check) | 2% | | 1.044% VDD, 1.069% VSS | `make check-ir-workload`, c24 |
-| Static IR drop, shift, 1.25 x power | 2% for both levels (shares 0.45% and 1.1%) | 0.183% VDD, 0.274% VSS | 0.574% VDD, 0.625% VSS; both levels 0.757%, 0.899% | `make check-ir-shift`, c24 |
-| Group power configured at the top (own check) | at least the group's measured power | 25.114 mW measured | 25.2 mW configured | `make check-group-power`, c24 |
-| Hold buffers | under 8% of cell area | 3.21% (793 cells) | 2.96% (472 cells) | `make check-hold-area`, c24 |
-| Utilization of the group core | 53% | 53.2% | | floorplan check, c24 |
-| Channels between groups | under 40 um | | 36 um | floorplan check, c24 |
-| Keep-out 200 x 200 um clear | no cells, signals, TopMetal1 | | clear | floorplan check, c24 |
-| Supply taps on TopMetal2 | three a rail on each of north and south | | 6 a rail, each reachable across the die edge | floorplan, c24 |
-| Adjacent shift phases at every scan flop | at least 8 ns apart | | 8.453 ns (slow), 9.306 ns (fast) | `make check-phases`, c24 |
-| scan_en window at a 60 ns stop of every clock | at least 10 ns, T0 + 15 to T1 - 25 ns used | | T0 + 1.51 to T1 - 14.71 ns allowed (slow) | `make check-scan-en`, c24 |
-| Scan shift of all 20 chains, entering and leaving shift at both ends of the window | no mismatch | | 22 changes, 0 mismatches | `make check-scan`, c24 |
-| TopMetal2 spacing (TM2.bR) | 5 um beside lines over 5 um | | no line over 5 um | `make check-tm2`, c24 |
-| Scan chains within 10% per level, each ending on a `clk` flop | 10% | 835, 835, 835, 835 | 632, 632, 632, 631 | chain descriptions, c24 |
-| Logic cells (planned, ceiling twice that) | 15,000 / 10,000 | 19,769 | 7,036 | sign-off size, c24 |
-| DRC and LVS | no marker | 0, LVS clean | 0, LVS clean | sign-off, c24 |
-| Line and branch coverage | 90% | 99.6%, 99.5% | 99.2%, 99.4% | sign-off coverage, release runs on c24 |
-| Mutants caught (all, control) | 85% and 70% | 93.3%, 95% (96.7%, 100% in `make signoff`'s draw) | 96.7%, 95% | sign-off mutants, release runs on c24 |
-| Sign-off verdict, release bars | SIGNOFF PASS | SIGNOFF PASS (30 checks) | SIGNOFF PASS (31 checks) | `signoff run --release` at `9e1d446`, c24 |
+| Setup slack at 7.5 ns, slow corner, every mode | at least 0 | +0.022 ns | +0.046 ns | sign-off, c27 |
+| Hold slack, slow and fast, every mode | at least 0 | +0.066 ns | +0.029 ns | sign-off, c27 |
+| Setup and hold of both levels flat (own check) | at least 0 | | setup -0.125 ns (func, slow; capture +0.125 ns), +1.190 ns in shift; hold +0.066 ns (fast); missed | `make check-flat-timing`, c27 |
+| Antenna ratio with the metal inside blocks and SRAMs, a diode protecting from the metal that joins it (own check) | the kit's 200 (metal), 20 (vias) | no gate over | 6 gate polygons over, up to 2995.6; missed | `make check-antenna`, c26 |
+| Clock-path slew at every clock-tree pin (own check) | 0.75 ns | | 0.541 ns (slow), 0.335 ns (fast) | `make check-clock-slew`, c27 |
+| Clock slew at register clock pins, typical | 150 ps | 123.82 ps | 101.28 ps | sign-off clocks, c27 |
+| Static IR drop, functional workload | group 0.45%, top 1.1% | 0.037% VDD, 0.056% VSS (TopMetal1 pins as ideal sources) | 0.785% VDD, 0.803% VSS with each group at 25.2 mW | `make check-ir-workload`, c27 |
+| Static IR drop, workload, 1.25 x power, both levels (own check) | 2% | | 1.026% VDD, 1.074% VSS | `make check-ir-workload`, c27 |
+| Static IR drop, shift, 1.25 x power | 2% for both levels (shares 0.45% and 1.1%) | 0.181% VDD, 0.274% VSS | 0.656% VDD, 0.761% VSS; both levels 0.837%, 1.035% | `make check-ir-shift`, c27 |
+| Group power configured at the top (own check) | at least the group's measured power | 25.091 mW measured | 25.2 mW configured | `make check-group-power`, c27 |
+| Hold buffers | under 8% of cell area | 2.94% (724 cells) | 3.88% (625 cells) | `make check-hold-area`, c27 |
+| Utilization of the group core | 53% | 53.2% | | sign-off, c27 |
+| Channels between groups | under 40 um | | 36 um | floorplan check, c27 |
+| Keep-out 200 x 200 um clear | no cells, signals, TopMetal1 | | clear | floorplan check, c27 |
+| Supply taps on TopMetal2 | three a rail on each of north and south | | 6 a rail, each reachable across the die edge | floorplan, c24 (unchanged floorplan) |
+| Adjacent shift phases at every scan flop | at least 8 ns apart | | 8.326 ns (slow), 9.230 ns (fast) | `make check-phases`, c27 |
+| scan_en window at a 60 ns stop of every clock | at least 10 ns, T0 + 15 to T1 - 25 ns used | | T0 + 1.706 to T1 - 15.389 ns allowed (slow) | `make check-scan-en`, c27 |
+| Scan shift of all 20 chains, entering and leaving shift at both ends of the window | no mismatch | | 22 changes, 0 mismatches | `make check-scan`, c27 |
+| TopMetal2 spacing (TM2.bR) | 5 um beside lines over 5 um | | no space under 5 um beside a wide line | `make check-tm2`, c27 |
+| Scan chains within 10% per level, each ending on a `clk` flop | 10% | 835, 835, 835, 835 | 632, 632, 632, 631 | chain descriptions, c26 |
+| Logic cells (planned, ceiling twice that) | 15,000 / 10,000 | 19,769 | 7,036 | sign-off size, c27 |
+| DRC and LVS | no marker | 0, LVS clean | 0, LVS clean | sign-off, c27 |
+| Line and branch coverage | 90% | 99.6%, 99.5% | 99.2%, 99.4% | sign-off coverage in `make signoff`, c27 |
+| Mutants caught (all, control) | 85% and 70% | 96.7%, 100% (`make signoff`'s draw, with the group's own bench) | 96.7%, 95% | sign-off mutants in `make signoff`, c27 |
+| Sign-off verdict | SIGNOFF PASS | SIGNOFF PASS (30 checks) | SIGNOFF PASS (31 checks) | `make signoff` at `4c6bf85`, c27; `signoff run --release` not run |
 
 | Outline | Die | Core |
 |---|---|---|
@@ -90,27 +101,36 @@ The RTL was frozen at commit `2aedaa9` (`runs/rtl_freeze.rst`) and has changed t
 the ring reset's clear of the configuration crossing, at `653c93c` and `c297a29` for the core reset's clear of both
 crossings' ring ends, and at `5a32083` for the configuration acknowledge's two flops.
 
-Closed in release 1.7 (`runs/release.rst`, `doc/design_review.rst`, Review of the configuration acknowledge's
-spacing):
+Closed since release 1.7 (`runs/antenna.rst`, `doc/design_review.rst`, Review of the antenna measure and of the start
+register's test):
 
-* One node's configuration transfers keep pace with its ring packets again (R47): the acknowledge passes two flops,
-  a transfer can follow the one before it three `ring_clk` edges later, and every write in back-to-back packets is
-  loaded at the delay that the interface gives, in the top and in every group. The pace step of the top bench's
-  `+test=lengths` (WRAP, START_LOW and START_HIGH ahead of LENGTH, the first word at the interface's bound), the
-  queued seed step of `+test=seed_bound` and `make check-crossing-resets` with its new pace monitor fail on release
-  1.6's crossing and pass on the current one. The ring end still takes the core reset only at `ring_clk` edges, and
-  the reset pin still gates the launch.
-* The specification's Configuration transfer and Resets sections, the interface's Configuration and status transfer
-  and Codeword input sections, the design review's R44 and the crossing configuration state the two-flop
-  acknowledge once, and the sentence that gave four-edge spacing is gone.
-* The group's mutant 6 (`ring_launch` stuck at 1), which no longer differs from the design in back-to-back writes,
-  is caught by the group bench's new `+test=reload_queue` (a seed write held back by the reload after a core reset),
-  and the acknowledge synchronizer's never-reset first flop (mutant 17 of release 1.6) is now proved equivalent.
-* The top's setup slack is +0.073 ns (from +0.010 ns) and its clock network 4.40 mW, under release 1.3's bar of
-  4.67 mW again. The adjacent shift phases stand 8.453 ns apart.
+* `make check-antenna` measures the kit's antenna rules on each level's GDS with the metal and gates inside the groups
+  and SRAMs and with a diode or drain counting only from the metal that joins it, and `make ci` runs it on three drawn
+  cases (a bare gate and a gate whose diode only Metal3 joins must fail, a gate whose diode Metal1 joins must pass).
+* Every input pin of a group or SRAM, every gate behind a group's output and every gate behind an input port of
+  either level has a diode beside it, renewed after each stage that changes the netlist; 76 of the 82 gate polygons
+  that release 1.7 had over the ratio pass in c26.
+* The top bench reads back each byte of the start value after a write of the other, in both orders (R50).
+
+Closed in release 1.7 (`runs/release.rst`, Release 1.7): one node's configuration transfers keep pace with its ring
+packets again (R47), with the pace step of `+test=lengths`, the queued seed step of `+test=seed_bound` and the pace
+monitor of `make check-crossing-resets`; the group's mutant 6 is caught by `+test=reload_queue`.
 
 Open:
 
+* `make check-antenna` fails on the top of c26: the gates behind `frame_wrap[2]` of `u_group3` (2995.6 on Metal4),
+  `frame_wrap[1]` of `u_group0` (2868.4 on Metal3) and `scan_in[1]` of `u_group0` (240.2 on Metal4) keep their
+  diodes 25 to 47 um away in the group, where hold cells fill the rows near the spine pins, and the top's diodes at
+  those pins stand 60 to 256 um away; the router joins them above the top's long wire (R49, `signoff/pending`).
+  Holding each diode against its gate while the placement is legalized, or a buffer at the top beside a group input
+  on a long net, was not built.
+* `make check-flat-timing` misses setup by 0.125 ns in func at the slow corner on the recovery path from group 0's
+  core reset bypass flop through a sg13g2_buf_2 and group 1's bypass multiplexer (sg13g2_mux2_1, 1.03 ns of slew)
+  into group 1's reset tree (`signoff/pending`). The post-route pass takes only the buffers between a reset port and
+  a group pin to sg13g2_buf_8, and this buffer lies on the bypass flop's path alone. The change of placement that the
+  diodes brought set it up; c24 met +0.127 ns.
+* The layout of release 1.7, the last one signed off, has the 82 antenna faults above, and its hand-off views and
+  integration notes are c24's.
 * The ring reset pin gates `ring_launch` besides the clear's flop, which relies on the reset reaching that gate no
   later than the reset-to-output and compare delays after it reaches the ring end's flops (R45). A registered launch
   would remove the reliance at one `ring_clk` edge a transfer and was not made.
@@ -126,10 +146,11 @@ Open:
   simulated.
 * Gates that nothing at the ports shows: the clear's gate on the core copy's load, and the reset pin's term in
   `ring_launch`, which equals the clear's in a simulation without delays.
-* The group's setup slack at sign-off is +0.034 ns, from `chan_ready[1]` into lane 1's data FIFO count through the
-  input's 4 ns budget, against +0.077 ns in c22. The cause of the change was not read beyond the path.
-* The top's core tree carries 29 cells only for delay (30 in all, up to 3 in series), over the target of 27 that the
-  group power record set; the cause was not analysed.
+* The group's setup slack at sign-off is +0.022 ns in c27 (+0.034 ns in c24, from `chan_ready[1]` into lane 1's data
+  FIFO count through the input's 4 ns budget, +0.077 ns in c22). c27's worst path and the cause of the change were
+  not read.
+* The top's core tree carries 30 cells only for delay in c27 (31 in all, up to 3 in series; 29 in c24), over the
+  target of 27 that the group power record set; the cause was not analysed.
 * The top's slow timing view for the chip gives a falling `clk` clock-tree path of 1.515 ns against 3.523 ns rising
   (c22's fall read 3.79 ns); the integration notes use the rising figures, and the cause was not read.
 * `make check-hold-area` counts every delay cell as a hold cell, the top's clock balance cells among them, so its
@@ -155,13 +176,13 @@ Open:
   were not read for order dependence.
 * The mutant draws leave survivors that the function record answers or that this release lists: at a release the group's 3 (`byte_valid`, never reset), 6 (`ring_launch` stuck at 1) and 108 (`frame_ready`), the last two caught only by the group's own bench, and the top's 8 and 112 (the status acknowledge's second flop and a lane's `staged_last`, both never reset); two more at the top and one in the group were set aside by the sign-off command under its own rules.
 * A chain description committed in `views/` is rebuilt by make only when it is older than the final database, so a
-  checkout that rewrites it after a build leaves a stale copy; c24's make traced it from the final databases, and
-  that copy was committed before the sign-off.
+  checkout that rewrites it after a build leaves a stale copy; c26's make traced it from the final databases, and
+  that copy was committed before the sign-off of c27.
 * The scan shift simulation runs without delays; the timing of the mode change rests on the static settling check.
 * The group has about 19,800 logic cells against the planned 15,000, so its outline is 1512 x 756 um rather than
   1440 x 720 um, and the top's die grew to 3180 x 2024 um for its band. Nothing was added or removed to reach a size.
 * CI places only the group; the top's floorplan check runs in `make signoff`.
-* The two release builds ran side by side on 15 cores with up to 16 pinned threads.
+* Builds c26 and c27 ran side by side on 15 cores with up to 16 pinned threads.
 * Older run records and parts of this README name documents by file path.
 
 Closed before (release 1.6, `runs/release.rst`): a core reset alone no longer clears the ring end of any crossing
@@ -182,7 +203,7 @@ hold repair on extracted wires in the post-route pass, repeatable builds, chain 
 uncertainty, content stamps, designed reset trees, the group-power and workload-IR checks, flat timing of both
 levels in every mode at both corners, clock-path slew limits, the `scan_en` window, the phase delay, the exception
 accounting (`make exceptions`), the hand-off views (`make views`), the tree latency report, the answered mutant
-survivors and the interface document. `signoff/pending` is empty.
+survivors and the interface document.
 
 ## Layout of the repository
 
@@ -215,8 +236,9 @@ The test command is
 
 which runs the model's own tests, the sign-off command's lock, design, bench and mutant checks at both levels, the
 group's flow through global placement with every constraint check as an error, `signoff run --early` at both levels,
-the floorplan and scan target check with its failing case, and the crossings' reset check
-(`make check-crossing-resets`) with its three failing cases. `make place` builds both levels through placement,
+the floorplan and scan target check with its failing case, the crossings' reset check
+(`make check-crossing-resets`) with its three failing cases, and the antenna check (`make check-antenna`) on its three
+drawn cases. `make place` builds both levels through placement,
 `make signoff` rebuilds every level and runs the whole sign-off and the project's own checks, `make views` builds
 the hand-off views of both levels, `make pictures` draws the layout pictures, `make reset-report` reports the
 top's reset trees, `make clock-power` reports each level's clock network power and cells, `make power-report` splits each
