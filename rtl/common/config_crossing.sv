@@ -8,6 +8,7 @@ module config_crossing #(
   input  logic             core_reset_n,
   input  logic [WIDTH-1:0] ring_value,
   input  logic             ring_changed,
+  input  logic             ring_change_next,
   output logic             ring_launch,
   output logic [WIDTH-1:0] core_value,
   output logic             core_load,
@@ -46,7 +47,12 @@ module config_crossing #(
   // pending comes out of either reset set, so every reset is followed by a full reload; nothing is launched while
   // the ring end is in reset or cleared, so the held word stays as it is through a reset. The reset pin gates the
   // launch as well, because during a reset the compare can rise before the clear's flop falls.
-  assign ring_launch = ring_reset_n && ring_clear_n && pending && (request == acknowledge_synced);
+  // A launch waits while a write flags a change at this edge (ring_changed) or at the next (ring_change_next), so
+  // that a transfer which is not a write's own, which is only the reload after a reset, leaves with that write at
+  // its N + 2 instead of taking the three edges that the write needs. A node flags at most one write in three
+  // edges, so a write's own launch at its N + 2 never waits, and no write waits for another transfer.
+  assign ring_launch = ring_reset_n && ring_clear_n && pending && (request == acknowledge_synced) &&
+                       !ring_changed && !ring_change_next;
 
   always_ff @(posedge ring_clk or negedge ring_reset_n) begin
     if (!ring_reset_n) begin

@@ -7,6 +7,7 @@ module ring_node (
   output logic [7:0] ring_out,
   output logic       ring_out_frame,
   output logic       write_valid,
+  output logic       write_next,
   output logic [7:0] address,
   output logic [7:0] write_data,
   input  logic [7:0] read_data
@@ -49,6 +50,9 @@ module ring_node (
       address <= ring_in;
     end
   end
+
+  // byte 2 of a write to this node is on ring_in, so write_valid rises at the next edge
+  assign write_next = write_here;
 
   // ring stage
   always_ff @(posedge ring_clk or negedge ring_reset_n) begin

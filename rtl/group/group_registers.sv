@@ -22,12 +22,14 @@ module group_registers
   localparam logic [7:0] NODE = 8'h12;
 
   logic                write_valid;
+  logic                write_next;
   logic [7:0]          address;
   logic [7:0]          write_data;
   logic [7:0]          read_data;
   logic [LANES*16-1:0] seed;
   logic [7:0]          seed_byte;
   logic                seed_write;
+  logic                seed_write_next;
   logic [15:0]         ring_pairs;
 
   ring_node u_ring_node (
@@ -39,6 +41,7 @@ module group_registers
     .ring_out      (ring_out),
     .ring_out_frame(ring_out_frame),
     .write_valid   (write_valid),
+    .write_next    (write_next),
     .address       (address),
     .write_data    (write_data),
     .read_data     (read_data)
@@ -46,6 +49,7 @@ module group_registers
 
   // seed registers, low byte of lane k at 2k
   assign seed_write = write_valid && (address < 8'(SEED_BYTES));
+  assign seed_write_next = write_next && (address < 8'(SEED_BYTES));
 
   // one enable per byte, because the shifted part-select write simulated wrongly above byte 8 once read by yosys
   for (genvar index = 0; index < SEED_BYTES; index++) begin : g_seed_byte
@@ -91,6 +95,7 @@ module group_registers
     .core_reset_n(core_reset_n),
     .ring_value  (seed),
     .ring_changed(seed_write),
+    .ring_change_next(seed_write_next),
     .ring_launch (),
     .core_value  (core_seed),
     .core_load   (),

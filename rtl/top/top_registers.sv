@@ -30,6 +30,7 @@ module top_registers (
   localparam logic [32:0] CONFIG_RESET = {1'b0, 16'h0000, 8'h00, 8'hFF};
 
   logic        write_valid;
+  logic        write_next;
   logic [7:0]  address;
   logic [7:0]  write_data;
   logic [7:0]  read_data;
@@ -38,6 +39,7 @@ module top_registers (
   logic [15:0] start_register;
   logic        start_flag;
   logic        ring_changed;
+  logic        ring_change_next;
   logic        ring_launch;
   logic [32:0] core_value;
   logic        core_load;
@@ -66,6 +68,7 @@ module top_registers (
     .ring_out      (ring_out),
     .ring_out_frame(ring_out_frame),
     .write_valid   (write_valid),
+    .write_next    (write_next),
     .address       (address),
     .write_data    (write_data),
     .read_data     (read_data)
@@ -100,6 +103,7 @@ module top_registers (
   end
 
   assign ring_changed = write_valid && address[7:2] == 6'd0;
+  assign ring_change_next = write_next && address[7:2] == 6'd0;
 
   always_comb begin
     case (address)
@@ -125,6 +129,7 @@ module top_registers (
     .core_reset_n(core_reset_n),
     .ring_value  ({start_flag, start_register, wrap_register, length_register}),
     .ring_changed(ring_changed),
+    .ring_change_next(ring_change_next),
     .ring_launch (ring_launch),
     .core_value  (core_value),
     .core_load   (core_load),
