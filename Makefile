@@ -92,7 +92,7 @@ $(BUILD)/$(1)/synth.v: $(BUILD)/$(1)/synth.stamp
 	@cat $(BUILD)/$(1)/synth_cells.rpt
 
 $(BUILD)/$(1)/floorplan.stamp: $(BUILD)/$(1)/synth.v $(2) FORCE
-	@scripts/stamp $$@ $(BUILD)/$(1)/synth.v $(2) $$(SDC_$(1)) flow/lib/floorplan.tcl flow/lib/common.tcl flow/lib/openroad.tcl \
+	@scripts/stamp $$@ $(BUILD)/$(1)/synth.v $(2) $$(SDC_$(1)) flow/lib/floorplan.tcl flow/lib/boundary_diodes.tcl flow/lib/common.tcl flow/lib/openroad.tcl \
 	  flow/$(1)/setup.tcl flow/$(1)/floorplan.tcl
 
 $(BUILD)/$(1)/floorplan.odb: $(BUILD)/$(1)/floorplan.stamp

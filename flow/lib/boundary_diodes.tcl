@@ -65,6 +65,7 @@ proc boundary_diode_pins {block} {
 }
 
 proc refresh_boundary_diodes {stage} {
+  check_port_diodes $stage
   set block [ord::get_db_block]
   set master [[ord::get_db] findMaster sg13g2_antennanp]
   set wanted [dict create]
@@ -141,4 +142,95 @@ proc refresh_boundary_diodes {stage} {
   global_connect
   puts "$stage: boundary diodes: [dict size $wanted] pins, $added added, $moved taken over on their nets,\
     $removed removed, [dict size $changed] nets changed"
+}
+
+# A diode on the first row inside each input port of a hardened block, fixed there from the floorplan on, which
+# joins the port's own Metal2 or Metal3 wire, so that it protects every gate behind the port against the wire outside
+# the block at every layer. The diodes beside the gates alone were legalized up to 50 um away, where rows near the
+# spine are full of hold cells, and the router joined them above the long wire at the top (three gates of run c27).
+proc place_port_diodes {} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set master [[ord::get_db] findMaster sg13g2_antennanp]
+  set width [$master getWidth]
+  set taken {}
+  set count 0
+  foreach bterm [$block getBTerms] {
+    if {[$bterm getIoType] ne "INPUT" || [$bterm getSigType] in {POWER GROUND}} continue
+    set net [$bterm getNet]
+    if {$net eq "NULL"} continue
+    set box [$bterm getBBox]
+    set pin_x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set pin_y [expr {([$box yMin] + [$box yMax]) / 2}]
+    set spot {}
+    foreach row [lsort -command [list apply {{x y a b} {
+        set box_a [$a getBBox]
+        set box_b [$b getBBox]
+        set distance_a [expr {max(0, [$box_a xMin] - $x, $x - [$box_a xMax]) + abs([$box_a yMin] - $y)}]
+        set distance_b [expr {max(0, [$box_b xMin] - $x, $x - [$box_b xMax]) + abs([$box_b yMin] - $y)}]
+        expr {$distance_a < $distance_b ? -1 : ($distance_a > $distance_b ? 1 : 0)}
+      }} $pin_x $pin_y] [$block getRows]] {
+      set row_box [$row getBBox]
+      set site [$row getSpacing]
+      set origin [lindex [$row getOrigin] 0]
+      set x [expr {min(max($pin_x - $width / 2, [$row_box xMin]), [$row_box xMax] - $width)}]
+      set x [expr {$origin + (($x - $origin) / $site) * $site}]
+      set y [$row_box yMin]
+      for {set step 0} {$step < 8} {incr step} {
+        foreach candidate [list [expr {$x + $step * $width}] [expr {$x - $step * $width}]] {
+          if {$candidate < [$row_box xMin] || $candidate + $width > [$row_box xMax]} continue
+          set free 1
+          foreach used $taken {
+            lassign $used used_x used_y
+            if {$used_y == $y && $candidate < $used_x + $width && $used_x < $candidate + $width} {
+              set free 0
+              break
+            }
+          }
+          if {$free} {
+            set spot [list $candidate $y [$row getOrient]]
+            break
+          }
+        }
+        if {$spot ne {}} break
+      }
+      if {$spot ne {}} break
+    }
+    if {$spot eq {}} {
+      error "no site for the diode of port [$bterm getName]"
+    }
+    lassign $spot x y orient
+    set diode [odb::dbInst_create $block $master "port_antenna_$count"]
+    odb::dbStringProperty_create $diode boundary_port [$bterm getName]
+    $diode setOrient $orient
+    $diode setLocation $x $y
+    $diode setPlacementStatus LOCKED
+    [$diode findITerm A] connect $net
+    lappend taken [list $x $y]
+    incr count
+  }
+  puts "floorplan: $count port diodes"
+}
+
+# a repair that buffers a port's net can take its diode along to the new net
+proc check_port_diodes {stage} {
+  set block [ord::get_db_block]
+  set moved 0
+  foreach inst [$block getInsts] {
+    if {![string match port_antenna_* [$inst getName]]} continue
+    set property [odb::dbStringProperty_find $inst boundary_port]
+    set bterm [$block findBTerm [$property getValue]]
+    set iterm [$inst findITerm A]
+    set net [$iterm getNet]
+    if {$net eq [$bterm getNet]} continue
+    foreach changed [list $net [$bterm getNet]] {
+      if {$changed ne "NULL" && [$changed getWire] ne "NULL"} {
+        odb::dbWire_destroy [$changed getWire]
+      }
+    }
+    $iterm disconnect
+    $iterm connect [$bterm getNet]
+    incr moved
+  }
+  puts "$stage: port diodes: $moved put back on their ports' nets"
 }

@@ -87,28 +87,43 @@ foreach line [split $violators \n] {
 # the flow times that path against the block's view, whose check counts the block's own clock latency, so the
 # buffers on it stay weak; the block's sign-off takes the pin 2.5 ns after the port (rst_n reached u_group2 at
 # 3.44 ns through three sg13g2_buf_2 in run c20, and flat timing inside the group missed the ports' 7.5 ns bound by
-# 0.338 ns in shift and capture), so every buffer on the way from a reset port to a block is taken to sg13g2_buf_8
-set reset_buffers {}
-foreach port [get_ports -quiet {rst_n ring_rst_n}] {
-  set port_name [get_full_name $port]
-  foreach inst [$block getInsts] {
-    if {![[$inst getMaster] isBlock] || [$inst findITerm $port_name] eq "NULL"} continue
-    foreach path [find_timing_paths -from $port -to [get_pins [$inst getName]/$port_name] -path_delay max] {
+# 0.338 ns in shift and capture), so every buffer on the way from a reset port to a block is taken to sg13g2_buf_8.
+# The distribution register's path through the multiplexers is as weak in func (a sg13g2_sdfrbpq_1 that synthesis
+# shares among the four groups, a sg13g2_buf_2 and a sg13g2_mux2_1 took 2.97 ns to u_group1 in run c27, and flat
+# recovery inside the group missed by 0.125 ns), so the cells on every path into a block's reset pin are sized up.
+set reset_cells [dict create]
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  foreach port_name {rst_n ring_rst_n} {
+    if {[$inst findITerm $port_name] eq "NULL"} continue
+    set endpoint [get_pins [$inst getName]/$port_name]
+    set paths [find_timing_paths -to $endpoint -path_delay max -group_path_count 16 -endpoint_path_count 16 \
+      -unique_paths_to_endpoint]
+    foreach port [get_ports -quiet $port_name] {
+      lappend paths {*}[find_timing_paths -from $port -to $endpoint -path_delay max]
+    }
+    foreach path $paths {
       foreach point [get_property $path points] {
         set pin [get_property $point pin]
         if {[get_property $pin direction] ne "output"} continue
         set cell [get_cells -of_objects $pin]
-        if {[regexp {^sg13g2_buf_(\d+)$} [get_property $cell ref_name] -> size] && $size < 8 &&
-            [get_full_name $cell] ni $reset_buffers} {
-          lappend reset_buffers [get_full_name $cell]
+        set master [get_property $cell ref_name]
+        set larger {}
+        if {[regexp {^sg13g2_buf_(\d+)$} $master -> size] && $size < 8} {
+          set larger sg13g2_buf_8
+        } elseif {[regexp {^sg13g2_(mux2|s?dfrbpq)_1$} $master -> base]} {
+          set larger sg13g2_${base}_2
+        }
+        if {$larger ne {}} {
+          dict set reset_cells [get_full_name $cell] $larger
         }
       }
     }
   }
 }
-foreach name $reset_buffers {
-  puts "post: $name [get_property [get_cells $name] ref_name] to sg13g2_buf_8 on a reset port's path to a block"
-  replace_cell [get_cells $name] sg13g2_buf_8
+dict for {name larger} $reset_cells {
+  puts "post: $name [get_property [get_cells $name] ref_name] to $larger on a path into a block's reset pin"
+  replace_cell [get_cells $name] $larger
 }
 
 # a clock load far from its driver gets a line of repeaters of its own, one every spacing along the way (a clock

@@ -87,3 +87,6 @@ add_pdn_stripe -grid banks -layer Metal5 -width 2.0 -spacing 2.0 -pitch 8.0 -off
 add_pdn_connect -grid banks -layers {Metal4 Metal5}
 add_pdn_connect -grid banks -layers {Metal5 TopMetal1}
 pdngen
+
+source flow/lib/boundary_diodes.tcl
+place_port_diodes
