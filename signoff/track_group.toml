@@ -26,13 +26,13 @@ name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
 
 # the group's own ports, which the top's bench cannot time closely enough: frame_ready in each cycle of a strobe,
 # the seed of a pair sent right after a seed write has reached the core, pairs read at each clk edge around a ring
-# reset's fall, the count read at each ring_clk edge around a core reset's fall, and pairs read while a seed write
-# waits behind the reload after a core reset
+# reset's fall, the count read at each ring_clk edge around a core reset's fall, and pairs read at the load edge of
+# each seed write, or the edge after it, when back-to-back writes meet the reload after a core reset
 [[extra_bench]]
 top = "track_group_tb"
 files = ["model/track_model_pkg.sv", "tb/track_group_tb.sv"]
 plusargs = ["+test=frame_strobe", "+test=frame_strobe +seed=2", "+test=seed_load", "+test=ring_reset_read", "+test=core_reset_read",
-            "+test=reload_queue"]
+            "+test=reload_writes"]
 
 # budgets derived from the top's, since slices, frame strobe and both resets come from top registers beside the
 # pins, the channel and scan ports go straight to the top's ports and the ring keeps its 16 ns

@@ -274,18 +274,24 @@ module track_group_tb;
 
   // register ring, one node
 
-  // returns at the falling edge after byte 2 has entered the node
-  task automatic ring_write(bit [7:0] address, bit [7:0] value);
+  // back-to-back packets, returning at the falling edge after the last byte 2 has entered the node
+  task automatic ring_writes(bit [7:0] address, bit [7:0] values[$]);
     bit [7:0] bytes[3];
-    bytes = '{{1'b1, 4'b0000, 3'(GROUP)}, address, value};
-    for (int i = 0; i < 3; i++) begin
-      @(negedge ring_clk);
-      ring_in = bytes[i];
-      ring_in_frame = (i == 0);
+    foreach (values[j]) begin
+      bytes = '{{1'b1, 4'b0000, 3'(GROUP)}, address, values[j]};
+      for (int i = 0; i < 3; i++) begin
+        @(negedge ring_clk);
+        ring_in = bytes[i];
+        ring_in_frame = (i == 0);
+      end
     end
     @(negedge ring_clk);
     ring_in = 8'h00;
     ring_in_frame = 1'b0;
+  endtask
+
+  task automatic ring_write(bit [7:0] address, bit [7:0] value);
+    ring_writes(address, '{value});
   endtask
 
   task automatic ring_read(bit [7:0] address, output bit [7:0] value);
@@ -597,38 +603,39 @@ module track_group_tb;
   endfunction
 
   // A core reset alone is followed by a reload that the ring end launches at R3, the third ring_clk edge after rst_n
-  // rises. A seed write registered at R2 or R3 is flagged while that reload is in flight and leaves with the next
-  // launch, at R6. A pair read after the write's own load time but before the fourth clk edge after R6 therefore
-  // still takes the reloaded seed, and the pair behind it, read after that edge, takes the written one.
-  task automatic run_reload_queue();
-    int write_edges[$] = '{2, 3, 2, 3, 2, 3};
-    int thirds[$] = '{0, 1, 1, 2, 2, 0};
-    int read_places[$] = '{1, -1, -1, 1, 0, 0};
-    bit late_rises[$] = '{0, 1, 0, 1, 1, 0};
-    real ring_edges[7];
+  // rises. When the node registers byte 2 of a seed write at R2 or R3, the reload waits and leaves with that write
+  // at its N + 2, so the pairs read first after the reset already take the written seed. Every write keeps its own
+  // load edge, the fourth clk edge after its N + 2, also behind the first one in back-to-back packets. A pair read at
+  // that edge still takes the copy from before the load, and one read at the next edge takes the write. A first
+  // write at R4 lets the reload leave alone at R3, and the pair read first after its load takes the reloaded seed.
+  task automatic run_reload_writes();
+    int write_edges[$] = '{2, 3, 2, 3, 2, 3, 2, 3, 2, 3, 2, 3, 4, 4};
+    int more_writes[$] = '{0, 0, 1, 1, 3, 3, 0, 0, 1, 1, 3, 3, 1, 3};
+    bit load_edge_reads[$] = '{1, 0, 0, 1, 1, 0, 0, 1, 1, 0, 0, 1, 1, 0};
+    int thirds[$] = '{0, 1, 2, 0, 1, 2, 1, 2, 0, 2, 0, 1, 0, 2};
+    bit late_rises[$] = '{0, 1, 0, 1, 1, 0, 1, 0, 0, 1, 1, 0, 1, 0};
+    int spacing = 6;
+    real ring_edges[16];
+    real loads[$];
+    real due[$];
+    real read_at[$];
+    int expected[$];
+    string places[$];
+    bit [15:0] versions[$];
+    bit [7:0] values[$];
+    bit [7:0] value;
+    bit_stream_t stream;
     real origin;
     real rise;
     real fall;
     real reload_load;
-    real own_load;
-    real queued_load;
-    real read_edge;
-    real first_slice;
-    real second_slice;
     real measured;
-    int window;
-    int place;
+    real slice;
     int lane;
     int first;
+    int taken;
     int step_errors;
-    bit [15:0] old_seed;
-    bit [15:0] new_seed;
-    bit [15:0] expected_seed;
-    bit_stream_t with_old;
-    bit_stream_t with_new;
     string moment;
-    string taken;
-    bit [7:0] value;
 
     slice_gaps = 1'b0;
 
@@ -647,8 +654,17 @@ module track_group_tb;
       lane = (3 * i + 1) % LANES;
       watched_lane = lane;
       watched_pairs.delete();
-      old_seed = seeds[lane];
-      new_seed = {old_seed[15:8], old_seed[7:0] ^ 8'($urandom_range(255, 1))};
+
+      // version 0 is the reloaded seed and version j + 1 follows write j, each with its own low byte
+      versions = '{seeds[lane]};
+      values.delete();
+      for (int j = 0; j <= more_writes[i]; j++) begin
+        do
+          value = 8'($urandom);
+        while (value == SEED_RESET[7:0] || value inside {values} || value == versions[0][7:0]);
+        values.push_back(value);
+        versions.push_back({versions[0][15:8], value});
+      end
 
       // R0 is the last ring_clk edge before rst_n rises, chosen so that R3 lies in the step's third of a clk period
       @(posedge ring_clk);
@@ -665,15 +681,52 @@ module track_group_tb;
         rise = clk_edge_after(ring_edges[0]) + 1.0;
       fall = rise - RESET_NS - period_ns * (0.2 + 0.6 * real'($urandom_range(100)) / 100.0);
 
-      // load edges, and the read edge of the first pair between the write's own load and its queued one
+      // load edges of the reload alone and of every write
       reload_load = clk_edge_after(ring_edges[3]) + 3.0 * period_ns;
-      own_load = clk_edge_after(ring_edges[write_edges[i] + 2]) + 3.0 * period_ns;
-      queued_load = clk_edge_after(ring_edges[6]) + 3.0 * period_ns;
-      window = int'((queued_load - own_load) / period_ns) - 1;
-      place = (read_places[i] > 0) ? 1 : (read_places[i] < 0) ? window : (window + 1) / 2;
-      read_edge = own_load + period_ns * real'(place);
-      first_slice = read_edge - 3.0 * period_ns;
-      second_slice = queued_load - 2.0 * period_ns;
+      loads.delete();
+      for (int j = 0; j <= more_writes[i]; j++)
+        loads.push_back(clk_edge_after(ring_edges[write_edges[i] + 3 * j + 2]) + 3.0 * period_ns);
+
+      // Pairs are read at least six clk edges apart, so that no pair is held behind the one before it. Only one of
+      // each write's two reads can then sit next to the load, at the load edge in some steps and at the edge after
+      // it in the others, and the other read lies six edges further out.
+      due.delete();
+      read_at.delete();
+      expected.delete();
+      places.delete();
+      if (write_edges[i] <= 3) begin
+        due.push_back(load_edge_reads[i] ? loads[0] : reload_load + period_ns);
+        read_at.push_back(loads[0] + period_ns);
+        expected.push_back(1);
+        places.push_back(load_edge_reads[i] ? "due at the load edge of write 0 and held to the edge after it" :
+                         "due at the edge after a lone reload's load edge and held to the edge after write 0's");
+      end
+      else begin
+        due.push_back(reload_load);
+        read_at.push_back(reload_load + period_ns);
+        expected.push_back(0);
+        places.push_back("due at the load edge of the reload and held to the edge after it");
+      end
+      for (int j = (write_edges[i] <= 3) ? 1 : 0; j <= more_writes[i]; j++) begin
+        if (load_edge_reads[i]) begin
+          due.push_back(loads[j]);
+          expected.push_back(j);
+          places.push_back($sformatf("at the load edge of write %0d", j));
+          due.push_back(loads[j] + period_ns * real'(spacing));
+          expected.push_back(j + 1);
+          places.push_back($sformatf("%0d clk edges after the load edge of write %0d", spacing, j));
+        end
+        else begin
+          due.push_back(loads[j] - period_ns * real'(spacing - 1));
+          expected.push_back(j);
+          places.push_back($sformatf("%0d clk edges before the load edge of write %0d", spacing - 1, j));
+          due.push_back(loads[j] + period_ns);
+          expected.push_back(j + 1);
+          places.push_back($sformatf("at the edge after the load edge of write %0d", j));
+        end
+        read_at.push_back(due[due.size() - 2]);
+        read_at.push_back(due[due.size() - 1]);
+      end
 
       first = tags.size();
       fork
@@ -689,72 +742,58 @@ module track_group_tb;
                            rise, measured, ring_edges[3]));
         end
         begin
-          // byte 0 enters at R(N - 2), so byte 2 is registered at edge N
+          // byte 0 enters at R(N - 2), so byte 2 is registered at edge N, and every third edge after it
           wait_until(origin + RING_PERIOD_NS * real'(write_edges[i] - 3) + 1.0);
-          ring_write(8'(2 * lane), new_seed[7:0]);
+          ring_writes(8'(2 * lane), values);
         end
         begin
-          wait_until(first_slice - period_ns + 0.1);
-          queue_pair(1, 16'($urandom), 8'($urandom));
-          wait_until(first_slice - 0.1);
-          if (last_slice_edge < first_slice - 0.01 || last_slice_edge > first_slice + 0.01)
-            fail($sformatf("step %0d: slice of pair %0d taken at %0.1f ns, planned for %0.1f ns", i, first,
-                           last_slice_edge, first_slice));
-          wait_until(second_slice - period_ns + 0.1);
-          seeds[lane] = new_seed;
-          queue_pair(1, 16'($urandom), 8'($urandom));
-          wait_until(second_slice - 0.1);
-          if (last_slice_edge < second_slice - 0.01 || last_slice_edge > second_slice + 0.01)
-            fail($sformatf("step %0d: slice of pair %0d taken at %0.1f ns, planned for %0.1f ns", i, first + 1,
-                           last_slice_edge, second_slice));
+          // one slice per pair, taken three clk edges before the pair's first address is due
+          foreach (due[p]) begin
+            slice = due[p] - 3.0 * period_ns;
+            wait_until(slice - period_ns + 0.1);
+            queue_pair(1, 16'($urandom), 8'($urandom));
+            pair_seeds[first + p][lane] = versions[expected[p]];
+            wait_until(slice - 0.1);
+            if (last_slice_edge < slice - 0.01 || last_slice_edge > slice + 0.01)
+              fail($sformatf("step %0d: slice of pair %0d taken at %0.1f ns, planned for %0.1f ns", i, first + p,
+                             last_slice_edge, slice));
+          end
         end
       join
+      seeds[lane] = versions[versions.size() - 1];
       wait_pairs_done();
+
       moment = $sformatf("step %0d: rst_n low %0.1f to %0.1f ns, R3 %0.1f ns (%0.2f ns after a clk edge)", i, fall,
                          rise, ring_edges[3], ring_edges[3] - (clk_edge_after(ring_edges[3]) - period_ns));
-      moment = {moment, $sformatf(", reload load %0.1f ns, write at R%0d, own load %0.1f ns, queued load %0.1f ns",
-                                  reload_load, write_edges[i], own_load, queued_load)};
-      $display("%s, pair %0d read at %0.1f ns (edge %0d of %0d), pair %0d from %0.1f ns", moment, first, read_edge,
-               place, window, first + 1, second_slice + 3.0 * period_ns);
+      $display("%s, %0d writes from R%0d, loads at %0.1f ns and every %0.1f ns, pairs %0d to %0d", moment,
+               values.size(), write_edges[i], loads[0], 3.0 * RING_PERIOD_NS, first, tags.size() - 1);
 
-      // the lane's output of both pairs against the model with either seed
-      for (int n = first; n <= first + 1; n++) begin
-        with_old = track_model::pair_stream(tags[n], LANES * GROUP + lane, old_seed, pair_bytes[n][lane]);
-        with_new = track_model::pair_stream(tags[n], LANES * GROUP + lane, new_seed, pair_bytes[n][lane]);
-        if (n == first) begin
-          moment = $sformatf("read at clk edge %0.1f ns, edge %0d of %0d after the write's own load at %0.1f ns",
-                             read_edge, place, window, own_load);
-          moment = {moment, $sformatf(" and before the fourth clk edge after R6 (%0.1f ns)", queued_load)};
-          expected_seed = old_seed;
-          if (!watched_pairs.exists(n))
-            taken = "never completed";
-          else if (watched_pairs[n] == with_old)
-            taken = "";
-          else if (watched_pairs[n] == with_new)
-            taken = $sformatf("took the written seed %h", new_seed);
-          else
-            taken = "matches neither seed";
-        end
-        else begin
-          moment = $sformatf("read at clk edge %0.1f ns or later, after the fourth clk edge after R6 (%0.1f ns)",
-                             second_slice + 3.0 * period_ns, queued_load);
-          expected_seed = new_seed;
-          if (!watched_pairs.exists(n))
-            taken = "never completed";
-          else if (watched_pairs[n] == with_new)
-            taken = "";
-          else if (watched_pairs[n] == with_old)
-            taken = $sformatf("took the reloaded seed %h", old_seed);
-          else
-            taken = "matches neither seed";
-        end
-        if (taken != "")
-          fail($sformatf("step %0d: pair %0d on lane %0d, %s, %s; expected seed %h", i, n, lane, moment, taken,
-                         expected_seed));
+      // the watched lane's output of every pair against the model with each version of its seed
+      foreach (due[p]) begin
+        taken = -1;
+        foreach (versions[v])
+          if (watched_pairs.exists(first + p)) begin
+            stream = track_model::pair_stream(tags[first + p], LANES * GROUP + lane, versions[v],
+                                              pair_bytes[first + p][lane]);
+            if (watched_pairs[first + p] == stream)
+              taken = v;
+          end
+        if (taken == expected[p])
+          continue;
+        if (!watched_pairs.exists(first + p))
+          moment = "never completed";
+        else if (taken < 0)
+          moment = "matches no version of its seed";
+        else if (taken == 0)
+          moment = $sformatf("took the reloaded seed %h", versions[0]);
+        else
+          moment = $sformatf("took the seed %h of write %0d", versions[taken], taken - 1);
+        fail($sformatf("step %0d: pair %0d on lane %0d, read %s (%0.1f ns), %s; expected %h", i, first + p, lane,
+                       places[p], read_at[p], moment, versions[expected[p]]));
       end
       watched_lane = -1;
       if (errors > step_errors)
-        $display("  step %0d: seed write to lane %0d registered at R%0d (%0.1f ns), R3 %0.1f ns after rst_n rose", i,
+        $display("  step %0d: writes to lane %0d registered from R%0d (%0.1f ns), R3 %0.1f ns after rst_n rose", i,
                  lane, write_edges[i], ring_edges[write_edges[i]], ring_edges[3] - rise);
     end
 
@@ -764,8 +803,8 @@ module track_group_tb;
     ring_read(8'(2 * lane), value);
     if (value != seeds[lane][7:0])
       fail($sformatf("seed byte %0d reads %h, last written %h", 2 * lane, value, seeds[lane][7:0]));
-    $display("%0d core resets, each with a seed write queued behind the reload, %0d pairs", write_edges.size(),
-             tags.size());
+    $display("%0d core resets, each with seed writes in back-to-back packets from R2, R3 or R4, %0d pairs",
+             write_edges.size(), tags.size());
   endtask
 
   initial begin
@@ -795,7 +834,7 @@ module track_group_tb;
       "seed_load": run_seed_load();
       "ring_reset_read": run_ring_reset_read();
       "core_reset_read": run_core_reset_read();
-      "reload_queue": run_reload_queue();
+      "reload_writes": run_reload_writes();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     finish_run();
