@@ -33,7 +33,8 @@ ci-floorplan-case:
 	grep -q 'FAIL pins: chan_data\[0\] is on the south edge' $(CI_OUT)/wrong_pin_side.log
 
 # the crossings must pass, each release 1.5 crossing, whose ring end a core reset clears at once, must fail, and so
-# must release 1.6's configuration crossing, whose transfers fall behind the ring's writes
+# must release 1.6's configuration crossing, whose transfers fall behind the ring's writes, and release 1.7's, whose
+# reload after a reset holds back the writes behind it
 CROSSING_CASES = tests/cases/crossing_reset
 
 ci-crossings:
@@ -49,6 +50,10 @@ ci-crossings:
 	  $(filter-out %/config_crossing.sv,$(CROSSING_RTL)) > $(CI_OUT)/crossing_acknowledge_case.log 2>&1
 	grep '^crossing_reset: FAIL config transfer left later than three ring_clk edges after the one before it at ' \
 	  $(CI_OUT)/crossing_acknowledge_case.log
+	! scripts/checks/crossing_reset.sh $(CI_OUT)/crossing_reload_case $(CROSSING_CASES)/config_crossing_reload_blocks.sv \
+	  $(filter-out %/config_crossing.sv,$(CROSSING_RTL)) > $(CI_OUT)/crossing_reload_case.log 2>&1
+	grep '^crossing_reset: FAIL config write [0-9a-f]* of the ring_clk edge at [0-9.]* ns not loaded within 110.0 ns (' \
+	  $(CI_OUT)/crossing_reload_case.log
 
 # the antenna check on small layouts: it must reject a gate whose Metal2 wire reaches a diode only through Metal3
 # (which the kit's own deck passes) and a gate with no diode, and pass a gate whose diode Metal1 joins

@@ -2246,6 +2246,177 @@ module track_formatter_tb;
     drain_and_check();
   endtask
 
+  // time of the given ring_clk rising edge after a moment, where an edge at the moment itself does not count
+  function automatic real ring_edge_after(real moment, int edge_count);
+    real rise;
+    rise = last_ring_fall + RING_PERIOD_NS / 2.0;
+    return rise + RING_PERIOD_NS * ($floor((moment - rise) / RING_PERIOD_NS + 1.0e-6) + real'(edge_count));
+  endfunction
+
+  // A reset of one domain alone while idle, then writes to the top in back-to-back packets: WRAP, some WRAP and
+  // START_LOW writes, and LENGTH last. Edge 1 is the first ring_clk edge after ring_rst_n rises, or after the core
+  // reset rises at the top (the second clk edge after rst_n rises). The top's node registers byte 2 of the first
+  // write at the given edge, where it meets the reload. Every write must still keep the delay of an idle crossing,
+  // so a set offered at the first clk edge at or after LENGTH's edge N plus 2 ring_clk and 6 clk periods must
+  // carry the new L. The offset places the ring reset's release, or the core reset's rise at the top, that many ns
+  // or a little less before edge 1.
+  task automatic reload_write_trial(bit core, int first_edge, int between, int length, real offset_ns);
+    bit [7:0] top_write;
+    bit [7:0] wrap;
+    int ids[$];
+    int id;
+    int edge_n;
+    int first;
+    int n;
+    real fall;
+    real released;
+    real core_rise;
+    real edge_one;
+    real queue_moment;
+    real edge_n_time;
+    real offered;
+    real planned;
+    real deadline;
+    bit opened;
+    string what;
+
+    top_write = {1'b1, 4'b0000, 3'(TOP_NODE)};
+    edge_n = first_edge + 3 * (between + 1);
+    what = $sformatf("%s, first write at edge %0d, %0d between, L=%0d", core ? "core reset" : "ring reset",
+                     first_edge, between, length);
+
+    // idle, and before a core reset LENGTH back at 0xFF, since the reload carries the registers as they are
+    wait_input_done();
+    wait_sets_written();
+    if (core) begin
+      ring_write(TOP_NODE, LENGTH_ADDRESS, 8'hFF);
+      ring_write(TOP_NODE, WRAP_ADDRESS, 8'h00);
+      settle();
+    end
+    else
+      ring_flush();
+
+    // resets of 166 to 175 ns
+    if (core) begin
+      edge_one = ring_edge_after($realtime + 400.0, 1);
+      core_rise = clk_edge_after(edge_one - offset_ns - period_ns, 1);
+      released = core_rise - 1.7 * period_ns;
+      core_safe_moment(released - 170.0);
+      fall = $realtime;
+      assert_resets(1'b1, 1'b0);
+      flush_input();
+    end
+    else begin
+      released = ring_edge_after($realtime + 300.0, 1) - offset_ns;
+      core_safe_moment(released - 170.0);
+      fall = $realtime;
+      assert_resets(1'b0, 1'b1);
+      core_safe_moment(fall + 170.0);
+      released = $realtime;
+      release_resets(1'b0, 1'b1);
+      edge_one = ring_edge_after(released, 1);
+    end
+
+    // byte 0 of the first packet goes out at the falling edge before edge first_edge - 2
+    queue_moment = edge_one + RING_PERIOD_NS * real'(first_edge - 4) + 10.0;
+    wrap = 8'hBA;
+    fork
+      begin
+        wait_until(queue_moment);
+        ring_send(top_write, WRAP_ADDRESS, wrap, 3, 1'b1, id);
+        ids.push_back(id);
+        for (int i = 1; i <= between; i++) begin
+          if (i % 2 == 1)
+            ring_send(top_write, START_LOW_ADDRESS, 8'(16 * i + 3), 3, 1'b1, id);
+          else begin
+            wrap = wrap + 8'h15;
+            ring_send(top_write, WRAP_ADDRESS, wrap, 3, 1'b1, id);
+          end
+          ids.push_back(id);
+        end
+        ring_send(top_write, LENGTH_ADDRESS, 8'(length - 1), 3, 1'b1, id);
+        ids.push_back(id);
+      end
+      if (core) begin
+        wait_until(released);
+        release_resets(1'b1, 1'b0);
+        repeat (2)
+          @(posedge clk);
+        core_rise = $realtime;
+      end
+    join
+    if (released - fall < RESET_NS || released - fall > RESET_NS + 20.0)
+      fail($sformatf("%s: reset of %0.1f ns, planned 160 to 180 ns", what, released - fall));
+    if (core && (edge_one - core_rise < 1.0 || edge_one - core_rise > RING_PERIOD_NS - 1.0))
+      fail($sformatf("%s: core reset rose at the top at %0.1f ns, planned before the ring_clk edge at %0.1f ns",
+                     what, core_rise, edge_one));
+
+    edge_n_time = edge_one + RING_PERIOD_NS * real'(edge_n - 1);
+    offered = clk_edge_after(edge_n_time + 2.0 * RING_PERIOD_NS + 6.0 * period_ns - 0.001, 1);
+    wait_until(offered - period_ns + 0.5);
+    foreach (ids[i]) begin
+      planned = edge_one + RING_PERIOD_NS * real'(first_edge + 3 * i - 1) - RING_PERIOD_NS / 2.0;
+      if (!ring_driven.exists(ids[i]) || ring_driven[ids[i]] < planned - 0.01 || ring_driven[ids[i]] > planned + 0.01)
+        fail($sformatf("%s: byte 2 of packet %0d not driven at %0.1f ns, for edge %0d", what, i, planned,
+                       first_edge + 3 * i));
+    end
+    first = board.words.size();
+    n = board.sets.size();
+    enqueue_set(length, int'(wrap));
+
+    deadline = offered + 2000.0;
+    while (board.sets.size() <= n && $realtime < deadline)
+      @(negedge clk);
+    opened = board.sets.size() > n;
+
+    // a set cut with an older, longer L waits for words that never come, so it is completed to show its tag
+    if (!opened) begin
+      complete_open_set();
+      wait_input_done();
+      wait_sets_opened();
+    end
+    if (board.words.size() <= first || board.sets.size() <= n || board.sets[n].first_word != first)
+      fail($sformatf("%s: no set began with the word offered at N + %0.1f ns", what, offered - edge_n_time));
+    else begin
+      $display("%s: LENGTH %h at edge N = %0d (%0.1f ns), first word offered at N + %0.1f ns, %s, %s", what,
+               8'(length - 1), edge_n, edge_n_time, offered - edge_n_time,
+               $sformatf("taken at N + %0.1f ns", board.word_times[first] + 0.05 - edge_n_time),
+               board.tag_text(board.sets[n].tag));
+      if (board.word_times[first] > offered)
+        fail($sformatf("%s: first word offered at N + %0.1f ns waited for cw_ready", what, offered - edge_n_time));
+      if (!opened)
+        fail($sformatf("%s: no set out %0.0f ns after its first word, and completed it has %s, so LENGTH of %s",
+                       what, deadline - offered, board.tag_text(board.sets[n].tag),
+                       $sformatf("edge N = %0d was not in use at N + %0.1f ns", edge_n, offered - edge_n_time)));
+      else if (int'(board.sets[n].tag.length) != length || board.sets[n].tag.wrap != wrap)
+        fail($sformatf("%s: set offered at N + %0.1f ns after LENGTH's edge N = %0d has %s, expected L=%0d wrap %h",
+                       what, offered - edge_n_time, edge_n, board.tag_text(board.sets[n].tag), length, wrap));
+    end
+    drain_and_check();
+  endtask
+
+  task automatic run_reload_writes();
+    int between[$] = '{0, 1, 2, 3, 12};
+    int lengths[$] = '{2, 5};
+    real offsets[$] = '{5.0, 13.0, 21.0, 28.0};
+    int trial;
+
+    ready_mode = 0;
+    input_gap_percent = 0;
+    trial = 0;
+    foreach (between[i])
+      foreach (lengths[j]) begin
+        reload_write_trial(1'b0, 7, between[i], lengths[j], offsets[trial % 4]);
+        trial++;
+      end
+    foreach (between[i])
+      foreach (lengths[j])
+        for (int first_edge = 2; first_edge <= 3; first_edge++) begin
+          reload_write_trial(1'b1, first_edge, between[i], lengths[j], offsets[trial % 4]);
+          trial++;
+        end
+  endtask
+
   initial begin
     string text;
     if ($value$plusargs("test=%s", text))
@@ -2262,7 +2433,7 @@ module track_formatter_tb;
 
     // about three times the simulated time that each test needs
     case (test_name)
-      "core_reset": watchdog_ns = 500.0e3;
+      "core_reset": watchdog_ns = 1100.0e3;
       "reset_min": watchdog_ns = 900.0e3;
       "ring_reset": watchdog_ns = 1000.0e3;
       "ring_traffic": watchdog_ns = 400.0e3;
@@ -2285,7 +2456,10 @@ module track_formatter_tb;
         config_pace(24);
       end
       "ring_traffic": run_ring_traffic();
-      "core_reset": run_core_reset();
+      "core_reset": begin
+        run_core_reset();
+        run_reload_writes();
+      end
       "ring_reset": run_ring_reset();
       "reset_min": run_reset_min();
       "data_set_wrap": run_data_set_wrap();

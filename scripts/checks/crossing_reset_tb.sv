@@ -12,13 +12,16 @@ module crossing_reset_tb;
   // A status is taken at the fourth ring_clk edge after its capture, and a configuration word loaded at the fourth
   // clk edge after its launch. After a reset the count has changed by the second clk edge, the capture before that
   // can be a whole handshake (four ring_clk and three clk periods) old, and the next one is taken four ring_clk edges
-  // later. The reload leaves at the third ring_clk edge after the reset ends, and a write that meets a transfer in
-  // flight leaves with the next one, three ring_clk edges after it.
+  // later. The configuration crossing resumes when the later of the two resets ends. Its reload leaves at the third
+  // ring_clk edge after that, or up to two edges later while a write is flagged, so the reload bound is five ring_clk
+  // and four clk periods from the resume. A write leaves at the second edge after its edge N, the one after which
+  // write_valid is high, and the write bound counts from N.
   localparam realtime STATUS_LATENCY = 4 * RING_PERIOD;
   localparam realtime CONFIG_LATENCY = 4 * CLK_PERIOD;
   localparam realtime STATUS_RESUME = 8 * RING_PERIOD + 4 * CLK_PERIOD;
-  localparam realtime RELOAD_BOUND = 3 * RING_PERIOD + 4 * CLK_PERIOD;
-  localparam realtime WRITE_BOUND = 3 * RING_PERIOD + 4 * CLK_PERIOD;
+  localparam realtime RELOAD_BOUND = 5 * RING_PERIOD + 4 * CLK_PERIOD;
+  localparam realtime WRITE_BOUND = 2 * RING_PERIOD + 4 * CLK_PERIOD;
+  localparam int      RUN_MAX = 6;
 
   localparam int CORE = 0;
   localparam int RING = 1;
@@ -34,6 +37,7 @@ module crossing_reset_tb;
   logic [WIDTH-1:0] count;
   logic [WIDTH-1:0] status_core;
   logic [WIDTH-1:0] status_ring;
+  logic             write_next;
   logic             write_valid;
   logic [WIDTH-1:0] write_data;
   logic [WIDTH-1:0] ring_registers;
@@ -64,6 +68,7 @@ module crossing_reset_tb;
     .core_reset_n(rst_n),
     .ring_value  (ring_registers),
     .ring_changed(write_valid),
+    .ring_change_next(write_next),
     .ring_launch (ring_launch),
     .core_value  (config_core),
     .core_load   (core_load),
@@ -84,6 +89,15 @@ module crossing_reset_tb;
   // Clock edges stay on the 1 ps grid and every reset falls half a picosecond off it, so no reset ever meets an edge.
   function automatic realtime off_grid(realtime at);
     off_grid = $floor(at * 1000.0) / 1000.0 + 0.0005;
+  endfunction
+
+  function automatic realtime later(realtime first, realtime second);
+    later = (first > second) ? first : second;
+  endfunction
+
+  // first edge strictly after a time, of a clock that has run evenly since its edge at last_edge
+  function automatic realtime edge_after(realtime last_edge, realtime period, realtime after);
+    edge_after = last_edge + period * $ceil((after - last_edge) / period + 1.0e-6);
   endfunction
 
   // clocks
@@ -142,34 +156,125 @@ module crossing_reset_tb;
   // holds a word that must never be taken.
   assign status_core = clearing ? 'x : count;
 
-  // ring registers and writes
+  // back-to-back writes around a resume
+  realtime          resume_at = -1.0;
+  realtime          first_edge = -1.0;
+  realtime          run_start = -1.0;
+  int               run_length = 0;
+  realtime          quiet_from = 1.0e12;
+  logic [WIDTH-1:0] run_value[0:RUN_MAX-1];
+  realtime          run_edge[0:RUN_MAX-1];
+  realtime          run_taken[0:RUN_MAX-1];
+  logic [WIDTH-1:0] base_value;
+  logic             base_known = 1'b0;
+  realtime          base_taken = -1.0;
+  int               run_latest = -2;
+
+  function automatic realtime slot_time(int index);
+    slot_time = run_start + 3 * RING_PERIOD * index;
+  endfunction
+
+  function automatic int run_slot(realtime at);
+    run_slot = -1;
+    for (int index = 0; index < run_length; index++) begin
+      if (at > slot_time(index) - 0.001 && at < slot_time(index) + 0.001) begin
+        run_slot = index;
+      end
+    end
+  endfunction
+
+  function automatic bit near_run(realtime at);
+    near_run = 1'b0;
+    for (int index = 0; index < run_length; index++) begin
+      if (at > slot_time(index) - 2.5 * RING_PERIOD && at < slot_time(index) + 2.5 * RING_PERIOD) begin
+        near_run = 1'b1;
+      end
+    end
+  endfunction
+
+  function automatic bit in_run(logic [WIDTH-1:0] value);
+    in_run = 1'b0;
+    for (int index = 0; index < run_length; index++) begin
+      if (run_value[index] === value) begin
+        in_run = 1'b1;
+      end
+    end
+  endfunction
+
+  function automatic logic [WIDTH-1:0] random_data();
+    do begin
+      random_data = draw(1 << WIDTH);
+    end while (in_run(random_data));
+  endfunction
+
+  // a run write of edge N counts on its own from the first ring_clk edge after the resume
+  function automatic bit own_bound(int index);
+    own_bound = run_edge[index] >= 0.0 && run_edge[index] > first_edge - 0.001;
+  endfunction
+
+  // ring node, which flags a write on write_next in the cycle before write_valid and at most one write in three edges
   logic             traffic = 1'b0;
   logic             forced = 1'b0;
   logic [WIDTH-1:0] forced_value;
-  logic             write_forced;
-  realtime          forced_flag = -1.0;
+  realtime          forced_edge = -1.0;
+  logic [WIDTH-1:0] next_data;
+  logic             next_forced;
+  int               next_slot;
+  int               flag_edges = 4;
+  int               slot;
 
   always @(posedge ring_clk or negedge ring_rst_n) begin
     if (!ring_rst_n) begin
+      write_next <= 1'b0;
       write_valid <= 1'b0;
-      write_forced <= 1'b0;
+      next_forced <= 1'b0;
+      next_slot <= -1;
       ring_registers <= RESET_VALUE;
+      flag_edges = 4;
     end else begin
       if (write_valid) begin
         ring_registers <= write_data;
-        if (write_forced) begin
-          forced_flag = $realtime;
+      end
+      write_valid <= write_next;
+      write_data <= next_data;
+      if (write_next) begin
+        if (next_slot >= 0) begin
+          run_edge[next_slot] = $realtime;
+        end
+        if (next_forced) begin
+          forced_edge = $realtime;
         end
       end
-      if (forced) begin
-        forced = 1'b0;
-        write_valid <= 1'b1;
-        write_forced <= 1'b1;
-        write_data <= forced_value;
-      end else begin
-        write_valid <= traffic && draw(3) == 0;
-        write_forced <= 1'b0;
-        write_data <= draw(1 << WIDTH);
+
+      // flag for the next edge
+      if (flag_edges < 4) begin
+        flag_edges++;
+      end
+      slot = run_slot($realtime + RING_PERIOD);
+      write_next <= 1'b0;
+      next_forced <= 1'b0;
+      next_slot <= -1;
+      if (slot >= 0) begin
+        if (flag_edges < 3) begin
+          fail("bench run write closer than three ring_clk edges to the write before it");
+        end
+        write_next <= 1'b1;
+        next_data <= run_value[slot];
+        next_slot <= slot;
+        flag_edges = 0;
+      end else if (flag_edges >= 3 && !near_run($realtime + RING_PERIOD)) begin
+        if (forced) begin
+          forced = 1'b0;
+          write_next <= 1'b1;
+          next_data <= forced_value;
+          next_forced <= 1'b1;
+          flag_edges = 0;
+        end else if (traffic && $realtime + RING_PERIOD < quiet_from + 0.001 &&
+                     ((flag_edges == 3) ? draw(2) == 0 : draw(3) == 0)) begin
+          write_next <= 1'b1;
+          next_data <= random_data();
+          flag_edges = 0;
+        end
       end
     end
   end
@@ -179,6 +284,8 @@ module crossing_reset_tb;
   int trials = 0;
   int status_values = 0;
   int config_loads = 0;
+  int run_writes = 0;
+  int reload_writes = 0;
 
   task automatic fail(string what);
     failures++;
@@ -200,34 +307,66 @@ module crossing_reset_tb;
     end
   endtask
 
-  task automatic hold_core(realtime fall_at, realtime length);
+  // The end of each reset is planned at its fall, so that writes can be placed before it: at a clock edge in
+  // functional mode, anywhere off the grid in test mode.
+  function automatic realtime core_release(realtime after);
+    if (test_mode) begin
+      core_release = off_grid(after + uniform(0.002, CLK_PERIOD));
+    end else begin
+      core_release = edge_after(clk_edge, CLK_PERIOD, after);
+    end
+  endfunction
+
+  function automatic realtime ring_release(realtime after);
+    if (test_mode) begin
+      ring_release = off_grid(after + uniform(0.002, RING_PERIOD));
+    end else begin
+      ring_release = edge_after(ring_edge, RING_PERIOD, after);
+    end
+  endfunction
+
+  task automatic end_core(realtime rise_at);
+    if (test_mode) begin
+      wait_until(rise_at);
+      rst_n = 1'b1;
+    end else begin
+      wait_until(rise_at - CLK_PERIOD / 2);
+      @(posedge clk);
+      rst_n <= 1'b1;
+    end
+    if ($realtime < rise_at - 0.0002 || $realtime > rise_at + 0.0002) begin
+      fail($sformatf("bench core reset ended off its planned time %t", rise_at));
+    end
+  endtask
+
+  task automatic end_ring(realtime rise_at);
+    if (test_mode) begin
+      wait_until(rise_at);
+      ring_rst_n = 1'b1;
+    end else begin
+      wait_until(rise_at - RING_PERIOD / 2);
+      @(posedge ring_clk);
+      ring_rst_n <= 1'b1;
+    end
+    if ($realtime < rise_at - 0.0002 || $realtime > rise_at + 0.0002) begin
+      fail($sformatf("bench ring reset ended off its planned time %t", rise_at));
+    end
+  endtask
+
+  task automatic hold_core(realtime fall_at, realtime rise_at);
     wait_until(fall_at);
     core_fall = $realtime;
     clearing = 1'b1;
     clearing <= #(CLEAR_SETTLE) 1'b0;
     rst_n = 1'b0;
-    #(length);
-    if (test_mode) begin
-      wait_until(off_grid($realtime + uniform(0.002, CLK_PERIOD)));
-      rst_n = 1'b1;
-    end else begin
-      @(posedge clk);
-      rst_n <= 1'b1;
-    end
+    end_core(rise_at);
   endtask
 
-  task automatic hold_ring(realtime fall_at, realtime length);
+  task automatic hold_ring(realtime fall_at, realtime rise_at);
     wait_until(fall_at);
     ring_fall = $realtime;
     ring_rst_n = 1'b0;
-    #(length);
-    if (test_mode) begin
-      wait_until(off_grid($realtime + uniform(0.002, RING_PERIOD)));
-      ring_rst_n = 1'b1;
-    end else begin
-      @(posedge ring_clk);
-      ring_rst_n <= 1'b1;
-    end
+    end_ring(rise_at);
   endtask
 
   // history of both sides
@@ -300,7 +439,7 @@ module crossing_reset_tb;
   logic transfer_due = 1'b0;
   int   paced_transfers = 0;
 
-  // from the 16th edge with both resets high, well past the reload at the third and its acknowledge at the fifth
+  // from the 16th edge with both resets high, well past the reload at the fifth at the latest and its acknowledge
   localparam int STEADY_EDGES = 16;
 
   always @(posedge ring_clk) begin
@@ -353,10 +492,42 @@ module crossing_reset_tb;
     end else if (config_core != RESET_VALUE && $realtime - ring_launched[config_core] > CONFIG_LATENCY) begin
       fail($sformatf("config core_value %h was not launched in the last %0.1f ns", config_core, CONFIG_LATENCY));
     end
-    if (forced_flag >= 0.0 && written_time < 0.0 && config_core === forced_value) begin
+    if (forced_edge >= 0.0 && written_time < 0.0 && config_core === forced_value) begin
       written_time = $realtime;
     end
+    if (base_known && (^config_core) !== 1'bx) begin
+      run_taken_by(config_core);
+    end
   end
+
+  // The reload's registers count as write -1 and the run writes of their own bound as their index. Every write up to
+  // the one that core_value holds has been loaded.
+  task automatic run_taken_by(logic [WIDTH-1:0] value);
+    int latest;
+    latest = -2;
+    if (value === base_value) begin
+      latest = -1;
+    end
+    for (int index = 0; index < run_length; index++) begin
+      if (own_bound(index) && value === run_value[index]) begin
+        latest = index;
+      end
+    end
+    if (latest >= -1) begin
+      if (latest < run_latest) begin
+        fail($sformatf("config core_value went back to %h after a later write", value));
+      end
+      run_latest = latest;
+      if (base_taken < 0.0) begin
+        base_taken = $realtime;
+      end
+      for (int index = 0; index <= latest; index++) begin
+        if (own_bound(index) && run_taken[index] < 0.0) begin
+          run_taken[index] = $realtime;
+        end
+      end
+    end
+  endtask
 
   // core_load is high in the cycle after a load, which must belong to the last launch and to no other load
   always @(posedge clk) begin
@@ -369,11 +540,42 @@ module crossing_reset_tb;
     end
   end
 
-  // Half of the trials write in the first ring cycle after the reset, the others leave the reload alone and write
-  // once it must have been loaded.
-  task automatic resume_check(bit first_cycle_write);
+  // A run of back-to-back writes starts from four edges before to three edges after the first ring_clk edge after the
+  // resume, or at the first edge the node can still flag when that is later. The node's other writes stop three edges
+  // before the run or before that edge.
+  task automatic plan_run(realtime resume);
+    logic [WIDTH-1:0] value;
+    realtime          earliest;
+    resume_at = resume;
+    first_edge = edge_after(ring_edge, RING_PERIOD, resume);
+    earliest = edge_after(ring_edge, RING_PERIOD, $realtime) + 3 * RING_PERIOD;
+    run_start = later(first_edge + RING_PERIOD * (int'(draw(8)) - 4), earliest);
+    quiet_from = ((run_start < first_edge) ? run_start : first_edge) - 3 * RING_PERIOD;
+    run_length = 0;
+    repeat (1 + draw(RUN_MAX)) begin
+      do begin
+        value = draw(1 << WIDTH);
+      end while (value === config_core || value === ring_registers || value === RESET_VALUE || in_run(value));
+      run_value[run_length] = value;
+      run_edge[run_length] = -1.0;
+      run_taken[run_length] = -1.0;
+      run_length++;
+    end
+    base_known = 1'b0;
+    base_taken = -1.0;
+    run_latest = -2;
+  endtask
+
+  // A write of an edge before the first one after the resume is carried by the reload, and every later one must be
+  // loaded within the write bound of its own edge. A write after all those checks must be as well.
+  task automatic resume_check();
     realtime ended;
+    realtime run_end;
+    string   taken;
     ended = $realtime;
+    if (ended < resume_at - 0.0002 || ended > resume_at + 0.0002) begin
+      fail($sformatf("bench resets ended off the planned resume at %t", resume_at));
+    end
     if (status_ring !== '0) begin
       fail("status ring_value not cleared when the reset ended");
     end
@@ -385,33 +587,67 @@ module crossing_reset_tb;
     fresh_time = -1.0;
     loaded_time = -1.0;
     written_time = -1.0;
-    forced_flag = -1.0;
+    forced_edge = -1.0;
     release_time = ended;
-    do begin
-      forced_value = draw(1 << WIDTH);
-    end while (forced_value === config_core || forced_value === ring_registers || forced_value === RESET_VALUE);
-    forced = first_cycle_write;
-    #(RELOAD_BOUND + CLK_PERIOD);
+
+    // registers for the reload
+    #(first_edge + 0.0002 - $realtime);
+    base_value = ring_registers;
+    base_known = 1'b1;
+    if (config_core === base_value) begin
+      run_taken_by(config_core);
+    end
+    #(ended + RELOAD_BOUND + CLK_PERIOD - $realtime);
 
     if (loaded_time < 0.0 || loaded_time - ended > RELOAD_BOUND || core_loaded !== 1'b1) begin
       fail($sformatf("config core_loaded did not rise within %0.1f ns of the reset's end", RELOAD_BOUND));
     end
-    if (!first_cycle_write) begin
-      if (config_core !== ring_registers) begin
-        fail("config core_value does not hold the ring registers after the reload");
-      end
-      forced = 1'b1;
+    run_end = later(ended + RELOAD_BOUND, slot_time(run_length - 1) + WRITE_BOUND) + CLK_PERIOD;
+    if (run_end > $realtime) begin
+      #(run_end - $realtime);
     end
+
+    if (base_taken < 0.0 || base_taken - ended > RELOAD_BOUND) begin
+      fail($sformatf("config core_value did not take the reload's %h within %0.1f ns of the resume at %t",
+                     base_value, RELOAD_BOUND, ended));
+    end
+    for (int index = 0; index < run_length; index++) begin
+      if (own_bound(index)) begin
+        run_writes++;
+        if (run_taken[index] < 0.0 || run_taken[index] - run_edge[index] > WRITE_BOUND) begin
+          taken = "not yet loaded";
+          if (run_taken[index] >= 0.0) begin
+            taken = $sformatf("loaded at %t", run_taken[index]);
+          end
+          fail($sformatf("config write %h of the ring_clk edge at %t not loaded within %0.1f ns (%s, resume at %t)",
+                         run_value[index], run_edge[index], WRITE_BOUND, taken, ended));
+        end
+      end else if (run_edge[index] >= 0.0) begin
+        reload_writes++;
+      end
+    end
+    if (config_core !== ring_registers) begin
+      fail("config core_value does not hold the ring registers after the reload and the writes around it");
+    end
+    base_known = 1'b0;
+
+    do begin
+      forced_value = draw(1 << WIDTH);
+    end while (forced_value === config_core || forced_value === ring_registers || forced_value === RESET_VALUE ||
+               in_run(forced_value));
+    forced = 1'b1;
     #(3 * RING_PERIOD + WRITE_BOUND);
 
     if (fresh_time < 0.0 || fresh_time - ended > STATUS_RESUME) begin
       fail($sformatf("status ring_value took no new core_value within %0.1f ns of the reset's end", STATUS_RESUME));
     end
-    if (forced_flag < 0.0 || written_time < 0.0 || written_time - forced_flag > WRITE_BOUND ||
+    if (forced_edge < 0.0 || written_time < 0.0 || written_time - forced_edge > WRITE_BOUND ||
         config_core !== forced_value) begin
       fail($sformatf("config core_value did not take a write within %0.1f ns", WRITE_BOUND));
     end
     release_time = -1.0;
+    run_length = 0;
+    quiet_from = 1.0e12;
     traffic = 1'b1;
   endtask
 
@@ -419,18 +655,23 @@ module crossing_reset_tb;
   task automatic trial(int kind, realtime fall_at, realtime skew, realtime core_length, realtime ring_length);
     realtime core_at;
     realtime ring_at;
+    realtime core_end;
+    realtime ring_end;
     core_at = (kind == RING_FIRST) ? off_grid(fall_at + skew) : fall_at;
     ring_at = (kind == CORE_FIRST) ? off_grid(fall_at + skew) : fall_at;
+    core_end = (kind == RING) ? 0.0 : core_release(core_at + core_length);
+    ring_end = (kind == CORE) ? 0.0 : ring_release(ring_at + ring_length);
     trials++;
+    plan_run(later(core_end, ring_end));
     fork
       if (kind != RING) begin
-        hold_core(core_at, core_length);
+        hold_core(core_at, core_end);
       end
       if (kind != CORE) begin
-        hold_ring(ring_at, ring_length);
+        hold_ring(ring_at, ring_end);
       end
     join
-    resume_check(draw(2));
+    resume_check();
   endtask
 
   // random start state
@@ -488,6 +729,8 @@ module crossing_reset_tb;
   endtask
 
   realtime phases[0:5];
+  realtime core_rise;
+  realtime ring_rise;
   int      kind;
   realtime start;
   realtime first_length;
@@ -505,18 +748,15 @@ module crossing_reset_tb;
     phases[5] = uniform(0.0, CLK_PERIOD / 3);
 
     // both resets from time zero, then traffic
-    #(RESET_LENGTH + 40.0);
+    #(RESET_LENGTH);
+    core_rise = core_release(RESET_LENGTH + 40.0);
+    ring_rise = ring_release(RESET_LENGTH + 40.0);
+    plan_run(later(core_rise, ring_rise));
     fork
-      begin
-        @(posedge clk);
-        rst_n <= 1'b1;
-      end
-      begin
-        @(posedge ring_clk);
-        ring_rst_n <= 1'b1;
-      end
+      end_core(core_rise);
+      end_ring(ring_rise);
     join
-    resume_check(1'b1);
+    resume_check();
 
     // each reset against every cycle of a configuration transfer, from the cycle in which ring_launch is high to the
     // acknowledge's return
@@ -578,11 +818,15 @@ module crossing_reset_tb;
     if (paced_transfers == 0) begin
       fail("no configuration transfer was due at the third ring_clk edge after the one before it");
     end
+    if (run_writes == 0 || reload_writes == 0) begin
+      fail($sformatf("only %0d writes after a resume and %0d for its reload", run_writes, reload_writes));
+    end
     if (failures > 0) begin
       $display("crossing_reset: FAIL %0d failures in %0d trials", failures, trials);
     end else begin
-      $display("crossing_reset: PASS %0d trials, %0d status values, %0d configuration loads and ", trials,
-               status_values, config_loads, "%0d back-to-back transfers checked, %0.1f us", paced_transfers,
+      $display("crossing_reset: PASS %0d trials, %0d status values, %0d configuration loads, ", trials,
+               status_values, config_loads, "%0d back-to-back transfers and %0d writes after a resume ",
+               paced_transfers, run_writes, "(%0d more for its reload) checked, %0.1f us", reload_writes,
                $realtime / 1000.0);
     end
     $finish;

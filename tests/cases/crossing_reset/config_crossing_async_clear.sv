@@ -9,6 +9,7 @@ module config_crossing #(
   input  logic             core_reset_n,
   input  logic [WIDTH-1:0] ring_value,
   input  logic             ring_changed,
+  input  logic             ring_change_next,
   output logic             ring_launch,
   output logic [WIDTH-1:0] core_value,
   output logic             core_load,
