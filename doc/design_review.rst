@@ -760,19 +760,21 @@ cycle of a transfer. The reload after each kind of reset was then checked agains
        first word at the bound), the queued seed step of ``+test=seed_bound`` and ``make check-crossing-resets``,
        each failing on release 1.6's crossing
    * - R48
-     - The reload after a reset is a transfer like any other, so a write that meets it waits for its acknowledge.
-       After a core reset alone, a write whose edge N is the second or third ``ring_clk`` edge after the core reset
-       rises at the crossing is loaded one or two periods later than the interface's delay. After a ring reset,
-       the top's first handled packet has its edge N at the seventh edge, where the reload leaves, so a LENGTH
-       written there is loaded one period late and the set offered at the interface's bound takes the old L. The
-       groups' nodes register that packet later and are in time.
-     - minor
-     - Open. The interface and the specification's Resets section now state the extra periods. Launching the
-       reload after a ring reset two edges earlier would need the ring end's clear to leave the ring reset
-       released. That moves the documented edges of the reload and of the top's loaded bit after a ring reset, and
-       was not made.
-     - by reasoning; the group's hold-back after a core reset is simulated by the group bench's
-       ``+test=reload_queue``, the top's after a ring reset is not simulated
+     - The reload after a reset left at its own edge, so a write whose N + 2 fell within its handshake waited for
+       its acknowledge: after a core reset alone a write registered at the second or third ``ring_clk`` edge after
+       the rise, after a ring reset the top's first handled packet, registered at the seventh edge. Since one node's
+       transfers follow each other every third edge, the pace of its packets, every write in back-to-back packets
+       behind that one left as late, and a set offered at the interface's bound after a LENGTH write among them
+       was cut with the old L, as was every later set.
+     - serious
+     - Fixed. A launch waits while the node registers byte 2 of a write or flags it, so the reload leaves with
+       such a write at the write's N + 2 and no write waits for another transfer. The specification's
+       Configuration transfer and Resets and the interface's Codeword input and Configuration and status transfer
+       state the reload's new edges.
+     - the top bench's ``+test=reload_writes`` (after each reset alone, the first write and 0 to 12 back-to-back
+       packets ahead of LENGTH, a set offered at the bound) and the group bench's ``+test=reload_writes`` (seed
+       writes behind the reload), each failing on release 1.7's crossing, and ``make check-crossing-resets``
+       (back-to-back writes around every reset's end), which fails on release 1.7's crossing in ``make ci``
 
 Review of the antenna measure and of the start register's test
 ---------------------------------------------------------------

@@ -314,10 +314,8 @@ LENGTH is changed only while no set is in progress and ``cw_valid`` is low, beca
 and a write whose load lands near a boundary of back-to-back sets would reach a set that the encoder cannot predict.
 The first set of the new length is offered no earlier than 2 ``ring_clk`` periods plus 6 ``clk`` periods after edge
 N of the write (Track formatter specification, Configuration transfer), which covers the load and one idle edge at
-which it is applied. A LENGTH write that meets the reload after a reset (the top's first packet after a ring reset,
-or edge N at the second or third ``ring_clk`` edge after the core reset rises at the top) is loaded one or two
-``ring_clk`` periods later (Track formatter specification, Resets), and the first set of the new length is offered
-that much later as well.
+which it is applied. This holds for every LENGTH write after a reset as well, the first included, but for one whose
+edge N comes before the core reset has ended at the top (Track formatter specification, Resets).
 
 ``cw_ready`` is low in every cycle in which any of these holds:
 
@@ -529,9 +527,10 @@ its packets. The hold register does not change
 while a transfer is in flight and keeps its value through either reset, but for a launch due at the edge at which a
 ring reset arrives, which the core never loads. The core copy holds a write 2 ``ring_clk``
 periods plus 3 to 4 ``clk`` periods after the edge at which the addressed node registers byte 2 (Track formatter
-specification, Configuration transfer), also when writes to the node come in back-to-back packets. A write that
-meets the reload after a reset is loaded one or two ``ring_clk`` periods later (Track formatter specification,
-Resets).
+specification, Configuration transfer), also when writes to the node come in back-to-back packets. The reload after
+a reset waits up to two ``ring_clk`` edges for a write that the node is taking and carries it, so only a write whose
+edge N comes before a core reset has ended at the node is loaded later, with the reload (Track formatter
+specification, Resets).
 
 The core applies a loaded copy at the first set boundary after the ``clk`` edge that loads it in the top. A set
 boundary is the edge at which the last word of a set is accepted, or any edge at which no set is in progress and no

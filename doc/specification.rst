@@ -343,8 +343,10 @@ moves both ends of the range by less than a flop's setup and clock-to-output tim
 side at the second ``ring_clk`` edge after the load, so a write that meets a transfer in flight leaves with the
 next transfer, three ``ring_clk`` edges after the one before it at the earliest. A packet takes three ``ring_clk``
 edges, so the transfer of one write is back by edge N + 2 of the next write to the same node, and every write meets
-an idle crossing and keeps the delay above, also in back-to-back packets. Only the reload after a reset can hold a
-write back (see Resets).
+an idle crossing and keeps the delay above, also in back-to-back packets. A launch waits while the node registers
+byte 2 of a write or flags it, which never delays a write's own launch at N + 2. The reload after a reset, the one
+transfer that is not a write's own, therefore waits up to two edges for such a write and leaves with it at its
+N + 2, so it holds no write back (see Resets).
 
 Status crosses the other way in the same manner: the core side captures its status registers into a hold register,
 toggles a request, and captures again after each acknowledge. The ring side passes the request through a three-flop
@@ -395,17 +397,19 @@ the top and a group can count them one apart.
 
 The ring end of a configuration crossing is cleared from the third ``ring_clk`` edge after ``rst_n`` falls, launches
 nothing while it is cleared, and sends the full reload at the third ``ring_clk`` edge after the core reset rises at
-the crossing. In silicon either edge can come one later. A write whose edge N is the second or third ``ring_clk``
-edge after that rise meets the reload in flight and leaves with the next transfer, at the sixth edge, so it is
-loaded one or two ``ring_clk`` periods later than the delay of Configuration transfer gives. A core reset clears the
+the crossing. When the node registers byte 2 of a write at the second or third edge after that rise, the reload
+waits for it and leaves with it at its N + 2, the fourth or fifth edge. In silicon each of these edges can come one
+later. A write whose edge N comes before the first ``ring_clk`` edge after the rise (in silicon, also at that edge)
+is loaded with the reload, and every later write keeps the delay of Configuration transfer. A core reset clears the
 acknowledge at once, and it reaches the ring end at the same edge as the clear. In silicon it can come one edge
 earlier and start one launch at that edge while the core end is in reset. That launch loads nothing, and the
 reload after the clear carries every register again.
 
 After a ring reset the reload leaves at the seventh ``ring_clk`` edge after ``ring_rst_n`` rises. The top's node
-registers byte 2 of the first packet that it handles at that edge, so that write leaves at the tenth edge and is
-loaded one ``ring_clk`` period later than the delay of Configuration transfer gives. The groups' nodes register it
-one to four edges later, in time for the transfer after the reload.
+registers byte 2 of the first packet that it handles at that edge at the earliest. When that packet is a write
+registered there, the top's reload waits for it and leaves with it at the ninth edge, and the write keeps the delay
+of Configuration transfer. The groups' nodes register that packet one to four edges later, after their reloads have
+left, in time for the transfer after the reload.
 
 A reset of the ring domain alone leaves the pair counts and the top's in-progress bit as they are, but the top's
 loaded bit (STATUS bit 0) falls with the core copy's mark at the third ``clk`` edge after the fall. The ring side of
@@ -415,7 +419,9 @@ synchronizer at the fifth, sixth and seventh edges. The core end leaves reset at
 fourth ``ring_clk`` edge and captures its status at the third, before the fifth ``ring_clk`` edge. The next transfer
 is loaded at the twelfth edge. A status read whose byte 2 the node registers at the ninth edge or later therefore
 returns the core's status as it stood after the release. The top's loaded bit is still 0 in the first transfer,
-captured before the reload launched at the seventh edge is loaded, and set in the one loaded at the twelfth. In silicon each of
+captured before the reload launched at the seventh edge is loaded, and set in the one loaded at the twelfth. When the
+top's reload waits for a write to the ninth edge, the bit is still 0 in the transfer loaded at the twelfth and set
+in the one loaded at the sixteenth. In silicon each of
 these edges can come one later, because the release reaches a group's core end through its pin within 7.5 ns and the
 first flop of its synchronizer can resolve one ``clk`` edge late.
 
