@@ -771,8 +771,8 @@ cycle of a transfer. The reload after each kind of reset was then checked agains
        such a write at the write's N + 2 and no write waits for another transfer. The specification's
        Configuration transfer and Resets and the interface's Codeword input and Configuration and status transfer
        state the reload's new edges.
-     - the top bench's ``+test=reload_writes`` (after each reset alone, the first write and 0 to 12 back-to-back
-       packets ahead of LENGTH, a set offered at the bound) and the group bench's ``+test=reload_writes`` (seed
+     - the reload step of the top bench's ``+test=core_reset`` (after each reset alone, the first write and 0 to 12
+       back-to-back packets ahead of LENGTH, a set offered at the bound) and the group bench's ``+test=reload_writes`` (seed
        writes behind the reload), each failing on release 1.7's crossing, and ``make check-crossing-resets``
        (back-to-back writes around every reset's end), which fails on release 1.7's crossing in ``make ci``
 
