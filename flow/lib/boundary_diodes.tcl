@@ -148,6 +148,7 @@ proc refresh_boundary_diodes {stage} {
 # joins the port's own Metal2 or Metal3 wire, so that it protects every gate behind the port against the wire outside
 # the block at every layer. The diodes beside the gates alone were legalized up to 50 um away, where rows near the
 # spine are full of hold cells, and the router joined them above the long wire at the top (three gates of run c27).
+# Diodes keep a site free on each side, the placement padding that every later legalization checks.
 proc place_port_diodes {} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
@@ -173,16 +174,19 @@ proc place_port_diodes {} {
       set row_box [$row getBBox]
       set site [$row getSpacing]
       set origin [lindex [$row getOrigin] 0]
-      set x [expr {min(max($pin_x - $width / 2, [$row_box xMin]), [$row_box xMax] - $width)}]
+      set pitch [expr {$width + 2 * $site}]
+      set low [expr {[$row_box xMin] + $site}]
+      set high [expr {[$row_box xMax] - $width - $site}]
+      set x [expr {min(max($pin_x - $width / 2, $low), $high)}]
       set x [expr {$origin + (($x - $origin) / $site) * $site}]
       set y [$row_box yMin]
       for {set step 0} {$step < 8} {incr step} {
-        foreach candidate [list [expr {$x + $step * $width}] [expr {$x - $step * $width}]] {
-          if {$candidate < [$row_box xMin] || $candidate + $width > [$row_box xMax]} continue
+        foreach candidate [list [expr {$x + $step * $pitch}] [expr {$x - $step * $pitch}]] {
+          if {$candidate < $low || $candidate > $high} continue
           set free 1
           foreach used $taken {
             lassign $used used_x used_y
-            if {$used_y == $y && $candidate < $used_x + $width && $used_x < $candidate + $width} {
+            if {$used_y == $y && $candidate < $used_x + $pitch && $used_x < $candidate + $pitch} {
               set free 0
               break
             }
