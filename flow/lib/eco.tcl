@@ -46,8 +46,8 @@ set detour_nets [dict create]
 foreach path [find_timing_paths -path_delay max -group_path_count 200 -endpoint_path_count 1 -slack_max 0.0] {
   foreach point [get_property $path points] {
     set pin [get_property $point pin]
-    if {[get_property $pin direction] ne "output" || [get_property $point slew] <= $detour_slew ||
-        [llength [get_property $pin clocks]]} continue
+    if {[get_property $pin direction] ne "output" || [llength [get_property $pin clocks]] ||
+        max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall]) <= $detour_slew} continue
     set cell [get_cells -of_objects $pin]
     if {[regexp {^sg13g2_buf_(8|16)$} [get_property $cell ref_name]]} continue
     dict set detour_nets [get_full_name [get_nets -of_objects $pin]] [get_full_name $cell]
