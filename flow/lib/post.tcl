@@ -97,25 +97,27 @@ foreach inst [$block getInsts] {
   foreach port_name {rst_n ring_rst_n} {
     if {[$inst findITerm $port_name] eq "NULL"} continue
     set endpoint [get_pins [$inst getName]/$port_name]
-    set paths [find_timing_paths -to $endpoint -path_delay max -group_path_count 16 -endpoint_path_count 16 \
-      -unique_paths_to_endpoint]
+    # each search frees the paths of the one before it, so each list is read before the next search
+    set searches [list [list -to $endpoint -group_path_count 16 -endpoint_path_count 16 -unique_paths_to_endpoint]]
     foreach port [get_ports -quiet $port_name] {
-      lappend paths {*}[find_timing_paths -from $port -to $endpoint -path_delay max]
+      lappend searches [list -from $port -to $endpoint]
     }
-    foreach path $paths {
-      foreach point [get_property $path points] {
-        set pin [get_property $point pin]
-        if {[get_property $pin direction] ne "output"} continue
-        set cell [get_cells -of_objects $pin]
-        set master [get_property $cell ref_name]
-        set larger {}
-        if {[regexp {^sg13g2_buf_(\d+)$} $master -> size] && $size < 8} {
-          set larger sg13g2_buf_8
-        } elseif {[regexp {^sg13g2_(mux2|s?dfrbpq)_1$} $master -> base]} {
-          set larger sg13g2_${base}_2
-        }
-        if {$larger ne {}} {
-          dict set reset_cells [get_full_name $cell] $larger
+    foreach search $searches {
+      foreach path [find_timing_paths {*}$search -path_delay max] {
+        foreach point [get_property $path points] {
+          set pin [get_property $point pin]
+          if {[get_property $pin direction] ne "output"} continue
+          set cell [get_cells -of_objects $pin]
+          set master [get_property $cell ref_name]
+          set larger {}
+          if {[regexp {^sg13g2_buf_(\d+)$} $master -> size] && $size < 8} {
+            set larger sg13g2_buf_8
+          } elseif {[regexp {^sg13g2_(mux2|s?dfrbpq)_1$} $master -> base]} {
+            set larger sg13g2_${base}_2
+          }
+          if {$larger ne {}} {
+            dict set reset_cells [get_full_name $cell] $larger
+          }
         }
       }
     }
