@@ -136,6 +136,9 @@ foreach pin [get_pins -hierarchical *] {
   if {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall]) <= $post_clock_slew} continue
   set iterm [sta::sta_to_db_pin $pin]
   if {$iterm eq "NULL" || $iterm eq {} || [[[$iterm getInst] getMaster] isBlock]} continue
+  # a diode is no load to repeat to, and a repeater would take it off the net that it protects (run c29's top gave
+  # two ring_clk diodes a repeater each, whose nets the extraction then left without parasitics)
+  if {[string match sg13g2_antenna* [[[$iterm getInst] getMaster] getName]]} continue
   lappend slow_loads $iterm
 }
 set repeaters 0
