@@ -800,12 +800,11 @@ then read for writes to one byte of a two-byte register followed by a read of th
        diode that the top placed at a group pin was joined through a higher metal than the wire that it was to
        protect, or was missing where a group or a port drove the pin.
      - serious
-     - Open in part. Each level places a diode beside every input pin of a group or SRAM, every gate that a
-       group's output drives and every gate behind an input port, and renews them after every stage that changes
-       the netlist. In build c26 six gate polygons remain, the gates behind ``frame_wrap[2]`` of ``u_group3``
-       (2995.6 on Metal4), ``frame_wrap[1]`` of ``u_group0`` (2868.4 on Metal3) and ``scan_in[1]`` of ``u_group0``
-       (240.2 on Metal4), whose diodes the legalizer placed tens of micrometres away. The check stands in the
-       pending list.
+     - Fixed. Each level places a diode beside every input pin of a group or SRAM, every gate that a group's
+       output drives and every gate behind an input port, and renews them after every stage that changes the
+       netlist. The group also places a diode on the first rows inside each input port at the floorplan, locked
+       there, which joins the port's own wire and so protects every gate behind the port from the top's wire.
+       Build c29 passes at both levels.
      - ``make check-antenna`` on both levels' GDS, with its failing cases in ``make ci``
    * - R50
      - A START_LOW write that also cleared bit 8 of the start value passed every bench run, because the bench wrote

@@ -18,9 +18,10 @@ to c24's.
 
 These notes describe release 1.7, the last build signed off. Its layout breaks the kit's antenna ratio on gates
 behind 40 group inputs and one SRAM input when the metal inside the groups and SRAMs is counted and a diode protects
-only from the metal that joins it (see Known limits). Builds c26 and c27 of a later flow add diodes at every block
-input and behind every input port and leave three of those gates, but they are not signed off, and no figure below
-comes from them.
+only from the metal that joins it (see Known limits). Build c29 of later commits, with diodes at every block input,
+behind every input port and inside every group port, passes that measure and the sign-off, and its configuration
+crossing no longer holds back the writes behind the reload after a reset (Track formatter specification, Resets). It
+is not a release, and no figure below comes from it.
 
 Release 1.7 changes only the RTL of the configuration crossing. Its acknowledge passes a two-flop synchronizer again,
 where release 1.6 had three flops, which removes one flip-flop from each level against release 1.6. The group's
@@ -111,7 +112,7 @@ one file for each of the modes ``func``, ``shift`` and ``capture``. The corners 
    * - IR maps
      - ``runs/ir_workload_LEVEL_RAIL.png``, ``runs/ir_shift_LEVEL_RAIL.png``
      - static drop of each rail for the functional workload and for shift with every clock gate open, drawn by
-       ``make signoff`` and ``make check-ir-shift``
+       ``make signoff`` and ``make check-ir-shift`` (the maps committed now are build c29's, not release 1.7's)
 
 The top's mean register latency from ideal clock pins is written beside its models, as
 ``build/track_formatter/abstract/track_formatter.CORNER.latency``.
@@ -1123,7 +1124,7 @@ Known limits
      - x2 rebuilt release 1.7, and its flow figures are c24's. The top's diode beside a group pin was joined above
        the top's long wire or was missing, and the groups had none behind their pins. ``make check-antenna`` fails
        on it. Release 1.7 places no diode behind the top's own input ports either, so the chip's wire to them is
-       not covered.
+       not covered. Build c29 of later commits passes the check at both levels.
    * - Sign-off of the final commit
      - built at commit 5a32083
      - c24

@@ -103,3 +103,43 @@ Not done: a diode placed against its gate when a hold cell takes over the port's
 the nearest free site, which near the spine pins can be tens of micrometres away), and a buffer at the top beside a
 group input whose net is long, which would put a drain on the pin's own short wire. Either needs another build of
 both levels.
+
+Port diodes and build c29
+-------------------------
+
+A trial (c28, not landed) held each gate's diode against its gate while the global-route stage legalized. The group
+then kept one gate at 201.3 and the top one at 679.7, its group missed setup by 0.019 ns and the top's hold cells rose
+to 4.48%, so it was dropped. A diode only protects every gate behind a port if it joins the port's own wire below the
+top's run, wherever the gates stand. Commit 03fbb53 therefore places a diode on the first rows inside each of the
+group's 130 input ports at the floorplan, locked, before any logic is placed, and keeps it on the port's net after
+each repair. Its first build stopped in placement (``DPL-0033``, padding check on 57 cells): the diodes abutted, and
+every later legalization pads cells by a site on each side. Commit 96582ef keeps a site free beside each; the diodes
+then stand 8 to 37 um from their pins. The same build carries the configuration crossing's change (``runs/
+reload_writes.rst``) and a post-route reset rule that sizes up every cell on a path into a group's reset pin.
+
+Run c29 is ``make track_group-views track_formatter-views THREADS=8`` of these commits from a clean checkout into an
+empty folder. Three faults of the new flow code showed in it and were mended in place, each restarting the stage that
+it changed:
+
+* The group's placement differed from c27's and put 47 of the pair buffer's cells above bank 1 (4 in c27), so the
+  slice count's path to the data gate crossed the bank four times. The placer counts such a net as straight, but no
+  vertical track crosses a bank, and the router took each round its end: four nets of 0.22 to 0.30 pF on drive-2
+  gates, -2.553 ns after routing and -1.108 ns at the final stage, since the resizer does not rebuffer a routed net
+  (``RSZ-0075 makeBufferedNet failed``). The ECO stage now puts a sg13g2_buf_8 beside each driver on a failing path
+  whose output slews over 0.75 ns (commits 01de595 and e8d138e). It buffered those four nets in the group,
+  whose final setup became +0.043 ns, and two nets of the top's track rotator.
+* The top's post-route pass stopped with a segmentation fault in ``getProperty(PathEnd)``: its new reset rule read
+  paths of a search that the next search had freed. The rule now reads each search before the next.
+* The top's post-route pass gave the two ``ring_clk`` diodes ``block_antenna_84`` and ``block_antenna_436`` a clock
+  repeater each, which took them off the net that they protect, and the extraction left the two short nets without
+  parasitics, so ``make check-flat-timing`` failed on two unannotated drivers. Clock repeaters now skip diodes.
+
+``make check-antenna`` on c29's GDS, before the last of these (the top's post stage and its GDS were then made again):
+
+.. code-block:: text
+
+   antenna: PASS track_group no item in 31 categories of the kit's antenna rules, measured with only the joined metal protected
+   antenna: PASS track_formatter no item in 31 categories of the kit's antenna rules, measured with only the joined metal protected
+
+The post-route reset rule took ``place3970`` and ``input4079`` to sg13g2_buf_8, the two shared reset distribution
+flops to sg13g2_sdfrbpq_2, and the eight group bypass multiplexers to sg13g2_mux2_2.

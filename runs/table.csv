@@ -102,3 +102,5 @@ x2,both,final,,,,,,,rebuild of 30eccea (release 1.7) for the antenna measure; gr
 c26,track_group,final,0.023,0,0.066,0,0,590268,clean build of 3d357de (diodes on every boundary pin); 284 diodes; sign-off setup +0.022 ns hold +0.066 ns; 25.09 mW; GDS passes make check-antenna; antenna
 c26,track_formatter,final,0.039,0,0.068,0,0,5214483,top on c26's group views; 1155 diodes; sign-off setup +0.046 ns hold +0.029 ns; block 125.33 mW; GDS 6 gate polygons over the antenna ratio (frame_wrap[2] of u_group3 2995.6); antenna
 c27,both,final,,,,,,,second clean build of 3d357de side by side with c26; every stage output byte-identical to c26; antenna
+c29,track_group,final,0.043,0,0.062,0,0,591667,clean build of e9fe7cc..a12cdf9 (crossing launch waits for a write; 130 port diodes at the floorplan; ECO buffers on routed nets round a bank: four after -2.553 ns); sign-off setup +0.043 ns hold +0.062 ns; 25.16 mW; GDS passes make check-antenna; antenna
+c29,track_formatter,final,0.056,0,0.050,0,0,5215628,top on c29's group views; post stage rerun after the reset rule's crash and the clock repeaters on diodes; sign-off setup +0.049 ns hold +0.050 ns; block 125.28 mW; GDS passes make check-antenna; antenna
