@@ -143,3 +143,28 @@ it changed:
 
 The post-route reset rule took ``place3970`` and ``input4079`` to sg13g2_buf_8, the two shared reset distribution
 flops to sg13g2_sdfrbpq_2, and the eight group bypass multiplexers to sg13g2_mux2_2.
+
+The record was renewed from c29 (commit 3716196), and ``make signoff THREADS=8`` ran at that commit on c29:
+
+.. code-block:: text
+
+   SIGNOFF PASS track_group: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+   SIGNOFF PASS track_formatter: 30 passed; not applicable: lock, frozen, rebuilt, faults
+   flat_timing: PASS mode func corner slow setup 0.096 ns hold 0.195 ns
+   flat_timing: PASS mode func corner fast setup 1.971 ns hold 0.050 ns
+   antenna: PASS track_group no item in 31 categories of the kit's antenna rules, measured with only the joined metal protected
+   antenna: PASS track_formatter no item in 31 categories of the kit's antenna rules, measured with only the joined metal protected
+
+The lock check found no lock folder beside that checkout; ``signoff run --only lock`` passes at both levels in the
+repository's own checkout. Every other own check passed as well, and both pending rows were removed.
+
+================================================ ================== ==================
+Figure                                           c27                c29
+================================================ ================== ==================
+top gate polygons over the ratio                 6                  none
+group setup, hold (sign-off)                     +0.022, +0.066 ns  +0.043, +0.062 ns
+top setup, hold (sign-off)                       +0.046, +0.029 ns  +0.049, +0.050 ns
+flat setup, hold                                 -0.125, +0.066 ns  +0.096, +0.050 ns
+hold cells, group and top                        2.94%, 3.88%       2.98%, 3.66%
+block workload power                             125.33 mW          125.28 mW
+================================================ ================== ==================

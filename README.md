@@ -53,8 +53,8 @@ Build c29 against release 1.7's c24:
 | Adjacent shift phases at every scan flop | 8.453 ns slow, 9.306 ns fast | 8.522 ns slow, 9.329 ns fast | at least 8 ns | `make check-phases` |
 | Hold cells, group and top | 3.21%, 2.96% | 2.98%, 3.66% | at most 8% | `make check-hold-area` |
 | Top clock slew at register clock pins, typical | 94.74 ps | 98.92 ps | at most 150 ps | top sign-off clocks |
-| Clock network power of the top's own logic | 4.40 mW | CLOCKPOWER | release 1.3's, 4.67 mW | `make clock-power` |
-| Mean latency of the top's own `clk` registers | 3.265 ns | TREELATENCY | at most 3.5 ns | `make tree-latency` |
+| Clock network power of the top's own logic | 4.40 mW | 4.45 mW | release 1.3's, 4.67 mW | `make clock-power` |
+| Mean latency of the top's own `clk` registers | 3.265 ns | 3.301 ns | at most 3.5 ns | `make tree-latency` |
 
 | Target | Limit | track_group | track_formatter | Source |
 |---|---|---|---|---|
@@ -148,8 +148,8 @@ Open:
 * The group's setup slack at sign-off is thin: +0.043 ns in c29 (+0.022 ns in c27, +0.034 ns in c24), each time from
   a `chan_ready` input into its lane's data FIFO count through the input's 4 ns budget (`chan_ready[7]` in c29's
   final stage report).
-* The top's core tree carries 30 cells only for delay in c27 (31 in all, up to 3 in series; 29 in c24), over the
-  target of 27 that the group power record set; the cause was not analysed.
+* The top's core tree carries 32 cells only for delay in c29 (33 in all, up to 3 in series; 30 in c27, 29 in c24),
+  over the target of 27 that the group power record set; the cause was not analysed.
 * The top's slow timing view for the chip gives a falling `clk` clock-tree path of 1.515 ns against 3.523 ns rising
   (c22's fall read 3.79 ns); the integration notes use the rising figures, and the cause was not read.
 * `make check-hold-area` counts every delay cell as a hold cell, the top's clock balance cells among them, so its
